@@ -1,0 +1,106 @@
+# gate-level simulation of the final netlists
+SIMULATOR := poppy
+SIM_THREADS := 4
+SIM_TIMEOUT := 600
+# FUNCTIONAL selects the SRAM models' untimed branch. The timed branch reads
+# its inputs through the specify block, which -nospecify leaves undriven.
+SIM_OPTIONS = --seed 1 -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+PNR_EXE ?= laypnr
+PNR_THREADS ?= 4
+
+BUILD ?= build
+SIM_OUT ?= $(BUILD)/sim
+SIM_LIBS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+
+# final layouts, each overridable on its own
+FINAL_fmt_port ?= $(BUILD)/fmt_port
+FINAL_squilla_fmt ?= $(BUILD)/squilla_fmt
+NETLIST_fmt_port ?= $(FINAL_fmt_port)/6_final.v
+NETLIST_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.v
+DATABASE_fmt_port ?= $(FINAL_fmt_port)/6_final.odb
+DATABASE_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.odb
+
+# The flop models of tb/cells come first, and the kit's cells are read as a
+# library, so that only the cells that the netlist uses and tb/cells lacks
+# come from the kit.
+sim_cells = tb/cells/sg13g2_sdfrbpq_1.v tb/cells/sg13g2_sdfrbpq_2.v \
+  -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+sim_sram = $(SIM_LIBS)/sg13g2_sram/verilog
+sim_macros_fmt_port = $(sim_sram)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(sim_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+sim_macros_squilla_fmt = $(sim_macros_fmt_port) $(sim_sram)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+sim_netlists_fmt_port = $(NETLIST_fmt_port)
+sim_netlists_squilla_fmt = $(NETLIST_fmt_port) $(NETLIST_squilla_fmt)
+sim_blocks_fmt_port :=
+sim_blocks_squilla_fmt = fmt_port=$(abspath $(SIM_OUT))/fmt_port/chains.txt
+sim_tb_scan_shift = tb/scan_shift_tb.sv
+sim_tb_reset_x :=
+
+# Sequential cells without a delayed model in tb/cells would race the clock
+# tree, so a netlist that holds one is refused.
+sim_unmodelled = sed -En 's/^ *(sg13g2_(dfrbp|sdfbbp|sdfrbp|dlh|dll)[a-z0-9_]*) .*/\1/p' $1 | sort -u | grep -Evx 'sg13g2_sdfrbpq_[12]'
+
+# $(call sim-run,level,test,netlists,folder,plusargs)
+# one shell command, true only when the simulator exits 0 and prints the
+# test's PASS line
+define sim-run
+mkdir -p $4 && \
+for netlist in $3; do test -r $$netlist || { echo "FAIL $2 $1: $$netlist cannot be read"; exit 1; }; done && \
+if $(call sim_unmodelled,$3); then echo "FAIL $2 $1: the netlist holds the cells above, which tb/cells does not model"; exit 1; fi && \
+printf '%s\n' rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) tb/$2_$1.sv > $4/$2.f && \
+{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $4/$2.f --top $2_$1 $(SIM_OPTIONS) $5 > $4/$2.log 2>&1; status=$$?; \
+  grep -E '^(chain |scan shift|reset x|first unknown|PASS|FAIL|ERROR|Error)' $4/$2.log; \
+  test $$status -eq 124 && echo "FAIL $2 $1: the simulation ran past $(SIM_TIMEOUT) s"; \
+  test $$status -eq 0 && grep -q '^PASS' $4/$2.log; }
+endef
+
+define sim-rules
+.PHONY: scan-chains-$1 scan-shift-$1 reset-x-$1
+
+scan-chains-$1: $(if $(filter squilla_fmt,$1),scan-chains-fmt_port)
+	@mkdir -p $(SIM_OUT)/$1
+	@test -r $$(DATABASE_$1) || { echo "FAIL scan chains $1: $$(DATABASE_$1) cannot be read"; exit 1; }
+	@CHAIN_DATABASE=$$(DATABASE_$1) CHAIN_REPORT=$(SIM_OUT)/$1/chains.txt CHAIN_MEMBERS=$(SIM_OUT)/$1/chain_members.txt \
+	  CHAIN_BLOCKS="$$(sim_blocks_$1)" $$(PNR_EXE) -exit -no_init -threads $$(PNR_THREADS) scripts/scan_chains.tcl \
+	  > $(SIM_OUT)/$1/chains.log 2>&1; status=$$$$?; \
+	  grep -E '^(scan chains|PASS|FAIL)' $(SIM_OUT)/$1/chains.log; \
+	  test $$$$status -eq 0 && grep -q '^PASS scan chains' $(SIM_OUT)/$1/chains.log
+
+scan-shift-$1: scan-chains-$1
+	@$$(call sim-run,$1,scan_shift,$$(sim_netlists_$1),$(SIM_OUT)/$1,+chains=$(SIM_OUT)/$1/chains.txt)
+
+reset-x-$1:
+	@$$(call sim-run,$1,reset_x,$$(sim_netlists_$1),$(SIM_OUT)/$1)
+endef
+$(foreach level,fmt_port squilla_fmt,$(eval $(call sim-rules,$(level))))
+
+.PHONY: scan-shift reset-x
+scan-shift: scan-shift-fmt_port scan-shift-squilla_fmt
+reset-x: reset-x-fmt_port reset-x-squilla_fmt
+
+# failing cases
+# Each succeeds only when its check fails on the case's bad netlist, and for
+# the case's reason.
+sim_broken := $(SIM_OUT)/broken
+
+.PHONY: scan-shift-broken reset-x-broken sim-cases
+scan-shift-broken: scan-chains-fmt_port
+	@mkdir -p $(sim_broken)
+	@python3 tests/cases/scan_chain_swap.py $(SIM_OUT)/fmt_port/chain_members.txt $(NETLIST_fmt_port) \
+	  $(sim_broken)/fmt_port_swapped.v 5 40 120
+	@if $(call sim-run,fmt_port,scan_shift,$(sim_broken)/fmt_port_swapped.v,$(sim_broken),+chains=$(SIM_OUT)/fmt_port/chains.txt); then \
+	  echo "FAIL scan-shift-broken: the shift simulation passed a netlist with two scan inputs swapped"; exit 1; fi
+	@grep -q '^chain  5 .* FAIL' $(sim_broken)/scan_shift.log \
+	  && grep -q '^scan shift fmt_port: 16 chains, 1 failed' $(sim_broken)/scan_shift.log \
+	  || { echo "FAIL scan-shift-broken: the simulation did not fail on chain 5 alone"; exit 1; }
+	@echo "PASS scan-shift-broken: the shift simulation failed on chain 5, as it must"
+
+reset-x-broken:
+	@mkdir -p $(sim_broken)
+	@python3 tests/cases/reset_x_untied.py $(NETLIST_fmt_port) $(sim_broken)/fmt_port_untied.v cfg_err
+	@if $(call sim-run,fmt_port,reset_x,$(sim_broken)/fmt_port_untied.v,$(sim_broken)); then \
+	  echo "FAIL reset-x-broken: the reset simulation passed a netlist with the cfg_err flop out of reset"; exit 1; fi
+	@grep -q '^first unknown: cfg_err\[0\]' $(sim_broken)/reset_x.log \
+	  || { echo "FAIL reset-x-broken: the simulation did not fail on cfg_err"; exit 1; }
+	@echo "PASS reset-x-broken: the reset simulation failed on cfg_err, as it must"
+
+sim-cases: scan-shift-broken reset-x-broken

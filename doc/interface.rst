@@ -228,6 +228,32 @@ The top and each partition are joined by these ``core_clk`` signals, registered 
 
 The top's credit count is 0 after reset and while ``link_up`` is low. After ``link_up`` rises the partition returns 16 credits, one a cycle, and after that one credit for each word that the port takes from its FIFO. The top sends a word only while its count is above 0.
 
+Partition requests
+------------------
+
+The top reaches a partition's registers and tables over a request handshake on ``core_clk``. Every signal is registered at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Function
+   * - ``cfg_req``
+     - top to partition
+     - high from the start of a request until ``cfg_ack`` is seen high
+   * - ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_strb[3:0]``
+     - top to partition
+     - the request, held stable while ``cfg_req`` is high
+   * - ``cfg_ack``
+     - partition to top
+     - high from the answer until ``cfg_req`` is seen low
+   * - ``cfg_err``, ``cfg_rdata[31:0]``
+     - partition to top
+     - the answer, valid and stable while ``cfg_ack`` is high
+
+The handshake has four phases. ``cfg_ack`` rises together with a valid ``cfg_err`` and ``cfg_rdata``, and stays high until ``cfg_req`` has fallen. It then falls, and ``cfg_req`` rises again only after ``cfg_ack`` is low. A partition never raises ``cfg_ack`` while ``cfg_req`` is low. The number of cycles from a request to its answer, and from a ``SOFT_RESET`` write to the first training word, depend on the state of the clock gates and are not specified.
+
 Port partition registers
 ------------------------
 

@@ -24,7 +24,10 @@ endef
 # the stock flow runs on the router, whose .odb files no other tool reads, so
 # sign-off and the floorplan check get DEF
 PNR_EXE := /usr/local/bin/laypnr
-PNR_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# The tree builder spends skew on data paths unless a limit bounds it. 0.3 ns
+# is half the specification's skew within a domain.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)'
 PNR_THREADS := 4
 
 # $(call write-def,database,def)

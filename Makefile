@@ -38,6 +38,8 @@ ci_database_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.odb
 ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 
 include tools/flow.mk
+include tools/sim.mk
+include tools/measure.mk
 
 # content stamps
 # A stage's stamp holds the sums of its inputs and is rewritten only when they
@@ -79,9 +81,10 @@ settings = $(or $(settings_$1),$(eval settings_$1 := $(shell $(call orfs,$1,$(ad
 named_files = $(filter-out /%,$(patsubst $(CURDIR)/%,%,$(abspath $(subst $(comma), ,\
   $(foreach name,$2,$(patsubst $(name)=%,%,$(filter $(name)=%,$(call settings,$1))))))))
 
-# The settings and the scripts that no setting names, such as procedures that
-# hooks source, count for the floorplan, from which everything is redone.
-stage_files = $(if $(filter floorplan,$2),flow/$1/config.mk constraints/$1.sdc constraints/$1_shift.sdc \
+# The scripts that no setting names, such as procedures that hooks source,
+# count for the floorplan, from which everything is redone. The settings
+# count for every stage, since most of them steer one stage alone.
+stage_files = flow/$1/config.mk $(if $(filter floorplan,$2),constraints/$1.sdc constraints/$1_shift.sdc \
   $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*))) \
   $(call named_files,$1,$(hooks_$2))
 
@@ -158,7 +161,7 @@ ci:
 	@! grep -q '^FAIL' $(CI_OUT)/steps.txt
 
 design-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
 
 # macro placement and supply connections, on the floorplan, since global
 # placement still lets cells overlap and leaves new buffers off the grid
@@ -174,8 +177,26 @@ early-%: $$(early_input_$$*)
 floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 	$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) LAYOUT=$(abspath $<) run)
 
-# sign-off of both levels, the partition first
+# sign-off
+# The sign-off command runs on both levels, the partition first, and then the
+# project's own checks on the final layouts and netlists, each seen to fail on
+# a bad input by the *-cases targets. Every step runs, and the target fails
+# at the end if any step failed.
+SIGNOFF_OUT := $(BUILD)/signoff-steps
+SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
+  sim-cases measure-cases
+
 .PHONY: signoff
 signoff: final abstract
-	signoff run signoff/fmt_port.toml
-	signoff run signoff/squilla_fmt.toml
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_OUT)/steps.txt; \
+	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/steps.txt; fi; \
+	done
+	@cat $(SIGNOFF_OUT)/steps.txt
+	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/steps.txt) failed"
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/steps.txt
+
+signoff-%: $(BUILD)/%/6_final.def
+	signoff run signoff/$*.toml

@@ -584,7 +584,7 @@ proc check_scan { chains } {
   set wrong {}
   for {set k $chains} {[set bterm [$block findBTerm "scan_out\[$k\]"]] != "NULL"} {incr k} {
     set driver [driver_of [$bterm getNet]]
-    while { $driver != "NULL" && [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]] } {
+    while { $driver != "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]] } {
       set buffer [$driver getInst]
       set driver NULL
       foreach iterm [$buffer getITerms] {

@@ -28,16 +28,82 @@ proc place_root_gates { clocks } {
     }
 
     set x [expr { [$core xMin] + (($pin_x - [$core xMin]) / $site_width + 1) * $site_width }]
+    set roots {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { ![string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "CLK" } {
+      if { [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend roots $inst
+      }
+    }
+
+    # A divided clock leaves through a test bypass mux that the port drives.
+    # The mux and the divider register at its other input go beside the
+    # gates, so that the register's output net stays short: that net is the
+    # start of the divided tree, and the tree builder does not buffer it.
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![string match {sg13g2_mux2*} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A1" } {
         continue
       }
+      lappend roots $inst
+      set divider_net [[$inst findITerm A0] getNet]
+      foreach divider_iterm [$divider_net getITerms] {
+        if { [$divider_iterm isOutputSignal] } {
+          lappend roots [$divider_iterm getInst]
+        }
+      }
+    }
+
+    foreach inst $roots {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      utl::info FLW 930 "root gate [$inst getName] beside $clock"
+      utl::info FLW 930 "clock root cell [$inst getName] beside $clock"
       set x [expr { $x + [[$inst getMaster] getWidth] + $site_width }]
     }
   }
+}
+
+# The tree builder balances a divider register against the other registers
+# of its clock, so the divided tree would start where the others end. Each
+# register at a bypass mux that place_root_gates placed is clocked from the
+# net of the mux's clock input instead, the root of the tree, and the
+# divided tree then comes out level with the undivided one. The register's
+# other loads move behind a buffer, because the register's output is part of
+# the clock path, where hold repair adds nothing, and these loads are clocked
+# about a tree later.
+proc clock_dividers_to_root {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach mux [$block getInsts] {
+    if { ![string match {sg13g2_mux2*} [[$mux getMaster] getName]] || [$mux getPlacementStatus] != "FIRM" } {
+      continue
+    }
+    set root [[$mux findITerm A1] getNet]
+    set divided [[$mux findITerm A0] getNet]
+    foreach divider_iterm [$divided getITerms] {
+      if { [$divider_iterm isOutputSignal] } {
+        set divider [$divider_iterm getInst]
+      }
+    }
+    set clock_iterm [$divider findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $root
+    utl::info FLW 931 "[$divider getName] clocked from [$root getName]"
+
+    set buffer [odb::dbInst_create $block $master "[$divider getName]_loads"]
+    set loads [odb::dbNet_create $block "[$divided getName]_loads"]
+    foreach iterm [$divided getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getInst] != $mux } {
+        $iterm disconnect
+        $iterm connect $loads
+      }
+    }
+    [$buffer findITerm A] connect $divided
+    [$buffer findITerm X] connect $loads
+    $buffer setLocation {*}[$divider getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  global_connect
 }

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] cell_groups.tcl]
 set ::scan_flop_pattern {sg13g2_dfrbpq_*}
 set ::scan_master_name sg13g2_sdfrbpq_1
 set ::scan_chain_limit 500
+set ::scan_port_buffer sg13g2_buf_2
 
 # The scan flop has SCD and SCE beyond the plain flop's pins, so its master
 # cannot be swapped in place, and each flop is rebuilt under its own name
@@ -249,11 +250,22 @@ proc scan_connect_chain { block chain members pairs } {
   if { $in_term == "NULL" } {
     utl::error FLW 910 "scan: chain $chain has no scan_in port"
   }
-  set previous [$in_term getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_term connect $previous
+  set in_net [$in_term getNet]
+  if { $in_net == "NULL" } {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $in_net
   }
+
+  # the ports were buffered before the chains existed, so each chain port
+  # gets its own buffer beside its pin
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $previous
+  scan_place_beside_pin $block $buffer $in_term
+  $buffer setDoNotTouch 1
+
   foreach inst $members {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -274,5 +286,26 @@ proc scan_connect_chain { block chain members pairs } {
       odb::dbNet_destroy $out_net
     }
   }
-  $out_term connect $previous
+
+  # the last flop keeps its other loads
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $out_term connect $port_net
+  scan_place_beside_pin $block $buffer $out_term
+  $buffer setDoNotTouch 1
+}
+
+proc scan_place_beside_pin { block inst bterm } {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pin [$bterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set x [expr { max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth])) }]
+  set y [expr { max([$core yMin], min($y, [$core yMax] - $row_height)) }]
+  set y [expr { [$core yMin] + ($y - [$core yMin]) / $row_height * $row_height }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }

@@ -49,6 +49,23 @@ export GPL_TIMING_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# Repairs keep a fifth of each slew and load limit in hand, because the
+# flow's wire estimates read lower than sign-off's extraction (a 2.61 ns
+# slew against 2.51 at the top's slow corner, on a net that the flow had
+# passed).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# clock tree
+# The constraints are read again after the tree (LEVEL_SDC, since the flow
+# drops SDC_FILE by then), and timing is repaired once against them. The
+# hold margin covers the step from the flow's estimate to sign-off's
+# extraction at the fast corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -30,10 +30,13 @@ export CORNERS = slow fast
 # of top cells with the flops as scan flops, and the memories take 600,410 um2,
 # so the core outside the partitions needs (1.18 x 130,283 + 600,410) / 0.52
 # = 1.450 mm2. Five rows under the partitions hold the output buffers, and a
-# strip of 84 rows (317.52 um) over them makes up the rest: 407 rows,
-# 1538.46 um, 51.9% and an outline of 2.62:1.
-export DIE_AREA = 0 0 4048.32 1546.02
-export CORE_AREA = 4.8 3.78 4043.52 1542.24
+# strip of 84 rows over them gave 407 rows and 51.9% by that rule. The first
+# layout with the tree built against the re-read constraints grew the top's
+# cells by 45% (port, hold and tree buffers) and read 54.5% at the end, so
+# the strip has 89 rows (336.42 um): 412 rows, 1557.36 um, about 51.8% at
+# that growth, and an outline of 2.59:1.
+export DIE_AREA = 0 0 4048.32 1564.92
+export CORE_AREA = 4.8 3.78 4043.52 1561.14
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -49,6 +52,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Repairs keep a fifth of each slew and load limit in hand, because the
+# flow's wire estimates read lower than sign-off's extraction (a 2.61 ns
+# slew against 2.51 at the top's slow corner, on a net that the flow had
+# passed).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# clock tree
+# The constraints are read again after the tree (LEVEL_SDC, since the flow
+# drops SDC_FILE by then), and timing is repaired once against them. The
+# hold margin covers the step from the flow's estimate to sign-off's
+# extraction at the fast corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

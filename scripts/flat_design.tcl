@@ -1,0 +1,100 @@
+proc give_up { text } {
+  puts "FAIL  $::label: cannot run, $text"
+  exit 2
+}
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] == "" } {
+    give_up "$name is not given"
+  }
+  return $::env($name)
+}
+
+proc input_files { name } {
+  foreach file [setting $name] {
+    if { ![file readable $file] } {
+      give_up "$name file $file cannot be read"
+    }
+  }
+  return [setting $name]
+}
+
+# Reads both final netlists as one design, each partition instance with its
+# own parasitics, and the constraints of a mode with the tree propagated.
+proc read_flat_design {} {
+  # netlists
+  foreach library [concat [input_files CELL_LIBERTY] [input_files MACRO_LIBERTY]] {
+    read_liberty $library
+  }
+  read_verilog [input_files PORT_NETLIST]
+  read_verilog [input_files TOP_NETLIST]
+  if { [catch { link_design squilla_fmt } message] } {
+    give_up "the netlists do not link: $message"
+  }
+
+  set partitions {}
+  foreach cell [get_cells *] {
+    if { [get_property $cell ref_name] == "fmt_port" } {
+      if { [$cell is_leaf] || [$cell liberty_cell] != "NULL" } {
+        give_up "[get_full_name $cell] is linked to a library cell, not to the partition netlist"
+      }
+      lappend partitions $cell
+    }
+  }
+  if { [llength $partitions] != 4 } {
+    give_up "the top holds [llength $partitions] fmt_port instances, not 4"
+  }
+
+  # parasitics
+  set top_spef [input_files TOP_SPEF]
+  set port_spef [input_files PORT_SPEF]
+  if { [catch {
+    read_spef $top_spef
+    foreach cell $partitions {
+      read_spef -path [get_full_name $cell] $port_spef
+    }
+  } message] } {
+    give_up "parasitics: $message"
+  }
+
+  # Only a driver whose net has no load may stay without parasitics, such as
+  # the unused read data bits of the symbol tables.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+    give_up "the parasitic annotation report cannot be read"
+  }
+  set loaded 0
+  foreach line [split $annotation "\n"] {
+    if { ![regexp {^\s+(\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      give_up "the unannotated driver $name is not in the design"
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+        incr loaded
+        if { $loaded <= 10 } {
+          puts "no parasitics on the loaded net of $name"
+        }
+      }
+    }
+  }
+  puts "parasitics: $unannotated drivers without, $loaded of them with loads"
+  if { $loaded > 0 } {
+    give_up "$loaded loaded nets have no parasitics"
+  }
+
+  # constraints
+  # The SDC sets its port delays at the mean clock arrival of the built tree,
+  # which its helper measures only when told that the tree is built.
+  set ::clock_tree_built 1
+  if { [catch { read_sdc [input_files SDC] } message] } {
+    give_up "the constraints cannot be read: $message"
+  }
+  if { [llength [all_clocks]] == 0 } {
+    give_up "the constraints define no clock"
+  }
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+proc judge { ok text } {
+  incr ::judged
+  if { $ok } {
+    puts "$text  PASS"
+  } else {
+    puts "$text  FAIL"
+    incr ::misses
+  }
+}
+
+set misses 0
+set judged 0
+set label "idle power"
+set label "idle power, [setting RUN] run"
+set dump [input_files ACTIVITY]
+lassign [setting WINDOW] from_ns to_ns
+if { ![string is double -strict $from_ns] || ![string is double -strict $to_ns] || $to_ns <= $from_ns } {
+  give_up "the window '[setting WINDOW]' is not two times in ns"
+}
+read_flat_design
+
+# dump window
+# The dump must cover the bench's measured window exactly, or the activity
+# of a cut or shifted file would pass for that of the run.
+set channel [open $dump r]
+set header ""
+set first ""
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^#(\d+)} $line -> first] } {
+    break
+  }
+  if { [string length $header] < 4096 } {
+    append header " $line"
+  }
+}
+set size [file size $dump]
+seek $channel [expr { max(0, $size - 4096) }]
+set tail [read $channel]
+close $channel
+set units {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6}
+if { ![regexp {\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end} $header -> scale unit] || ![dict exists $units $unit] } {
+  give_up "the dump has no timescale"
+}
+set last ""
+foreach line [split $tail "\n"] {
+  regexp {^#(\d+)$} $line -> last
+}
+if { $first == "" || $last == "" } {
+  give_up "the dump has no time steps"
+}
+set step [expr { $scale * [dict get $units $unit] }]
+set first_ns [expr { $first * $step }]
+set last_ns [expr { $last * $step }]
+judge [expr { abs($first_ns - $from_ns) < 0.01 && abs($last_ns - $to_ns) < 0.01 }] \
+  [format "dump from %.3f to %.3f ns, window %.3f to %.3f ns" $first_ns $last_ns $from_ns $to_ns]
+
+# activity
+if { [catch { read_vcd -scope [setting SCOPE] $dump } message] } {
+  give_up "the dump cannot be read: $message"
+}
+with_output_to_variable annotation { report_activity_annotation }
+set total 0
+set annotated ""
+foreach line [split $annotation "\n"] {
+  if { [regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count] } {
+    incr total $count
+    if { $source == "vcd" } {
+      set annotated $count
+    }
+  }
+}
+if { $annotated == "" || $total == 0 } {
+  give_up "the activity annotation report cannot be read"
+}
+judge [expr { $annotated >= 0.95 * $total }] \
+  [format "activity from the dump on %d of %d pins (%.1f%%)" $annotated $total [expr { 100.0 * $annotated / $total }]]
+
+# Every clock that enters at a port must run at its constrained rate in
+# the dump, within 1%, since power scales with it.
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    if { ![$source is_top_level_port] } {
+      continue
+    }
+    set density [lindex [get_property $source activity] 0]
+    if { ![string is double -strict $density] } {
+      give_up "the activity of [get_full_name $source] cannot be read"
+    }
+    set rate_mhz [expr { $density / 2.0 / 1e6 }]
+    set constrained_mhz [expr { 1.0 / [$clock period] / 1e6 }]
+    judge [expr { abs($rate_mhz / $constrained_mhz - 1.0) <= 0.01 }] \
+      [format "%s runs at %.2f MHz in the dump, %.2f MHz constrained" [get_full_name $source] $rate_mhz $constrained_mhz]
+  }
+}
+
+# power
+report_power -digits 4
+set cell_liberty [file normalize [lindex [setting CELL_LIBERTY] 0]]
+foreach group {cells macros} {
+  set power($group) {0.0 0.0 0.0 0.0}
+}
+foreach instance [sta::network_leaf_instances] {
+  set cell [$instance liberty_cell]
+  if { $cell == "NULL" } {
+    give_up "[get_full_name $instance] has no Liberty cell"
+  }
+  set group macros
+  if { [file normalize [[$cell liberty_library] filename]] == $cell_liberty } {
+    set group cells
+  }
+  set power($group) [lmap sum $power($group) part [sta::instance_power $instance [sta::cmd_scene]] {
+    expr { $sum + $part }
+  }]
+}
+lassign [lmap part $power(cells) { expr { $part * 1e3 } }] internal switching leakage cells_mw
+set macros_mw [expr { [lindex $power(macros) 3] * 1e3 }]
+if { ![string is double -strict $cells_mw] || $cells_mw <= 0.0 } {
+  give_up "the standard-cell power '$cells_mw' cannot be used"
+}
+puts [format "standard-cell power %.3f mW: internal %.3f, switching %.3f, leakage %.3f (macros %.3f mW, left out)" \
+  $cells_mw $internal $switching $leakage $macros_mw]
+set result [open [setting RESULT] w]
+puts $result [format "standard_cell_mw %.6f" $cells_mw]
+close $result
+
+# idle against full load
+if { [info exists ::env(FULL_LOAD)] && $::env(FULL_LOAD) != "" } {
+  set limit [setting LIMIT]
+  if { ![string is double -strict $limit] } {
+    give_up "the limit '$limit' is not a number"
+  }
+  set channel [open [input_files FULL_LOAD] r]
+  set text [read $channel]
+  close $channel
+  if { ![regexp {standard_cell_mw\s+(\S+)} $text -> full_mw] || ![string is double -strict $full_mw] || $full_mw <= 0.0 } {
+    give_up "the full-load power cannot be read from [setting FULL_LOAD]"
+  }
+  set ratio [expr { $cells_mw / $full_mw }]
+  judge [expr { $ratio <= $limit }] [format "idle %.3f mW against full load %.3f mW is %.1f%%, limit %.1f%%" \
+    $cells_mw $full_mw [expr { 100.0 * $ratio }] [expr { 100.0 * $limit }]]
+}
+
+# Exit 1 is a miss, and 2 a run that could not judge.
+if { $misses > 0 } {
+  puts "FAIL  $label: $misses of $judged checks"
+  exit 1
+}
+puts "PASS  $label"
+exit 0

@@ -132,6 +132,9 @@ abstract-$1: $(views_$1)
 
 $(BUILD)/$1/%.def: $(BUILD)/$1/%.odb
 	$$(call write-def,$$<,$$@)
+
+# the final database comes with the GDS
+$(BUILD)/$1/6_final.odb: $(BUILD)/$1/6_final.gds ;
 endef
 
 views = $(addprefix $(BUILD)/$1/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)

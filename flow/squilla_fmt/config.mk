@@ -71,5 +71,6 @@ export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/partition_antennas.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

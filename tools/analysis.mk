@@ -1,0 +1,173 @@
+# flat timing and idle power of the final layouts
+
+ANALYSIS_OUT ?= $(BUILD)/analysis
+ANALYSIS_THREADS ?= 4
+ANALYSIS_PNR = $(PNR_EXE) -exit -no_init -threads $(ANALYSIS_THREADS)
+
+# final views, each overridable on its own
+FINAL_fmt_port ?= $(BUILD)/fmt_port
+FINAL_squilla_fmt ?= $(BUILD)/squilla_fmt
+NETLIST_fmt_port ?= $(FINAL_fmt_port)/6_final.v
+NETLIST_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.v
+SPEF_fmt_port ?= $(FINAL_fmt_port)/6_final.spef
+SPEF_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.spef
+
+# The flow extracts each level once, with the only RC model of the
+# platform's rules, so every corner reads that SPEF unless SPEF_LEVEL_CORNER
+# names another.
+corner_spef = $(or $(SPEF_$1_$2),$(SPEF_$1))
+
+# corners
+cell_corner_slow := slow_1p08V_125C
+cell_corner_typ := typ_1p20V_25C
+cell_corner_fast := fast_1p32V_m40C
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+analysis_macros = $(filter-out $(LEVELS),$(sort $(call json,fmt_port,macros) $(call json,squilla_fmt,macros)))
+cell_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(cell_corner_$1).lib
+macro_liberty = $(foreach macro,$(analysis_macros),$(PLATFORM_DIR)/lib/$(macro)_$(sram_corner_$1).lib)
+
+# $(call flat-inputs,corner,sdc,partition spef)
+flat-inputs = TOP_NETLIST=$(NETLIST_squilla_fmt) PORT_NETLIST=$(NETLIST_fmt_port) \
+  TOP_SPEF=$(call corner_spef,squilla_fmt,$1) PORT_SPEF=$(or $3,$(call corner_spef,fmt_port,$1)) \
+  CELL_LIBERTY="$(call cell_liberty,$1)" MACRO_LIBERTY="$(call macro_liberty,$1)" SDC=$2
+
+# the router's own messages, left out of what a session shows
+pnr_messages := -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' -e '^Annotated '
+
+# modes
+sdc_func := constraints/squilla_fmt.sdc
+sdc_shift := constraints/squilla_fmt_shift.sdc
+checks_func := setup hold recovery removal
+# Shift mode has no removal check, because the tester holds rst_n still
+# while it shifts and the shift constraints drop the hold side of rst_n.
+checks_shift := setup hold recovery
+
+flat_dir = $(ANALYSIS_OUT)/flat
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+# $(call flat-session,mode,corner,output stem,sdc,partition spef) leaves the exit status in $$status
+flat-session = mkdir -p $(dir $3); \
+  MODE=$1 CORNER=$2 CHECKS="$(checks_$1)" PATHS=$3.paths $(call flat-inputs,$2,$(or $4,$(sdc_$1)),$5) \
+  timeout 20m $(ANALYSIS_PNR) scripts/flat_timing.tcl > $3.log 2>&1; status=$$?; \
+  grep -v $(pnr_messages) $3.log; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS  flat timing' $3.log; then \
+    echo "FAIL  flat timing $1 $2: the log holds no verdict"; status=1; \
+  fi
+
+run_mode = $(word 1,$(subst -, ,$1))
+run_corner = $(word 2,$(subst -, ,$1))
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing:
+	@failed=0; \
+	$(foreach run,$(FLAT_RUNS),$(call flat-session,$(call run_mode,$(run)),$(call run_corner,$(run)),$(flat_dir)/$(run)); \
+	  [ $$status -eq 0 ] || failed=1;) \
+	grep -h -e '^PASS  flat timing' -e '^FAIL  flat timing' $(foreach run,$(FLAT_RUNS),$(flat_dir)/$(run).log); \
+	exit $$failed
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@$(call flat-session,$(call run_mode,$*),$(call run_corner,$*),$(flat_dir)/$*); exit $$status
+
+# idle power
+# The bench's idle and workload runs are simulated on the final netlists,
+# once to pass the bench and read its measured window, and once more to dump
+# every net of the design over that window.
+SIMULATOR ?= poppy
+PDK_ROOT ?= /opt/pdk
+# the specification's idle limit, standard cells against full load
+IDLE_LIMIT := 0.15
+
+power_dir = $(ANALYSIS_OUT)/power
+kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+bench_top = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+bench_files = $(filter %_pkg.sv,$(rtl_squilla_fmt)) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# The flops come from tb/cells, whose delays keep every update behind the
+# clock tree as in the timed layout. The kit's models, read as libraries,
+# give the other cells.
+cell_models = $(wildcard tb/cells/*.v) \
+  -v $(kit_models)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(kit_models)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(analysis_macros),$(kit_models)/sg13g2_sram/verilog/$(macro).v)
+sequential_cells = sed -En 's/^ *(sg13g2_(s?df|dl[hl])[a-z0-9_]*) .*/\1/p' $1 | sort -u
+
+# $(call simulate,run) with the run's own file list and build folder
+simulate = timeout 30m $(SIMULATOR) sim -f $(power_dir)/$1.f --top $(bench_top) --seed 1 -nospecify -DFUNCTIONAL \
+  --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --cache $(power_dir)/$1.cache +test=$1
+
+.PHONY: activity-idle activity-workload
+activity-idle activity-workload: activity-%:
+	@mkdir -p $(power_dir)
+	@for netlist in $(NETLIST_fmt_port) $(NETLIST_squilla_fmt); do \
+	  test -r $$netlist || { echo "FAIL  the $* run: $$netlist cannot be read"; exit 1; }; \
+	done
+	@for cell in $$($(call sequential_cells,$(NETLIST_fmt_port) $(NETLIST_squilla_fmt))); do \
+	  test -r tb/cells/$$cell.v || { echo "FAIL  the $* run: $$cell has no model in tb/cells and would race the clock tree"; exit 1; }; \
+	done
+	@printf '%s\n' $(cell_models) $(NETLIST_fmt_port) $(NETLIST_squilla_fmt) $(bench_files) > $(power_dir)/$*.f
+	$(call simulate,$*) > $(power_dir)/$*.bench.log 2>&1 || { tail -20 $(power_dir)/$*.bench.log; exit 1; }
+	@grep -q '^BENCH PASS' $(power_dir)/$*.bench.log || { echo "FAIL  the $* run of the final netlists does not pass the bench"; exit 1; }
+	@sed -n 's/^FIGURE $*_from_ns //p; s/^FIGURE $*_to_ns //p' $(power_dir)/$*.bench.log | tr '\n' ' ' > $(power_dir)/$*.window
+	@test "$$(wc -w < $(power_dir)/$*.window)" -eq 2 || { echo "FAIL  the $* run gives no measured window"; exit 1; }
+	$(call simulate,$*) tb/activity_window.sv +activity_vcd=$(power_dir)/$*.vcd \
+	  +activity_from_ns=$$(cut -d' ' -f1 $(power_dir)/$*.window) +activity_to_ns=$$(cut -d' ' -f2 $(power_dir)/$*.window) \
+	  > $(power_dir)/$*.dump.log 2>&1 || { tail -20 $(power_dir)/$*.dump.log; exit 1; }
+
+# $(call power-session,run,activity,window,extra settings) leaves the exit status in $$status
+power-session = RUN=$1 ACTIVITY=$2 WINDOW="$$(cat $3)" SCOPE=$(bench_top)/dut RESULT=$(power_dir)/$1.power $4 \
+  $(call flat-inputs,typ,$(sdc_func)) timeout 30m $(ANALYSIS_PNR) scripts/idle_power.tcl > $(power_dir)/$1.power.log 2>&1; \
+  status=$$?; \
+  grep -v $(pnr_messages) $(power_dir)/$1.power.log; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS  idle power' $(power_dir)/$1.power.log; then \
+    echo "FAIL  idle power, $1 run: the log holds no verdict"; status=1; \
+  fi
+
+.PHONY: idle-power
+idle-power: activity-workload activity-idle
+	@$(call power-session,workload,$(power_dir)/workload.vcd,$(power_dir)/workload.window); exit $$status
+	@$(call power-session,idle,$(power_dir)/idle.vcd,$(power_dir)/idle.window,\
+	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); exit $$status
+
+# checks seen to fail
+# Each case gives a check a bad input and passes only when the check fails
+# on it for the expected reason.
+case_dir = $(ANALYSIS_OUT)/cases
+
+# $(call expect-miss,exit status,log,line that names the miss,case)
+expect-miss = if [ $$status -eq $1 ] && grep -q $3 $2; then \
+    echo "PASS  $4 fails as it must"; \
+  else \
+    echo "FAIL  $4 was not caught (exit $$status)"; exit 1; \
+  fi
+
+.PHONY: analysis-cases flat-timing-case-hold flat-timing-case-spef idle-power-case-dump idle-power-case-limit
+analysis-cases: flat-timing-case-hold flat-timing-case-spef idle-power-case-dump idle-power-case-limit
+
+flat-timing-case-hold:
+	@mkdir -p $(case_dir)
+	@cat $(sdc_func) tests/cases/flat_timing_hold_margin.sdc > $(case_dir)/hold_margin.sdc
+	@$(call flat-session,func,fast,$(case_dir)/hold_margin,$(case_dir)/hold_margin.sdc); \
+	  $(call expect-miss,1,$(case_dir)/hold_margin.log,'^hold .*FAIL$$',flat timing with a hold margin past the layout)
+
+flat-timing-case-spef:
+	@mkdir -p $(case_dir)
+	@awk -f tests/cases/spef_drop_clock_nets.awk $(call corner_spef,fmt_port,slow) > $(case_dir)/no_clock_nets.spef
+	@$(call flat-session,func,slow,$(case_dir)/no_clock_nets,,$(case_dir)/no_clock_nets.spef); \
+	  $(call expect-miss,2,$(case_dir)/no_clock_nets.log,'loaded nets have no parasitics',flat timing without the partition clock nets)
+
+idle-power-case-dump: activity-workload activity-idle
+	@mkdir -p $(case_dir)
+	@awk -f tests/cases/cut_dump.awk $(power_dir)/idle.vcd $(power_dir)/idle.vcd > $(case_dir)/idle_cut.vcd
+	@$(call power-session,workload,$(power_dir)/workload.vcd,$(power_dir)/workload.window); exit $$status
+	@$(call power-session,cut,$(case_dir)/idle_cut.vcd,$(power_dir)/idle.window,\
+	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); \
+	  $(call expect-miss,1,$(power_dir)/cut.power.log,'^dump from .*FAIL$$',idle power from a dump cut short)
+
+idle-power-case-limit: activity-workload
+	@$(call power-session,workload,$(power_dir)/workload.vcd,$(power_dir)/workload.window); exit $$status
+	@$(call power-session,full,$(power_dir)/workload.vcd,$(power_dir)/workload.window,\
+	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); \
+	  $(call expect-miss,1,$(power_dir)/full.power.log,'^idle .* limit .*FAIL$$',idle power with the full-load activity)

@@ -70,6 +70,9 @@ proc read_flat_design {} {
     }
     set pin [get_pins -quiet $name]
     if { $pin == "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin == "" } {
       give_up "the unannotated driver $name is not in the design"
     }
     foreach net [get_nets -quiet -of_objects $pin] {

@@ -1,7 +1,7 @@
 Bench and mutants
 =================
 
-The top-level testbench (``tb/squilla_tb.sv`` with the scoreboard and the reference model) has nine runs, which take about 9 s of simulation together in Verilator. All nine pass on the RTL at commit 6ed887d, at both levels. ``signoff run signoff/squilla_fmt.toml --only design,bench`` gives 16 of 16 items and the same command on ``signoff/fmt_port.toml`` gives 13 of 13, with ``fmt_port`` tested where it stands in the top's bench. The RTL and the bench are those of commit 5d8781a.
+The top-level testbench (``tb/squilla_tb.sv`` with the scoreboard and the reference model) has nine runs, which take about 9 s of simulation together in Verilator. The RTL and the bench are those of commit 5d8781a, and all nine pass at commit b75a513 at both levels. ``signoff run signoff/squilla_fmt.toml --only design,bench`` gives 16 of 16 items and the same command on ``signoff/fmt_port.toml`` gives 13 of 13, with ``fmt_port`` tested where it stands in the top's bench.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The top-level testbench (``tb/squilla_tb.sv`` with the scoreboard and the refere
 Mutants
 -------
 
-The mutants were run at both levels on commit 6ed887d with ``--only mutants`` and 6 jobs.
+The mutants were run with ``--only mutants`` and 6 jobs, on commit f041cd4 for ``fmt_port`` and on commit b75a513 for ``squilla_fmt``. Both commits hold the RTL and the bench of 5d8781a, and the figures are those of the earlier run on commit 6ed887d.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ The mutants were run at both levels on commit 6ed887d with ``--only mutants`` an
      - 17 of 20 (bar 14), 1 set aside
      - open
 
+The partition's result, as sign-off prints it::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
 Every survivor of the partition was run again in all nine runs, and each output of the top was compared in every cycle with the unmutated design's. The four survivors that showed no difference were also run from two more seeds and random start states, again with no difference. No survivor changes the value of a serializer word, a register read or a response code. Four of them only move the cycle in which an access is answered or in which training starts after ``SOFT_RESET``. The interface manual gives no latency for either, so a test of those cycles would test the clock gating and not the interface, and none was added.
 
 .. list-table::
@@ -46,7 +51,7 @@ Every survivor of the partition was run again in all nine runs, and each output 
      - Why no test catches it
    * - 1, ``port_cfg.sv:355``, ``cfg_ack`` falls one cycle after it rises
      - partition accesses are answered one ``cfg_clk`` cycle sooner
-     - the bridge waits for the acknowledge to fall, which it now does at once, and the partition is idle again before the next request can reach it. The manual gives no access latency and does not describe the partition's request handshake
+     - it breaks the partition request handshake, which only a check at the partition's ports can see (below). At the top's ports only the access latency changes, and the manual leaves it free
    * - 4, ``root_gate_ctrl.sv:23``, core band hold count bit 1 inverted
      - the band gate stays open 10 cycles after its last wake instead of 8, so an access or a ``SOFT_RESET`` that comes in those two cycles starts one core cycle sooner
      - only latency and power change
@@ -69,7 +74,25 @@ Every survivor of the partition was run again in all nine runs, and each output 
      - none seen
      - a toggle left from before ``rst_n`` moves the stop detection by a synchronizer delay, inside the manual's band of 13 to 31 cycles
 
-Survivors 16 and 108 break the manual's rule that every register clears as its reset asserts, but neither register reaches a port. Survivor 1 breaks the four-phase handshake between the top's bridge and the partition, which only an assertion at that boundary can see, since the bench does not look inside the design. The partition's mutant row stays in ``signoff/pending`` with this figure.
+Survivors 4 and 25 change only latency and power. Survivor 98 keeps the port's lanes clocked in electrical idle, which the manual allows but does not require. Survivors 8 and 107 change nothing at any port. Survivors 16 and 108 break the manual's rule that every register clears as its reset asserts, but neither register reaches a port, so a check of them would test the implementation and not the interface.
+
+The partition request handshake
+-------------------------------
+
+Survivor 1 breaks the rule of the interface manual (Partition requests) that ``cfg_ack`` stays high until ``cfg_req`` has fallen. The top's bridge takes the early fall as the end of the access, so the top's ports show only a shorter access.
+
+A monitor of that handshake at the ``cfg_*`` ports of every partition was written from the manual's rules and tried on a copy of the repository. In every ``core_clk`` cycle of every run it checks that:
+
+* ``cfg_ack`` rises only while ``cfg_req`` is high, and falls only after ``cfg_req`` has fallen,
+* ``cfg_req`` rises only while ``cfg_ack`` is low, and falls only after ``cfg_ack`` was seen high,
+* the request fields are stable while ``cfg_req`` is high, and the answer is stable while ``cfg_ack`` is high,
+* both are low while ``rst_n`` is asserted.
+
+Each check was seen to fail on a changed copy of the RTL, and all nine runs passed with the monitor on the unchanged RTL. It catches survivor 1 in the ``idle`` run, which brings the partition to 26 of 30. Sign-off's design check refuses such a bench at both levels, because it names signals inside ``dut``::
+
+   fail bench/inside: 32 places where the bench reaches inside the design: tb/squilla_tb.sv:2225 dut.u_port0, ...
+
+The bench therefore does not carry the monitor, and survivor 1 stays. An assertion in the partition's RTL would not catch it either, because sign-off simulates each mutant as Yosys reads the RTL, without its assertions. The partition's mutant row stays in ``signoff/pending`` with the figure above.
 
 The survivors at the top, and why no port shows them:
 

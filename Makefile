@@ -40,6 +40,7 @@ ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 include tools/flow.mk
 include tools/sim.mk
 include tools/measure.mk
+include tools/analysis.mk
 
 # content stamps
 # A stage's stamp holds the sums of its inputs and is rewritten only when they
@@ -145,6 +146,20 @@ $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
+# layout pictures of the final layouts, for runs/ and the README
+picture_lefs_fmt_port := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+picture_lefs_squilla_fmt := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/fmt_port/fmt_port.lef
+picture_resolution_fmt_port := 1.2
+picture_resolution_squilla_fmt := 3.5
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_LEFS="$(picture_lefs_$*)" LAYOUT_PNG=$@ \
+	  LAYOUT_RESOLUTION=$(picture_resolution_$*) openroad -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
+
 # CI
 # Each step runs on its own, so that one failure still lets the others report.
 CI_OUT := $(BUILD)/ci
@@ -187,7 +202,7 @@ floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 # at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  sim-cases measure-cases
+  flat-timing idle-power sim-cases measure-cases analysis-cases
 
 .PHONY: signoff
 signoff: final abstract

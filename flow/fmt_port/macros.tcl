@@ -32,9 +32,10 @@ set table_master [[dict get $tables 0] getMaster]
 set table_width [$table_master getWidth]
 set table_height [$table_master getHeight]
 
-# A stack pitch of 30 rows leaves a channel of 113.4 - 64.36 = 49.04 um
-# below each table, above the 40 um that failed global route in this kit.
-set pitch [expr { 30 * $row_height }]
+# A stack pitch of 32 rows leaves a channel of 120.96 - 64.36 = 56.6 um
+# below each table. 40 um has failed global route in this kit, and 49 um
+# still left an overflow of 82 tracks under a table's pins.
+set pitch [expr { 32 * $row_height }]
 set table_left [expr { [$core xMin] + (([$core dx] - $table_width) / 2 / $site_width) * $site_width }]
 set table_right [expr { $table_left + $table_width }]
 

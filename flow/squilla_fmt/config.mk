@@ -72,5 +72,6 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/partition_antennas.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

@@ -28,7 +28,8 @@ PNR_EXE := /usr/local/bin/laypnr
 # is half the specification's skew within a domain.
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
 PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)'
-PNR_THREADS := 4
+# the layouts of the recorded runs were made with 8 threads
+PNR_THREADS := 8
 
 # $(call write-def,database,def)
 define write-def

@@ -149,7 +149,7 @@ $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $
 # layout pictures of the final layouts, for runs/ and the README
 picture_lefs_fmt_port := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 picture_lefs_squilla_fmt := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/fmt_port/fmt_port.lef
-picture_resolution_fmt_port := 1.2
+picture_resolution_fmt_port := 2.0
 picture_resolution_squilla_fmt := 3.5
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def

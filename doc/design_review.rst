@@ -1,7 +1,7 @@
 Squilla-FMT design review
 =========================
 
-The architecture of Squilla-FMT was checked before design work by working concrete cases through it. The cases covered area and pins against the floorplan, timing budgets across boundaries and corners, the clocking and power structure, and the hazards of the design itself. Each row below is a case that failed, with its fix as it now stands in *Squilla-FMT specification* and the test or run that covers it. A finding stays open until that test or run exists and passes. Status is as of the bench at commit af846dd and the layout runs P1 and T3.
+The architecture of Squilla-FMT was checked before design work by working concrete cases through it. The cases covered area and pins against the floorplan, timing budgets across boundaries and corners, the clocking and power structure, and the hazards of the design itself. Each row below is a case that failed, with its fix as it now stands in *Squilla-FMT specification* and the test or run that covers it. A finding stays open until that test or run exists and passes. Status is as of the bench at commit 5d8781a, the layout runs P2 and T5 and their sign-off runs S3 and S4.
 
 Findings on the architecture
 ----------------------------
@@ -39,19 +39,19 @@ Findings on the architecture
      - high
      - ``cfg_clk_phase`` takes the stream's 3.9 ns budget against ``core_clk`` and is driven by a register beside its pin.
      - top sign-off, sdc (port budgets) and slack setup/func at the slow corner
-     - open, early sign-off only
+     - closed, setup met at the slow corner in run S4
    * - DR-5
      - With only the port trees gated, 6,700 to 7,400 of the 26,000 flops stay clocked in idle. That is about 16% of full load against 15%, with the FIFO storage alone near 9%.
      - medium
      - A write-enable clock gate on each FIFO entry, and root gates on each partition's ``core_clk`` band, each context with its capture and link registers, the stream loader and the ``cfg_clk`` logic.
-     - ``scripts/idle_power.tcl`` with the activity of ``+test=idle`` and ``+test=workload``, at placement and on the routed layout
-     - open, script not written
+     - ``scripts/idle_power.tcl`` with the activity of ``+test=idle`` and ``+test=workload`` on the final netlists
+     - closed, idle 3.6% of full load (runs P2, T5)
    * - DR-6
      - A partition sized at 52% from its synthesized area reads 57 to 59% once the tree and repairs are added, and its outline would have to move after the first full pass.
      - medium
      - Utilization is counted on the final layout, and a core is sized as (1.18 x synthesized cell area + macro area) / 0.52, about 980 x 1,550 um per partition and 4,030 x 2,010 um for the die.
-     - ``scripts/check_floorplan.tcl`` on the placed and final layouts of both levels
-     - open, 54.7% at the top
+     - ``scripts/check_outline.tcl`` on the final layouts, and ``scripts/check_floorplan.tcl`` on the placed partition
+     - closed, 51.1% in the partition and 53.1% at the top (runs P2, T5)
    * - DR-7
      - The two words of a table entry went into the table in separate cycles, up to a skip interval apart. A change from data 0x1C to K28.5 could then send D28.5 in between.
      - low
@@ -74,14 +74,14 @@ Findings on the architecture
      - An early clock of 0.5 ns on the vector memories used most of the 0.6 ns skew limit, although the read path has about 1.2 ns of slack without it.
      - low
      - No early clock. The macros are clocked with their capture registers and count in the skew.
-     - top sign-off, slack setup/func at the slow corner, and ``scripts/skew.tcl``
-     - open, skew not measured
+     - top sign-off, slack setup/func at the slow corner, and ``scripts/clock_report.tcl``
+     - closed, ``core_clk`` skew 0.30 ns with the memories' clock pins (run T5)
    * - DR-11
      - The table stack had 30 um channels, narrower than the 40 um that has already failed global route in this kit, and about 330 signals must pass the stack.
      - low
      - Channels of at least 40 um, set with margin at placement, and side channels of at least 90 um.
      - global route of ``fmt_port`` without overflow, and ``scripts/check_floorplan.tcl`` for the channel widths
-     - open, 49 um channels but an overflow of 138 at global route (run P1)
+     - closed, 56.6 um channels and no overflow (run P2)
 
 Findings on the soft reset and clock-stop rules
 -----------------------------------------------

@@ -523,16 +523,16 @@ Targets and where they are measured
      - sign-off at each level
    * - 4.6 Gb/s per lane
      - sign-off goal of the top, from the ``lane_gbps`` figure of ``+test=workload``
-   * - skew (macro clock pins included) and insertion delay
-     - ``scripts/skew.tcl`` on the final layouts
+   * - skew (macro clock pins included), insertion delay and clock slew
+     - ``scripts/clock_report.tcl`` on the final layouts (``make clock-reports``)
    * - utilization and channel width
-     - ``scripts/utilization.tcl`` on the placed and final layouts, and ``scripts/check_floorplan.tcl`` on the placed design in CI
+     - ``scripts/check_outline.tcl`` on the final layouts (``make outlines``), and ``scripts/check_floorplan.tcl`` on the placed partition in CI
    * - idle power at most 15% of full load
-     - ``scripts/idle_power.tcl``, from the activity of ``+test=idle`` and ``+test=workload``
+     - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` (``make idle-power``)
    * - first training word within 12 edges of a restart at 79 UI
-     - ``+test=restart`` of the testbench, both codings
+     - ``+test=restart`` of the testbench, both codings, in the sign-off command's bench check
    * - scan shift through every chain, no unknown control output after reset
-     - the scan shift simulation and the four-state simulation
+     - the scan shift simulation and the four-state simulation of the final netlists (``make scan-shift reset-x``)
 
 RTL freeze
 ----------

@@ -83,9 +83,10 @@ named_files = $(filter-out /%,$(patsubst $(CURDIR)/%,%,$(abspath $(subst $(comma
   $(foreach name,$2,$(patsubst $(name)=%,%,$(filter $(name)=%,$(call settings,$1))))))))
 
 # The scripts that no setting names, such as procedures that hooks source,
-# count for the floorplan, from which everything is redone. The settings
-# count for every stage, since most of them steer one stage alone.
-stage_files = flow/$1/config.mk $(if $(filter floorplan,$2),constraints/$1.sdc constraints/$1_shift.sdc \
+# count for the floorplan, from which everything is redone. The settings,
+# the level's and the tools', count for every stage, since most of them
+# steer one stage alone.
+stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),constraints/$1.sdc constraints/$1_shift.sdc \
   $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*))) \
   $(call named_files,$1,$(hooks_$2))
 

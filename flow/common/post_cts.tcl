@@ -12,7 +12,17 @@ foreach clock [all_clocks] {
 }
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# the tools' own settings that follow the constraints
+if { [info exists ::env(POST_SDC_TCL)] } {
+  source $::env(POST_SDC_TCL)
+}
 estimate_parasitics -placement
+
+# Long nets are cut by repeaters every 400 um. The routes of such nets go
+# round and read far slower at sign-off than the estimate (a 2 mm net of
+# 0.49 pF from one driver, 0.8 ns worse than the flow's figure).
+repair_design -max_wire_length 400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

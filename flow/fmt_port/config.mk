@@ -65,6 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# the same margins for the repair on the routed layout, under names that
+# the flow keeps through routing
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # routing
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl

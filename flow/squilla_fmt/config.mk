@@ -70,8 +70,18 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
+# The sign-off timer reads the top's long nets up to 0.8 ns slower than the
+# router does (a 2 mm net of 0.49 pF from a partition output, weak cells on
+# 100 to 200 fF), so setup repair keeps 0.5 ns in hand here.
+export SETUP_SLACK_MARGIN = 0.5
+
+# the same margins for the repair on the routed layout, under names that
+# the flow keeps through routing
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

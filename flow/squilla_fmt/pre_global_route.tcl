@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] memory_buffers.tcl]
+source [file join [file dirname [info script]] partition_antennas.tcl]

@@ -447,14 +447,14 @@ The first synthesis and layout replaced them. A partition synthesizes to 514,321
      - 19,595, 514,321 um2
      - 980.16 x 1,194.48 um
      - 989.76 x 1,202.04 um
-     - 50.2% placed, 51.7% final
+     - 51.1% final (run P2)
    * - ``squilla_fmt``
      - 5,716
-     - 4,038.72 x 1,538.46 um
-     - 4,048.32 x 1,546.02 um
-     - 53.1% placed, 54.7% final
+     - 4,038.72 x 1,557.36 um
+     - 4,048.32 x 1,564.92 um
+     - 53.1% final (run T5)
 
-The die is 2.62:1, not about 2:1. Its width is set by the 784 um tables with their 90 um side channels, four partitions wide, and its height by the partitions' area at 52%. A 2:1 outline at the same width would need about 500 um more height, which only lower utilization could fill. The top's 54.7% on the final layout is over the limit, because repair added buffers on the paths that missed setup after the clock tree (run T3).
+The top's cells grew by about 45% from synthesis to the final layout (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule. Its strip over the partitions was therefore grown from 84 to 89 rows after the first layouts read 54.5 to 54.7% (run T5). The die is 2.59:1, not about 2:1. Its width is set by the 784 um tables with their 90 um side channels, four partitions wide, and its height by the partitions' area at 52%. A 2:1 outline at the same width would need about 460 um more height, which only lower utilization could fill.
 
 Placement
 ~~~~~~~~~
@@ -537,4 +537,22 @@ Targets and where they are measured
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Until it is, the sizes in this manual are the first estimate, and the outlines are not part of the sign-off limits.
+The RTL is frozen at commit 5d8781a, the RTL of the layouts P2 and T5 and of their sign-off runs S3 and S4. Those runs called for no RTL change: every miss of the first full pass was met in the flow or the floorplan. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+
+The outlines join the limits with the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Utilization, final layout
+   * - ``fmt_port``
+     - 980.16 x 1,194.48, at (4.80, 3.78)
+     - 989.76 x 1,202.04
+     - 51.1%
+   * - ``squilla_fmt``
+     - 4,038.72 x 1,557.36, at (4.80, 3.78)
+     - 4,048.32 x 1,564.92
+     - 53.1%, outside the partitions

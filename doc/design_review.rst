@@ -51,7 +51,7 @@ Findings on the architecture
      - medium
      - Utilization is counted on the final layout, and a core is sized as (1.18 x synthesized cell area + macro area) / 0.52, about 980 x 1,550 um per partition and 4,030 x 2,010 um for the die.
      - ``scripts/check_outline.tcl`` on the final layouts, and ``scripts/check_floorplan.tcl`` on the placed partition
-     - closed, 51.1% in the partition and 53.1% at the top (runs P2, T5)
+     - closed, 51.5% in the partition and 53.5% at the top (runs P2, T5)
    * - DR-7
      - The two words of a table entry went into the table in separate cycles, up to a skip interval apart. A change from data 0x1C to K28.5 could then send D28.5 in between.
      - low
@@ -75,7 +75,7 @@ Findings on the architecture
      - low
      - No early clock. The macros are clocked with their capture registers and count in the skew.
      - top sign-off, slack setup/func at the slow corner, and ``scripts/clock_report.tcl``
-     - closed, ``core_clk`` skew 0.30 ns with the memories' clock pins (run T5)
+     - closed, ``core_clk`` skew 0.26 ns with the memories' clock pins (run T5)
    * - DR-11
      - The table stack had 30 um channels, narrower than the 40 um that has already failed global route in this kit, and about 330 signals must pass the stack.
      - low

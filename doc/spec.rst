@@ -447,12 +447,12 @@ The first synthesis and layout replaced them. A partition synthesizes to 514,321
      - 19,595, 514,321 um2
      - 980.16 x 1,194.48 um
      - 989.76 x 1,202.04 um
-     - 51.1% final (run P2)
+     - 51.5% final (run P2)
    * - ``squilla_fmt``
      - 5,716
      - 4,038.72 x 1,557.36 um
      - 4,048.32 x 1,564.92 um
-     - 53.1% final (run T5)
+     - 53.5% final (run T5)
 
 The top's cells grew by about 45% from synthesis to the final layout (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule. Its strip over the partitions was therefore grown from 84 to 89 rows after the first layouts read 54.5 to 54.7% (run T5). The die is 2.59:1, not about 2:1. Its width is set by the 784 um tables with their 90 um side channels, four partitions wide, and its height by the partitions' area at 52%. A 2:1 outline at the same width would need about 460 um more height, which only lower utilization could fill.
 
@@ -551,8 +551,8 @@ The outlines join the limits with the freeze.
    * - ``fmt_port``
      - 980.16 x 1,194.48, at (4.80, 3.78)
      - 989.76 x 1,202.04
-     - 51.1%
+     - 51.5%
    * - ``squilla_fmt``
      - 4,038.72 x 1,557.36, at (4.80, 3.78)
      - 4,048.32 x 1,564.92
-     - 53.1%, outside the partitions
+     - 53.5%, outside the partitions

@@ -137,7 +137,7 @@ Other changes
 
 - Chain ports: the flow buffers the ports before the chains are stitched, so the stitch now places a buffer beside each chain's input and output pin.
 - Slew: T5d had a 2.611 ns slew at the slow corner, over the 2.507 ns limit, on a net that the flow had passed by its own estimate. Repairs now keep 20% of slew and load limits in hand.
-- Utilization: T5a read 54.5% at the top. The top's strip has 89 rows instead of 84, and the final layout reads 53.13% with the antenna diodes.
+- Utilization: T5a read 54.5% at the top. The top's strip has 89 rows instead of 84, and the final layout reads 53.50% with the antenna diodes and the memory address buffers.
 - Antenna diodes: 3,420 diodes at the partitions' nets, placed before the top's global route, because the partition's abstract carries no antenna values.
 - Stage stamps now count the level's settings at every stage. Before, a setting of a later stage (the slew margin) left the stamps unchanged and the stage was not redone.
 

@@ -191,4 +191,6 @@ The top's constraints time a partition's chain inputs against both of the partit
 
 The idle-power figures cover the bench's 8 us window of sustained traffic in the workload run. The sign-off command's power figure averages its whole workload run, which is mostly loading and training, and counts each flop's default clock-pin table on top of its state's table, so the two are not comparable in absolute terms. The flat timing reads the flow's nominal parasitics at both corners, and its netlists leave out the antenna diodes, whose loads are about 1 fF each.
 
+``make signoff`` from a clean clone of commit 3a3834f rebuilt both levels and gave the same verdicts and figures (the sign-off command's record check passed at both levels, flat timing read -0.149 ns, idle power 3.6%), 10 of 11 steps passed, in 46 minutes.
+
 Not run: the kit's antenna deck in its stricter form on the merged top GDS.

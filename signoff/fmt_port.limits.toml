@@ -24,3 +24,8 @@ name = "*"
 modes = ["func"]
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.261]
+
+# outline at 52% utilization, counted with two points below it
+[[goal]]
+figure = "die_area_um2"
+max = 1240000

@@ -61,3 +61,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_gbps"
 min = 4.6
+
+# first training word on the restarted lanes within 12 port-clock cycles, from the restart run
+[[goal]]
+figure = "bench_restart_edges_max"
+max = 12
+
+# outline at 52% utilization, counted with two points below it
+[[goal]]
+figure = "die_area_um2"
+max = 6600000

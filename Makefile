@@ -161,6 +161,211 @@ $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
 
+# hand-off views
+# The views of both levels go to build/handoff/LEVEL with a manifest, and
+# handoff-check reads each one back with the tools that chip integration
+# uses. The partition's LEF and Liberty are those that the top was built
+# and signed off with, so they are copied and not written again.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off reads one extraction at every corner and scales its capacitance
+# by the SPEF's unit, 12% up at the slow corner and 12% down at the fast one.
+handoff_c_unit_slow := 1.12
+handoff_c_unit_typ := 1
+handoff_c_unit_fast := 0.88
+
+handoff_cell_corner_slow := slow_1p08V_125C
+handoff_cell_corner_typ := typ_1p20V_25C
+handoff_cell_corner_fast := fast_1p32V_m40C
+handoff_sram_corner_slow := slow_1p08V_125C
+handoff_sram_corner_typ := typ_1p20V_25C
+handoff_sram_corner_fast := fast_1p32V_m55C
+
+# Timing views are written from the functional constraints without drivers
+# and case analysis: the driving cell would count into every arc, and the
+# user times both modes on the same views.
+handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc
+
+handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# pin groups of the outline tables
+handoff_pin_groups_fmt_port := core_clk port_clk rst_n test_mode scan_en 'link_*' 'cfg_*' 'scan_in*' 'scan_out*' \
+  'ser_data*' 'ser_mask*'
+handoff_pin_groups_squilla_fmt := core_clk 'port_clk*' rst_n test_mode scan_en 's_axi_*' 'vec_*' cfg_clk_phase \
+  'scan_in*' 'scan_out*' 'ser0_*' 'ser1_*' 'ser2_*' 'ser3_*'
+
+define handoff-level
+$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_func.sdc: constraints/$1.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_shift.sdc: constraints/$1_shift.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).spef): $(HANDOFF)/$1/$1_%.spef: $(HANDOFF_WORK)/$1/extracted.spef
+	@mkdir -p $$(@D)
+	@grep -q '^\*C_UNIT 1 PF$$$$' $$< || { echo "FAIL  $$< gives no capacitance unit of 1 PF"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$$$/s//*C_UNIT $$(handoff_c_unit_$$*) PF/' $$< > $$@
+
+$(HANDOFF)/$1/$1_pins.rst: $(HANDOFF)/$1/$1.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $$< $(handoff_pin_groups_$1) > $$@
+
+.PHONY: handoff-$1
+handoff-$1: $(call handoff_files,$1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff-level,$(level))))
+
+$(addprefix $(HANDOFF)/fmt_port/,$(notdir $(views_fmt_port))): $(HANDOFF)/fmt_port/%: $(BUILD)/fmt_port/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+include tools/handoff.mk
+
+$(HANDOFF)/manifest.csv: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(LEVELS) > $(HANDOFF_WORK)/manifest.csv
+	mv $(HANDOFF_WORK)/manifest.csv $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.csv
+
+# read-back of the views
+# Each view is read once by the tool that will use it: LEF and Liberty by
+# the timer with a netlist that places the block (the top's own netlist for
+# the partition, two copies on a chip netlist for the top), each SDC against
+# the level's netlist, each SPEF by the timer with the netlist that holds the
+# physical cells, whose antenna diodes it names, and the GDS by KLayout.
+HANDOFF_CHECK_OUT := $(BUILD)/handoff-check
+handoff_timer = timeout 20m openroad -exit -no_init scripts/handoff_check.tcl
+PLATFORM_GDS_ALLOW_EMPTY = $(shell printf 'include $(PLATFORM_DIR)/config.mk\n$$(info $$(GDS_ALLOW_EMPTY))\nprint:;@:\n' | \
+  MAKEFLAGS= $(MAKE) -s --no-print-directory -f - PLATFORM_DIR=$(PLATFORM_DIR) print)
+
+handoff_macros = $(filter-out $(LEVELS),$(call json,$1,macros))
+handoff_partitions = $(filter $(LEVELS),$(call json,$1,macros))
+handoff_kit_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(handoff_macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+handoff_kit_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cell_corner_$2).lib \
+  $(foreach macro,$(handoff_macros),$(PLATFORM_DIR)/lib/$(macro)_$(handoff_sram_corner_$2).lib)
+handoff_cell_lefs = $(handoff_kit_lefs) $(foreach partition,$(handoff_partitions),$(HANDOFF)/$(partition)/$(partition).lef)
+handoff_cell_liberty = $(handoff_kit_liberty) \
+  $(foreach partition,$(handoff_partitions),$(HANDOFF)/$(partition)/$(partition)_$2.lib)
+
+# The partition is read in the top's netlist under the top's constraints,
+# and the top in a chip netlist of two copies, clocked at its clock pins.
+handoff_user_fmt_port = USER_NETLIST=$(HANDOFF)/squilla_fmt/squilla_fmt.v USER_TOP=squilla_fmt \
+  USER_SDC=constraints/squilla_fmt.sdc CELL_LEFS="$(call handoff_kit_lefs,squilla_fmt)" \
+  CELL_LIBERTY="$(call handoff_kit_liberty,squilla_fmt,$2)"
+handoff_user_squilla_fmt = USER_NETLIST=$(HANDOFF_CHECK_OUT)/squilla_fmt/squilla_fmt_chip.v USER_TOP=squilla_fmt_chip \
+  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+  CELL_LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cell_corner_$2).lib"
+
+# $(call handoff-views,level,corner,liberty,lef,log)
+handoff-views = CHECK=views BLOCK=$1 CORNER=$2 BLOCK_LIBERTY=$3 BLOCK_LEF=$4 PORTS=$(HANDOFF_CHECK_OUT)/$1/$1.ports \
+  PERIOD=8.695 $(handoff_user_$1) $(handoff_timer) > $5 2>&1
+# $(call handoff-constraints,level,sdc,log)
+handoff-constraints = CHECK=constraints NETLIST=$(HANDOFF)/$1/$1.v TOP=$1 SDC=$2 \
+  CELL_LEFS="$(call handoff_cell_lefs,$1)" CELL_LIBERTY="$(call handoff_cell_liberty,$1,slow)" $(handoff_timer) > $3 2>&1
+# $(call handoff-parasitics,level,corner,spef,log)
+handoff-parasitics = CHECK=parasitics NETLIST=$(HANDOFF)/$1/$1_physical.v TOP=$1 CORNER=$2 SPEF=$3 \
+  C_UNIT=$(handoff_c_unit_$2) CELL_LEFS="$(call handoff_cell_lefs,$1)" CELL_LIBERTY="$(call handoff_cell_liberty,$1,$2)" \
+  $(handoff_timer) > $4 2>&1
+# $(call handoff-gds,level,gds,lef,log)
+handoff-gds = $(PYTHON_EXE) scripts/handoff_gds.py $2 $3 '$(PLATFORM_GDS_ALLOW_EMPTY)' \
+  $(call handoff_macros,$1) $(call handoff_partitions,$1) > $4 2>&1
+
+# $(call handoff-ports,level) lists the netlist's ports, and writes the chip netlist of the
+# level that holds the partitions
+handoff-ports = mkdir -p $(HANDOFF_CHECK_OUT)/$1 && python3 scripts/verilog_ports.py $(HANDOFF)/$1/$1.v $1 \
+  $(HANDOFF_CHECK_OUT)/$1/$1.ports $(if $(call handoff_partitions,$1),$(HANDOFF_CHECK_OUT)/$1/$1_chip.v 2)
+
+# $(call handoff-show,log) prints a session's verdicts and leaves its exit status in $$status
+handoff-show = status=$$?; grep -E '^(PASS|FAIL)' $1; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS' $1; then echo "FAIL  $1 holds no verdict"; status=1; fi; \
+  [ $$status -eq 0 ] || failed=1
+
+define handoff-check-level
+.PHONY: handoff-check-$1
+handoff-check-$1: handoff
+	@$$(call handoff-ports,$1)
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "views $1 $(corner)"; \
+	  $$(call handoff-views,$1,$(corner),$(HANDOFF)/$1/$1_$(corner).lib,$(HANDOFF)/$1/$1.lef,$(HANDOFF_CHECK_OUT)/$1/views_$(corner).log); \
+	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/views_$(corner).log);) \
+	$(foreach mode,$(HANDOFF_MODES),echo "constraints $1 $(mode)"; \
+	  $$(call handoff-constraints,$1,$(HANDOFF)/$1/$1_$(mode).sdc,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode).log); \
+	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode).log);) \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "parasitics $1 $(corner)"; \
+	  $$(call handoff-parasitics,$1,$(corner),$(HANDOFF)/$1/$1_$(corner).spef,$(HANDOFF_CHECK_OUT)/$1/parasitics_$(corner).log); \
+	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/parasitics_$(corner).log);) \
+	echo "GDS $1"; \
+	$$(call handoff-gds,$1,$(HANDOFF)/$1/$1.gds,$(HANDOFF)/$1/$1.lef,$(HANDOFF_CHECK_OUT)/$1/gds.log); \
+	$$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/gds.log); \
+	exit $$$$failed
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff-check-level,$(level))))
+
+.PHONY: handoff-check
+handoff-check: $(addprefix handoff-check-,$(LEVELS))
+
+# failing cases
+# Each case hands one check a bad view and passes only when the check ends
+# with exit code 1 and names the fault.
+handoff_case_dir = $(HANDOFF_CHECK_OUT)/cases
+HANDOFF_CASES := handoff-case-liberty-pin handoff-case-sdc-port handoff-case-spef-nets handoff-case-spef-corner \
+  handoff-case-lef-size
+
+# $(call handoff-expect,log,pattern,case)
+handoff-expect = status=$$?; if [ $$status -eq 1 ] && grep -q -e $2 $1; then \
+    grep -e '^FAIL' $1; echo "PASS  $3: the read-back fails as it must"; \
+  else \
+    grep -E '^(PASS|FAIL)' $1; echo "FAIL  $3: the read-back ended with $$status, not with 1 and $2"; exit 1; \
+  fi
+
+.PHONY: handoff-cases $(HANDOFF_CASES)
+handoff-cases: $(HANDOFF_CASES)
+
+handoff-case-liberty-pin: handoff
+	@mkdir -p $(handoff_case_dir)
+	@$(call handoff-ports,fmt_port)
+	@awk -v pin=link_up -f tests/cases/liberty_rename_pin.awk $(HANDOFF)/fmt_port/fmt_port_slow.lib \
+	  > $(handoff_case_dir)/fmt_port_slow.lib
+	@$(call handoff-views,fmt_port,slow,$(handoff_case_dir)/fmt_port_slow.lib,$(HANDOFF)/fmt_port/fmt_port.lef,\
+	  $(handoff_case_dir)/liberty_pin.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/liberty_pin.log,'^FAIL  every port of the netlist is in the Liberty',Liberty pin renamed)
+
+handoff-case-sdc-port: handoff
+	@mkdir -p $(handoff_case_dir)
+	@cat $(HANDOFF)/squilla_fmt/squilla_fmt_func.sdc tests/cases/handoff_missing_port.sdc > $(handoff_case_dir)/missing_port.sdc
+	@$(call handoff-constraints,squilla_fmt,$(handoff_case_dir)/missing_port.sdc,$(handoff_case_dir)/sdc_port.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/sdc_port.log,'^FAIL  missing_port.sdc matches every object',SDC naming a missing port)
+
+handoff-case-spef-nets: handoff
+	@mkdir -p $(handoff_case_dir)
+	@awk -f tests/cases/spef_drop_clock_nets.awk $(HANDOFF)/fmt_port/fmt_port_typ.spef > $(handoff_case_dir)/no_clock_nets.spef
+	@$(call handoff-parasitics,fmt_port,typ,$(handoff_case_dir)/no_clock_nets.spef,$(handoff_case_dir)/spef_nets.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/spef_nets.log,'^FAIL  every driven net is annotated',SPEF without the clock nets)
+
+handoff-case-spef-corner: handoff
+	@mkdir -p $(handoff_case_dir)
+	@$(call handoff-parasitics,fmt_port,slow,$(HANDOFF)/fmt_port/fmt_port_fast.spef,$(handoff_case_dir)/spef_corner.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/spef_corner.log,'^FAIL  fmt_port_fast.spef capacitance unit',fast SPEF read at the slow corner)
+
+handoff-case-lef-size: handoff
+	@mkdir -p $(handoff_case_dir)
+	@awk -v grow=0.48 -f tests/cases/lef_grow.awk $(HANDOFF)/fmt_port/fmt_port.lef > $(handoff_case_dir)/fmt_port.lef
+	@$(call handoff-gds,fmt_port,$(HANDOFF)/fmt_port/fmt_port.gds,$(handoff_case_dir)/fmt_port.lef,$(handoff_case_dir)/lef_size.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/lef_size.log,'^FAIL  extent',LEF wider than the GDS)
+
 # CI
 # Each step runs on its own, so that one failure still lets the others report.
 CI_OUT := $(BUILD)/ci
@@ -198,12 +403,12 @@ floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 
 # sign-off
 # The sign-off command runs on both levels, the partition first, and then the
-# project's own checks on the final layouts and netlists, each seen to fail on
-# a bad input by the *-cases targets. Every step runs, and the target fails
-# at the end if any step failed.
+# project's own checks on the final layouts, netlists and hand-off views,
+# each seen to fail on a bad input by the *-cases targets. Every step runs,
+# and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  flat-timing idle-power sim-cases measure-cases analysis-cases
+  flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases
 
 .PHONY: signoff
 signoff: final abstract

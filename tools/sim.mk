@@ -104,3 +104,24 @@ reset-x-broken:
 	@echo "PASS reset-x-broken: the reset simulation failed on cfg_err, as it must"
 
 sim-cases: scan-shift-broken reset-x-broken
+
+# restart trace
+# The bench's restart run on the RTL, with tb/restart_trace.sv and
+# tb/reset_trace.sv bound into the design to print the reset and clock-stop
+# events, for runs/restart.rst.
+restart_dir = $(SIM_OUT)/restart
+RESTART_LOG = $(restart_dir)/restart.log
+restart_bench = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+restart_files = $(rtl_squilla_fmt) -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(sim_macros_squilla_fmt) $(restart_bench) \
+  tb/restart_trace.sv tb/reset_trace.sv
+
+.PHONY: restart-trace
+restart-trace:
+	@mkdir -p $(restart_dir)
+	@printf '%s\n' $(restart_files) > $(restart_dir)/restart.f
+	@timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(restart_dir)/restart.f --top squilla_tb $(SIM_OPTIONS) \
+	  --cache $(restart_dir)/cache +test=restart > $(RESTART_LOG) 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|BENCH|ERROR)' $(RESTART_LOG); \
+	  test $$status -eq 124 && echo "FAIL restart trace: the simulation ran past $(SIM_TIMEOUT) s"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RESTART_LOG)

@@ -366,6 +366,17 @@ handoff-case-lef-size: handoff
 	@$(call handoff-gds,fmt_port,$(HANDOFF)/fmt_port/fmt_port.gds,$(handoff_case_dir)/fmt_port.lef,$(handoff_case_dir)/lef_size.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/lef_size.log,'^FAIL  extent',LEF wider than the GDS)
 
+# restart record
+# runs/restart.rst names the commit of the RTL and bench that it was made
+# from, so it is written only from a checkout whose RTL and bench are
+# committed.
+.PHONY: restart-record
+restart-record: restart-trace
+	@test -z "$$(git status --porcelain -- rtl tb model design.json)" \
+	  || { echo "FAIL  the RTL or the bench differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
+	python3 scripts/restart_events.py $(RESTART_LOG) $$(git rev-parse --short HEAD) > $(BUILD)/restart.rst
+	mv $(BUILD)/restart.rst runs/restart.rst
+
 # CI
 # Each step runs on its own, so that one failure still lets the others report.
 CI_OUT := $(BUILD)/ci

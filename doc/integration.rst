@@ -1,7 +1,152 @@
 Squilla-FMT integration
 =======================
 
-Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*.
+Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
+
+Every figure names the run that produced it. Layouts P2 (partition) and T5 (top) are those of commit 2f6d04d, S3 and S4 are the sign-off runs on them, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P2 and T5. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+
+Two blocks on the chip
+----------------------
+
+Both blocks are the same GDS and use the same views. They share no signal, so the chip times each one alone, and no path runs between them. Each block takes ``core_clk`` from the chip clock pin and its four port clocks from the transmit PLLs of its own 16 serializers. Each needs its own AXI4-Lite master and pattern DMA stream, and its own ``rst_n``, ``test_mode`` and ``scan_en``, which may be driven from shared chip signals. The serializers face the south edge of the block, so each block is placed with its south edge toward its bank of serializers.
+
+Outline and pins
+----------------
+
+The figures of this section are those of layout T5 with partition P2, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``). The outline will change with the next floorplan (see Known limitations), and this section is then replaced from the new tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Layout
+   * - ``squilla_fmt``
+     - 4,048.32 x 1,564.92
+     - 4,038.72 x 1,557.36, at (4.80, 3.78)
+     - T5
+   * - ``fmt_port``
+     - 989.76 x 1,202.04
+     - 980.16 x 1,194.48, at (4.80, 3.78)
+     - P2
+
+The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
+
+.. list-table:: Pins of ``squilla_fmt`` (T5)
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``core_clk``
+     - 1
+     - north
+     - Metal4
+     - 2024.16
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``cfg_clk_phase``
+     - 4
+     - north
+     - Metal4
+     - 2056.32 to 2068.80
+   * - ``s_axi_*``
+     - 114
+     - north
+     - Metal4
+     - 1625.76 to 1992.48
+   * - ``vec_*``
+     - 69
+     - north
+     - Metal4
+     - 2139.36 to 2422.08
+   * - ``scan_in[71:0]``
+     - 72
+     - north
+     - Metal4
+     - 416.16 to 3532.32
+   * - ``scan_out[71:0]``
+     - 72
+     - north
+     - Metal4
+     - 526.08 to 3632.64
+   * - ``port_clk0`` to ``port_clk3``
+     - 4
+     - south
+     - Metal4
+     - 509.28 to 3539.04, one under the middle of each partition
+   * - ``ser0_data``, ``ser0_mask``
+     - 320
+     - south
+     - Metal4
+     - 23.52 to 995.04
+   * - ``ser1_data``, ``ser1_mask``
+     - 320
+     - south
+     - Metal4
+     - 1033.44 to 2004.96
+   * - ``ser2_data``, ``ser2_mask``
+     - 320
+     - south
+     - Metal4
+     - 2043.36 to 3014.88
+   * - ``ser3_data``, ``ser3_mask``
+     - 320
+     - south
+     - Metal4
+     - 3053.28 to 4024.80
+   * - ``VDD``
+     - 39
+     - east-west straps over the whole block
+     - TopMetal2
+     - 6 um wide, 40 um pitch
+   * - ``VSS``
+     - 39
+     - east-west straps over the whole block
+     - TopMetal2
+     - 6 um wide, 40 um pitch
+
+The serializer pins of port k lie under partition k, with the lanes in order from west to east, so the 16 lanes of a bank are in order along the south edge. The partitions' own chain ports (chains 8 to 71) lie over their partitions on the north edge, and the top's chains 0 to 7 lie with the other north pins.
+
+The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for its supply straps only. Its LEF abstract obstructs Metal1 to TopMetal2 over the whole outline, so chip signals are not routed over the block, and the chip's grid joins the straps where they are pins.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), and ground ``VSS``. Both are brought in on the 39 TopMetal2 straps of each net that cross the block from west to east. The top's grid carries them down to TopMetal1 and to the partitions' TopMetal1 supply pins, and the partitions' grids carry them to Metal5 and Metal1.
+
+The specification's static IR-drop limit of 3% per rail is the block's own, from its TopMetal2 straps to the cells. It is shared between the levels as 2% inside a partition and 1% in the top's grid, because the two drops add. The drop that the chip's grid adds on the way to the straps is not part of these 3%, so the chip must hold it within its own budget, and the cells see the sum of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - static IR drop in a partition
+     - 2%
+     - 0.05%
+     - S3
+   * - static IR drop in the top's grid
+     - 1%
+     - 0.08%
+     - S4
+   * - standard-cell power, sustained traffic on all 16 lanes, typical corner
+     - 
+     - 104.7 mW
+     - ``make idle-power`` on P2 and T5, over the workload run's 8 us window
+   * - standard-cell power in idle, all clocks running
+     - 15% of full load
+     - 3.77 mW (3.6%)
+     - ``make idle-power`` on P2 and T5
+   * - whole-run average of the workload run, memories included
+     - 
+     - 41.5 mW
+     - S4
+
+Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. A block fed only at the east and west ends of its straps would drop about 0.5% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. The sign-off power figure averages a run that is mostly loading and training, so the 104.7 mW of the workload window is the figure to size the chip's grid with.
 
 Clocks
 ------
@@ -14,71 +159,60 @@ Clocks
      - ``shift``
      - Source and relation
    * - ``core_clk``
-     - 115 MHz
-     - 25 MHz
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
      - chip clock pin, shared with the AXI4-Lite master and the pattern DMA
    * - ``port_clk0`` to ``port_clk3``
-     - 100 to 115 MHz
-     - 25 MHz
-     - transmit PLL of the port's serializer, asynchronous to ``core_clk`` and to each other
+     - 100 to 115 MHz, timed at 8.695 ns
+     - 25 MHz (40 ns)
+     - transmit PLL of the port's serializers, asynchronous to ``core_clk`` and to each other
 
-``cfg_clk`` is made inside the block by dividing ``core_clk`` by two, and the chip does not provide it. The AXI4-Lite master runs on ``core_clk`` and follows ``cfg_clk_phase`` as described in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each port clock may stop and restart at any time, without notice to the block and without a reset. The block's own clock insertion (up to 3.0 ns to top sinks and 5.1 ns to partition sinks) is inside the timing arcs of its Liberty views, which time every port against the clock at the block pin.
+``cfg_clk`` (57.5 MHz) is made inside the block by dividing ``core_clk`` by two, and the chip does not provide it. The AXI4-Lite master runs on ``core_clk`` and follows ``cfg_clk_phase`` as described in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each port clock may stop and restart at any time, without notice to the block and without a reset (see Reset and clock stop).
 
-Reset and clock stop
---------------------
-
-Chip reset
-~~~~~~~~~~
-
-``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Its release may be asynchronous to every clock, because each domain releases it through its own synchronizer. The first rising edge of ``cfg_clk`` comes with the first ``core_clk`` edge after the release. The AXI4-Lite slave holds its ready signals low until the ``cfg_clk`` domain has left reset, and ``vec_tready`` stays low until the ``core_clk`` domain has left reset. Each port leaves reset on the first edges of its own clock, sends its training ordered sets and goes to electrical idle, and then ``LINK_UP`` of its context is set. A port whose clock is not running stays in reset without holding up the others. Memory and table contents are undefined after ``rst_n`` and must be loaded again.
-
-Port clock stop
-~~~~~~~~~~~~~~~
-
-The block sees a stop of a port clock through a detector on ``core_clk`` and resets that port by itself. The outcome depends on the length of the stop.
+The block's clock insertion is inside the timing arcs of its Liberty views, which time every port against the clock edge at the block pin. The chip therefore balances the block's clock pins against its own registers, and not the block's sinks. The insertion from the block pin to the block's registers is given below, with the spread of each domain's sinks (skew) and the spread of the registers that launch or capture the block's ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stop length
-     - Outcome
-   * - up to 12 ``core_clk`` cycles (104 ns)
-     - pause, the port goes on where it stopped
-   * - 13 to 31 cycles (113 to 270 ns)
-     - pause or restart, first training word not bounded
-   * - 32 cycles (278 ns) or more
-     - restart, first training word within 12 port-clock edges of the first returning edge
+   * - Clock, from its block pin
+     - Sinks at slow (ns)
+     - Sinks at fast (ns)
+     - Port registers, mean and spread at slow (ns)
+     - Run
+   * - ``core_clk`` to the top's sinks (memories included)
+     - 1.683 to 1.945
+     - 0.649 to 0.785
+     - 1.889, 0.059
+     - ``make clock-reports``, S4
+   * - ``core_clk`` to the partitions' sinks
+     - 1.726 to 1.930
+     - 0.690 to 0.750
+     - 
+     - ``make clock-reports``
+   * - ``cfg_clk``, from ``core_clk``
+     - 2.237 to 2.315
+     - 0.852 to 0.894
+     - 2.268, 0.069
+     - ``make clock-reports``, S4
+   * - ``port_clk<k>``, partition k's sinks
+     - 1.197 to 1.484
+     - 0.467 to 0.600
+     - 1.359 + 0.015, 0.110
+     - ``make clock-reports``, S3
 
-A serializer that stops its clock must therefore either restart it within 104 ns or keep it stopped for at least 278 ns. After a restart the port sends ``TRAIN_COUNT`` training ordered sets and goes to electrical idle. Its lane configuration and tables are kept. A context that was running on the port stops with ``ABORTED`` and must be started again once ``LINK_UP`` is set. The other three ports keep sending without a disturbed word. The restart run of the testbench (``+test=restart``) shows this sequence, stopping each port clock in turn while the other three send, in both codings at 79 UI of deskew.
-
-Soft reset
-~~~~~~~~~~
-
-``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition itself closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
-
-Configuration sequence
-----------------------
-
-1. After ``rst_n``, read ``ID`` (0x53464D01) and ``CONFIG`` (0x00000944) to check the block and its size.
-2. For each port, write ``PORT_CTRL``, ``SKIP_INTERVAL`` and ``DESKEW<l>``, then write ``SOFT_RESET`` and wait for ``SOFT_RESET_BUSY`` to clear. The reset is needed because the lanes use the coding and deskew settings directly, and the port then trains with the new values.
-3. Load the symbol tables. For each entry, write word 0 and then word 1 of the same entry. The entry is written whole with word 1. An entry whose write is answered with SLVERR must be written again from word 0, because a port reset clears the staging register.
-4. Load the vector memories by the stream. Write ``LOAD_ADDR`` of port k, send the burst with ``vec_tdest`` = k and mark its last beat with ``vec_tlast``. A memory is loaded only while its context is stopped, because a beat for a running context's memory stalls the whole stream.
-5. Write ``CTX_START``, ``CTX_END``, ``LOOP_START``, ``LOOP_END``, ``LOOP_COUNT`` and ``REPEAT`` of each context, then ``START`` in ``CTX_CTRL``. The context starts once its link is up and no burst into its memory is in progress. ``CTX_STATUS`` shows ``RUNNING``, then ``DONE`` or ``ABORTED``.
-6. ``STOP`` makes the next word the last one. A context with ``REPEAT`` of 0 plays until it is stopped.
-
-Addresses and fields are given in *Squilla-FMT interface*, sections "Register map" and "Port partition registers".
+``port_clk<k>`` reaches partition k's pin 0.015 ns after the block pin at the slow corner, and the partition's port registers lie 1.359 ns after its pin on average (S3). The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.247 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
 
 Port budgets
 ------------
 
-The input delay is the part of the period that the chip uses before the block's pin, and the output delay the part it uses after it, both against the clock edge at the block pin.
+The input delay is the part of the period that the chip uses before the block's pin, and the output delay the part it uses after it. The block's constraints count them from the mean arrival of the clock at the block's port registers, as the sign-off command does, so the chip sees them against the clock at the block pin plus that arrival (table above). These are the specification's budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Ports
-     - Clock
+     - Clock in ``func``
      - Input delay
      - Output delay
      - Driver and load
@@ -99,58 +233,191 @@ The input delay is the part of the period that the chip uses before the block's 
      - ``core_clk``
      -
      - 0 to 3.9 ns
-     -
+     - 10 fF
    * - serializers
      - ``ser<k>_data``, ``ser<k>_mask``
      - ``port_clk<k>``
      -
      - 0 to 3.5 ns
      - 10 fF
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - the chain's root
+     - 0 to 3.9 ns
+     - 0 to 3.9 ns
+     - ``sg13g2_buf_4``, 10 fF
 
-The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget.
+The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. In ``shift`` every root runs at 40 ns, AXI4-Lite runs on ``core_clk``, and every functional port keeps its budget of 3.9 ns (3.5 ns on the serializers) against ``core_clk`` or its port clock. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget. ``rst_n`` asserts asynchronously and its path is bounded by one period in each mode.
+
+The block meets these budgets at the slow, typical and fast corners in both modes, with a worst setup slack of +0.041 ns and a worst hold slack of +0.050 ns in S4. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and parasitics (``make flat-timing`` on P2 and T5) reads hold +0.058 ns and setup -0.149 ns on four partition chain inputs in ``func`` at the slow corner, which stays open (see Known limitations).
+
+Reset and clock stop
+--------------------
+
+Chip reset
+~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event after the release of ``rst_n``
+     - ``core_clk`` edges
+     - Port-clock edges
+   * - the top's ``core_clk`` domain leaves reset, the stream may be accepted
+     - 2
+     -
+   * - each port domain leaves reset and starts training
+     - 2
+     - 2
+   * - first rising edge of ``cfg_clk``
+     - 3
+     -
+   * - the ``cfg_clk`` domain leaves reset, AXI4-Lite may answer
+     - 5
+     -
+   * - ``LINK_UP`` of every context is set
+     - 6
+     - 5
+
+The AXI4-Lite slave holds its ready and valid outputs low until the ``cfg_clk`` domain has left reset, and ``vec_tready`` stays low until the ``core_clk`` domain has left reset. Each port sends ``TRAIN_COUNT`` training ordered sets after its release and then goes to electrical idle. A port whose clock is not running stays in reset until its clock runs, without holding up the others. Memory and table contents are undefined after ``rst_n`` and must be loaded again.
+
+Port clock stop
+~~~~~~~~~~~~~~~
+
+The block sees a stop of a port clock through a detector on ``core_clk`` and resets that port by itself. The outcome depends on the length of the stop, counted in ``core_clk`` cycles from the last rising edge of the port clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop length
+     - Outcome
+   * - up to 12 ``core_clk`` cycles (104 ns)
+     - pause, the port goes on where it stopped
+   * - 13 to 31 cycles (113 to 270 ns)
+     - pause or restart, first training word not bounded
+   * - 32 cycles (278 ns) or more
+     - restart, first training word within 12 port-clock edges of the first returning edge
+
+A serializer that stops its clock must therefore either restart it within 104 ns or keep it stopped for at least 278 ns. During a stop that restarts the port, the block does the following, with the cycle counts of the restart record (stops of 32 and 400 cycles, both codings, deskew 79 UI on every lane, the other three ports sending):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Measured
+   * - the detector sets ``CLOCK_STOPPED`` in ``PORT_STATUS`` and asserts the port reset, ``link_up`` falls, a running context stops with ``ABORTED``
+     - 19 ``core_clk`` cycles after the last port-clock edge
+   * - the port reset is released while the clock is still stopped
+     - after 8 cycles, 27 cycles after the last edge
+   * - the port domain leaves reset
+     - on the 2nd edge of the returning clock
+   * - ``CLOCK_STOPPED`` clears
+     - on the 3rd edge
+   * - ``link_up`` rises and the context may be started again
+     - on the 5th or 6th edge
+   * - the first training word is on all four lanes
+     - 7 edges in 8b/10b, 9 in 128b/130b, against 12
+
+The specification allows up to 29 cycles for the detection and the reset, against the 27 measured, because the stop detector's synchronizer may take up to two more cycles. A clock that returns while the port reset is still held restarts the port later: a stop of 20 cycles, whose clock came back 6 cycles before the release, gave its first training word after 13 edges. Between the stop and ``link_up``, requests to the port's lane configuration and tables are refused with SLVERR, and its lane configuration, tables, memory and context registers are kept. The other three ports keep sending without a disturbed word, which the bench checks in every cycle.
+
+Soft reset
+~~~~~~~~~~
+
+``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. In the restart record the port reset is held for 12 ``core_clk`` cycles, the port domain leaves reset on the 2nd port-clock edge after the release, and ``link_up`` rises 5 or 6 ``core_clk`` edges after the release. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
+
+Configuration sequence
+----------------------
+
+1. After ``rst_n``, read ``ID`` (0x53464D01) and ``CONFIG`` (0x00000944) to check the block and its size.
+2. For each port, write ``PORT_CTRL``, ``SKIP_INTERVAL`` and ``DESKEW<l>``, then write ``SOFT_RESET`` and wait for ``SOFT_RESET_BUSY`` to clear. The reset is needed because the lanes use the coding and deskew settings directly, and the port then trains with the new values.
+3. Load the symbol tables. For each entry, write word 0 and then word 1 of the same entry. The entry is written whole with word 1. An entry whose write is answered with SLVERR must be written again from word 0, because a port reset clears the staging register.
+4. Load the vector memories by the stream. Write ``LOAD_ADDR`` of port k, send the burst with ``vec_tdest`` = k and mark its last beat with ``vec_tlast``. A memory is loaded only while its context is stopped, because a beat for a running context's memory stalls the whole stream.
+5. Write ``CTX_START``, ``CTX_END``, ``LOOP_START``, ``LOOP_END``, ``LOOP_COUNT`` and ``REPEAT`` of each context, then ``START`` in ``CTX_CTRL``. The context starts once its link is up and no burst into its memory is in progress. ``CTX_STATUS`` shows ``RUNNING``, then ``DONE`` or ``ABORTED``.
+6. ``STOP`` makes the next word the last one. A context with ``REPEAT`` of 0 plays until it is stopped.
+
+Addresses and fields are given in *Squilla-FMT interface*, sections "Register map" and "Port partition registers".
+
+Scan and test mode
+------------------
+
+The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 220 flops (``make scan-shift`` on P2 and T5), so a full load takes 220 shift cycles, 8.8 us at 25 MHz.
+
+With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
 Hand-off views
 --------------
+
+``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner and a LEF wider than its GDS. Both passed on P2 and T5 with the scripts of commit 8595011.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout. The top's GDS holds the four partitions and the memories, with one top cell ``squilla_fmt``
+   * - ``LEVEL.lef``
+     - abstract with pins, supply straps and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and -40 C
+   * - ``LEVEL.v``
+     - netlist without physical-only cells, for timing and simulation. The top's netlist places ``fmt_port`` as a block, whose netlist is ``fmt_port.v``
+   * - ``LEVEL_physical.v``
+     - netlist with the fill, decap and antenna cells, which the SPEF names
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the level's own nets. The top's nets end at the partition pins
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints of each mode, as committed in ``constraints/``
+   * - ``LEVEL_pins.rst``
+     - outline and pin table of the LEF, as in Outline and pins
+
+The chip uses the top's views, ``squilla_fmt.*``, for both instances. The partition's views are needed only to time or simulate the block flat. The partition's LEF and Liberty are those that the top was built and signed off with.
+
+Each timing view was written in a session with its corner alone loaded, from the final layout and the functional constraints without ``set_driving_cell`` and ``set_case_analysis``, so that no driving cell counts into the arcs and both modes can be timed on the same view. The top's views read that corner's hand-off SPEF. The parasitics are one extraction with the kit's rules and the cut-layer resistances that sign-off uses, written once for each corner with the wire capacitance scaled by the SPEF's capacitance unit, 1.12 at slow, 1 at typical and 0.88 at fast, as sign-off scales them.
+
+To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fmt.lef`` and ``squilla_fmt_<corner>.lib``, and link the chip netlist. To time it flat, read the kit's views with both levels' netlists in place of the block's views, and annotate each level::
+
+   read_verilog squilla_fmt_physical.v
+   read_verilog fmt_port_physical.v
+   link_design squilla_fmt
+   read_spef squilla_fmt_slow.spef
+   read_spef -path u_port0 fmt_port_slow.spef
+
+with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
+
+What ``make handoff-check`` reads back, on P2 and T5:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``squilla_fmt``
-     - ``fmt_port``
-     - Corners and modes
+     - Read by
+     - Held to
+   * - LEF and Liberty, each corner
+     - the timer (OpenROAD) with a netlist that places the block: the top's netlist for ``fmt_port`` under the top's constraints, and a chip netlist of two ``squilla_fmt`` for the top
+     - the netlist's ports, names and directions, in both views, the corner's voltage and temperature, VDD and VSS pins, a timing arc at every port that the netlist reads or drives, and setup and hold paths through every copy
+   * - SDC, each mode
+     - the timer, against the level's netlist
+     - no warning, so no object that matches nothing
+   * - SPEF, each corner
+     - the timer with the netlist with physical cells (``read_spef``)
+     - the corner's capacitance unit, no name outside the netlist, and every driven net annotated
    * - GDS
-     - merged, with the four partitions
-     - yes
-     -
-   * - LEF abstract
-     - yes
-     - yes
-     -
-   * - Liberty
-     - yes
-     - yes
-     - slow (1.08 V, 125 C) and fast (1.32 V)
-   * - netlist
-     - with ``fmt_port`` instances
-     - yes
-     -
-   * - SPEF
-     - yes
-     - yes
-     - maximum RC at the slow corner, minimum RC at the fast corner
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-     -
+     - KLayout
+     - one top cell named as the LEF macro, the LEF's size, and every macro and partition with its shapes
 
-The partition abstracts are the LEF and the Liberty views of ``fmt_port``, written from its routed layout. The top is placed, routed and timed against them, and flat timing across the hierarchy, with the SPEF of each level, confirms the figures. A figure that rests on the abstracts alone is an estimate. The Makefile builds every view from a clean checkout, and none is kept in the repository. No view has been built yet.
+Every port is timed except the 36 partition inputs and 4 top inputs that the netlists never read (reserved lane-field bits, low address bits and unused strobes), which have no arc. The 96 memory outputs that no net reads (bits 40 to 63 of the 16 symbol tables) have no parasitics.
 
-The block's supply pins are on TopMetal2. Its static IR drop is at most 3% per rail from those pins, 2% inside the partitions and 1% in the top grid, and the chip grid must be budgeted on top of that.
+Known limitations
+-----------------
 
-Scan
-----
-
-The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain and holds at most 500 flops, so a full load takes 500 shift cycles, 20 us at 25 MHz. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode.
-
-With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
+* The design is not signed off. The partition's sign-off (S3) is OPEN on its mutant bar, one mutant short, and the top's (S4) is OPEN through its levels check, which follows from the partition's. Every timing, electrical, layout, DRC and LVS check passes at both levels.
+* Flat timing misses setup by 0.149 ns on four partition chain inputs in ``func`` at the slow corner. Functional mode holds ``scan_en`` low, so these paths are not used there, but the constraint stands as written.
+* The outline of T5 is 2.59:1, not the specification's about 2:1, because the partitions' width sets the die width. A floorplan at about 2:1 (about 3,570 x 1,780 um, with the partitions at about 870 x 1,368 um) replaces it, and the outline, pin positions and every layout figure of this manual change with it.
+* The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
+* The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
+* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, whose via resistances are the technology LEF's, while the top's views and every hand-off SPEF use sign-off's. Summed over every net of the typical SPEFs, the hand-off extraction reads 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, and its wire resistance is within 0.5% of sign-off's.
+* The restart record traces the RTL only. The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S3 and S4) and no event times.
+* The kit's antenna deck in its stricter form was not run on the merged top GDS.

@@ -117,17 +117,19 @@ $(call pnr-stage,$1,cts,$(BUILD)/$1/3_place.odb,$(BUILD)/$1/4_cts.odb,do-cts)
 $(call pnr-stage,$1,route,$(BUILD)/$1/4_cts.odb,$(BUILD)/$1/5_route.odb,do-route)
 $(call pnr-stage,$1,final,$(BUILD)/$1/5_route.odb,$(BUILD)/$1/6_final.gds,do-finish do-gds,$(layouts_needed_$1))
 
-# Timing views come from the final layout, one corner a session, and from the
-# functional constraints without drivers and case analysis: the driving cell
-# would count into every arc, and the top times both modes on these views.
+# Timing views come from the final layout, one corner a session with that
+# corner's parasitics, and from the functional constraints without drivers
+# and case analysis: the driving cell would count into every arc, and the top
+# times both modes on these views.
 $(BUILD)/$1/abstract.stamp: FORCE $(BUILD)/$1/6_final.gds
 	$$(call stamp,$(BUILD)/$1/6_final.gds constraints/$1.sdc)
 $(views_$1) &: $(BUILD)/$1/abstract.stamp
 	rm -rf $(BUILD)/$1/views
 	mkdir -p $(BUILD)/$1/views
-	ln -s ../6_final.odb ../6_final.spef $(BUILD)/$1/views/
+	ln -s ../6_final.odb $(BUILD)/$1/views/
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc > $(BUILD)/$1/views/6_final.sdc
-	$$(foreach corner,slow typ fast,$$(call orfs,$1,RESULTS_DIR=$(abspath $(BUILD)/$1/views) CORNERS=$$(corner) do-generate_abstract) &&) true
+	$$(foreach corner,slow typ fast,ln -sf ../6_final_$$(corner).spef $(BUILD)/$1/views/6_final.spef && \
+	  $$(call orfs,$1,RESULTS_DIR=$(abspath $(BUILD)/$1/views) CORNERS=$$(corner) do-generate_abstract) &&) true
 	cp $(BUILD)/$1/views/$(top_$1)_*.lib $(BUILD)/$1/views/$(top_$1).lef $(BUILD)/$1/
 .PHONY: abstract-$1
 abstract-$1: $(views_$1)

@@ -22,6 +22,12 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
+# parasitics
+# Estimates and the flow's extraction are read at each corner as sign-off
+# reads its own (flow/common/corner_parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
+
 # floorplan
 # Synthesis gives about 312,000 um2 of cells, 360,000 um2 with its 3,290 flops
 # as scan flops, and the tables take 201,957 um2. The plan's rule,

@@ -24,6 +24,12 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_fast_1p32V_m55C.lib 
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib $(PORT_RESULTS)/fmt_port_typ.lib
 export CORNERS = slow fast
 
+# parasitics
+# Estimates and the flow's extraction are read at each corner as sign-off
+# reads its own (flow/common/corner_parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
+
 # floorplan
 # Four partitions of 989.76 x 1202.04 um with 20.16 um between them and
 # 9.6 um at the ends give a core 4038.72 um wide. Synthesis gives 130,283 um2

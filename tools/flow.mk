@@ -27,8 +27,7 @@ PNR_EXE := /usr/local/bin/laypnr
 # The tree builder spends skew on data paths unless a limit bounds it. 0.3 ns
 # is half the specification's skew within a domain.
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
-PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
-  POST_SDC_TCL=$(abspath tools/aim.tcl)
+PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
 # the layouts of the recorded runs were made with 8 threads
 PNR_THREADS := 8
 

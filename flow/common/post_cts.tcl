@@ -12,11 +12,6 @@ foreach clock [all_clocks] {
 }
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-
-# the tools' own settings that follow the constraints
-if { [info exists ::env(POST_SDC_TCL)] } {
-  source $::env(POST_SDC_TCL)
-}
 estimate_parasitics -placement
 
 # Long nets are cut by repeaters every 400 um. The routes of such nets go

@@ -76,9 +76,10 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
-# The sign-off timer reads the top's long nets up to 0.8 ns slower than the
-# router does (a 2 mm net of 0.49 pF from a partition output, weak cells on
-# 100 to 200 fF), so setup repair keeps 0.5 ns in hand here.
+# Placement estimates read the top's nets over 100 fF 20 to 30% lighter
+# than the routed layout's extraction (T5), and those nets carry the long
+# paths between the partitions and the register bridge, so setup repair
+# keeps 0.5 ns in hand here.
 export SETUP_SLACK_MARGIN = 0.5
 
 # the same margins for the repair on the routed layout, under names that

@@ -128,7 +128,8 @@ $(views_$1) &: $(BUILD)/$1/abstract.stamp
 	mkdir -p $(BUILD)/$1/views
 	ln -s ../6_final.odb $(BUILD)/$1/views/
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc > $(BUILD)/$1/views/6_final.sdc
-	$$(foreach corner,slow typ fast,ln -sf ../6_final_$$(corner).spef $(BUILD)/$1/views/6_final.spef && \
+	$$(foreach corner,slow typ fast,test -s $(BUILD)/$1/6_final_$$(corner).spef && \
+	  ln -sf ../6_final_$$(corner).spef $(BUILD)/$1/views/6_final.spef && \
 	  $$(call orfs,$1,RESULTS_DIR=$(abspath $(BUILD)/$1/views) CORNERS=$$(corner) do-generate_abstract) &&) true
 	cp $(BUILD)/$1/views/$(top_$1)_*.lib $(BUILD)/$1/views/$(top_$1).lef $(BUILD)/$1/
 .PHONY: abstract-$1

@@ -29,15 +29,15 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 
 # floorplan
-# Synthesis gives about 312,000 um2 of cells, 360,000 um2 with its 3,290 flops
-# as scan flops, and the tables take 201,957 um2. The plan's rule,
-# (1.18 x 360,000 + 201,957) / 0.52 = 1.205 mm2, gave 325 rows, but the first
-# routed layout grew the cells by 10.5% and read 49.8%. The core is 316 rows
-# (1194.48 um, 1.171 mm2), which reads 51.2% at that growth and 53.5% at the
-# rule's. The tables and two side channels of at least 90 um set the width at
-# 980.16 um (2042 sites), with side channels of 97.4 and 98.2 um.
-export DIE_AREA = 0 0 989.76 1202.04
-export CORE_AREA = 4.8 3.78 984.96 1198.26
+# Synthesis gives 367,140 um2 of cells with the flops as scan flops, and the
+# tables take 201,957 um2. The core is 1813 sites by 362 rows (870.24 x
+# 1368.36 um, 1.191 mm2), which reads (1.18 x 367,140 + 201,957) / 1.191 mm2
+# = 53.3% by the specification's rule and about 51% at the 10.5% growth of
+# the routed layouts. Its width comes from the die at about 2:1: turned
+# tables make a block about 485 um wide, so four partitions fit a die of
+# about 3,570 um. The margins are those of the earlier outline.
+export DIE_AREA = 0 0 879.84 1375.92
+export CORE_AREA = 4.8 3.78 875.04 1372.14
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl

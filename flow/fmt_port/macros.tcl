@@ -8,6 +8,10 @@ proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
+proc dbu { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
 # lane of an instance from its hierarchy, -1 outside the lanes
 proc lane_of { name } {
   if { [regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane] } {
@@ -24,25 +28,19 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [dict size $tables]
-if { $lanes == 0 || [dict exists $tables -1] } {
-  utl::error FLW 940 "symbol tables not found by lane: [dict keys $tables]"
+if { $lanes != 4 || [dict exists $tables -1] } {
+  utl::error FLW 940 "four symbol tables by lane expected, found lanes [dict keys $tables]"
 }
 
+# The tables stand turned, 64.36 um wide and 784.48 um tall. R90 puts the
+# pins on the east edge and R270 on the west edge.
 set table_master [[dict get $tables 0] getMaster]
-set table_width [$table_master getWidth]
-set table_height [$table_master getHeight]
+set table_width [$table_master getHeight]
+set table_height [$table_master getWidth]
 
-# A stack pitch of 32 rows leaves a channel of 120.96 - 64.36 = 56.6 um
-# below each table. 40 um has failed global route in this kit, and 49 um
-# still left an overflow of 82 tracks under a table's pins.
-set pitch [expr { 32 * $row_height }]
-set table_left [expr { [$core xMin] + (([$core dx] - $table_width) / 2 / $site_width) * $site_width }]
-set table_right [expr { $table_left + $table_width }]
-
-# The core_clk band along the north edge takes the share of the free rows
+# The core_clk band along the north edge takes the share of the free area
 # that the core_clk domain takes of all cells, so that band and lanes fill
-# alike. Free rows are the core less the tables and the side channels
-# beside the stack.
+# alike.
 source [file join [file dirname [info script]] .. common cell_groups.tcl]
 set areas [group_areas [clock_seeds]]
 set cell_area [groups_area $areas *]
@@ -50,54 +48,93 @@ set band_area [groups_area $areas core_clk]
 if { $band_area == 0.0 } {
   utl::error FLW 941 "no cells on core_clk"
 }
-set stack_height [expr { $lanes * $pitch }]
-set free_area [expr { [um [$core dx]] * [um [$core dy]] - $lanes * [um $table_width] * [um $table_height]
-                      - ([um [$core dx]] - [um $table_width]) * [um $stack_height] }]
+set free_area [expr { [um [$core dx]] * [um [$core dy]] - $lanes * [um $table_width] * [um $table_height] }]
 set band_height [expr { $free_area * $band_area / $cell_area / [um [$core dx]] }]
 set band_rows [expr { int(ceil($band_height / [um $row_height])) }]
 set band_bottom [expr { [$core yMax] - $band_rows * $row_height }]
 utl::info FLW 944 [format "core_clk band: %.0f of %.0f um2 of cells, %d rows (%.1f um)" \
   $band_area $cell_area $band_rows [um [expr { $band_rows * $row_height }]]]
 
-# Stack from north to south: the outer lanes' tables on top, each sending
-# its data down the side channel over its own column, and the inner lanes'
-# tables nearest the lanes.
-set order [lsort -integer [dict keys $tables]]
-set order [concat [lindex $order 0] [lindex $order end] [lrange $order 1 end-1]]
-set bottom [expr { $band_bottom - int(ceil(double($table_height + $row_height) / $row_height)) * $row_height }]
-
-set halo_side [expr { 2 * $dbu }]
-set halo_pins $row_height
-set mouth [expr { 100 * $dbu }]
-set stack_top [expr { $bottom + $table_height }]
-foreach lane $order {
-  set inst [dict get $tables $lane]
-  place_macro -macro_name [$inst getName] -location [list [um $table_left] [um $bottom]] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
-
-  # halo: the row under the pins stays free for their escape
-  create_blockage -inst [$inst getName] -region [list \
-    [um [expr { $table_left - $halo_side }]] [um [expr { $bottom - $halo_pins }]] \
-    [um [expr { $table_right + $halo_side }]] [um [expr { $bottom + $table_height }]]]
-
-  # Routes turning in from the side channels crowd the ends of the channel
-  # below, so soft blockages keep the global placer out of its outer 100 um.
-  set channel_bottom [expr { $bottom - $pitch + $table_height }]
-  set channel_top [expr { $bottom - $halo_pins }]
-  create_blockage -soft -region [list [um $table_left] [um $channel_bottom] [um [expr { $table_left + $mouth }]] [um $channel_top]]
-  create_blockage -soft -region [list [um [expr { $table_right - $mouth }]] [um $channel_bottom] [um $table_right] [um $channel_top]]
-  set bottom [expr { $bottom - $pitch }]
+# The tables stand in two pairs under the band, one row below it, each pair
+# an R270 table (lanes 0 and 2) and an R90 table (lanes 1 and 3) back to back
+# with the pins facing out. Every table keeps a pin channel of its own for
+# its address, write and capture registers: one table's 202 nets overflowed
+# a 49 um channel, and two tables on one 57 um channel would need about
+# 42 um each. The pairs close up into one block in the middle, with the
+# lanes beside it and below.
+set channel [dbu 57.6]
+set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set table_top [expr { $band_bottom - $row_height }]
+set table_bottom [expr { ([$core yMin] + ($table_top - $table_height - [$core yMin]) / $row_height * $row_height) }]
+if { $table_bottom <= [$core yMin] + 20 * $row_height } {
+  utl::error FLW 943 "the tables leave fewer than 20 rows under them"
 }
-set stack_bottom [expr { $bottom + $table_height }]
-if { $stack_bottom <= [$core yMin] } {
-  utl::error FLW 943 "the table stack does not fit under the core_clk band"
-}
-utl::info FLW 942 [format "table stack: %s from north, x %.2f to %.2f, y %.2f to %.2f, channels %.2f um, side channels %.2f and %.2f um" \
-  $order [um $table_left] [um $table_right] [um $stack_bottom] [um $stack_top] [um [expr { $pitch - $table_height }]] \
-  [um [expr { $table_left - [$core xMin] }]] [um [expr { [$core xMax] - $table_right }]]]
 
-# Side channels carry the north-south signals past the stack. Soft
-# blockages keep the global placer out of them, and the legalizer and
-# repair can still use them.
-create_blockage -soft -region [list [um [$core xMin]] [um $stack_bottom] [um [expr { $table_left - $halo_side }]] [um $stack_top]]
-create_blockage -soft -region [list [um [expr { $table_right + $halo_side }]] [um $stack_bottom] [um [$core xMax]] [um $stack_top]]
+# The gap between the backs puts each table's pins on Metal2 tracks, which
+# lie every 0.48 um from x = 0: an R270 table's pins run 0 to 0.26 um from
+# its west edge and an R90 table's 0.26 um to 0 from its east edge, so the
+# pins of a pair stand 2 x 64.36 - 0.26 um + gap apart, 272 tracks.
+set track [dbu 0.48]
+set gap [dbu 2.10]
+set pin_reach [dbu 0.13]
+set halo_pins [dbu 3.84]
+set table_ends [expr { $table_bottom + ($table_height + $row_height - 1) / $row_height * $row_height }]
+set pair_spacing [expr { $gap + 2 * $table_width + 2 * $channel }]
+
+set placed {}
+foreach {west east} {0 1 2 3} pair {0 1} {
+  set back [expr { $middle + ($pair - 0.5) * $pair_spacing }]
+  set west_left [expr { round($back - $gap / 2.0 - $table_width) }]
+  set west_left [expr { ($west_left + $pin_reach + $track / 2) / $track * $track - $pin_reach }]
+  set east_left [expr { $west_left + $table_width + $gap }]
+  foreach lane [list $west $east] orient {R270 R90} left [list $west_left $east_left] {
+    set inst [dict get $tables $lane]
+    place_macro -macro_name [$inst getName] -location [list [um $left] [um $table_bottom]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set right [expr { $left + $table_width }]
+    lappend placed [list $lane $orient $left $right]
+
+    # The keep-out runs out past the pin edge so that the pins escape, and
+    # to the middle of the gap on the back.
+    if { $orient == "R270" } {
+      set x0 [expr { $left - $halo_pins }]
+      set x1 [expr { $right + $gap / 2 }]
+    } else {
+      set x0 [expr { $left - $gap / 2 }]
+      set x1 [expr { $right + $halo_pins }]
+    }
+    create_blockage -inst [$inst getName] -region [list [um $x0] [um $table_bottom] [um $x1] [um $table_ends]]
+  }
+}
+set placed [lsort -integer -index 2 $placed]
+set block_left [expr { [lindex $placed 0 2] - $channel }]
+set block_right [expr { [lindex $placed end 3] + $channel }]
+if { $block_left < [$core xMin] || $block_right > [$core xMax] } {
+  utl::error FLW 945 "the tables and their pin channels do not fit across the core"
+}
+foreach entry $placed {
+  lassign $entry lane orient left right
+  utl::info FLW 942 [format "table of lane %d %s at x %.2f to %.2f, y %.2f to %.2f" \
+    $lane $orient [um $left] [um $right] [um $table_bottom] [um [expr { $table_bottom + $table_height }]]]
+}
+
+# Local density beside the block
+# About 330 signals pass the block from the band to the lanes, on Metal2 and
+# Metal4 at 0.48 um, so they need about 80 um of the width beside it. The
+# lanes' cells may fill the rest to the placement density, so the strips
+# beside the block are held to that density scaled by the share left to
+# cells. The band and the rows below take the placement density.
+set passing_width [expr { 330 * 0.48 / 2 }]
+set beside [list [$core xMin] $block_left $block_right [$core xMax]]
+set beside_width 0.0
+foreach {x0 x1} $beside {
+  set beside_width [expr { $beside_width + [um [expr { $x1 - $x0 }]] }]
+}
+set beside_density [expr { int(100 * $::env(PLACE_DENSITY) * (1.0 - $passing_width / $beside_width)) }]
+foreach {x0 x1} $beside {
+  if { $x1 > $x0 } {
+    create_blockage -region [list [um $x0] [um $table_bottom] [um $x1] [um $table_ends]] -max_density $beside_density
+  }
+}
+utl::info FLW 946 [format "beside the block: %.1f um, density held to %d%%, %.0f um of it for %d passing signals" \
+  $beside_width $beside_density $passing_width 330]

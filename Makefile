@@ -384,7 +384,7 @@ restart-record: restart-trace
 # Each step runs on its own, so that one failure still lets the others report.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := design-fmt_port design-squilla_fmt macros-fmt_port globalplace-fmt_port equivalence-fmt_port \
-  early-fmt_port early-squilla_fmt floorplan-check-fmt_port
+  early-fmt_port early-squilla_fmt floorplan-check-fmt_port floorplan-cases
 
 .PHONY: ci
 ci:
@@ -414,6 +414,12 @@ early-%: $$(early_input_$$*)
 
 floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 	$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) LAYOUT=$(abspath $<) run)
+
+# the floorplan check must fail on the placed partition with a table turned,
+# a table mirrored and a serializer pin out of lane order
+.PHONY: floorplan-cases
+floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
+	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_moved.sh $(abspath $<)
 
 # sign-off
 # The sign-off command runs on both levels, the partition first, and then the

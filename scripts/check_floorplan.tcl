@@ -52,8 +52,10 @@ set targets {
 set utilization_target 52.0
 set utilization_band 2.0
 set growth 1.18
-set table_channel_min 40.0
-set side_channel_min 90.0
+set table_channel_min 57.0
+set back_gap_max 5.0
+set keep_out_min 2.0
+set fill_band 10.0
 set partition_gap_max 25.0
 set chain_limit 500
 
@@ -302,6 +304,9 @@ proc check_utilization { level } {
   }
 }
 
+# Each table stands turned, R270 with its pins to the west or R90 with its
+# pins to the east, back to back with a table of the other orientation, and
+# each pin edge faces a channel of its own.
 proc check_tables { master } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -310,59 +315,263 @@ proc check_tables { master } {
   if { [llength $tables] == 0 } {
     return
   }
-  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
-  set stack {}
+  set boxes {}
   foreach inst $tables {
-    lappend stack [list {*}[box_of $inst] $inst]
-    report [expr { [pin_side $inst] == "south" }] "[$inst getName] [$inst getOrient], pins face [pin_side $inst]"
-  }
-  set stack [lsort -real -decreasing -index 1 $stack]
-  for {set i 1} {$i < [llength $stack]} {incr i} {
-    set upper [lindex $stack [expr { $i - 1 }]]
-    set lower [lindex $stack $i]
-    set gap [expr { [lindex $upper 1] - [lindex $lower 3] }]
-    report [expr { $gap >= $::table_channel_min }] \
-      [format "channel below %s %.2f um (at least %.0f)" [[lindex $upper 4] getName] $gap $::table_channel_min]
-  }
-  foreach entry $stack {
-    lassign $entry x0 y0 x1 y1 inst
-    set west [expr { $x0 - [um [$core xMin]] }]
-    set east [expr { [um [$core xMax]] - $x1 }]
-    report [expr { min($west, $east) >= $::side_channel_min }] \
-      [format "side channels of %s %.2f and %.2f um (at least %.0f)" [$inst getName] $west $east $::side_channel_min]
+    set orient [$inst getOrient]
+    set side [pin_side $inst]
+    set facing [expr { $orient == "R270" ? "west" : $orient == "R90" ? "east" : "" }]
+    report [expr { $facing != "" && $side == $facing }] \
+      "[$inst getName] $orient, pins face $side (R90 east or R270 west)"
+    lappend boxes [list {*}[box_of $inst] $inst $side]
   }
 
-  # The row under each table's pins is a hard blockage and, once the cells
-  # are legalized, holds none of them.
+  foreach entry $boxes {
+    lassign $entry x0 y0 x1 y1 inst side
+    if { $side == "west" } {
+      set back $x1
+    } elseif { $side == "east" } {
+      set back $x0
+    } else {
+      continue
+    }
+    set partner ""
+    foreach other $boxes {
+      lassign $other a0 b0 a1 b1 other_inst other_side
+      if { $other_inst == $inst || $other_side == $side || $b0 >= $y1 || $b1 <= $y0 } {
+        continue
+      }
+      if { ($side == "west" && $a0 >= $back && $a0 - $back <= $::back_gap_max)
+           || ($side == "east" && $a1 <= $back && $back - $a1 <= $::back_gap_max) } {
+        set partner [$other_inst getName]
+      }
+    }
+    report [expr { $partner != "" }] "[$inst getName] back to back with [expr { $partner != "" ? $partner : "no table" }]"
+
+    # the clear width in front of the pins, to the core edge or the next
+    # table, which needs twice the channel where that table faces back
+    set edge [expr { $side == "west" ? $x0 : $x1 }]
+    set clear [expr { $side == "west" ? $edge - [um [$core xMin]] : [um [$core xMax]] - $edge }]
+    set need $::table_channel_min
+    foreach other $boxes {
+      lassign $other a0 b0 a1 b1 other_inst other_side
+      if { $other_inst == $inst || $b0 >= $y1 || $b1 <= $y0 } {
+        continue
+      }
+      set distance [expr { $side == "west" ? $edge - $a1 : $a0 - $edge }]
+      if { $distance >= 0 && $distance < $clear } {
+        set clear $distance
+        set faces_back [expr { ($side == "west" && $other_side == "east") || ($side == "east" && $other_side == "west") }]
+        set need [expr { $faces_back ? 2 * $::table_channel_min : $::table_channel_min }]
+      }
+    }
+    report [expr { $clear >= $need }] [format "pin channel of %s %.2f um clear (at least %.0f)" [$inst getName] $clear $need]
+  }
+
+  # A hard blockage covers each table and runs past its pin edge, and once
+  # the cells are legalized no cell stands in it.
   set legal [cells_legal]
-  foreach entry $stack {
-    lassign $entry x0 y0 x1 y1 table
+  foreach entry $boxes {
+    lassign $entry x0 y0 x1 y1 table side
     set covered 0
     foreach blockage [$block getBlockages] {
       lassign [box_of_rect [$blockage getBBox]] a0 b0 a1 b1
-      if { ![$blockage isSoft] && $a0 <= $x0 && $a1 >= $x1 && $b0 <= $y0 - $row_height + 0.01 && $b1 >= $y0 } {
+      if { [$blockage isSoft] || [$blockage getMaxDensity] > 0 || $b0 > $y0 + 0.01 || $b1 < $y1 - 0.01 } {
+        continue
+      }
+      if { ($side == "west" && $a0 <= $x0 - $::keep_out_min && $a1 >= $x1)
+           || ($side == "east" && $a0 <= $x0 && $a1 >= $x1 + $::keep_out_min) } {
         set covered 1
+        set keep_out [list $a0 $b0 $a1 $b1]
       }
     }
-    report $covered "keep-out blockage under the pins of [$table getName]"
-    if { !$legal } {
+    report $covered [format "keep-out of %s past its pin edge by at least %.0f um" [$table getName] $::keep_out_min]
+    if { !$legal || !$covered } {
       continue
     }
+    lassign $keep_out a0 b0 a1 b1
     set inside 0
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
         continue
       }
-      lassign [box_of $inst] a0 b0 a1 b1
-      if { $a1 > $x0 && $a0 < $x1 && $b1 > $y0 - $row_height + 0.01 && $b0 < $y0 } {
+      lassign [box_of $inst] c0 d0 c1 d1
+      if { $c1 > $a0 + 0.01 && $c0 < $a1 - 0.01 && $d1 > $b0 + 0.01 && $d0 < $b1 - 0.01 } {
         incr inside
       }
     }
-    report [expr { $inside == 0 }] "keep-out under the pins of [$table getName]: $inside cells"
+    report [expr { $inside == 0 }] "keep-out of [$table getName]: $inside cells"
   }
   if { !$legal } {
     puts "      cells not legalized yet, keep-outs checked by their blockages"
+  }
+  check_table_supplies $tables
+  check_fill $boxes
+}
+
+# a box of a master in the placed instance, in database units, turned as
+# DEF places it, from the lower left corner of the instance
+proc placed_box { inst x0 y0 x1 y1 } {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set left [[$inst getBBox] xMin]
+  set bottom [[$inst getBBox] yMin]
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      R90 { lappend corners [expr { $height - $y }] $x }
+      R180 { lappend corners [expr { $width - $x }] [expr { $height - $y }] }
+      R270 { lappend corners $y [expr { $width - $x }] }
+      MY { lappend corners [expr { $width - $x }] $y }
+      MX { lappend corners $x [expr { $height - $y }] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr { $height - $y }] [expr { $width - $x }] }
+    }
+  }
+  lassign $corners a0 b0 a1 b1
+  return [list [expr { $left + min($a0, $a1) }] [expr { $bottom + min($b0, $b1) }] \
+    [expr { $left + max($a0, $a1) }] [expr { $bottom + max($b0, $b1) }]]
+}
+
+# Every supply pin shape of every table, on Metal4, has a via of its own net.
+proc check_table_supplies { tables } {
+  set vias [dict create]
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    set boxes {}
+    if { $net != "NULL" } {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if { ![$box isVia] } {
+            continue
+          }
+          set via [expr { [$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+          if { [[$via getBottomLayer] getName] == "Metal4" } {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    dict set vias $name $boxes
+  }
+  foreach inst $tables {
+    foreach iterm [$inst getITerms] {
+      if { [lsearch {POWER GROUND} [$iterm getSigType]] < 0 } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if { $net == "NULL" || ![dict exists $vias [$net getName]] } {
+        report 0 "[$inst getName] $pin on no supply net"
+        continue
+      }
+      set shapes 0
+      set bare 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if { [[$geometry getTechLayer] getName] != "Metal4" } {
+            continue
+          }
+          lassign [placed_box $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] r0 s0 r1 s1
+          incr shapes
+          set found 0
+          foreach via [dict get $vias [$net getName]] {
+            lassign $via v0 w0 v1 w1
+            if { $v0 < $r1 && $v1 > $r0 && $w0 < $s1 && $w1 > $s0 } {
+              set found 1
+              break
+            }
+          }
+          if { !$found } {
+            incr bare
+          }
+        }
+      }
+      report [expr { $shapes > 0 && $bare == 0 }] \
+        "[$inst getName] $pin to [$net getName]: $bare of $shapes shapes without a via"
+    }
+  }
+}
+
+# The band along the north edge, the strips beside the tables, the pin
+# channels and the rows below fill alike, each within a few points of the
+# whole, so that no part is packed while another holds only wires.
+proc check_fill { boxes } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [box_of_rect $core] c0 d0 c1 d1
+  set top [lindex [lsort -real -index 3 $boxes] end 3]
+  set bottom [lindex [lsort -real -index 1 $boxes] 0 1]
+  set channels {}
+  foreach entry $boxes {
+    lassign $entry x0 y0 x1 y1 inst side
+    if { $side == "west" } {
+      lappend channels [list [expr { $x0 - $::table_channel_min }] $x0]
+    } elseif { $side == "east" } {
+      lappend channels [list $x1 [expr { $x1 + $::table_channel_min }]]
+    }
+  }
+
+  # free area of each part: rows less the hard blockages
+  set step 1.0
+  set free [dict create band 0.0 beside 0.0 channels 0.0 below 0.0]
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
+      lappend hard [box_of_rect [$blockage getBBox]]
+    }
+  }
+  for {set x [expr { $c0 + $step / 2 }]} {$x < $c1} {set x [expr { $x + $step }]} {
+    set part beside
+    foreach channel $channels {
+      if { $x >= [lindex $channel 0] && $x < [lindex $channel 1] } {
+        set part channels
+      }
+    }
+    set blocked 0.0
+    foreach box $hard {
+      lassign $box a0 b0 a1 b1
+      if { $x >= $a0 && $x < $a1 } {
+        set blocked [expr { $blocked + min($b1, $top) - max($b0, $bottom) }]
+      }
+    }
+    dict set free band [expr { [dict get $free band] + $step * ($d1 - $top) }]
+    dict set free below [expr { [dict get $free below] + $step * ($bottom - $d0) }]
+    dict set free $part [expr { [dict get $free $part] + $step * ($top - $bottom - max(0.0, $blocked)) }]
+  }
+
+  set used [dict create band 0.0 beside 0.0 channels 0.0 below 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]] } {
+      continue
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    set x [expr { ($x0 + $x1) / 2 }]
+    set y [expr { ($y0 + $y1) / 2 }]
+    if { $y >= $top } {
+      set part band
+    } elseif { $y < $bottom } {
+      set part below
+    } else {
+      set part beside
+      foreach channel $channels {
+        if { $x >= [lindex $channel 0] && $x < [lindex $channel 1] } {
+          set part channels
+        }
+      }
+    }
+    dict set used $part [expr { [dict get $used $part] + [area_um2 $master] }]
+  }
+  set whole [expr { 100.0 * ([dict get $used band] + [dict get $used beside] + [dict get $used channels] + [dict get $used below])
+                    / ([dict get $free band] + [dict get $free beside] + [dict get $free channels] + [dict get $free below]) }]
+  foreach part {band beside channels below} {
+    set fill [expr { 100.0 * [dict get $used $part] / max(1.0, [dict get $free $part]) }]
+    report [expr { abs($fill - $whole) <= $::fill_band }] \
+      [format "cells fill %.0f%% of the free area %s, the whole %.0f%% (within %.0f points)" $fill \
+        [dict get {band "of the band" beside "beside the tables" channels "of the pin channels" below "below the tables"} $part] \
+        $whole $::fill_band]
   }
 }
 

@@ -60,10 +60,12 @@ utl::info FLW 944 [format "core_clk band: %.0f of %.0f um2 of cells, %d rows (%.
 # with the pins facing out. Every table keeps a pin channel of its own for
 # its address, write and capture registers: one table's 202 nets overflowed
 # a 49 um channel, and two tables on one 57 um channel would need about
-# 42 um each. The pairs close up into one block in the middle, with the
-# lanes beside it and below.
+# 42 um each. The pairs stand at a quarter and three quarters of the width,
+# so that each lane's table, its pin channel and a strip of about 95 um
+# beside it lie in the quarter of the width that holds its serializer pins.
+# Closed up into one block in the middle, the pairs left lanes 1 and 2 no
+# strip of their own, and lane 2 went round its table to the east.
 set channel [dbu 57.6]
-set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set table_top [expr { $band_bottom - $row_height }]
 set table_bottom [expr { ([$core yMin] + ($table_top - $table_height - [$core yMin]) / $row_height * $row_height) }]
 if { $table_bottom <= [$core yMin] + 20 * $row_height } {
@@ -79,11 +81,10 @@ set gap [dbu 2.10]
 set pin_reach [dbu 0.13]
 set halo_pins [dbu 3.84]
 set table_ends [expr { $table_bottom + ($table_height + $row_height - 1) / $row_height * $row_height }]
-set pair_spacing [expr { $gap + 2 * $table_width + 2 * $channel }]
 
 set placed {}
 foreach {west east} {0 1 2 3} pair {0 1} {
-  set back [expr { $middle + ($pair - 0.5) * $pair_spacing }]
+  set back [expr { [$core xMin] + (2 * $pair + 1) * [$core dx] / 4 }]
   set west_left [expr { round($back - $gap / 2.0 - $table_width) }]
   set west_left [expr { ($west_left + $pin_reach + $track / 2) / $track * $track - $pin_reach }]
   set east_left [expr { $west_left + $table_width + $gap }]
@@ -107,10 +108,8 @@ foreach {west east} {0 1 2 3} pair {0 1} {
   }
 }
 set placed [lsort -integer -index 2 $placed]
-set block_left [expr { [lindex $placed 0 2] - $channel }]
-set block_right [expr { [lindex $placed end 3] + $channel }]
-if { $block_left < [$core xMin] || $block_right > [$core xMax] } {
-  utl::error FLW 945 "the tables and their pin channels do not fit across the core"
+if { [lindex $placed 0 2] - $channel < [$core xMin] || [lindex $placed end 3] + $channel > [$core xMax] } {
+  utl::error FLW 945 "the outer pin channels do not fit in the core"
 }
 foreach entry $placed {
   lassign $entry lane orient left right
@@ -118,23 +117,21 @@ foreach entry $placed {
     $lane $orient [um $left] [um $right] [um $table_bottom] [um [expr { $table_bottom + $table_height }]]]
 }
 
-# Local density beside the block
-# About 330 signals pass the block from the band to the lanes, on Metal2 and
-# Metal4 at 0.48 um, so they need about 80 um of the width beside it. The
-# lanes' cells may fill the rest to the placement density, so the strips
-# beside the block are held to that density scaled by the share left to
-# cells. The band and the rows below take the placement density.
-set passing_width [expr { 330 * 0.48 / 2 }]
-set beside [list [$core xMin] $block_left $block_right [$core xMax]]
-set beside_width 0.0
-foreach {x0 x1} $beside {
-  set beside_width [expr { $beside_width + [um [expr { $x1 - $x0 }]] }]
+# Local density of the lanes
+# The lanes fill the strips beside the tables, the pin channels and the rows
+# below alike, at the density that the band takes: their cells, grown by 18%
+# for the tree and repairs, over that area. The floorplan check holds every
+# one of these areas of the placed partition within 10 points of the whole.
+set keep_out 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set keep_out [expr { $keep_out + [um [$box dx]] * [um [$box dy]] }]
 }
-set beside_density [expr { int(100 * $::env(PLACE_DENSITY) * (1.0 - $passing_width / $beside_width)) }]
-foreach {x0 x1} $beside {
-  if { $x1 > $x0 } {
-    create_blockage -region [list [um $x0] [um $table_bottom] [um $x1] [um $table_ends]] -max_density $beside_density
-  }
+set lane_area [expr { [um [$core dx]] * [um [expr { $band_bottom - [$core yMin] }]] - $keep_out }]
+set lane_density [expr { 100.0 * 1.18 * ($cell_area - $band_area) / $lane_area }]
+if { $lane_density > 100.0 * $::env(PLACE_DENSITY) } {
+  utl::error FLW 946 [format "the lanes need %.0f%% beside and below the tables, over the placement density" $lane_density]
 }
-utl::info FLW 946 [format "beside the block: %.1f um, density held to %d%%, %.0f um of it for %d passing signals" \
-  $beside_width $beside_density $passing_width 330]
+utl::info FLW 946 [format "lanes: %.0f um2 of cells grown by 18%% over %.0f um2 beside and below the tables, %.0f%% (band %.0f%%)" \
+  [expr { $cell_area - $band_area }] $lane_area $lane_density \
+  [expr { 100.0 * 1.18 * $band_area / ([um [$core dx]] * [um [expr { [$core yMax] - $band_bottom }]]) }]]

@@ -1,8 +1,22 @@
-# The second table of the stack (lane 3) goes 20 um south, which narrows
-# the channel below it to 29 um, and ser_data[0] goes into lane 2's span.
+# Lane 1's table turns to R270, so that it stands back to back with no
+# table and its VDDARRAY! stripes miss the straps, lane 3's table is
+# mirrored (FW), the cells of the strip west of lane 0's pin channel crowd
+# into that channel, and ser_data[0] goes into lane 2's span.
+$1 == "-" && $2 == "g_lane\\[1\\].u_table.u_sram" {
+  $(NF - 1) = "E"
+  turned = 1
+}
 $1 == "-" && $2 == "g_lane\\[3\\].u_table.u_sram" {
-  $8 = $8 - 20000
-  moved_table = 1
+  $(NF - 1) = "FW"
+  mirrored = 1
+}
+$1 == "-" && $3 !~ /^RM_/ {
+  for (field = 4; field < NF - 4; field++) {
+    if ($field == "PLACED" && $(field + 2) < 95000 && $(field + 3) >= 393120 && $(field + 3) < 1177600) {
+      $(field + 2) = 120000
+      crowded++
+    }
+  }
 }
 $1 == "-" && $2 == "ser_data[0]" {
   in_pin = 1
@@ -14,8 +28,8 @@ in_pin && $1 == "+" && ($2 == "FIXED" || $2 == "PLACED") {
 }
 { print }
 END {
-  if (!moved_table || !moved_pin) {
-    print "the layout has no lane 3 table or no ser_data[0] pin to move" > "/dev/stderr"
+  if (!turned || !mirrored || !moved_pin || crowded < 100) {
+    print "the layout has no lane 1 or lane 3 table, no ser_data[0] pin or too few cells west of lane 0's channel to change" > "/dev/stderr"
     exit 3
   }
 }

@@ -1,6 +1,8 @@
 #!/bin/bash
-# The floorplan check must fail on a placed fmt_port whose lane 3 table and
-# ser_data[0] pin are moved, and name both misses.
+# The floorplan check must fail on a placed fmt_port whose lane 1 table is
+# turned, whose lane 3 table is mirrored, whose cells beside lane 0 crowd
+# into its pin channel and whose ser_data[0] pin is moved, and name each
+# miss.
 # usage: check_floorplan_moved.sh PLACED_DEF [make arguments]
 set -u
 placed=$1
@@ -22,10 +24,13 @@ grep '^FAIL' "$work/check.log"
 # make turns the check's exit code into its own, so the verdict line tells
 # a miss from a check that could not run
 if [ $status -ne 0 ] && grep -q '^floorplan check: [0-9]* misses' "$work/check.log" \
-    && grep -q '^FAIL  channel below g_lane\\\[3\\\]' "$work/check.log" \
+    && grep -q '^FAIL  g_lane\\\[1\\\].u_table.u_sram back to back with no table' "$work/check.log" \
+    && grep -q '^FAIL  g_lane\\\[1\\\].u_table.u_sram VDDARRAY! to VDD' "$work/check.log" \
+    && grep -q '^FAIL  g_lane\\\[3\\\].u_table.u_sram MX' "$work/check.log" \
+    && grep -q '^FAIL  cells fill [0-9]*% of the free area of the pin channels' "$work/check.log" \
     && grep -q '^FAIL  ser_data out of lane order' "$work/check.log"; then
-  echo "floorplan check failed on the moved table and pin, as it must"
+  echo "floorplan check failed on the turned and mirrored tables, the crowded channel and the moved pin, as it must"
   exit 0
 fi
-echo "floorplan check did not report the moved table and pin (exit $status)"
+echo "floorplan check did not report the turned and mirrored tables, the crowded channel and the moved pin (exit $status)"
 exit 1

@@ -121,4 +121,45 @@ Findings on the soft reset and clock-stop rules
      - ``+test=restart``, a stop of 32 ``core_clk`` cycles, and stops of 20 and 26 cycles that pause or restart without a corrupted word on the other ports
      - closed
 
+
+Findings on the floorplan revision
+----------------------------------
+
+The outline was brought back to about 2:1 with the tables turned into columns. The revised floorplan was checked in the same way, with the sizes of the built design. Findings DR-16 to DR-19 concern the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-16
+     - Two tables facing one 57 um channel would put about 276 nets and both tables' address, write and capture registers in it, about 42 um per table, where one table's 202 nets already overflowed a 49 um channel.
+     - high
+     - Every table has a pin channel of its own of at least 57 um, and the two tables of a pair stand back to back with their pins facing out.
+     - global route of ``fmt_port`` without overflow and its congestion map in ``runs/p3_floorplan.rst``, and the pin channel lines of ``scripts/check_floorplan.tcl``
+     - closed, 57.6 um channels, no overflow and 84% in the tightest area at global route (run P3)
+   * - DR-17
+     - A turned table's Metal4 supply stripes run east to west, parallel to Metal5, so only TopMetal1 crosses them. At a 75.6 um strap pitch a 64 um column can cross a VDD strap and no VSS strap and leave ``VSS!`` open.
+     - medium
+     - Four TopMetal1 straps 15 um apart over each table, two of each net, placed from the table's orientation so that one VDD strap lies over ``VDD!`` and one over ``VDDARRAY!``, which is tied to VDD. The floorplan check finds a via on every supply pin shape of every table.
+     - ``scripts/check_floorplan.tcl`` in CI, seen to fail on a turned table in ``make floorplan-cases``, and the sign-off command's grid check. Its LVS check on ``fmt_port`` is still to run.
+     - closed for the grid, every shape with a via, grid and IR checks passed (runs P3, S5)
+   * - DR-18
+     - Under a 784 um block of tables the band and the lanes would fill the rows at about 68%, while the 470 um beside the block held only the 330 passing signals, which need about 80 um.
+     - medium
+     - The pairs stand at a quarter and three quarters of the width, so each lane has its table, its channel and a strip of about 95 um in its own quarter. The floorplan script states the lanes' local density beside and below the tables, 45% against the band's 44%, and the floorplan check holds the band, the strips, the pin channels and the rows below within 10 points of the whole. Partial blockages in the strips left them empty under timing-driven placement.
+     - the fill lines of ``scripts/check_floorplan.tcl`` on the placed partition, seen to fail in ``make floorplan-cases``, and global route of ``fmt_port`` in ``runs/p3_floorplan.rst``
+     - closed, 40, 41, 42 and 40% against 41% on the final layout (run P3)
+   * - DR-19
+     - R90 puts the pins of every table on its east edge, so no two tables can stand back to back with their pins facing out.
+     - low
+     - One R270 and one R90 table per pair. The floorplan check takes only these two orientations, with the pins to the west and to the east, and each table back to back with one of the other orientation.
+     - ``scripts/check_floorplan.tcl``, seen to fail on a turned and on a mirrored table in ``make floorplan-cases``
+     - closed (run P3)
+
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

@@ -433,7 +433,7 @@ Utilization is 52% at both levels, within two points. It is counted on the final
 
 The die width is four partitions and three channels, 4 x 980 + 3 x 25 = 3,995 um, plus the edge margin. Its height is 1,550 um of partitions, about 20 um of top rows below them and the 440 um strip. The top's core outside the partitions is then about 2.0 mm2 against the 1.9 mm2 needed, and the outline is about 2:1. These figures are estimates from instance counts.
 
-The first synthesis and layout replaced them. A partition synthesizes to 514,321 um2 of cells (19,595 cells, 3,296 flops before the scan swap), and the tree, scan and repairs added about 10.5% to that area on the routed partition rather than 18%. The partition core was therefore sized from the routed growth to 51.7% on the final layout. By the rule above it would read 53.5%.
+The first synthesis and layout replaced them. A partition synthesizes to 514,321 um2 (19,595 cells, 3,296 flops before the scan swap), of which the tables take 201,957 um2, and its cells take 367,140 um2 once the flops are scan flops. On the routed partitions the tree, scan and repairs added 8 to 10.5% to the cell area rather than 18%. The partition core of 870.24 x 1,368.36 um reads 53.3% by the rule above and 50.2% on the final layout of run P3, close to the lower bound, because of that smaller growth.
 
 .. list-table::
    :header-rows: 1
@@ -445,16 +445,16 @@ The first synthesis and layout replaced them. A partition synthesizes to 514,321
      - Utilization
    * - ``fmt_port``
      - 19,595, 514,321 um2
-     - 980.16 x 1,194.48 um
-     - 989.76 x 1,202.04 um
-     - 51.5% final (run P2)
+     - 870.24 x 1,368.36 um
+     - 879.84 x 1,375.92 um
+     - 50.2% final (run P3)
    * - ``squilla_fmt``
      - 5,716
      - 4,038.72 x 1,557.36 um
      - 4,048.32 x 1,564.92 um
      - 53.5% final (run T5)
 
-The top's cells grew by about 45% from synthesis to the final layout (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule. Its strip over the partitions was therefore grown from 84 to 89 rows after the first layouts read 54.5 to 54.7% (run T5). The die is 2.59:1, not about 2:1. Its width is set by the 784 um tables with their 90 um side channels, four partitions wide, and its height by the partitions' area at 52%. A 2:1 outline at the same width would need about 460 um more height, which only lower utilization could fill.
+The top's cells grew by about 45% from synthesis to the final layout (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule. Its strip over the partitions was therefore grown from 84 to 89 rows after the first layouts read 54.5 to 54.7% (run T5). With the partitions of run P2 the die was 2.59:1, because 784 um tables in R0 with side channels of 90 um set a partition 980 um wide. Turned tables let the partition stand 870.24 um wide and 1,368.36 um tall at the same area, so that four partitions and three channels of at most 25 um span about 3,560 um and the die can be about 2:1.
 
 Placement
 ~~~~~~~~~
@@ -476,7 +476,37 @@ Each partition has 320 serializer pins and its port clock along a 980 um edge, a
 Partition
 ~~~~~~~~~
 
-The ``core_clk`` band (link, FIFO and ``port_cfg``) lies along the north edge of the partition. The four symbol tables are stacked below it. Each faces south onto a channel of at least 40 um that holds its address, write and capture registers. The channel width is set at placement with margin above 40 um, because a stack of SRAMs with 40 um channels has failed global route in this kit. Metal1 to Metal4 are blocked over the tables and Metal5 runs east to west over them, so about 330 north-south signals pass the stack in side channels of at least 90 um on each side. The 784 um tables in a 980 um partition leave 98 um per side. Metal2 and Metal4 at a 0.48 um pitch give about 375 vertical tracks in 90 um, so the 165 signals of one side use less than half of them. With 40 um channels the stack is about 420 um tall. The lanes stand below it as four columns in lane order, and each column ends in its output registers at the south edge. ``port_clk`` enters at the middle of the south edge, and its root gate sits beside the pin.
+The ``core_clk`` band (link, FIFO and ``port_cfg``) lies along the north edge of the partition and takes the share of the rows that its cells take of all cells, 50 rows. The four symbol tables stand turned under it, one row below the band, as columns 64.36 um wide and 784.48 um tall. They form two pairs, each an R270 table (lanes 0 and 2) and an R90 table (lanes 1 and 3) back to back with their pins facing out. R90 puts a table's pins on its east edge and R270 on its west edge. Every table has a pin channel of its own of at least 57 um for its address, write and capture registers, because one table's 202 nets overflowed a 49 um channel under an R0 table and two tables facing one channel would leave each about 42 um.
+
+The back-to-back lines of the pairs stand at a quarter and three quarters of the core width, so each lane's table, its pin channel and a strip of about 95 um beside the channel lie in the quarter of the width over the lane's serializer pins. The lanes fill these strips, the channels and the 103 rows below the tables, each in its own column, and each column ends in its output registers at the south edge. With the pairs closed up into one block in the middle, lanes 1 and 2 had no strip of their own and the channel between the pairs carried both of their tables' registers (run P3b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Orientation
+     - x (um)
+     - Pin channel
+   * - lane 0
+     - R270
+     - 156.83 to 221.19
+     - west, 152.0 um to the core edge
+   * - lane 1
+     - R90
+     - 223.29 to 287.65
+     - east, facing lane 2's across 304.5 um
+   * - lane 2
+     - R270
+     - 592.19 to 656.55
+     - west, facing lane 1's
+   * - lane 3
+     - R90
+     - 658.65 to 723.01
+     - east, 152.0 um to the core edge
+
+Every table spans y = 393.12 to 1,177.60 um of the die. The gap between the two tables of a pair is 2.10 um, which puts the pins of both on Metal2 tracks. A hard blockage covers each table, runs 3.84 um past its pin edge and to the middle of the gap at its back.
+
+Metal1 to Metal4 are blocked over the tables, so the signals between the band and the rows below pass in the strips and the channels, about 590 um of the width. The lanes are placed at the density of the band: grown by 18%, their cells take 45% of the area beside and below the tables, and the band's cells 44% of the band. The floorplan check holds the band, the strips beside the tables, the pin channels and the rows below each within 10 points of the whole on the placed partition. ``port_clk`` enters at the middle of the south edge, and its root gate sits beside the pin.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +521,7 @@ Routing and power grid
      - Static IR drop
    * - ``fmt_port``
      - Metal1 to Metal5
-     - Metal5 and TopMetal1, with Metal5 straps across the tables' Metal4 supply pins
+     - Metal1 rails, Metal5 straps on the rails, TopMetal1 straps, four of them over each table
      - TopMetal1
      - 2%
    * - ``squilla_fmt``
@@ -501,6 +531,31 @@ Routing and power grid
      - 1%
 
 The static IR-drop limit of 3% per rail is shared between the levels, because the drop inside a partition adds to the drop of the top grid that feeds it.
+
+In the partition, TopMetal1 straps 6 um wide stand in pairs about 75 um apart in the spans between the table columns. They are the supply pins, and each has a stacked via on every rail of its net that it crosses. Metal5 straps 1.6 um wide lie on a rail of their net every ten rows, VDD on odd rows and VSS five rows on, across the band, the strips and the rows below. The stacked vias under the pins join them to the rails, and a via joins them to every TopMetal1 strap that they cross. A turned table's Metal4 supply stripes run east to west, parallel to Metal5, so four TopMetal1 straps 3 um wide and 15 um apart, two of each net, cross each table and are joined to the stripes. An R90 table has ``VDDARRAY!`` in the 18.9 um next to its west edge and ``VDD!`` in the 38.8 um next to its pins, and an R270 table the other way round, so the straps are placed from the table's orientation with one VDD strap over each. ``VDDARRAY!`` is tied to VDD. The table straps run the height of the core and reach the pins over the Metal5 straps above and below the tables. The floorplan check finds a via on every supply pin shape of every table.
+
+The grid is sized at the slow corner, 1.08 V, against the partition's 2% of static drop, 21.6 mV. At full load the block's standard cells draw 104.7 mW (``make idle-power`` on P2 and T5), so a partition's cells draw at most about 26 mW, and four tables reading in every cycle add 4 x 33 pJ x 115 MHz = 15 mW. The partition thus draws at most about 41 mW, 38 mA, or 38 nA/um2 over its 0.99 mm2 of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Current
+     - Drop
+   * - Metal1 rail, 0.44 um (0.31 ohm/um), between pins up to 240 um apart
+     - 0.15 uA/um
+     - 0.3 mV
+   * - TopMetal1 pin, 6 um (3.5 mohm/um), 1,368 um fed at its two ends alone
+     - 3.0 uA/um of an 80 um column
+     - 2.5 mV
+   * - Metal5 strap, 1.6 um (64 mohm/um), up to 120 um from a table strap to a pin
+     - 0.47 mA, a pair of tables over 15 straps of each net
+     - 3.6 mV
+   * - TopMetal1 table strap, 3 um (7 mohm/um), 784 um over the table
+     - 1.75 mA
+     - 1.2 mV
+
+The worst table pin sees about 7 mV (0.7%) and the worst cell about 3 mV. The largest current per width, 0.29 mA/um on Metal5, is far under the layer's 2 mA/um. A Metal5 strap takes 5 of the 90 tracks in each 37.8 um of height, so the straps take 11% of the horizontal Metal5 tracks, which the global router counts as blocked. In run P3 Metal5 offers 344,062 track-gcells against 323,001 on Metal3, which the tables block, and 7.4% of them are used.
 
 Scan
 ----
@@ -549,9 +604,9 @@ The outlines join the limits with the freeze.
      - Die (um)
      - Utilization, final layout
    * - ``fmt_port``
-     - 980.16 x 1,194.48, at (4.80, 3.78)
-     - 989.76 x 1,202.04
-     - 51.5%
+     - 870.24 x 1,368.36, at (4.80, 3.78)
+     - 879.84 x 1,375.92
+     - 50.2% (run P3)
    * - ``squilla_fmt``
      - 4,038.72 x 1,557.36, at (4.80, 3.78)
      - 4,048.32 x 1,564.92

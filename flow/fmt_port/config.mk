@@ -32,10 +32,11 @@ export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 # Synthesis gives 367,140 um2 of cells with the flops as scan flops, and the
 # tables take 201,957 um2. The core is 1813 sites by 362 rows (870.24 x
 # 1368.36 um, 1.191 mm2), which reads (1.18 x 367,140 + 201,957) / 1.191 mm2
-# = 53.3% by the specification's rule and about 51% at the 10.5% growth of
-# the routed layouts. Its width comes from the die at about 2:1: turned
-# tables make a block about 485 um wide, so four partitions fit a die of
-# about 3,570 um. The margins are those of the earlier outline.
+# = 53.3% by the specification's rule, and the routed layout, whose cells
+# grew by 7.7%, reads 50.2%. Its width comes from the die at about 2:1: the
+# turned tables and their pin channels take about 490 um of it, and four
+# partitions fit a die of about 3,570 um. The margins are those of the
+# earlier outline.
 export DIE_AREA = 0 0 879.84 1375.92
 export CORE_AREA = 4.8 3.78 875.04 1372.14
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
@@ -47,8 +48,8 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/stitch.tcl
 export TIE_SEPARATION = 5
 
 # placement
-# Grown by 18%, the cells take about 50% of the rows outside the tables and
-# the soft blockages, so 0.56 spreads them with room for the tree.
+# Grown by 18%, the cells take about 44% of the rows outside the tables, so
+# 0.56 spreads them with room for the tree.
 export PLACE_DENSITY = 0.56
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -54,7 +54,7 @@ P3b spread the lanes into the strips, but lanes 1 and 2 have no strip beside the
 P3 to GDS
 ---------
 
-Global route and detailed route converged with no overflow and no router violation. The flow's final setup WNS is +1.14 ns with TNS 0. The sign-off command ran its slack, electrical, grid, ir, routing, macros, placement and antenna checks on the final layout (run S5, ``--only``), and all eight passed.
+Global route and detailed route converged with no overflow and no router violation. A rebuild at commit 1d58123, which changed only comments, gave the same final DEF byte for byte. The flow's final setup WNS is +1.14 ns with TNS 0. The sign-off command ran its slack, electrical, grid, ir, routing, macros, placement and antenna checks on the final layout (run S5, ``--only``), and all eight passed.
 
 .. list-table::
    :header-rows: 1

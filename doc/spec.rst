@@ -471,7 +471,7 @@ The four partitions stand in a row along the south edge, ``u_port0`` to the west
    * - ``port_clk<k>``, ``ser<k>_data``, ``ser<k>_mask``
      - south, under partition k, lanes in order
 
-Each partition has 320 serializer pins and its port clock along a 980 um edge, a pitch of about 3 um.
+Each partition has 320 serializer pins and its port clock along an 870 um edge, a pitch of about 2.7 um.
 
 Partition
 ~~~~~~~~~

@@ -150,6 +150,40 @@ $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
+# parasitics as sign-off extracts them
+# Flat timing, the clock reports and idle power read each final layout
+# extracted with the kit's rules and cut resistances. Each corner's file has
+# the capacitance of sign-off's corners: 1.12 times nominal for maximum RC at
+# the slow corner and 0.88 times for minimum RC at the fast one.
+EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACT_CUT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+extract_corners := slow typ fast
+extract_scale_slow := 1.12
+extract_scale_typ := 1
+extract_scale_fast := 0.88
+extract_scales := $(foreach corner,$(extract_corners),$(corner) $(extract_scale_$(corner)))
+extract_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(filter-out $(LEVELS),$(call json,$1,macros)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(foreach partition,$(blackboxes_$1),$(BUILD)/$(partition)/$(partition).lef)
+extracted = $(BUILD)/$1/extracted
+extracted_spef = $(call extracted,$1)/$2.spef
+
+define extract-rules
+$(call extracted,$1)/stamp: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(BUILD)/$1/6_final.def $(call extract_lefs,$1) $(EXTRACT_RULES) $(EXTRACT_CUT_LEF) \
+	  scripts/extract_parasitics.tcl && echo "$(extract_scales)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(call extracted,$1)/netlist.v $(foreach corner,$(extract_corners),$(call extracted_spef,$1,$(corner))) &: $(call extracted,$1)/stamp
+	EXTRACT_DEF=$(BUILD)/$1/6_final.def EXTRACT_LEFS="$(call extract_lefs,$1)" EXTRACT_TOP=$(top_$1) \
+	  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CUT_LEF=$(EXTRACT_CUT_LEF) EXTRACT_SCALES="$(extract_scales)" \
+	  EXTRACT_OUT=$(call extracted,$1) timeout 30m openroad -no_init -no_splash -exit -threads $(ANALYSIS_THREADS) \
+	  scripts/extract_parasitics.tcl > $(call extracted,$1)/extract.log 2>&1 || { tail -20 $(call extracted,$1)/extract.log; exit 1; }
+.PHONY: extract-$1
+extract-$1: $(call extracted,$1)/netlist.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call extract-rules,$(level))))
+
 # layout pictures of the final layouts, for runs/ and the README
 picture_lefs_fmt_port := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 picture_lefs_squilla_fmt := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/fmt_port/fmt_port.lef

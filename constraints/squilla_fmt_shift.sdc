@@ -28,21 +28,23 @@ foreach clock {core_clk port_clk0 port_clk1 port_clk2 port_clk3} {
 set core $root(core_clk)
 
 # scan ports
-# chains 0 to 7 are the top's, on core_clk. chains 8 + 16k to 23 + 16k belong
-# to partition k and are timed against both of its roots.
+# chains 0 to 7 are the top's, on core_clk. chain 8 + 16k + j is chain j of
+# partition k. the partition's stitching gives its port_clk flops chains 0 to
+# 11 and its core_clk flops chains 12 to 15, and each chain is timed against
+# the root of its own flops. flat timing fails a chain port that is timed
+# across roots, so a change of that order is seen there.
+set port_chains 12
 for {set chain 0} {$chain < 72} {incr chain} {
-  set roots core_clk
-  if {$chain >= 8} {
-    lappend roots port_clk[expr {($chain - 8) / 16}]
+  set clock core_clk
+  if {$chain >= 8 && ($chain - 8) % 16 < $port_chains} {
+    set clock port_clk[expr {($chain - 8) / 16}]
   }
   set scan_input [get_ports scan_in\[$chain\]]
   set scan_output [get_ports scan_out\[$chain\]]
-  foreach clock $roots {
-    set_input_delay {*}$root($clock) -add_delay -max 3.9 $scan_input
-    set_input_delay {*}$root($clock) -add_delay -min 0.0 $scan_input
-    set_output_delay {*}$root($clock) -add_delay -max 3.9 $scan_output
-    set_output_delay {*}$root($clock) -add_delay -min 0.0 $scan_output
-  }
+  set_input_delay {*}$root($clock) -max 3.9 $scan_input
+  set_input_delay {*}$root($clock) -min 0.0 $scan_input
+  set_output_delay {*}$root($clock) -max 3.9 $scan_output
+  set_output_delay {*}$root($clock) -min 0.0 $scan_output
 }
 
 # AXI4-Lite, vector stream and configuration phase, all on core_clk
@@ -66,16 +68,3 @@ foreach port {0 1 2 3} {
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 # the tester changes rst_n only between shift sequences
 set_false_path -hold -from [get_ports rst_n]
-
-# partition scan ports
-foreach port {0 1 2 3} {
-  # a partition's scan ports are timed against both of its roots, which have no
-  # phase relation inside a chain, so these paths are bounded by one period
-  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk$port]
-  # no hold relation between the roots
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk$port]
-  # the same bound from the port clock back to core_clk
-  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks port_clk$port] -to [get_clocks core_clk]
-  # and no hold check that way
-  set_false_path -hold -from [get_clocks port_clk$port] -to [get_clocks core_clk]
-}

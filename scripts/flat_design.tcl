@@ -20,7 +20,7 @@ proc input_files { name } {
 }
 
 # Reads both final netlists as one design, each partition instance with its
-# own parasitics, and the constraints of a mode with the tree propagated.
+# own parasitics, and the constraint files of a mode with the tree propagated.
 proc read_flat_design {} {
   # netlists
   foreach library [concat [input_files CELL_LIBERTY] [input_files MACRO_LIBERTY]] {
@@ -93,8 +93,10 @@ proc read_flat_design {} {
   # The SDC sets its port delays at the mean clock arrival of the built tree,
   # which its helper measures only when told that the tree is built.
   set ::clock_tree_built 1
-  if { [catch { read_sdc [input_files SDC] } message] } {
-    give_up "the constraints cannot be read: $message"
+  foreach file [input_files SDC] {
+    if { [catch { read_sdc $file } message] } {
+      give_up "the constraints $file cannot be read: $message"
+    }
   }
   if { [llength [all_clocks]] == 0 } {
     give_up "the constraints define no clock"

@@ -72,6 +72,42 @@ foreach check $checks {
     -format full_clock_expanded -fields {slew capacitance} -digits 3 >> $paths
 }
 
+# chain ports
+# Each chain port is timed against the root of its own chain's flops. A path
+# from a scan input or to a scan output that only a crossing bound holds, or
+# that joins two root clocks, belongs to a chain that the constraints give
+# the wrong root.
+set scan_ends [concat \
+  [find_timing_paths -from [get_ports scan_in*] -path_delay max -group_path_count 100000 -endpoint_path_count 10] \
+  [find_timing_paths -to [get_ports scan_out*] -path_delay max -group_path_count 100000 -endpoint_path_count 10]]
+set crossed {}
+foreach end $scan_ends {
+  set launch [$end source_clk]
+  set capture [$end target_clk]
+  if { $launch == "NULL" || $capture == "NULL" } {
+    give_up "a path to [get_full_name [$end pin]] has no clock at one end"
+  }
+  set roots [expr { ![get_property $launch is_generated] && ![get_property $capture is_generated] }]
+  if { [$end is_path_delay] || ($roots && [get_name $launch] != [get_name $capture]) } {
+    lappend crossed "[get_full_name [[$end startpoint] pin]] [get_name $launch] to [get_full_name [$end pin]] [get_name $capture]"
+  }
+}
+set crossed [lsort -unique $crossed]
+if { [llength $scan_ends] == 0 } {
+  give_up "no path from a scan input or to a scan output is timed"
+}
+set verdict PASS
+if { [llength $crossed] > 0 } {
+  set verdict FAIL
+  incr misses
+}
+puts [format "%-9s %d paths from scan inputs and to scan outputs, %d of them across roots  %s" chains \
+  [llength $scan_ends] [llength $crossed] $verdict]
+foreach path [lrange $crossed 0 9] {
+  puts "          $path"
+}
+lappend checks chains
+
 # Exit 1 is a miss, and 2 a run that could not judge.
 if { $misses > 0 } {
   puts "FAIL  $label: $misses of [llength $checks] checks"

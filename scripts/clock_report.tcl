@@ -31,9 +31,11 @@ proc readable { path } {
 }
 
 # the specification's limits in ns, by level
+# Insertion to a partition's sinks counts from the pin of the top, so the
+# partition's own layout gives only the share from its pins, with no limit.
 set limits {
-  fmt_port { skew 0.6 insertion 5.1 }
-  squilla_fmt { skew 0.6 insertion 3.0 }
+  fmt_port { skew 0.6 }
+  squilla_fmt { skew 0.6 insertion 3.0 partition_insertion 5.1 }
 }
 set cross_limits { core_clk 0.8 }
 
@@ -71,7 +73,9 @@ proc load_design {} {
   }
   read_db [readable [setting CLOCK_DB]]
   read_sdc [readable [setting CLOCK_SDC]]
-  read_spef [readable [setting CLOCK_SPEF]]
+  foreach corner { slow fast } {
+    read_spef -corner $corner [readable [setting [string toupper "clock_${corner}_spef"]]]
+  }
 }
 
 # The root of a generated clock is the root of the clock that reaches the
@@ -188,7 +192,10 @@ proc measure {} {
     error "no limits for $level"
   }
   set skew_limit [dict get $::limits $level skew]
-  set insertion_limit [dict get $::limits $level insertion]
+  set insertion_limit ""
+  if { [dict exists $::limits $level insertion] } {
+    set insertion_limit [dict get $::limits $level insertion]
+  }
   set partition [optional PARTITION]
   set latency {}
   if { $partition != "" } {
@@ -285,9 +292,12 @@ proc measure {} {
         puts [format "%-10s %-5s earliest %s, latest %s" $name $scene [lindex $times 0 1] [lindex $times end 1]]
         verdict [expr { $skew <= $skew_limit }] \
           [format "%s skew at %s %.4f (at most %.1f)" $name $scene $skew $skew_limit]
-        if { $scene == "slow" } {
+        if { $scene == "slow" && $insertion_limit != "" } {
           verdict [expr { $high <= $insertion_limit }] \
             [format "%s insertion at %s %.4f from %s (at most %.1f)" $name $scene $high [get_full_name $root] $insertion_limit]
+        } elseif { $scene == "slow" } {
+          puts [format "%-10s %-5s insertion %.4f from %s, a share of the insertion from the top's pin" \
+            $name $scene $high [get_full_name $root]]
         }
         if { $root_clock == $name } {
           dict set output [get_full_name $root] $scene [list [llength $top] $low $high]
@@ -316,6 +326,10 @@ proc measure {} {
         incr count $number
       }
       lassign [spread $inner] inner_low inner_high inner_skew
+      set partition_limit [dict get $::limits $level partition_insertion]
+      verdict [expr { $inner_high <= $partition_limit }] \
+        [format "%s insertion at %s %.4f to partition sinks from %s (at most %.1f)" \
+          $name $scene $inner_high [get_full_name $root] $partition_limit]
       if { [llength $top] > 0 } {
         set cross [expr { max($high - $inner_low, $inner_high - $low) }]
         set limit [expr { [dict exists $::cross_limits $name] ? [dict get $::cross_limits $name] : $skew_limit }]

@@ -17,6 +17,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# power over the workload run's window of sustained traffic on every port,
+# which the bench measures and prints, so that the figure is full load
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fmt_port.sdc"]

@@ -22,6 +22,12 @@ lef = "build/fmt_port/fmt_port.lef"
 gds = "build/fmt_port/6_final.gds"
 lib = { slow = "build/fmt_port/fmt_port_slow.lib", typical = "build/fmt_port/fmt_port_typ.lib", fast = "build/fmt_port/fmt_port_fast.lib" }
 
+# power over the workload run's window of sustained traffic on every port,
+# which the bench measures and prints, so that the figure is full load
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/squilla_fmt.sdc"]

@@ -68,14 +68,16 @@ proc read_flat_design {} {
     if { ![regexp {^\s+(\S+)$} $line -> name] } {
       continue
     }
+    # a port's net has the port's name
     set pin [get_pins -quiet $name]
-    if { $pin == "" } {
-      set pin [get_ports -quiet $name]
-    }
-    if { $pin == "" } {
+    if { $pin != "" } {
+      set nets [get_nets -quiet -of_objects $pin]
+    } elseif { [get_ports -quiet $name] != "" } {
+      set nets [get_nets -quiet $name]
+    } else {
       give_up "the unannotated driver $name is not in the design"
     }
-    foreach net [get_nets -quiet -of_objects $pin] {
+    foreach net $nets {
       if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
         incr loaded
         if { $loaded <= 10 } {

@@ -97,7 +97,11 @@ foreach clock [all_clocks] {
 
 # power
 report_power -digits 4
-set cell_liberty [file normalize [lindex [setting CELL_LIBERTY] 0]]
+set channel [open [lindex [setting CELL_LIBERTY] 0]]
+if { ![regexp {library\s*\(\s*"?([^")\s]+)} [read $channel 4096] -> cell_library] } {
+  give_up "the standard-cell library has no name"
+}
+close $channel
 foreach group {cells macros} {
   set power($group) {0.0 0.0 0.0 0.0}
 }
@@ -113,7 +117,7 @@ foreach instance [sta::network_leaf_instances] {
     give_up "[get_full_name $instance] has no Liberty cell"
   }
   set group macros
-  if { [file normalize [[$cell liberty_library] filename]] == $cell_liberty } {
+  if { [[$cell liberty_library] name] == $cell_library } {
     set group cells
   }
   set parts [sta::instance_power $instance [sta::cmd_scene]]
@@ -133,16 +137,15 @@ if { ![string is double -strict $cells_mw] || $cells_mw <= 0.0 } {
 puts [format "standard-cell power %.3f mW: internal %.3f, switching %.3f, leakage %.3f (macros %.3f mW, left out)" \
   $cells_mw $internal $switching $leakage $macros_mw]
 
-# per partition
-# These figures cover the bench's window of sustained traffic. Sign-off's
-# power check averages its whole workload run of about 101 us, of which 8 us
-# is full traffic, so a partition reads about 3.5 times its sign-off figure
-# here. Over that whole run the two agree within 5%, except that sign-off's
-# engine counts a flop's clock-pin energy twice, from the table of the flop's
-# state and from the default table, which raises its sequential power 1.7 times.
+# per level
+# Sign-off counts each partition at the top by its own run, so a partition's
+# figure here compares with its own sign-off figure less its tables.
+set top_w [expr { [lindex $power(cells) 3] }]
 dict for {partition watts} $partition_w {
   puts [format "%s standard cells %.3f mW" $partition [expr { $watts * 1e3 }]]
+  set top_w [expr { $top_w - $watts }]
 }
+puts [format "top standard cells %.3f mW" [expr { $top_w * 1e3 }]]
 set result [open [setting RESULT] w]
 puts $result [format "standard_cell_mw %.6f" $cells_mw]
 close $result

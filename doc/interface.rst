@@ -85,7 +85,7 @@ Every output is driven by a register. The AXI ready and valid outputs are also h
      - in, out
      - 72, 72
      - chain's own
-     - chains 0 to 7 at the top, chains 8+16k to 23+16k in partition k
+     - chains 0 to 7 at the top, chains 8+16k to 23+16k in partition k, of which 8+16k to 19+16k on ``port_clk<k>`` and 20+16k to 23+16k on ``core_clk``
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block. The first rising edge of ``cfg_clk`` comes with the first rising edge of ``core_clk`` after the core domain leaves reset. An AXI master on ``core_clk`` changes its signals only at the end of a cycle in which ``cfg_clk_phase`` is high.
 

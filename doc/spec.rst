@@ -560,7 +560,7 @@ The worst table pin sees about 7 mV (0.7%) and the worst cell about 3 mV. The la
 Scan
 ----
 
-Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for about 6,000 flops (about 375 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
+Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for about 6,000 flops (about 375 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The port domain's 2,529 flops take chains 0 to 11 and the band's 767 take chains 12 to 15, and the top times the ports of each chain against the root of its flops. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
 
 Targets and where they are measured
 -----------------------------------
@@ -571,7 +571,7 @@ Targets and where they are measured
    * - Target
      - Measured by
    * - setup, hold, recovery and removal in ``func`` and ``shift``, slow and fast corners
-     - sign-off at each level, and the flat timing script across the hierarchy
+     - sign-off at each level, and the flat timing script across the hierarchy on sign-off's extraction
    * - periods, uncertainty and port budgets
      - sign-off of the top
    * - routing, antennas, DRC, LVS and IR drop of each level
@@ -579,11 +579,11 @@ Targets and where they are measured
    * - 4.6 Gb/s per lane
      - sign-off goal of the top, from the ``lane_gbps`` figure of ``+test=workload``
    * - skew (macro clock pins included), insertion delay and clock slew
-     - ``scripts/clock_report.tcl`` on the final layouts (``make clock-reports``)
+     - ``scripts/clock_report.tcl`` on the final layouts, insertion to partition sinks from the pins of ``squilla_fmt`` (``make clock-reports``)
    * - utilization and channel width
      - ``scripts/check_outline.tcl`` on the final layouts (``make outlines``), and ``scripts/check_floorplan.tcl`` on the placed partition in CI
    * - idle power at most 15% of full load
-     - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` (``make idle-power``)
+     - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` over each run's measured window, with the timer, corner and parasitics of sign-off's power check (``make idle-power``)
    * - first training word within 12 edges of a restart at 79 UI
      - ``+test=restart`` of the testbench, both codings, in the sign-off command's bench check
    * - scan shift through every chain, no unknown control output after reset

@@ -4,18 +4,14 @@ ANALYSIS_OUT ?= $(BUILD)/analysis
 ANALYSIS_THREADS ?= 4
 ANALYSIS_PNR = $(PNR_EXE) -exit -no_init -threads $(ANALYSIS_THREADS)
 
-# final views, each overridable on its own
-FINAL_fmt_port ?= $(BUILD)/fmt_port
-FINAL_squilla_fmt ?= $(BUILD)/squilla_fmt
-NETLIST_fmt_port ?= $(FINAL_fmt_port)/6_final.v
-NETLIST_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.v
-SPEF_fmt_port ?= $(FINAL_fmt_port)/6_final.spef
-SPEF_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.spef
-
-# The flow extracts each level once, with the only RC model of the
-# platform's rules, so every corner reads that SPEF unless SPEF_LEVEL_CORNER
-# names another.
-corner_spef = $(or $(SPEF_$1_$2),$(SPEF_$1))
+# The netlists and parasitics are those that sign-off reads, written from
+# each final layout with its antenna diodes by the extraction rules of the
+# Makefile, and each can be overridden on its own.
+ANALYSIS_NETLIST_fmt_port ?= $(call extracted,fmt_port)/netlist.v
+ANALYSIS_NETLIST_squilla_fmt ?= $(call extracted,squilla_fmt)/netlist.v
+corner_spef = $(or $(SPEF_$1_$2),$(call extracted_spef,$1,$2))
+analysis_inputs = $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt) \
+  $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(call corner_spef,$(level),$(corner))))
 
 # corners
 cell_corner_slow := slow_1p08V_125C
@@ -29,16 +25,17 @@ cell_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(cell_corner_$1).lib
 macro_liberty = $(foreach macro,$(analysis_macros),$(PLATFORM_DIR)/lib/$(macro)_$(sram_corner_$1).lib)
 
 # $(call flat-inputs,corner,sdc,partition spef)
-flat-inputs = TOP_NETLIST=$(NETLIST_squilla_fmt) PORT_NETLIST=$(NETLIST_fmt_port) \
+flat-inputs = TOP_NETLIST=$(ANALYSIS_NETLIST_squilla_fmt) PORT_NETLIST=$(ANALYSIS_NETLIST_fmt_port) \
   TOP_SPEF=$(call corner_spef,squilla_fmt,$1) PORT_SPEF=$(or $3,$(call corner_spef,fmt_port,$1)) \
-  CELL_LIBERTY="$(call cell_liberty,$1)" MACRO_LIBERTY="$(call macro_liberty,$1)" SDC=$2
+  CELL_LIBERTY="$(call cell_liberty,$1)" MACRO_LIBERTY="$(call macro_liberty,$1)" SDC="$2"
 
 # the router's own messages, left out of what a session shows
 pnr_messages := -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' -e '^Annotated '
 
 # modes
-sdc_func := constraints/squilla_fmt.sdc
-sdc_shift := constraints/squilla_fmt_shift.sdc
+# the partitions' own crossings follow each mode's constraints
+sdc_func := constraints/squilla_fmt.sdc constraints/squilla_fmt_flat.sdc
+sdc_shift := constraints/squilla_fmt_shift.sdc constraints/squilla_fmt_flat.sdc
 checks_func := setup hold recovery removal
 # Shift mode has no removal check, because the tester holds rst_n still
 # while it shifts and the shift constraints drop the hold side of rst_n.
@@ -60,14 +57,14 @@ run_mode = $(word 1,$(subst -, ,$1))
 run_corner = $(word 2,$(subst -, ,$1))
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
-flat-timing:
+flat-timing: $$(analysis_inputs)
 	@failed=0; \
 	$(foreach run,$(FLAT_RUNS),$(call flat-session,$(call run_mode,$(run)),$(call run_corner,$(run)),$(flat_dir)/$(run)); \
 	  [ $$status -eq 0 ] || failed=1;) \
 	grep -h -e '^PASS  flat timing' -e '^FAIL  flat timing' $(foreach run,$(FLAT_RUNS),$(flat_dir)/$(run).log); \
 	exit $$failed
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $$(analysis_inputs)
 	@$(call flat-session,$(call run_mode,$*),$(call run_corner,$*),$(flat_dir)/$*); exit $$status
 
 # idle power
@@ -99,15 +96,15 @@ simulate = timeout 30m $(SIMULATOR) sim -f $(power_dir)/$1.f --top $(bench_top) 
   --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --cache $(power_dir)/$1.cache +test=$1
 
 .PHONY: activity-idle activity-workload
-activity-idle activity-workload: activity-%:
+activity-idle activity-workload: activity-%: $$(analysis_inputs)
 	@mkdir -p $(power_dir)
-	@for netlist in $(NETLIST_fmt_port) $(NETLIST_squilla_fmt); do \
+	@for netlist in $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt); do \
 	  test -r $$netlist || { echo "FAIL  the $* run: $$netlist cannot be read"; exit 1; }; \
 	done
-	@for cell in $$($(call sequential_cells,$(NETLIST_fmt_port) $(NETLIST_squilla_fmt))); do \
+	@for cell in $$($(call sequential_cells,$(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt))); do \
 	  test -r tb/cells/$$cell.v || { echo "FAIL  the $* run: $$cell has no model in tb/cells and would race the clock tree"; exit 1; }; \
 	done
-	@printf '%s\n' $(cell_models) $(NETLIST_fmt_port) $(NETLIST_squilla_fmt) $(bench_files) > $(power_dir)/$*.f
+	@printf '%s\n' $(cell_models) $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt) $(bench_files) > $(power_dir)/$*.f
 	$(call simulate,$*) > $(power_dir)/$*.bench.log 2>&1 || { tail -20 $(power_dir)/$*.bench.log; exit 1; }
 	@grep -q '^BENCH PASS' $(power_dir)/$*.bench.log || { echo "FAIL  the $* run of the final netlists does not pass the bench"; exit 1; }
 	@sed -n 's/^FIGURE $*_from_ns //p; s/^FIGURE $*_to_ns //p' $(power_dir)/$*.bench.log | tr '\n' ' ' > $(power_dir)/$*.window
@@ -116,9 +113,13 @@ activity-idle activity-workload: activity-%:
 	  +activity_from_ns=$$(cut -d' ' -f1 $(power_dir)/$*.window) +activity_to_ns=$$(cut -d' ' -f2 $(power_dir)/$*.window) \
 	  > $(power_dir)/$*.dump.log 2>&1 || { tail -20 $(power_dir)/$*.dump.log; exit 1; }
 
+# Power comes from the open timer, whose engine sign-off's power check runs.
+# The router's own engine read about a fifth less on the same activity.
+POWER_TIMER = sta -no_init -no_splash -exit -threads $(ANALYSIS_THREADS)
+
 # $(call power-session,run,activity,window,extra settings) leaves the exit status in $$status
 power-session = RUN=$1 ACTIVITY=$2 WINDOW="$$(cat $3)" SCOPE=$(bench_top)/dut RESULT=$(power_dir)/$1.power $4 \
-  $(call flat-inputs,typ,$(sdc_func)) timeout 30m $(ANALYSIS_PNR) scripts/idle_power.tcl > $(power_dir)/$1.power.log 2>&1; \
+  $(call flat-inputs,typ,$(sdc_func)) timeout 30m $(POWER_TIMER) scripts/idle_power.tcl > $(power_dir)/$1.power.log 2>&1; \
   status=$$?; \
   grep -v $(pnr_messages) $(power_dir)/$1.power.log; \
   if [ $$status -eq 0 ] && ! grep -q '^PASS  idle power' $(power_dir)/$1.power.log; then \
@@ -143,16 +144,22 @@ expect-miss = if [ $$status -eq $1 ] && grep -q $3 $2; then \
     echo "FAIL  $4 was not caught (exit $$status)"; exit 1; \
   fi
 
-.PHONY: analysis-cases flat-timing-case-hold flat-timing-case-spef idle-power-case-dump idle-power-case-limit
-analysis-cases: flat-timing-case-hold flat-timing-case-spef idle-power-case-dump idle-power-case-limit
+.PHONY: analysis-cases flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef idle-power-case-dump idle-power-case-limit
+analysis-cases: flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef idle-power-case-dump idle-power-case-limit
 
-flat-timing-case-hold:
+flat-timing-case-hold: $$(analysis_inputs)
 	@mkdir -p $(case_dir)
 	@cat $(sdc_func) tests/cases/flat_timing_hold_margin.sdc > $(case_dir)/hold_margin.sdc
 	@$(call flat-session,func,fast,$(case_dir)/hold_margin,$(case_dir)/hold_margin.sdc); \
 	  $(call expect-miss,1,$(case_dir)/hold_margin.log,'^hold .*FAIL$$',flat timing with a hold margin past the layout)
 
-flat-timing-case-spef:
+flat-timing-case-chain: $$(analysis_inputs)
+	@mkdir -p $(case_dir)
+	@cat $(sdc_func) tests/cases/flat_timing_chain_root.sdc > $(case_dir)/chain_root.sdc
+	@$(call flat-session,func,slow,$(case_dir)/chain_root,$(case_dir)/chain_root.sdc); \
+	  $(call expect-miss,1,$(case_dir)/chain_root.log,'^chains .* across roots  FAIL$$',flat timing with a chain input against another root)
+
+flat-timing-case-spef: $$(analysis_inputs)
 	@mkdir -p $(case_dir)
 	@awk -f tests/cases/spef_drop_clock_nets.awk $(call corner_spef,fmt_port,slow) > $(case_dir)/no_clock_nets.spef
 	@$(call flat-session,func,slow,$(case_dir)/no_clock_nets,,$(case_dir)/no_clock_nets.spef); \

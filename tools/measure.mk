@@ -6,7 +6,10 @@ MEASURE_OUT ?= $(BUILD)/measure
 $(foreach level,$(LEVELS),$(eval MEASURE_FROM_$(level) ?= $(BUILD)/$(level)))
 $(foreach level,$(LEVELS),$(eval FINAL_DB_$(level) ?= $$(MEASURE_FROM_$(level))/6_final.odb))
 $(foreach level,$(LEVELS),$(eval FINAL_SDC_$(level) ?= $$(MEASURE_FROM_$(level))/6_final.sdc))
-$(foreach level,$(LEVELS),$(eval FINAL_SPEF_$(level) ?= $$(MEASURE_FROM_$(level))/6_final.spef))
+
+# parasitics of each corner as sign-off extracts them, by the Makefile's rules
+measure_spef = $(MEASURE_FROM_$1)/extracted/$2.spef
+measure_parasitics = $(foreach level,$1 $(blackboxes_$1),$(call measure_spef,$(level),slow) $(call measure_spef,$(level),fast))
 
 measure_slow_libs = $(stdcell_lib) $(macro_libs_$1) \
   $(foreach partition,$(blackboxes_$1),$(MEASURE_FROM_$(partition))/$(partition)_slow.lib)
@@ -22,7 +25,7 @@ measure_show = grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $1
 
 # $(call measure-clock,level,sdc,log,environment)
 measure-clock = CLOCK_SLOW_LIBS="$(call measure_slow_libs,$1)" CLOCK_FAST_LIBS="$(call measure_fast_libs,$1)" \
-  CLOCK_DB=$(FINAL_DB_$1) CLOCK_SDC=$2 CLOCK_SPEF=$(FINAL_SPEF_$1) $4 \
+  CLOCK_DB=$(FINAL_DB_$1) CLOCK_SDC=$2 CLOCK_SLOW_SPEF=$(call measure_spef,$1,slow) CLOCK_FAST_SPEF=$(call measure_spef,$1,fast) $4 \
   $(measure_run) scripts/clock_report.tcl > $3 2>&1
 
 # $(call measure-outline,level,database,log)
@@ -42,7 +45,7 @@ partition-environment = PARTITION=$(blackboxes_$1) PARTITION_LATENCY=$2/partitio
 clock-reports: $(addprefix clock-report-,$(LEVELS))
 outlines: $(addprefix outline-,$(LEVELS))
 
-clock-report-%: FORCE
+clock-report-%: FORCE $$(call measure_parasitics,$$*)
 	@mkdir -p $(MEASURE_OUT)/$*
 	@$(if $(blackboxes_$*),$(call partition-latency,$*,$(MEASURE_OUT)/$*))
 	@$(call measure-clock,$*,$(FINAL_SDC_$*),$(MEASURE_OUT)/$*/clock_report.log,\
@@ -57,7 +60,8 @@ outline-%: FORCE
 # failing cases
 # Each target passes only when its check ends with the expected exit code (1 for
 # a miss, 2 for an input that cannot be read) and the expected FAIL line.
-MEASURE_CASES := clock-report-case-late-sink clock-report-case-late-partition clock-report-case-tight-slew \
+MEASURE_CASES := clock-report-case-late-sink clock-report-case-late-partition clock-report-case-late-port-pin \
+  clock-report-case-tight-slew \
   clock-report-case-no-parasitics clock-report-case-garbled-latency outline-case-moved-partition outline-case-no-layout
 measure_case_dir = $(MEASURE_OUT)/cases
 
@@ -71,13 +75,13 @@ measure-expect = if [ $$status -eq $2 ] && grep -q -e $3 $1; then \
 .PHONY: measure-cases $(MEASURE_CASES)
 measure-cases: $(MEASURE_CASES)
 
-clock-report-case-late-sink:
+clock-report-case-late-sink: $$(call measure_parasitics,fmt_port)
 	@mkdir -p $(measure_case_dir)
 	@cat $(FINAL_SDC_fmt_port) tests/cases/clock_late_sink.sdc > $(measure_case_dir)/late_sink.sdc
 	@$(call measure-clock,fmt_port,$(measure_case_dir)/late_sink.sdc,$(measure_case_dir)/late_sink.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/late_sink.log,1,'^FAIL  core_clk skew at slow',late core_clk sink)
 
-clock-report-case-late-partition:
+clock-report-case-late-partition: $$(call measure_parasitics,squilla_fmt)
 	@mkdir -p $(measure_case_dir)/late_partition
 	@$(call partition-latency,squilla_fmt,$(measure_case_dir)/late_partition)
 	@cat $(FINAL_SDC_squilla_fmt) tests/cases/clock_late_partition.sdc > $(measure_case_dir)/late_partition.sdc
@@ -85,21 +89,29 @@ clock-report-case-late-partition:
 	  $(call partition-environment,squilla_fmt,$(measure_case_dir)/late_partition)); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/late_partition.log,1,'^FAIL  core_clk skew across top and partitions at slow',late partition clock)
 
-clock-report-case-tight-slew:
+clock-report-case-late-port-pin: $$(call measure_parasitics,squilla_fmt)
+	@mkdir -p $(measure_case_dir)/late_port_pin
+	@$(call partition-latency,squilla_fmt,$(measure_case_dir)/late_port_pin)
+	@cat $(FINAL_SDC_squilla_fmt) tests/cases/clock_late_port_pin.sdc > $(measure_case_dir)/late_port_pin.sdc
+	@$(call measure-clock,squilla_fmt,$(measure_case_dir)/late_port_pin.sdc,$(measure_case_dir)/late_port_pin.log,\
+	  $(call partition-environment,squilla_fmt,$(measure_case_dir)/late_port_pin)); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/late_port_pin.log,1,'^FAIL  port_clk1 insertion at slow .* to partition sinks',late port clock pin)
+
+clock-report-case-tight-slew: $$(call measure_parasitics,fmt_port)
 	@mkdir -p $(measure_case_dir)
 	@cat $(FINAL_SDC_fmt_port) tests/cases/clock_tight_slew.sdc > $(measure_case_dir)/tight_slew.sdc
 	@$(call measure-clock,fmt_port,$(measure_case_dir)/tight_slew.sdc,$(measure_case_dir)/tight_slew.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/tight_slew.log,1,'^FAIL  core_clk clock slew at slow',tight clock slew limit)
 
-clock-report-case-garbled-latency:
+clock-report-case-garbled-latency: $$(call measure_parasitics,squilla_fmt)
 	@mkdir -p $(measure_case_dir)
 	@$(call measure-clock,squilla_fmt,$(FINAL_SDC_squilla_fmt),$(measure_case_dir)/garbled_latency.log,\
 	  PARTITION=$(blackboxes_squilla_fmt) PARTITION_LATENCY=tests/cases/partition_latency_garbled.txt); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/garbled_latency.log,2,'^FAIL  cannot measure: cannot read the line',garbled partition latency)
 
-clock-report-case-no-parasitics:
+clock-report-case-no-parasitics: $$(call measure_parasitics,fmt_port)
 	@mkdir -p $(measure_case_dir)
-	@$(call measure-clock,fmt_port,$(FINAL_SDC_fmt_port),$(measure_case_dir)/no_parasitics.log,CLOCK_SPEF=$(measure_case_dir)/missing.spef); \
+	@$(call measure-clock,fmt_port,$(FINAL_SDC_fmt_port),$(measure_case_dir)/no_parasitics.log,CLOCK_SLOW_SPEF=$(measure_case_dir)/missing.spef); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/no_parasitics.log,2,'^FAIL  cannot measure: cannot read',missing parasitics)
 
 outline-case-moved-partition:

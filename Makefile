@@ -169,7 +169,7 @@ extracted = $(BUILD)/$1/extracted
 extracted_spef = $(call extracted,$1)/$2.spef
 
 define extract-rules
-$(call extracted,$1)/stamp: FORCE
+$(call extracted,$1)/stamp: FORCE $(BUILD)/$1/6_final.def
 	@mkdir -p $$(@D)
 	@{ sha256sum $(BUILD)/$1/6_final.def $(call extract_lefs,$1) $(EXTRACT_RULES) $(EXTRACT_CUT_LEF) \
 	  scripts/extract_parasitics.tcl && echo "$(extract_scales)"; } > $$@.new

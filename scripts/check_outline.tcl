@@ -36,6 +36,7 @@ proc overlap { low0 high0 low1 high1 } {
 set utilization_target 52.0
 set utilization_band 2.0
 set channel_max 25.0
+set aspect_limits { squilla_fmt {1.8 2.2} }
 
 proc check_utilization { partitions } {
   set block [ord::get_db_block]
@@ -190,6 +191,16 @@ proc check_outline {} {
   }
   lassign [box_um [$block getDieArea]] x0 y0 x1 y1
   puts [format "%s: die %.2f x %.2f um" [$block getName] [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+
+  # width over height, limited at the top level
+  set aspect [expr { ($x1 - $x0) / ($y1 - $y0) }]
+  if { [dict exists $::aspect_limits [$block getName]] } {
+    lassign [dict get $::aspect_limits [$block getName]] low high
+    verdict [expr { $aspect >= $low && $aspect <= $high }] \
+      [format "die aspect ratio %.3f:1 (%.1f to %.1f)" $aspect $low $high]
+  } else {
+    puts [format "die aspect ratio %.3f:1, no limit at this level" $aspect]
+  }
 
   set partitions {}
   set partition ""

@@ -62,7 +62,8 @@ outline-%: FORCE
 # a miss, 2 for an input that cannot be read) and the expected FAIL line.
 MEASURE_CASES := clock-report-case-late-sink clock-report-case-late-partition clock-report-case-late-port-pin \
   clock-report-case-tight-slew \
-  clock-report-case-no-parasitics clock-report-case-garbled-latency outline-case-moved-partition outline-case-no-layout
+  clock-report-case-no-parasitics clock-report-case-garbled-latency outline-case-moved-partition outline-case-wide-die \
+  outline-case-no-layout
 measure_case_dir = $(MEASURE_OUT)/cases
 
 # $(call measure-expect,log,exit code,pattern,case)
@@ -121,6 +122,14 @@ outline-case-moved-partition:
 	  || { tail -5 $(measure_case_dir)/moved_partition_make.log; exit 1; }
 	@$(call measure-outline,squilla_fmt,$(measure_case_dir)/moved_partition.odb,$(measure_case_dir)/moved_partition.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/moved_partition.log,1,'^FAIL  channel between',moved partition)
+
+outline-case-wide-die:
+	@mkdir -p $(measure_case_dir)
+	@CASE_INPUT=$(FINAL_DB_squilla_fmt) CASE_OUTPUT=$(measure_case_dir)/wide_die.odb \
+	  $(measure_run) tests/cases/outline_wide_die.tcl > $(measure_case_dir)/wide_die_make.log 2>&1 \
+	  || { tail -5 $(measure_case_dir)/wide_die_make.log; exit 1; }
+	@$(call measure-outline,squilla_fmt,$(measure_case_dir)/wide_die.odb,$(measure_case_dir)/wide_die.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/wide_die.log,1,'^FAIL  die aspect ratio',wide die)
 
 outline-case-no-layout:
 	@mkdir -p $(measure_case_dir)

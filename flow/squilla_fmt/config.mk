@@ -31,18 +31,16 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 
 # floorplan
-# Four partitions of 989.76 x 1202.04 um with 20.16 um between them and
-# 9.6 um at the ends give a core 4038.72 um wide. Synthesis gives 130,283 um2
-# of top cells with the flops as scan flops, and the memories take 600,410 um2,
-# so the core outside the partitions needs (1.18 x 130,283 + 600,410) / 0.52
-# = 1.450 mm2. Five rows under the partitions hold the output buffers, and a
-# strip of 84 rows over them gave 407 rows and 51.9% by that rule. The first
-# layout with the tree built against the re-read constraints grew the top's
-# cells by 45% (port, hold and tree buffers) and read 54.5% at the end, so
-# the strip has 89 rows (336.42 um): 412 rows, 1557.36 um, about 51.8% at
-# that growth, and an outline of 2.59:1.
-export DIE_AREA = 0 0 4048.32 1564.92
-export CORE_AREA = 4.8 3.78 4043.52 1561.14
+# Four partitions of 879.84 x 1375.92 um with 20.16 um between them and
+# 9.6 um at the ends give a core 3599.04 um wide. The top's own cells and the
+# memories took 218,559 and 600,410 um2 on the final layout of the 2.59:1
+# outline (run T5), so the core outside the partitions needs
+# (218,559 + 600,410) / 0.52 = 1.575 mm2. Five rows under the partitions hold
+# the output buffers, and a strip of 103 rows (389.34 um) over them gives
+# 472 rows (1784.16 um), 51.9% at that cell area, and a die of
+# 3608.64 x 1791.72 um, 2.01:1.
+export DIE_AREA = 0 0 3608.64 1791.72
+export CORE_AREA = 4.8 3.78 3603.84 1787.94
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

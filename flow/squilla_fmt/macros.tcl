@@ -57,8 +57,12 @@ if { [dict size $memories] != $port_count } {
 }
 
 # The strip over the partitions holds the contexts between each memory and
-# its partition, and the other units along the north edge. Its rows beside
-# the memories are shared between the two by their cell areas.
+# its partition, and the other units along the north edge. The memories stand
+# 12 rows below the core's north edge and the contexts take the rows under
+# them, because the read buses and the partitions' north pins crowd those
+# rows, while the other units spread along the whole edge and into the gaps
+# between the memories. Rows shared by cell area (24 under the memories and
+# 28 over them) gave about twice the first overflow at global route.
 source [file join [file dirname [info script]] .. common cell_groups.tcl]
 set areas [group_areas [unit_seeds]]
 set context_area [groups_area $areas {g_context*}]
@@ -66,8 +70,12 @@ set other_area [expr { [groups_area $areas *] - $context_area }]
 set memory_master [[dict get $memories 0] getMaster]
 set memory_width [$memory_master getWidth]
 set memory_height [$memory_master getHeight]
+set north_rows 12
 set free_rows [expr { ([$core yMax] - $port_top - $memory_height) / $row_height }]
-set context_rows [expr { int(round($free_rows * $context_area / ($context_area + $other_area))) }]
+set context_rows [expr { $free_rows - $north_rows }]
+if { $context_rows < 1 } {
+  utl::error FLW 956 "the strip leaves no rows for the contexts under the memories"
+}
 set memory_bottom [expr { $port_top + $context_rows * $row_height }]
 utl::info FLW 954 [format "strip: contexts %.0f um2 in %d rows, other units %.0f um2 in %d rows" \
   $context_area $context_rows $other_area [expr { $free_rows - $context_rows }]]

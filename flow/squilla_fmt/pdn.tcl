@@ -20,9 +20,9 @@ foreach row [[ord::get_db_block] getRows] {
 # TopMetal2 for power alone, which is also the supply pins. The first
 # TopMetal2 pair lies in the five rows under the partitions. The top's 1% of
 # static drop holds even if the block is fed only at its east and west ends:
-# a 6 um TopMetal2 strap across the 4.05 mm die has 9.8 ohm, and at about
-# 200 mA for the block over 39 straps of each net it drops
-# 5 mA x 9.8 ohm / 8 = 6.1 mV, 0.5% of 1.2 V.
+# a 6 um TopMetal2 strap across the 3.60 mm core has 8.7 ohm, and at about
+# 200 mA for the block over 45 straps of each net it drops
+# 4.4 mA x 8.7 ohm / 8 = 4.8 mV, 0.45% of 1.08 V at the slow corner.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

@@ -62,7 +62,7 @@ if { [dict size $memories] != $port_count } {
 # them, because the read buses and the partitions' north pins crowd those
 # rows, while the other units spread along the whole edge and into the gaps
 # between the memories. Rows shared by cell area (24 under the memories and
-# 28 over them) gave about twice the first overflow at global route.
+# 28 over them) gave 6% more wire and more overflow at global route.
 source [file join [file dirname [info script]] .. common cell_groups.tcl]
 set areas [group_areas [unit_seeds]]
 set context_area [groups_area $areas {g_context*}]

@@ -121,11 +121,10 @@ Findings on the soft reset and clock-stop rules
      - ``+test=restart``, a stop of 32 ``core_clk`` cycles, and stops of 20 and 26 cycles that pause or restart without a corrupted word on the other ports
      - closed
 
-
 Findings on the floorplan revision
 ----------------------------------
 
-The outline was brought back to about 2:1 with the tables turned into columns. The revised floorplan was checked in the same way, with the sizes of the built design. Findings DR-16 to DR-19 concern the partition.
+The outline was brought back to about 2:1 with the tables turned into columns. The revised floorplan was checked in the same way, with the sizes of the built design. Findings DR-16 to DR-19 concern the partition and DR-20 the top.
 
 .. list-table::
    :header-rows: 1
@@ -161,5 +160,11 @@ The outline was brought back to about 2:1 with the tables turned into columns. T
      - One R270 and one R90 table per pair. The floorplan check takes only these two orientations, with the pins to the west and to the east, and each table back to back with one of the other orientation.
      - ``scripts/check_floorplan.tcl``, seen to fail on a turned and on a mirrored table in ``make floorplan-cases``
      - closed (run P3)
+   * - DR-20
+     - A partition of 870 x 1,370 um is 1,812.5 sites by 362.4 rows. Snapped up, it leaves less of the top's core outside the partitions, and the top's utilization reaches about 54%, at the edge of its band.
+     - low
+     - Partitions of 870.24 x 1,368.36 um of core (1,813 sites by 362 rows, a die of 879.84 x 1,375.92 um) and a top strip of 103 rows sized from the top's own cells on a final layout, which gives a die of 3,608.64 x 1,791.72 um (2.01:1).
+     - ``scripts/check_outline.tcl`` on the final layout (``make outlines``), which also holds the die to 1.8:1 to 2.2:1 and is seen to fail on a widened die
+     - closed, 51.6% at the top and 2.01:1 (run T6)
 
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

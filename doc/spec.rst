@@ -405,7 +405,7 @@ Floorplan
 Size
 ~~~~
 
-Utilization is 52% at both levels, within two points. It is counted on the final layout, with every standard cell (tree and repair buffers included) and the macros, over the partitions' cores and over the top's core outside the partitions. The tree and repairs add 15 to 20% to the synthesized cell area, so a core is sized as (1.18 x synthesized cell area + macro area) / 0.52. Channels between partitions are at most 25 um.
+Utilization is 52% at both levels, within two points. It is counted on the final layout, with every standard cell (tree and repair buffers included) and the macros, over the partitions' cores and over the top's core outside the partitions. The tree and repairs add 15 to 20% to the synthesized cell area, so a core is sized as (1.18 x synthesized cell area + macro area) / 0.52. Channels between partitions are at most 25 um. The block's die is between 1.8:1 and 2.2:1, width over height.
 
 .. list-table::
    :header-rows: 1
@@ -450,16 +450,20 @@ The first synthesis and layout replaced them. A partition synthesizes to 514,321
      - 50.2% final (run P3)
    * - ``squilla_fmt``
      - 5,716
-     - 4,038.72 x 1,557.36 um
-     - 4,048.32 x 1,564.92 um
-     - 53.5% final (run T5)
+     - 3,599.04 x 1,784.16 um
+     - 3,608.64 x 1,791.72 um
+     - 51.6% final (run T6)
 
-The top's cells grew by about 45% from synthesis to the final layout (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule. Its strip over the partitions was therefore grown from 84 to 89 rows after the first layouts read 54.5 to 54.7% (run T5). With the partitions of run P2 the die was 2.59:1, because 784 um tables in R0 with side channels of 90 um set a partition 980 um wide. Turned tables let the partition stand 870.24 um wide and 1,368.36 um tall at the same area, so that four partitions and three channels of at most 25 um span about 3,560 um and the die can be about 2:1.
+The top's cells grew by about 45% from synthesis to the final layout of run T5 (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule, so the top's core is sized from its own cells on a final layout. In run T5 they took 218,559 um2 and the memories 600,410 um2, so the core outside the partitions needs (218,559 + 600,410) / 0.52 = 1.575 mm2.
+
+With the partitions of run P2 the die was 2.59:1, because 784 um tables in R0 with side channels of 90 um set a partition 980 um wide. Turned tables let the partition stand 870.24 um wide and 1,368.36 um tall at the same area, so that four partitions and three channels of at most 25 um span about 3,560 um and the die can be about 2:1.
+
+Four partition dies of 879.84 x 1,375.92 um with three channels of 20.16 um and 9.6 um at each end make the top's core 3,599.04 um wide. Five rows (18.9 um) under the partitions hold the output buffers, and a strip of 103 rows (389.34 um) over them holds the memories, the contexts and the other units. The core is then 472 rows (1,784.16 um) high and has 1.579 mm2 outside the partitions, 51.9% at the cells of run T5. With the die margins of 4.8 um and 3.78 um the die is 3,608.64 x 1,791.72 um, an aspect ratio of 2.01:1 and 6.47 mm2. A strip of 99 rows would be 2.03:1 but already reads 53.3% at global route (run T6), which leaves no room for the cells that routing adds.
 
 Placement
 ~~~~~~~~~
 
-The four partitions stand in a row along the south edge, ``u_port0`` to the west, all in R0, with their lanes running west to east, so the 16 lanes are in order along the edge. About 20 um of top-level rows below them hold the output buffers. The north strip holds the vector memories in a row, each centred over its partition with its pins facing south, and the contexts sit between each memory and its partition. The AXI slave, register file, stream loader, divider and ``core_clk`` root lie along the north edge.
+The four partitions stand in a row along the south edge, ``u_port0`` to the west, all in R0, with their lanes running west to east, so the 16 lanes are in order along the edge. About 20 um of top-level rows below them hold the output buffers. The north strip holds the vector memories in a row, each centred over its partition with its pins facing south, about 115 um apart. The contexts sit between each memory and its partition. The AXI slave, register file, stream loader, divider and ``core_clk`` root lie along the north edge. The memories stand 12 rows (45.36 um) below the core's north edge, and the contexts take the 40 rows (151.2 um) under them, because the read buses and the partitions' north pins crowd those rows while the other units spread along the whole edge and into the gaps between the memories. Rows shared by cell area (24 under the memories and 28 over them) gave 6% more wire at global route (run T6).
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +561,8 @@ The grid is sized at the slow corner, 1.08 V, against the partition's 2% of stat
 
 The worst table pin sees about 7 mV (0.7%) and the worst cell about 3 mV. The largest current per width, 0.29 mA/um on Metal5, is far under the layer's 2 mA/um. A Metal5 strap takes 5 of the 90 tracks in each 37.8 um of height, so the straps take 11% of the horizontal Metal5 tracks, which the global router counts as blocked. In run P3 Metal5 offers 344,062 track-gcells against 323,001 on Metal3, which the tables block, and 7.4% of them are used.
 
+The top's grid holds its 1% even if the block is fed only at its east and west ends. A TopMetal2 strap of 6 um across the 3.60 mm core has 8.7 ohm at 0.0145 ohm per square, and the 45 straps of each net share about 200 mA (four partitions at up to 38 mA each, and the top's cells and memories), so the drop at the middle of a strap is 4.4 mA x 8.7 ohm / 8 = 4.8 mV, 0.45% of the slow corner's 1.08 V.
+
 Scan
 ----
 
@@ -580,7 +586,7 @@ Targets and where they are measured
      - sign-off goal of the top, from the ``lane_gbps`` figure of ``+test=workload``
    * - skew (macro clock pins included), insertion delay and clock slew
      - ``scripts/clock_report.tcl`` on the final layouts, insertion to partition sinks from the pins of ``squilla_fmt`` (``make clock-reports``)
-   * - utilization and channel width
+   * - utilization, channel width and the die's aspect ratio
      - ``scripts/check_outline.tcl`` on the final layouts (``make outlines``), and ``scripts/check_floorplan.tcl`` on the placed partition in CI
    * - idle power at most 15% of full load
      - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` over each run's measured window, with the timer, corner and parasitics of sign-off's power check (``make idle-power``)

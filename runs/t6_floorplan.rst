@@ -145,4 +145,4 @@ Not run or not checked
 - The sign-off command's other checks (lock, design, bench, mutants, DRC, LVS, levels, goals and the rest) were not run on T6, nor were ``make clock-reports``, flat timing or idle power. The die area goal (6.47 mm2) was read from the figures, not from the goals check.
 - The congestion maps were drawn by a script outside the project and are not committed. The runs table in ``README.rst`` of this folder has no row for T6 yet.
 - The variants were judged with the flow of commit 2a2d093, before main's per-corner parasitics. Only the chosen floorplan was run with the later flow.
-- The top's RTL is that of run T5. The registers on ``cfg_*`` beside each partition were not merged, and the floorplan does not depend on them.
+- The top's RTL is that of run T5. The registers on ``cfg_*`` beside each partition (commit 1828c93) were merged only for one trial in a separate folder of this build and taken back. On the same outline that trial reached GDS with no routing violation and read 53.23% on its final layout, (240,016 + 600,410) / 1,578,905 um2, within the band but 0.8 points under its top. Should those registers land, a strip of 106 rows (475 rows, a die of 3,608.64 x 1,803.06 um, 2.00:1) would bring the top back to about 51.9%.

@@ -30,15 +30,15 @@ export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 
 # floorplan
 # Synthesis gives 367,140 um2 of cells with the flops as scan flops, and the
-# tables take 201,957 um2. The core is 1813 sites by 362 rows (870.24 x
-# 1368.36 um, 1.191 mm2), which reads (1.18 x 367,140 + 201,957) / 1.191 mm2
-# = 53.3% by the specification's rule, and the routed layout, whose cells
-# grew by 7.7%, reads 50.2%. Its width comes from the die at about 2:1: the
-# turned tables and their pin channels take about 490 um of it, and four
-# partitions fit a die of about 3,570 um. The margins are those of the
-# earlier outline.
-export DIE_AREA = 0 0 879.84 1375.92
-export CORE_AREA = 4.8 3.78 875.04 1372.14
+# tables take 201,957 um2. The cells grew by 7.7% to the routed layout of
+# run P3, not the 18% of the specification's rule, and 362 rows read 50.2%
+# there, at the edge of the band. The core is 1813 sites by 352 rows
+# (870.24 x 1330.56 um, 1.158 mm2), which reads (1.077 x 367,140 + 201,957)
+# / 1.158 mm2 = 51.6% at that growth and 54.8% by the rule. Its width comes
+# from the die at about 2:1: the turned tables and their pin channels take
+# about 490 um of it. The margins are those of the earlier outline.
+export DIE_AREA = 0 0 879.84 1338.12
+export CORE_AREA = 4.8 3.78 875.04 1334.34
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl

@@ -18,8 +18,8 @@ proc ports { pattern } {
 source [file join [file dirname [info script]] .. common edge_pins.tcl]
 
 # north edge: link to the west of core_clk and configuration to the east,
-# with the chain ports beside core_clk, where the top reaches them between
-# its memories
+# with the chain ports beside core_clk, under the middle of the memory above
+# and its control pins, where the top's root and chains come down
 place_edge [concat [ports link_*] [ports rst_n]] north [expr { $core_left + 10 }] [expr { $middle - 100 }]
 place_edge [ports scan_in*] north [expr { $middle - 96 }] [expr { $middle - 4 }]
 place_edge [list core_clk] north [expr { $middle - 1 }] [expr { $middle + 1 }]

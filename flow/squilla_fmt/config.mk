@@ -31,16 +31,16 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 
 # floorplan
-# Four partitions of 879.84 x 1375.92 um with 20.16 um between them and
-# 9.6 um at the ends give a core 3599.04 um wide. The top's own cells and the
-# memories took 218,559 and 600,410 um2 on the final layout of the 2.59:1
-# outline (run T5), so the core outside the partitions needs
-# (218,559 + 600,410) / 0.52 = 1.575 mm2. Five rows under the partitions hold
-# the output buffers, and a strip of 103 rows (389.34 um) over them gives
-# 472 rows (1784.16 um), 51.9% at that cell area, and a die of
-# 3608.64 x 1791.72 um, 2.01:1.
-export DIE_AREA = 0 0 3608.64 1791.72
-export CORE_AREA = 4.8 3.78 3603.84 1787.94
+# Four partitions of 879.84 x 1338.12 um with 20.16 um between them and
+# 9.6 um at the ends give a core 3599.04 um wide. With a register stage on
+# each partition's cfg requests, the top's own cells and the memories take
+# about 840,000 um2 (53.2% on the outline of run T6), so the core outside the
+# partitions needs 840,000 / 0.52 = 1.615 mm2. Five rows under the
+# partitions hold the output buffers, and a strip of 106 rows (400.68 um)
+# over them gives 465 rows (1757.70 um), 52.0% at that area, and a die of
+# 3608.64 x 1765.26 um, 2.04:1.
+export DIE_AREA = 0 0 3608.64 1765.26
+export CORE_AREA = 4.8 3.78 3603.84 1761.48
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

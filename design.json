@@ -19,6 +19,7 @@
     "rtl/fmt_port.sv",
     "rtl/axi_slave.sv",
     "rtl/reg_file.sv",
+    "rtl/cfg_stage.sv",
     "rtl/stream_loader.sv",
     "rtl/seq_context.sv",
     "rtl/squilla_fmt.sv"

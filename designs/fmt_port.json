@@ -29,6 +29,7 @@
       "rtl/vec_mem.sv",
       "rtl/axi_slave.sv",
       "rtl/reg_file.sv",
+      "rtl/cfg_stage.sv",
       "rtl/stream_loader.sv",
       "rtl/seq_context.sv",
       "rtl/squilla_fmt.sv",

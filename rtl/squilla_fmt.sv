@@ -104,11 +104,20 @@ module squilla_fmt
   logic [PORTS-1:0]                    link_credit;
   logic [PORTS-1:0]                    link_up;
 
+  logic [PORTS-1:0]                    bridge_req;
+  logic                                bridge_write;
+  logic [11:0]                         bridge_addr;
+  logic [31:0]                         bridge_wdata;
+  logic [3:0]                          bridge_strb;
+  logic [PORTS-1:0]                    bridge_ack;
+  logic [PORTS-1:0]                    bridge_err;
+  logic [PORTS-1:0][31:0]              bridge_rdata;
+
   logic [PORTS-1:0]                    cfg_req;
-  logic                                cfg_write;
-  logic [11:0]                         cfg_addr;
-  logic [31:0]                         cfg_wdata;
-  logic [3:0]                          cfg_strb;
+  logic [PORTS-1:0]                    cfg_write;
+  logic [PORTS-1:0][11:0]              cfg_addr;
+  logic [PORTS-1:0][31:0]              cfg_wdata;
+  logic [PORTS-1:0][3:0]               cfg_strb;
   logic [PORTS-1:0]                    cfg_ack;
   logic [PORTS-1:0]                    cfg_err;
   logic [PORTS-1:0][31:0]              cfg_rdata;
@@ -240,14 +249,14 @@ module squilla_fmt
     .load_addr(load_addr),
     .load_toggle(load_toggle),
     .load_pointer(load_pointer),
-    .cfg_req(cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_strb(cfg_strb),
-    .cfg_ack(cfg_ack),
-    .cfg_err(cfg_err),
-    .cfg_rdata(cfg_rdata)
+    .cfg_req(bridge_req),
+    .cfg_write(bridge_write),
+    .cfg_addr(bridge_addr),
+    .cfg_wdata(bridge_wdata),
+    .cfg_strb(bridge_strb),
+    .cfg_ack(bridge_ack),
+    .cfg_err(bridge_err),
+    .cfg_rdata(bridge_rdata)
   );
 
   // stream loader
@@ -375,6 +384,30 @@ module squilla_fmt
   end
 
   // port partitions
+  // Each partition's requests and answers pass a register stage of its own,
+  // placed beside the partition, so that the long wire from the register file
+  // has a whole cycle. The four-phase handshake leaves the latency free.
+  cfg_stage u_cfg_stage0 (
+    .clk(core_clk),
+    .rst_n(command_rst_n),
+    .bridge_req(bridge_req[0]),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .bridge_strb(bridge_strb),
+    .bridge_ack(bridge_ack[0]),
+    .bridge_err(bridge_err[0]),
+    .bridge_rdata(bridge_rdata[0]),
+    .port_req(cfg_req[0]),
+    .port_write(cfg_write[0]),
+    .port_addr(cfg_addr[0]),
+    .port_wdata(cfg_wdata[0]),
+    .port_strb(cfg_strb[0]),
+    .port_ack(cfg_ack[0]),
+    .port_err(cfg_err[0]),
+    .port_rdata(cfg_rdata[0])
+  );
+
   fmt_port u_port0 (
     .core_clk(core_clk),
     .port_clk(port_clk0),
@@ -386,10 +419,10 @@ module squilla_fmt
     .link_credit(link_credit[0]),
     .link_up(link_up[0]),
     .cfg_req(cfg_req[0]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_strb(cfg_strb),
+    .cfg_write(cfg_write[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
+    .cfg_strb(cfg_strb[0]),
     .cfg_ack(cfg_ack[0]),
     .cfg_err(cfg_err[0]),
     .cfg_rdata(cfg_rdata[0]),
@@ -399,6 +432,27 @@ module squilla_fmt
     .test_mode(test_mode),
     .scan_in(scan_in[TOP_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .scan_out(scan_out[TOP_SCAN_CHAINS +: PORT_SCAN_CHAINS])
+  );
+
+  cfg_stage u_cfg_stage1 (
+    .clk(core_clk),
+    .rst_n(command_rst_n),
+    .bridge_req(bridge_req[1]),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .bridge_strb(bridge_strb),
+    .bridge_ack(bridge_ack[1]),
+    .bridge_err(bridge_err[1]),
+    .bridge_rdata(bridge_rdata[1]),
+    .port_req(cfg_req[1]),
+    .port_write(cfg_write[1]),
+    .port_addr(cfg_addr[1]),
+    .port_wdata(cfg_wdata[1]),
+    .port_strb(cfg_strb[1]),
+    .port_ack(cfg_ack[1]),
+    .port_err(cfg_err[1]),
+    .port_rdata(cfg_rdata[1])
   );
 
   fmt_port u_port1 (
@@ -412,10 +466,10 @@ module squilla_fmt
     .link_credit(link_credit[1]),
     .link_up(link_up[1]),
     .cfg_req(cfg_req[1]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_strb(cfg_strb),
+    .cfg_write(cfg_write[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
+    .cfg_strb(cfg_strb[1]),
     .cfg_ack(cfg_ack[1]),
     .cfg_err(cfg_err[1]),
     .cfg_rdata(cfg_rdata[1]),
@@ -425,6 +479,27 @@ module squilla_fmt
     .test_mode(test_mode),
     .scan_in(scan_in[TOP_SCAN_CHAINS + PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .scan_out(scan_out[TOP_SCAN_CHAINS + PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS])
+  );
+
+  cfg_stage u_cfg_stage2 (
+    .clk(core_clk),
+    .rst_n(command_rst_n),
+    .bridge_req(bridge_req[2]),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .bridge_strb(bridge_strb),
+    .bridge_ack(bridge_ack[2]),
+    .bridge_err(bridge_err[2]),
+    .bridge_rdata(bridge_rdata[2]),
+    .port_req(cfg_req[2]),
+    .port_write(cfg_write[2]),
+    .port_addr(cfg_addr[2]),
+    .port_wdata(cfg_wdata[2]),
+    .port_strb(cfg_strb[2]),
+    .port_ack(cfg_ack[2]),
+    .port_err(cfg_err[2]),
+    .port_rdata(cfg_rdata[2])
   );
 
   fmt_port u_port2 (
@@ -438,10 +513,10 @@ module squilla_fmt
     .link_credit(link_credit[2]),
     .link_up(link_up[2]),
     .cfg_req(cfg_req[2]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_strb(cfg_strb),
+    .cfg_write(cfg_write[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
+    .cfg_strb(cfg_strb[2]),
     .cfg_ack(cfg_ack[2]),
     .cfg_err(cfg_err[2]),
     .cfg_rdata(cfg_rdata[2]),
@@ -451,6 +526,27 @@ module squilla_fmt
     .test_mode(test_mode),
     .scan_in(scan_in[TOP_SCAN_CHAINS + 2 * PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .scan_out(scan_out[TOP_SCAN_CHAINS + 2 * PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS])
+  );
+
+  cfg_stage u_cfg_stage3 (
+    .clk(core_clk),
+    .rst_n(command_rst_n),
+    .bridge_req(bridge_req[3]),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .bridge_strb(bridge_strb),
+    .bridge_ack(bridge_ack[3]),
+    .bridge_err(bridge_err[3]),
+    .bridge_rdata(bridge_rdata[3]),
+    .port_req(cfg_req[3]),
+    .port_write(cfg_write[3]),
+    .port_addr(cfg_addr[3]),
+    .port_wdata(cfg_wdata[3]),
+    .port_strb(cfg_strb[3]),
+    .port_ack(cfg_ack[3]),
+    .port_err(cfg_err[3]),
+    .port_rdata(cfg_rdata[3])
   );
 
   fmt_port u_port3 (
@@ -464,10 +560,10 @@ module squilla_fmt
     .link_credit(link_credit[3]),
     .link_up(link_up[3]),
     .cfg_req(cfg_req[3]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_strb(cfg_strb),
+    .cfg_write(cfg_write[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
+    .cfg_strb(cfg_strb[3]),
     .cfg_ack(cfg_ack[3]),
     .cfg_err(cfg_err[3]),
     .cfg_rdata(cfg_rdata[3]),

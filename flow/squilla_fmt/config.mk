@@ -10,7 +10,7 @@ COMMON_DIR := $(PROJECT_DIR)/flow/common
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   squilla_pkg.sv clock_gate.sv reset_sync.sv sync_bit.sv clock_divider.sv \
   root_gate_ctrl.sv vec_mem.sv axi_slave.sv reg_file.sv stream_loader.sv \
-  seq_context.sv fmt_port.sv squilla_fmt.sv)
+  seq_context.sv cfg_stage.sv fmt_port.sv squilla_fmt.sv)
 export SYNTH_BLACKBOXES = fmt_port
 export SDC_FILE = $(PROJECT_DIR)/constraints/squilla_fmt.sdc
 

@@ -45,6 +45,48 @@ for {set port 0} {$port < $port_count} {incr port} {
 utl::info FLW 952 [format "partitions: %d of %.2f x %.2f um from x %.2f, %.2f um apart, %.2f um above the core's edge" \
   $port_count [um $port_width] [um $port_height] [um [expr { [$core xMin] + $margin }]] [um $gap] [um [expr { $port_bottom - [$core yMin] }]]]
 
+# cfg stages beside their partitions
+# Each partition's register stage is held to the rows over the partition's
+# cfg pins, so that the long wire to the register bridge lies between two
+# registers and the partition's own output delay sees only a short net. The
+# timing-driven placer otherwise pulls the stage halfway to the bridge, and
+# its buses then cross the memory row over a memory.
+set cfg_pins_left {}
+set cfg_pins_right {}
+foreach mterm [$port_master getMTerms] {
+  if { [string match cfg_* [$mterm getName]] } {
+    set box [$mterm getBBox]
+    lappend cfg_pins_left [$box xMin]
+    lappend cfg_pins_right [$box xMax]
+  }
+}
+if { [llength $cfg_pins_left] == 0 } {
+  utl::error FLW 957 "no cfg pins on [$port_master getName]"
+}
+set stage_rows 12
+set stage_left [expr { [tcl::mathfunc::min {*}$cfg_pins_left] - 20 * $dbu }]
+set stage_right [expr { [tcl::mathfunc::max {*}$cfg_pins_right] + 20 * $dbu }]
+for {set port 0} {$port < $port_count} {incr port} {
+  set origin [lindex [[dict get $ports $port] getLocation] 0]
+  set region [odb::dbRegion_create $block cfg_stage$port]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { $origin + $stage_left }] [expr { $port_top + $row_height }] \
+    [expr { $origin + $stage_right }] [expr { $port_top + (1 + $stage_rows) * $row_height }]
+  set group [odb::dbGroup_create $region cfg_stage$port]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match "u_cfg_stage$port.*" [$inst getName]] } {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 958 "no cells of u_cfg_stage$port"
+  }
+  utl::info FLW 959 [format "u_cfg_stage%d: %d cells in x %.2f to %.2f, %d rows over the partition" \
+    $port $count [um [expr { $origin + $stage_left }]] [um [expr { $origin + $stage_right }]] $stage_rows]
+}
+
 # vector memories by port
 set memories {}
 foreach inst [$block getInsts] {

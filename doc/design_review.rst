@@ -167,4 +167,62 @@ The outline was brought back to about 2:1 with the tables turned into columns. T
      - ``scripts/check_outline.tcl`` on the final layout (``make outlines``), which also holds the die to 1.8:1 to 2.2:1 and is seen to fail on a widened die
      - closed, 51.6% at the top and 2.01:1 (run T6)
 
+Findings on the built partition floorplan
+-----------------------------------------
+
+The partition's floorplan differs from the revision above, since its table pairs stand at a quarter and three quarters of the width. It was therefore checked again from the requirements alone, on the layout of run P3, by concrete cases worked with the sizes of the built design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-21
+     - The core was sized with cells grown by 18%, but they grew by 7.7% to the routed layout, and 362 rows read 50.18%. About 2,140 um2 fewer repair buffers would take the partition under 50%.
+     - medium
+     - The core is sized from the measured growth, 352 rows (870.24 x 1,330.56 um), and the top's outline follows.
+     - ``scripts/check_outline.tcl`` on the final layout (``make outlines``)
+     - closed, 51.62% (run P4)
+   * - DR-22
+     - Four copies with 25 um channels span 3,594 um, not the 3,560 um first stated, and the top's outline of 4,048 x 1,565 um cannot hold a partition 1,376 um tall with its memories above it.
+     - medium
+     - The top is laid out around the turned partitions with 20.16 um channels, at 3,608.64 um wide, and its height follows from its own utilization.
+     - ``scripts/check_outline.tcl`` on the top's final layout, with the die held to 1.8:1 to 2.2:1
+     - closed (runs T6 and T7)
+   * - DR-23
+     - The flow's own drop report reads 4.71% on VDD and 8.06% on VSS, because the platform's estimate values make Metal1 about ten times as resistive as the technology LEF. With the LEF's values and vectorless power (107 mW) the drop is about 20.5 mV, close to the partition's 21.6 mV share, while sign-off reads 0.10% at the workload's activity.
+     - medium
+     - The static drop limit is judged by the sign-off command on the workload run's activity, which the specification states. The flow's own drop figure is an estimate and is not used. A vectorless figure near the share is recorded here as a margin, not a limit.
+     - the sign-off command's ``ir`` check on each layout
+     - closed on the sign-off figure; the vectorless margin is about 5% of the share
+   * - DR-24
+     - The port clock's root gate stands at its pin, but its controller sits in the ``core_clk`` band 1.26 mm away, so the enable returns through four buffers (3.18 ns of 8.7 ns) and the tree's own report prints 1.46 ns of gating skew.
+     - low
+     - Nothing is moved: the enable meets setup with 5.09 ns of slack, and the sign-off command's clock and timing checks judge the gate.
+     - the sign-off command's ``slack`` and ``clocks`` checks
+     - accepted, +5.09 ns on the enable (run P3)
+   * - DR-25
+     - The chain and ``core_clk`` pins were said to lie where the top reaches them between its memories, but they lie under the middle of the memory above, beside its control pins.
+     - low
+     - The pin script's comment states where they lie. The top routes to them under the memory, and its global route has no overflow there.
+     - top global route (``runs/t6_floorplan.rst``)
+     - closed
+   * - DR-26
+     - The floorplan check's four regions read 40 to 42%, but 50 um windows reach 69% where the band meets the middle strip, which 289 of the 373 nets leaving the band pass.
+     - low
+     - None yet: the area routes without overflow, 82% in the tightest global routing area of run P4. A windowed density check is not written.
+     - global route of each partition run
+     - open, listed
+   * - DR-27
+     - Figures of the first estimate no longer match the netlist: 90 functional nets per table (202 were assumed), 3,296 flops per partition in chains of 191 to 211 (about 6,000 and 375 were assumed) and 7.7% growth.
+     - low
+     - The specification's sizes are restated from the built design.
+     - *Squilla-FMT specification*, section on the partition floorplan
+     - closed
+
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

@@ -175,7 +175,7 @@ Resets
      - its own ``reset_sync`` on each side
      - 8 ``core_clk`` cycles, timed by the partition
 
-Each synchronizer is the two-stage ``reset_sync``, clocked after its root gate, and it drives a buffered tree of about 6,000 flops in a partition. The release is timed as recovery within one cycle at 115 MHz at the slow corner and as removal at the fast corner. This includes the first edges after a port clock comes back through its root gate.
+Each synchronizer is the two-stage ``reset_sync``, clocked after its root gate, and it drives a buffered tree of up to 2,529 flops in a partition (the port domain). The release is timed as recovery within one cycle at 115 MHz at the slow corner and as removal at the fast corner. This includes the first edges after a port clock comes back through its root gate.
 
 A port reset acts on one port alone. It clears port k's lanes, FIFO, link state, credits and table staging register, and context k stops with ``ABORTED``. It keeps port k's lane configuration registers and symbol tables, memory k and the registers of context k. The lane configuration registers sit in the port domain behind a ``reset_sync`` of their own that only ``rst_n`` drives, so the lanes use them from the first edge after a restart without a handshake. The other ports, their contexts and the top's registers do not see a port reset.
 
@@ -433,7 +433,7 @@ Utilization is 52% at both levels, within two points. It is counted on the final
 
 The die width is four partitions and three channels, 4 x 980 + 3 x 25 = 3,995 um, plus the edge margin. Its height is 1,550 um of partitions, about 20 um of top rows below them and the 440 um strip. The top's core outside the partitions is then about 2.0 mm2 against the 1.9 mm2 needed, and the outline is about 2:1. These figures are estimates from instance counts.
 
-The first synthesis and layout replaced them. A partition synthesizes to 514,321 um2 (19,595 cells, 3,296 flops before the scan swap), of which the tables take 201,957 um2, and its cells take 367,140 um2 once the flops are scan flops. On the routed partitions the tree, scan and repairs added 8 to 10.5% to the cell area rather than 18%. The partition core of 870.24 x 1,368.36 um reads 53.3% by the rule above and 50.2% on the final layout of run P3, close to the lower bound, because of that smaller growth.
+The first synthesis and layout replaced them. A partition synthesizes to 514,321 um2 (19,595 cells, 3,296 flops before the scan swap), of which the tables take 201,957 um2, and its cells take 367,140 um2 once the flops are scan flops. On the routed partitions the tree, scan and repairs added 7.7 to 10.5% to the cell area rather than 18%. A core of 870.24 x 1,368.36 um (362 rows) read 53.3% by the rule above but 50.2% on the final layout of run P3, at the lower bound, so the partition's core is sized from the measured growth of 7.7%: 352 rows (870.24 x 1,330.56 um) give (1.077 x 367,140 + 201,957) / 1.158 mm2 = 51.6%, and 51.62% on the final layout of run P4. The top's strip is sized from the top's own cells, which the cfg stages enlarged, and 106 rows give 52.2% on the final layout of run T7.
 
 .. list-table::
    :header-rows: 1
@@ -445,20 +445,20 @@ The first synthesis and layout replaced them. A partition synthesizes to 514,321
      - Utilization
    * - ``fmt_port``
      - 19,595, 514,321 um2
-     - 870.24 x 1,368.36 um
-     - 879.84 x 1,375.92 um
-     - 50.2% final (run P3)
+     - 870.24 x 1,330.56 um
+     - 879.84 x 1,338.12 um
+     - 51.62% final (run P4)
    * - ``squilla_fmt``
-     - 5,716
-     - 3,599.04 x 1,784.16 um
-     - 3,608.64 x 1,791.72 um
-     - 51.6% final (run T6)
+     - 6,485
+     - 3,599.04 x 1,757.70 um
+     - 3,608.64 x 1,765.26 um
+     - 52.19% final (run T7)
 
 The top's cells grew by about 45% from synthesis to the final layout of run T5 (port buffers for the 1,280 serializer outputs, hold and tree buffers, and 3,420 antenna diodes at the partitions' nets), far over the 18% of the sizing rule, so the top's core is sized from its own cells on a final layout. In run T5 they took 218,559 um2 and the memories 600,410 um2, so the core outside the partitions needs (218,559 + 600,410) / 0.52 = 1.575 mm2.
 
-With the partitions of run P2 the die was 2.59:1, because 784 um tables in R0 with side channels of 90 um set a partition 980 um wide. Turned tables let the partition stand 870.24 um wide and 1,368.36 um tall at the same area, so that four partitions and three channels of at most 25 um span about 3,560 um and the die can be about 2:1.
+With the partitions of run P2 the die was 2.59:1, because 784 um tables in R0 with side channels of 90 um set a partition 980 um wide. Turned tables let the partition stand 870.24 um wide, so that four partition dies and three channels of 20.16 um span 3,579.84 um (3,594 um with channels of 25 um) and the die can be about 2:1.
 
-Four partition dies of 879.84 x 1,375.92 um with three channels of 20.16 um and 9.6 um at each end make the top's core 3,599.04 um wide. Five rows (18.9 um) under the partitions hold the output buffers, and a strip of 103 rows (389.34 um) over them holds the memories, the contexts and the other units. The core is then 472 rows (1,784.16 um) high and has 1.579 mm2 outside the partitions, 51.9% at the cells of run T5. With the die margins of 4.8 um and 3.78 um the die is 3,608.64 x 1,791.72 um, an aspect ratio of 2.01:1 and 6.47 mm2. A strip of 99 rows would be 2.03:1 but already reads 53.3% at global route (run T6), which leaves no room for the cells that routing adds.
+Four partition dies of 879.84 x 1,338.12 um with three channels of 20.16 um and 9.6 um at each end make the top's core 3,599.04 um wide. Five rows (18.9 um) under the partitions hold the output buffers, and a strip of 106 rows (400.68 um) over them holds the memories, the contexts, the cfg stages and the other units. The top's own cells and the memories took about 840,000 um2 with the cfg stages (53.2% on the outline of run T6), so the core outside the partitions needs about 1.615 mm2 at 52%. The core is then 465 rows (1,757.70 um) high and has 1.617 mm2 outside the partitions. With the die margins of 4.8 um and 3.78 um the die is 3,608.64 x 1,765.26 um, an aspect ratio of 2.04:1 and 6.37 mm2. A strip of 99 rows over partitions of 362 rows would have been 2.03:1 but already read 53.3% at global route without the cfg stages (run T6), which left no room for the cells that routing adds.
 
 Placement
 ~~~~~~~~~
@@ -480,9 +480,9 @@ Each partition has 320 serializer pins and its port clock along an 870 um edge, 
 Partition
 ~~~~~~~~~
 
-The ``core_clk`` band (link, FIFO and ``port_cfg``) lies along the north edge of the partition and takes the share of the rows that its cells take of all cells, 50 rows. The four symbol tables stand turned under it, one row below the band, as columns 64.36 um wide and 784.48 um tall. They form two pairs, each an R270 table (lanes 0 and 2) and an R90 table (lanes 1 and 3) back to back with their pins facing out. R90 puts a table's pins on its east edge and R270 on its west edge. Every table has a pin channel of its own of at least 57 um for its address, write and capture registers, because one table's 202 nets overflowed a 49 um channel under an R0 table and two tables facing one channel would leave each about 42 um.
+The ``core_clk`` band (link, FIFO and ``port_cfg``) lies along the north edge of the partition and takes the share of the rows that its cells take of all cells, 50 rows. The four symbol tables stand turned under it, one row below the band, as columns 64.36 um wide and 784.48 um tall. They form two pairs, each an R270 table (lanes 0 and 2) and an R90 table (lanes 1 and 3) back to back with their pins facing out. R90 puts a table's pins on its east edge and R270 on its west edge. Every table has a pin channel of its own of at least 57 um for its address, write and capture registers, because one table's 90 signal nets and 228 tied pins overflowed a 49 um channel under an R0 table and two tables facing one channel would leave each about 42 um.
 
-The back-to-back lines of the pairs stand at a quarter and three quarters of the core width, so each lane's table, its pin channel and a strip of about 95 um beside the channel lie in the quarter of the width over the lane's serializer pins. The lanes fill these strips, the channels and the 103 rows below the tables, each in its own column, and each column ends in its output registers at the south edge. With the pairs closed up into one block in the middle, lanes 1 and 2 had no strip of their own and the channel between the pairs carried both of their tables' registers (run P3b).
+The back-to-back lines of the pairs stand at a quarter and three quarters of the core width, so each lane's table, its pin channel and a strip of about 95 um beside the channel lie in the quarter of the width over the lane's serializer pins. The lanes fill these strips, the channels and the 93 rows below the tables, each in its own column, and each column ends in its output registers at the south edge. With the pairs closed up into one block in the middle, lanes 1 and 2 had no strip of their own and the channel between the pairs carried both of their tables' registers (run P3b).
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
 
 In the partition, TopMetal1 straps 6 um wide stand in pairs about 75 um apart in the spans between the table columns. They are the supply pins, and each has a stacked via on every rail of its net that it crosses. Metal5 straps 1.6 um wide lie on a rail of their net every ten rows, VDD on odd rows and VSS five rows on, across the band, the strips and the rows below. The stacked vias under the pins join them to the rails, and a via joins them to every TopMetal1 strap that they cross. A turned table's Metal4 supply stripes run east to west, parallel to Metal5, so four TopMetal1 straps 3 um wide and 15 um apart, two of each net, cross each table and are joined to the stripes. An R90 table has ``VDDARRAY!`` in the 18.9 um next to its west edge and ``VDD!`` in the 38.8 um next to its pins, and an R270 table the other way round, so the straps are placed from the table's orientation with one VDD strap over each. ``VDDARRAY!`` is tied to VDD. The table straps run the height of the core and reach the pins over the Metal5 straps above and below the tables. The floorplan check finds a via on every supply pin shape of every table.
 
-The grid is sized at the slow corner, 1.08 V, against the partition's 2% of static drop, 21.6 mV. At full load the block's standard cells draw 104.7 mW (``make idle-power`` on P2 and T5), so a partition's cells draw at most about 26 mW, and four tables reading in every cycle add 4 x 33 pJ x 115 MHz = 15 mW. The partition thus draws at most about 41 mW, 38 mA, or 38 nA/um2 over its 0.99 mm2 of rows.
+The grid is sized at the slow corner, 1.08 V, against the partition's 2% of static drop, 21.6 mV. At full load a partition's standard cells draw about 30.6 mW in the workload run's sustained window (``make idle-power``, run A1), and four tables reading in every cycle add 4 x 33 pJ x 115 MHz = 15 mW. The partition thus draws at most about 46 mW, 42 mA, or 44 nA/um2 over its 0.96 mm2 of rows. The static drop limit is judged on the workload's activity, as the sign-off command computes it; a vectorless estimate of 107 mW reads about 20 mV (DR-23).
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +566,7 @@ The top's grid holds its 1% even if the block is fed only at its east and west e
 Scan
 ----
 
-Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for about 6,000 flops (about 375 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The port domain's 2,529 flops take chains 0 to 11 and the band's 767 take chains 12 to 15, and the top times the ports of each chain against the root of its flops. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
+Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for its 3,296 flops (191 to 211 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The port domain's 2,529 flops take chains 0 to 11 and the band's 767 take chains 12 to 15, and the top times the ports of each chain against the root of its flops. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
 
 Targets and where they are measured
 -----------------------------------
@@ -610,10 +610,10 @@ The outlines join the limits with the freeze.
      - Die (um)
      - Utilization, final layout
    * - ``fmt_port``
-     - 870.24 x 1,368.36, at (4.80, 3.78)
-     - 879.84 x 1,375.92
-     - 50.2% (run P3)
+     - 870.24 x 1,330.56, at (4.80, 3.78)
+     - 879.84 x 1,338.12
+     - 51.62% (run P4)
    * - ``squilla_fmt``
-     - 4,038.72 x 1,557.36, at (4.80, 3.78)
-     - 4,048.32 x 1,564.92
-     - 53.5%, outside the partitions
+     - 3,599.04 x 1,757.70, at (4.80, 3.78)
+     - 3,608.64 x 1,765.26
+     - 52.19%, outside the partitions (run T7)

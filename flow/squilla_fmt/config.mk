@@ -56,6 +56,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/release_regions.tcl
 
 # Repairs keep a fifth of each slew and load limit in hand, because the
 # flow's wire estimates read lower than sign-off's extraction (a 2.61 ns

@@ -254,6 +254,8 @@ The top reaches a partition's registers and tables over a request handshake on `
 
 The handshake has four phases. ``cfg_ack`` rises together with a valid ``cfg_err`` and ``cfg_rdata``, and stays high until ``cfg_req`` has fallen. It then falls, and ``cfg_req`` rises again only after ``cfg_ack`` is low. A partition never raises ``cfg_ack`` while ``cfg_req`` is low. The number of cycles from a request to its answer, and from a ``SOFT_RESET`` write to the first training word, depend on the state of the clock gates and are not specified.
 
+At the top, the register bridge reaches each partition through a register stage of its own, ``u_cfg_stage<k>``, placed beside the partition. The stage registers the request fields together with ``cfg_req`` and the answer together with ``cfg_ack``, so each of the four phases reaches the other side one ``core_clk`` cycle later and their order is kept. A partition access therefore takes four ``core_clk`` cycles (two ``cfg_clk`` cycles) longer at the AXI ports than it would without the stage. Accesses to the top's registers do not pass the stage. The time from an AXI address to its response is not specified for a partition access.
+
 Port partition registers
 ------------------------
 

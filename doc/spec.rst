@@ -21,6 +21,9 @@ The block has two levels. The top, ``squilla_fmt``, contains the configuration s
      - ``reg_file``
      - global and context registers, address decode, bridge of partition requests into ``core_clk``
    * - top
+     - ``cfg_stage`` (x4)
+     - one register stage on a partition's requests and answers, placed beside the partition
+   * - top
      - ``stream_loader``
      - writes the vector stream into the memory that ``vec_tdest`` selects, at that port's load pointer
    * - top
@@ -130,7 +133,7 @@ Every clock tree starts at a root gate, the ``clock_gate`` wrapper around ``sg13
 
 The port's wake requests are synchronized on the ungated port clock. The drain count covers the lane depth of the current coding (see Lane pipeline), so when the gate closes the output register and every deskew word hold mask-low data. Training is a wake, because a gate that closed during training would leave a driven training word on the serializer until the next wake.
 
-The registers on the ungated clocks form the always-on group. It holds the root gate controls, the clock-stop detector and the ``link_wake`` receiver of each partition, and at the top the ``link_up`` and ``link_credit`` receivers with the credit counter of each context. The credit counters are always on because the 16 credits after ``link_up`` rises arrive while the context is idle.
+The registers on the ungated clocks form the always-on group. It holds the root gate controls, the clock-stop detector and the ``link_wake`` receiver of each partition, and at the top the partition request bridge, the request stage of each partition, and the ``link_up`` and ``link_credit`` receivers with the credit counter of each context. The credit counters are always on because the 16 credits after ``link_up`` rises arrive while the context is idle.
 
 Modes
 -----
@@ -399,6 +402,8 @@ In idle, all clocks run and no pattern plays. Standard-cell idle power must then
 
 Each FIFO entry also has its own write-enable clock gate. A FIFO holds 16 entries of 65 bits (64 data bits and ``link_last``), 1,040 flops per partition and 4,160 in the block. At about 35 fJ per clocked flop per cycle these alone would cost about 9% of full-load power in idle. With only the port trees gated, 6,700 to 7,400 of the block's 26,000 flops would stay clocked, and idle would come to about 16%.
 
+The four request stages at the top add 336 flops on the ungated ``core_clk``, about 1.4 mW at 35 fJ per flop and cycle.
+
 Floorplan
 ---------
 
@@ -463,7 +468,7 @@ Four partition dies of 879.84 x 1,338.12 um with three channels of 20.16 um and 
 Placement
 ~~~~~~~~~
 
-The four partitions stand in a row along the south edge, ``u_port0`` to the west, all in R0, with their lanes running west to east, so the 16 lanes are in order along the edge. About 20 um of top-level rows below them hold the output buffers. The north strip holds the vector memories in a row, each centred over its partition with its pins facing south, about 115 um apart. The contexts sit between each memory and its partition. The AXI slave, register file, stream loader, divider and ``core_clk`` root lie along the north edge. The memories stand 12 rows (45.36 um) below the core's north edge, and the contexts take the 40 rows (151.2 um) under them, because the read buses and the partitions' north pins crowd those rows while the other units spread along the whole edge and into the gaps between the memories. Rows shared by cell area (24 under the memories and 28 over them) gave 6% more wire at global route (run T6).
+The four partitions stand in a row along the south edge, ``u_port0`` to the west, all in R0, with their lanes running west to east, so the 16 lanes are in order along the edge. About 20 um of top-level rows below them hold the output buffers. The north strip holds the vector memories in a row, each centred over its partition with its pins facing south, about 115 um apart. The contexts sit between each memory and its partition. The AXI slave, register file, stream loader, divider and ``core_clk`` root lie along the north edge. The memories stand 12 rows (45.36 um) below the core's north edge, and the contexts take the 40 rows (151.2 um) under them, because the read buses and the partitions' north pins crowd those rows while the other units spread along the whole edge and into the gaps between the memories. Rows shared by cell area (24 under the memories and 28 over them) gave 6% more wire at global route (run T6). The request stage of each partition, ``u_cfg_stage<k>``, is held to the 12 rows over that partition's ``cfg_*`` pins during global placement, so that the wire from the register file runs between registers over a whole cycle. Left free, the placer put each stage about halfway to the register file.
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +604,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5d8781a, the RTL of the layouts P2 and T5 and of their sign-off runs S3 and S4. Those runs called for no RTL change: every miss of the first full pass was met in the flow or the floorplan. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+
+The freeze was reopened once, for the register stage on each partition's requests and answers at the top (commit 1828c93). Run S4 passed the top's setup by only +0.041 ns, on the path from ``u_port3/cfg_ack`` over about 2 mm of top wire to the register bridge, and only with the flow's 12% aim on late data. The stage cuts that wire at a register beside each partition. It changes no function, because the request handshake leaves the latency free, and adds two ``cfg_clk`` cycles to each partition access at the AXI ports. The RTL is frozen again at that commit.
 
 The outlines join the limits with the freeze.
 

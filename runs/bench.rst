@@ -35,6 +35,10 @@ The mutants were run with ``--only mutants`` and 6 jobs, on commit f041cd4 for `
      - 25 of 30 (bar 26), 3 proved equivalent
      - 17 of 20 (bar 14), 1 set aside
      - open
+   * - ``squilla_fmt`` at 1828c93
+     - 25 of 30 (bar 26), 13 set aside
+     - 18 of 20 (bar 14)
+     - fail
 
 The partition's result, as sign-off prints it::
 
@@ -94,6 +98,14 @@ Each check was seen to fail on a changed copy of the RTL, and all nine runs pass
 
 The bench therefore does not carry the monitor, and survivor 1 stays. An assertion in the partition's RTL would not catch it either, because sign-off simulates each mutant as Yosys reads the RTL, without its assertions. The partition's mutant row stays in ``signoff/pending`` with the figure above.
 
+Commit 1828c93 adds the register stage on each partition's requests (run R1, ``r1_cfg_stage.rst``). Its mutants were run with ``signoff run signoff/squilla_fmt.toml --only lock,design,rtl,bench,mutants,coverage``. The draw at the top now holds two registers of the stages, each without its reset, in place of two mutants that were caught, and both survive. The other survivors are those of the earlier run, so the top misses its bar by one mutant:
+
+::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The sign-off command's equivalence proof of the two new survivors reached its limit of 8 frames without an answer. Their causes are in the last two rows below. The partition's mutants, run through the same bench at 1828c93 with ``--only design,bench,mutants,coverage``, gave the figures and survivors above again (25 of 30, 17 of 20).
+
 The survivors at the top, and why no port shows them:
 
 .. list-table::
@@ -111,5 +123,9 @@ The survivors at the top, and why no port shows them:
      - differs only before the first clock edge of a reset, when the loader's other registers already hold ``vec_tready`` low
    * - ``vec_mem.sv:14``, memory 0 read enable stuck at 1 during writes
      - changes read data during a stream write, which no link word carries
+   * - ``cfg_stage.sv:27``, ``u_cfg_stage3.port_req`` never reset
+     - differs only from the assertion of ``rst_n`` to the next ``core_clk`` edge, on which the stage takes the bridge's request, already cleared. The partition's request register is held in reset through that edge and for the two edges of its synchronizer after the release. Only a check at the partition's pins that ``cfg_req`` is low while ``rst_n`` is asserted would see it
+   * - ``cfg_stage.sv:27``, ``u_cfg_stage2.port_write`` never reset
+     - the partition acts on the request fields only while its registered request is high, and by then the stage has taken the bridge's fields on every edge since the reset
 
 The gate and drain margins are not measured by a check of their own, only through the outputs.

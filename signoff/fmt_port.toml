@@ -23,6 +23,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
+# the partition alone at its own ports
+[[extra_bench]]
+top = "fmt_port_tb"
+files = ["model/squilla_model.sv", "tb/fmt_port_tb.sv"]
+plusargs = [
+  "+test=registers +seed=1",
+  "+test=traffic +seed=2",
+  "+test=mode128 +seed=3 +port_ns=9.9",
+  "+test=stop +seed=4",
+  "+test=stop128 +seed=5",
+  "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fmt_port.sdc"]

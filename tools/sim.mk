@@ -77,12 +77,43 @@ $(foreach level,fmt_port squilla_fmt,$(eval $(call sim-rules,$(level))))
 scan-shift: scan-shift-fmt_port scan-shift-squilla_fmt
 reset-x: reset-x-fmt_port reset-x-squilla_fmt
 
+# partition testbench on the RTL
+# Every run of the partition's extra bench in its sign-off configuration, in
+# four states, with the period of the first clock added as sign-off adds it.
+rtl_bench_query = python3 -c 'import json, sys, tomllib; \
+  design = json.load(open("designs/fmt_port.json")); \
+  bench = [b for b in tomllib.load(open("signoff/fmt_port.toml", "rb"))["extra_bench"] if b["top"] == "fmt_port_tb"][0]; \
+  period = " +period_ns=%g" % design["clocks"][0]["period_ns"]; \
+  print("\n".join(design["files"] + bench["files"] if sys.argv[1] == "files" else [run + period for run in bench["plusargs"]]))' $1
+rtl_bench_cells = -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(call rtl-bench,bench file,folder)
+# one shell command, true only when every run exits 0 and prints BENCH PASS
+define rtl-bench
+mkdir -p $2 && \
+{ $(call rtl_bench_query,files) | sed 's|^tb/fmt_port_tb.sv$$|$1|'; printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $2/bench.f && \
+$(call rtl_bench_query,runs) > $2/runs.txt && \
+failed=0; while read -r run; do \
+  name=$$(echo "$$run" | sed 's/ *+period_ns=.*//; s/^+//; s/ +/,/g'); \
+  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $2/bench.f --top fmt_port_tb $(SIM_OPTIONS) $$run > $2/$$name.log 2>&1; status=$$?; \
+  if test $$status -eq 0 && grep -q '^BENCH PASS' $2/$$name.log && ! grep -q '^BENCH FAIL' $2/$$name.log; then \
+    echo "PASS rtl bench $$name"; \
+  else \
+    echo "FAIL rtl bench $$name: exit $$status, log $2/$$name.log"; grep -m 3 -E '^(ERROR|Error)' $2/$$name.log; failed=1; \
+  fi; \
+done < $2/runs.txt; test $$failed -eq 0
+endef
+
+.PHONY: rtl-bench
+rtl-bench:
+	@$(call rtl-bench,tb/fmt_port_tb.sv,$(SIM_OUT)/rtl_bench)
+
 # failing cases
 # Each succeeds only when its check fails on the case's bad netlist, and for
 # the case's reason.
 sim_broken := $(SIM_OUT)/broken
 
-.PHONY: scan-shift-broken reset-x-broken sim-cases
+.PHONY: scan-shift-broken reset-x-broken rtl-bench-broken sim-cases
 scan-shift-broken: scan-chains-fmt_port
 	@mkdir -p $(sim_broken)
 	@python3 tests/cases/scan_chain_swap.py $(SIM_OUT)/fmt_port/chain_members.txt $(NETLIST_fmt_port) \
@@ -103,7 +134,17 @@ reset-x-broken:
 	  || { echo "FAIL reset-x-broken: the simulation did not fail on cfg_err"; exit 1; }
 	@echo "PASS reset-x-broken: the reset simulation failed on cfg_err, as it must"
 
-sim-cases: scan-shift-broken reset-x-broken
+rtl-bench-broken:
+	@mkdir -p $(sim_broken)
+	@sed -f tests/cases/fmt_port_tb_early_req.sed tb/fmt_port_tb.sv > $(sim_broken)/fmt_port_tb_early_req.sv
+	@if $(call rtl-bench,$(sim_broken)/fmt_port_tb_early_req.sv,$(sim_broken)/rtl_bench); then \
+	  echo "FAIL rtl-bench-broken: the testbench passed a requester that drops cfg_req before cfg_ack"; exit 1; fi
+	@grep -q 'cfg_req fell before cfg_ack was seen' $(sim_broken)/rtl_bench/test=registers,seed=1.log \
+	  || { echo "FAIL rtl-bench-broken: the handshake assertion did not fire"; exit 1; }
+	@echo "PASS rtl-bench-broken: the handshake assertion failed on the early cfg_req, as it must"
+
+sim-cases: scan-shift-broken reset-x-broken rtl-bench-broken
+
 
 # restart trace
 # The bench's restart run on the RTL, with tb/restart_trace.sv and

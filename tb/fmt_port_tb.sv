@@ -384,7 +384,12 @@ module fmt_port_tb;
       @(posedge core_clk);
       waited++;
     end while (ack_seen && waited < REQUEST_LIMIT && reset_epoch == epoch);
-    if (ack_seen && reset_epoch == epoch) begin
+    // rst_n during the handshake clears whatever the request wrote
+    if (reset_epoch != epoch) begin
+      answered = 1'b0;
+      return;
+    end
+    if (ack_seen) begin
       fail($sformatf("cfg_ack still high %0d core cycles after cfg_req fell", REQUEST_LIMIT));
       finish_bench();
     end

@@ -34,6 +34,7 @@ plusargs = [
   "+test=stop +seed=4",
   "+test=stop128 +seed=5",
   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=testmode +seed=7",
 ]
 
 [[mode]]

@@ -1056,7 +1056,7 @@ module fmt_port_tb;
   // resets
 
   // rst_n is asynchronous, so it moves away from both edges of core_clk
-  task automatic chip_reset(input int cycles = 10);
+  task automatic reset_pulse(input int cycles);
     @(posedge core_clk);
     #(2ns);
     rst_n = 1'b0;
@@ -1072,6 +1072,10 @@ module fmt_port_tb;
     repeat (cycles) @(posedge core_clk);
     #(2ns);
     rst_n = 1'b1;
+  endtask
+
+  task automatic chip_reset(input int cycles = 10);
+    reset_pulse(cycles);
     wait_link_up();
     wait_trained();
   endtask
@@ -1228,8 +1232,10 @@ module fmt_port_tb;
     note("8b/10b traffic, plain, skip every 3rd unit, requests during the run");
     port_write(PORT_CTRL, 32'h0000_0100);
     port_write(SKIP_INTERVAL, 32'd3);
-    port_write(deskew_addr(0), 32'd39);
-    port_write(deskew_addr(3), 32'd1);
+    port_write(deskew_addr(0), 32'd72);
+    port_write(deskew_addr(1), 32'd55);
+    port_write(deskew_addr(2), 32'd7);
+    port_write(deskew_addr(3), 32'd39);
     fork
       send_burst(150, 12, 0);
       begin
@@ -1265,7 +1271,10 @@ module fmt_port_tb;
     note("128b/130b traffic, plain, no skips");
     port_write(PORT_CTRL, 32'h0000_0101);
     port_write(SKIP_INTERVAL, 32'd0);
+    port_write(deskew_addr(0), 32'd8);
     port_write(deskew_addr(1), 32'd64);
+    port_write(deskew_addr(2), 32'd47);
+    port_write(deskew_addr(3), 32'd78);
     send_burst(90, 10, 0);
     wait_drained();
 
@@ -1412,6 +1421,52 @@ module fmt_port_tb;
     wait_drained();
   endtask
 
+  // Test mode opens every clock gate and lets every asynchronous reset follow rst_n. The FIFO entries' write
+  // gates are open too, so no vector traffic is expected, only registers, the link and training after rst_n.
+  task automatic test_testmode();
+    logic [2:0] status;
+    note("registers in test mode");
+    port_write(PORT_CTRL, 32'h0000_0000, 4'h1);
+    port_write(SKIP_INTERVAL, 32'd9);
+    for (int l = 0; l < LANES_PER_PORT; l++) begin
+      port_write(deskew_addr(l), 32'(20 * l + 19));
+    end
+    check_registers();
+    load_tables(4);
+    for (int l = 0; l < LANES_PER_PORT; l++) begin
+      entry_check(l, random_below(4));
+    end
+
+    note("rst_n with the port clock held in electrical idle");
+    stop_port_clock();
+    core_cycles(4);
+    reset_pulse(8);
+    core_cycles(20);
+    restart_port_clock(1'b0);
+    wait_link_up();
+    wait_trained();
+    check_registers();
+
+    note("rst_n with the port clock held in training");
+    reset_pulse(8);
+    while (lane_state[0] != LANE_TRAIN) begin
+      @(posedge core_clk);
+    end
+    core_cycles(10 + random_below(20));
+    stop_port_clock();
+    core_cycles(4);
+    reset_pulse(8);
+    core_cycles(20);
+    restart_port_clock(1'b0);
+    wait_link_up();
+    wait_trained();
+    check_registers();
+    read_status(status);
+    if (status !== 3'b000) begin
+      fail($sformatf("PORT_STATUS %03b after the port clock returned, expected 000", status));
+    end
+  endtask
+
   // run
 
   initial begin
@@ -1480,6 +1535,7 @@ module fmt_port_tb;
     if (!$value$plusargs("port_ns=%f", port_period)) begin
       port_period = 8.695;
     end
+    test_mode = (test_name == "testmode");
     gap_most = 3;
     core_high_ps = (int'(period * 1000.0) + 1) / 2;
     core_low_ps = int'(period * 1000.0) - core_high_ps;
@@ -1498,6 +1554,7 @@ module fmt_port_tb;
       "stop": test_stop(1'b0);
       "stop128": test_stop(1'b1);
       "resets": test_resets();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);

@@ -96,7 +96,7 @@ Each check was seen to fail on a changed copy of the RTL, and all nine runs pass
 
    fail bench/inside: 32 places where the bench reaches inside the design: tb/squilla_tb.sv:2225 dut.u_port0, ...
 
-The bench therefore does not carry the monitor, and survivor 1 stays. An assertion in the partition's RTL would not catch it either, because sign-off simulates each mutant as Yosys reads the RTL, without its assertions. The partition's mutant row stays in ``signoff/pending`` with the figure above.
+The top's bench therefore does not carry the monitor. An assertion in the partition's RTL would not catch it either, because sign-off simulates each mutant as Yosys reads the RTL, without its assertions. The partition bench below checks the same rules at the partition's own ports and catches survivor 1.
 
 Commit 1828c93 adds the register stage on each partition's requests (run R1, ``r1_cfg_stage.rst``). Its mutants were run with ``signoff run signoff/squilla_fmt.toml --only lock,design,rtl,bench,mutants,coverage``. The draw at the top now holds two registers of the stages, each without its reset, in place of two mutants that were caught, and both survive. The other survivors are those of the earlier run, so the top misses its bar by one mutant:
 
@@ -129,3 +129,78 @@ The survivors at the top, and why no port shows them:
      - the partition acts on the request fields only while its registered request is high, and by then the stage has taken the bridge's fields on every edge since the reset
 
 The gate and drain margins are not measured by a check of their own, only through the outputs.
+
+Partition bench
+---------------
+
+``tb/fmt_port_tb.sv`` drives ``fmt_port`` at its own ports as the top would, and checks it against *Squilla-FMT interface* with the reference model (``model/squilla_model.sv``). It was written from the interface manual and the specification, with the RTL read only for its port list, and it does not reach inside the design. It is the ``[[extra_bench]]`` of ``signoff/fmt_port.toml``, so the sign-off command's mutant and coverage checks run it beside the top's bench. ``make rtl-bench`` runs the same seven runs in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``registers``
+     - reset values, lane configuration registers with random strobes and low address bits, deskew above 79, ten refused addresses, table entries on every lane, the staging register, ``SOFT_RESET`` keeping registers and tables and clearing the staging register
+   * - ``traffic``
+     - 8b/10b training and runs, scrambled and plain, skips every 3rd and 5th unit, deskews from 0 to 79 UI on every lane, requests during a run, ``TRAIN_COUNT`` of 0
+   * - ``mode128``
+     - 128b/130b training and runs with skips every 4th block and with none, deskews from 5 to 79 UI, port clock at 9.9 ns, then back to 8b/10b
+   * - ``stop``, ``stop128``
+     - a pause of 8 core cycles in a run, a stop of 48 cycles with refused and accepted requests during it, the restart bound at 79 UI, ``SOFT_RESET`` with the port clock stopped, one run in each coding
+   * - ``resets``
+     - ``rst_n`` at random points of requests and of runs, four times, from a random initial state
+   * - ``testmode``
+     - registers, link and training with ``test_mode`` high, with the port clock held through ``rst_n`` in electrical idle and in training
+
+Every run checks the following, and each check ends the run with a failure:
+
+* the four-phase request handshake, by immediate assertions at each falling ``core_clk`` edge (``cfg_ack`` rises only while ``cfg_req`` is high and falls only after ``cfg_req`` was seen low, the answer is stable while ``cfg_ack`` is high, the requester's own rules, and the answer cleared while ``rst_n`` is low),
+* the response and read data of every request against a model of the registers, with request fields scrambled as soon as ``cfg_req`` falls,
+* the credit link (no credit while ``link_up`` is low, 16 credits after ``link_up`` rises, never more than 16 outstanding, all back once the FIFO has drained),
+* the outputs cleared 0.5 ns after ``rst_n`` asserts,
+* every serializer word, read back into the lane's own stream with the deskew written, against the model's training ordered sets, idle, data words with scrambler and disparity, skip cadence and word order, and bits 39 to 32 low in 128b/130b.
+
+The restart runs give the first training word 7 port-clock edges after a stop of 48 core cycles in 8b/10b and 9 in 128b/130b, at 79 UI, against a limit of 12. Vector traffic in test mode is not checked, because the manual opens every clock gate there, the FIFO entries' write gates included.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/fmt_port.toml --only lock,design,bench,mutants,coverage`` on commit b202230, build folder ``/var/cache/squilla/s3/hB/so``, gave SIGNOFF PARTIAL with every check that ran passing::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        13 of 13 items passed, 31 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  mutants      2 of 2 items passed, 152 s
+         all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+         control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The lock check was not applicable, because the working copy had no ``../shared/lock``. The bench check runs the top's bench only, and the partition bench's seven runs passed on the unmutated RTL inside the mutant check, twice each. Each takes under 0.05 s of wall time in Verilator. The row ``fmt_port:mutants`` was removed from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top's bench alone
+     - With the partition bench (commit b202230)
+     - Partition bench alone (commit b202230)
+   * - Mutants over all modules (bar 26)
+     - 25 of 30
+     - 26 of 30
+     - 26 of 30
+   * - Mutants in control logic (bar 14)
+     - 17 of 20
+     - 17 of 20
+     - 17 of 20
+   * - Line and branch coverage
+     - 100%, 100%
+     - 100% (646 of 646), 100% (271 of 271)
+     - 99.1% (640 of 646), 99.3% (269 of 271)
+
+The first column gives the mutant figures of the earlier run on commit f041cd4, which has the same RTL, and the coverage that this run notes for the design's own bench alone. The last column comes from a run with a temporary configuration in the build folder, not committed, in which the partition bench was the design's own bench and the top's bench was left out. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the bar is met now only with the extra bench counted.
+
+The surviving mutants are 4, 8, 16 and 25 over all modules and 98, 107 and 108 in control logic, the same as in the table above and for the same reasons. Survivor 1 is caught by the handshake assertion (``cfg_ack fell while cfg_req was still high``) in every run of the partition bench. Survivors 4 and 25 only keep the core band's root gate open longer, and 98 the port's, so they move the request latency, which the manual leaves free, and power. Survivors 8, 16, 107 and 108 change nothing at any port.
+
+Two bench faults were found on the way. The first mutant run caught survivors 4 and 25 in the ``resets`` run through a bench error, a write answered in the cycle before ``rst_n`` that the register model took after the reset had cleared it. The model now drops such a request, and both survive again. The four-state simulator showed that comparisons with unknown bits passed silently, so outputs are compared with ``!==`` and checked for unknown bits, and that an assertion of the encoder fails on port-clock edges before ``rst_n`` is first asserted, so the bench holds ``rst_n`` low from time zero.
+
+Not checked by the partition bench: a port reset that meets a request, table writes during a run, stops of 13 to 31 core cycles, the spacing of the 16 credits after ``link_up`` (only their number), and any latency.

@@ -144,8 +144,8 @@ module fmt_port_tb;
   int           blocks_checked;
   int           sets_checked;
 
-  // rst_n is passed on by a process of its own, so that the simulator does not fold it with test_mode into a
-  // constant at time 0
+  // rst_n is passed on by a process of its own, as in the top's bench, where the simulator folded rst_n and
+  // test_mode of the reset bypass muxes into a constant at time 0
   always begin
     @(rst_n);
     reset_pin = rst_n;

@@ -403,6 +403,79 @@ handoff-case-lef-size: handoff
 	@$(call handoff-gds,fmt_port,$(HANDOFF)/fmt_port/fmt_port.gds,$(handoff_case_dir)/fmt_port.lef,$(handoff_case_dir)/lef_size.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/lef_size.log,'^FAIL  extent',LEF wider than the GDS)
 
+# antennas of the merged layouts
+# The kit's antenna deck takes a net as protected when a diffusion joins it
+# on any layer, so a gate whose driver joins its net only above Metal2 passes
+# with all the area below. The stricter deck is made from the kit's at run
+# time: it counts the area of each layer that the net has before a diffusion
+# joins it on that layer or below, against the limit without a diode.
+ANTENNA_OUT := $(BUILD)/antenna
+ANTENNA_DECKS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 4
+ANTENNA_TIMEOUT := 3h
+ANTENNA_LAYOUT_fmt_port ?= $(BUILD)/fmt_port/6_final.gds
+ANTENNA_LAYOUT_squilla_fmt ?= $(BUILD)/squilla_fmt/6_final.gds
+
+$(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@for line in "put('has_diode', 0)" '{ "d" => diode, var =>' "area(d) > 0.16 ? 0 : area(#{var})" "script_dir = '/"; do \
+	  test "$$(grep -cF "$$line" $@.new)" -eq 1 || { echo "FAIL  the kit's antenna deck has changed: $$line"; exit 1; }; \
+	done
+	mv $@.new $@
+
+# $(call antenna-deck,layout,top cell,report stem)
+antenna-deck = /usr/bin/time -f '%e s %M kB' -o $3.time timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_OUT)/strict.drc \
+  -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3).run.lyrdb -rd threads=$(ANTENNA_THREADS) > $3.out 2>&1
+
+$(ANTENNA_OUT)/%.lyrdb: $$(ANTENNA_LAYOUT_$$*) $(ANTENNA_OUT)/strict.drc
+	rm -f $@ $(ANTENNA_OUT)/$*.run.lyrdb
+	$(call antenna-deck,$<,$(top_$*),$(ANTENNA_OUT)/$*) \
+	  || { status=$$?; tail -5 $(ANTENNA_OUT)/$*.out; echo "FAIL  the antenna deck on $* ended with $$status"; exit 1; }
+	mv $(ANTENNA_OUT)/$*.run.lyrdb $@
+
+# Both levels run side by side, one deck each, and every violation fails.
+.PHONY: antenna-strict
+antenna-strict:
+	@$(MAKE) --no-print-directory -k -j2 $(foreach level,$(LEVELS),$(ANTENNA_OUT)/$(level).lyrdb)
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_OUT)/$(level).lyrdb $(ANTENNA_OUT)/$(level).out \
+	  $(ANTENNA_LAYOUT_$(level)) $(top_$(level)) || failed=1;) \
+	exit $$failed
+
+# The long-wire case has three gates: one without any diffusion, one whose
+# diffusion joins only on Metal3, which the kit's deck passes, and one with a
+# diffusion on Metal1. Exactly the first two must be listed. The cut case
+# reads that run's report cut in half.
+antenna_case_dir = $(ANTENNA_OUT)/cases
+antenna_case = $(PYTHON_EXE) scripts/antenna_report.py $(antenna_case_dir)/$1.run.lyrdb $(antenna_case_dir)/long_wire.out \
+  $(antenna_case_dir)/long_wire.gds antenna_cases > $(antenna_case_dir)/$1.log; status=$$?; cat $(antenna_case_dir)/$1.log
+
+.PHONY: antenna-strict-cases antenna-strict-case-wire antenna-strict-case-cut
+antenna-strict-cases: antenna-strict-case-wire antenna-strict-case-cut
+
+antenna-strict-case-wire: $(ANTENNA_OUT)/strict.drc
+	@mkdir -p $(antenna_case_dir)
+	@$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(antenna_case_dir)/long_wire.gds
+	@rm -f $(antenna_case_dir)/long_wire.run.lyrdb
+	@$(call antenna-deck,$(antenna_case_dir)/long_wire.gds,antenna_cases,$(antenna_case_dir)/long_wire) \
+	  || { echo "FAIL  the antenna deck on the long-wire case ended with $$?"; exit 1; }
+	@$(call antenna_case,long_wire); \
+	  if [ $$status -eq 1 ] && grep -q '^Ant.b_Metal1, .* at (10.000, 10.000) in unnamed (bare)$$' $(antenna_case_dir)/long_wire.log \
+	    && grep -q '^Ant.b_Metal2, .* at (10.000, 30.000) in unnamed (late)$$' $(antenna_case_dir)/long_wire.log \
+	    && grep -q '^FAIL  strict antennas of antenna_cases: 2 gates ' $(antenna_case_dir)/long_wire.log; then \
+	    echo "PASS  strict antennas fail as they must on wires without a diode below Metal3"; \
+	  else \
+	    echo "FAIL  strict antennas did not list exactly the two unprotected gates (exit $$status)"; exit 1; \
+	  fi
+
+antenna-strict-case-cut: antenna-strict-case-wire
+	@head -c $$(( $$(wc -c < $(antenna_case_dir)/long_wire.run.lyrdb) / 2 )) $(antenna_case_dir)/long_wire.run.lyrdb \
+	  > $(antenna_case_dir)/cut.run.lyrdb
+	@$(call antenna_case,cut); \
+	  $(call expect-miss,1,$(antenna_case_dir)/cut.log,'cannot be read',strict antennas from a report cut short)
+
 # restart record
 # runs/restart.rst names the commit of the RTL and bench that it was made
 # from, so it is written only from a checkout whose RTL and bench are

@@ -464,7 +464,7 @@ antenna-strict-case-wire: $(ANTENNA_OUT)/strict.drc
 	@$(call antenna_case,long_wire); \
 	  if [ $$status -eq 1 ] && grep -q '^Ant.b_Metal1, .* at (10.000, 10.000) in unnamed (bare)$$' $(antenna_case_dir)/long_wire.log \
 	    && grep -q '^Ant.b_Metal2, .* at (10.000, 30.000) in unnamed (late)$$' $(antenna_case_dir)/long_wire.log \
-	    && grep -q '^FAIL  strict antennas of antenna_cases: 2 gates ' $(antenna_case_dir)/long_wire.log; then \
+	    && grep -q '^FAIL  strict antennas of antenna_cases: 2 gate inputs ' $(antenna_case_dir)/long_wire.log; then \
 	    echo "PASS  strict antennas fail as they must on wires without a diode below Metal3"; \
 	  else \
 	    echo "FAIL  strict antennas did not list exactly the two unprotected gates (exit $$status)"; exit 1; \
@@ -535,7 +535,8 @@ floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 # and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases
+  antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases \
+  antenna-strict-cases
 
 .PHONY: signoff
 signoff: final abstract

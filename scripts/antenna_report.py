@@ -3,11 +3,10 @@
 usage: antenna_report.py REPORT LOG LAYOUT TOP
 
 Every marker of the report is a violation, since the deck applies the rule's
-own limits. The gates are listed with their rules, the worst ratio, their
+own limits. The gate inputs are listed with their rules, their ratio, their
 place in the top cell and the instance that holds them, which the layout
-names in each instance's GDS property 1
-where it has one. The exit status is 1 on a violation
-or on a report that is incomplete or cannot be read.
+names in each instance's GDS property 1 where it has one. The exit status is
+1 on a violation or on a report that is incomplete or cannot be read.
 """
 
 import sys
@@ -130,23 +129,27 @@ def main():
     if top is None:
         fail(f"strict antennas of {top_name}: {layout_path} has no cell {top_name}")
 
-    violations = []
+    # The n and p gates of one input carry the same net and ratio, so they
+    # are listed once, at the first of their shapes.
+    inputs = {}
+    shape_count = 0
     for (cell_id, _), gate in gates.items():
         for trans in placements(report, cell_id, top_ids[0]):
-            shape = trans * gate["polygon"]
-            violations.append((gate["ratio"] or 0.0, shape.bbox().center(), gate))
-    violations.sort(key=lambda violation: (-violation[0], violation[1].x, violation[1].y))
+            center = (trans * gate["polygon"]).bbox().center()
+            where = instance_at(layout, top, center)
+            key = (where, tuple(gate["rules"]), None if gate["ratio"] is None else round(gate["ratio"], 3))
+            inputs.setdefault(key, []).append(center)
+            shape_count += 1
+    violations = sorted(((key[2] or 0.0, min(centers, key=lambda point: (point.x, point.y)), key)
+                         for key, centers in inputs.items()), key=lambda violation: (-violation[0], violation[1].x, violation[1].y))
 
-    rule_count = sum(len(gate["rules"]) for gate in gates.values())
-    for ratio, center, gate in violations:
-        where = instance_at(layout, top, center)
-        figure = f"ratio {ratio:.1f}" if gate["ratio"] is not None else "no ratio"
-        print(f"{', '.join(gate['rules'])}  {figure}  at ({center.x:.3f}, {center.y:.3f}) in {where}")
+    for ratio, center, (where, rules, exact) in violations:
+        figure = f"ratio {ratio:.1f}" if exact is not None else "no ratio"
+        print(f"{', '.join(rules)}  {figure}  at ({center.x:.3f}, {center.y:.3f}) in {where}")
     worst = violations[0]
-    print(f"FAIL  strict antennas of {top_name}: {len(violations)} gates in the top cell, {len(gates)} in the report "
-          f"with {rule_count} markers; worst ratio {worst[0]:.1f} at ({worst[1].x:.3f}, {worst[1].y:.3f})")
+    print(f"FAIL  strict antennas of {top_name}: {len(violations)} gate inputs ({shape_count} gate shapes) in the top cell; "
+          f"worst ratio {worst[0]:.1f} at ({worst[1].x:.3f}, {worst[1].y:.3f}) in {worst[2][0]}")
     sys.exit(1)
-
 
 if __name__ == "__main__":
     main()

@@ -193,4 +193,4 @@ The idle-power figures cover the bench's 8 us window of sustained traffic in the
 
 ``make signoff`` from a clean clone of commit 3a3834f rebuilt both levels and gave the same verdicts and figures (the sign-off command's record check passed at both levels, flat timing read -0.149 ns, idle power 3.6%), 10 of 11 steps passed, in 46 minutes.
 
-Not run: the kit's antenna deck in its stricter form on the merged top GDS. It was run later on the same layouts, with no violation at either level (run A1 in *A1 to A3: the stricter antenna deck on P2 and T5*).
+Not run: the kit's antenna deck in its stricter form on the merged top GDS. It was run later on the same layouts, with no violation at either level (run N1 in *N1 to N3: the stricter antenna deck on P2 and T5*).

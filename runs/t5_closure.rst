@@ -144,4 +144,4 @@ Other changes
 Not run
 -------
 
-The kit's antenna deck in its stricter form, which counts the partitions' nets across the abstract's edge, was not run on the merged GDS here. It was run later on P2 and T5 with no violation (run A1 in *A1 to A3: the stricter antenna deck on P2 and T5*).
+The kit's antenna deck in its stricter form, which counts the partitions' nets across the abstract's edge, was not run on the merged GDS here. It was run later on P2 and T5 with no violation (run N1 in *N1 to N3: the stricter antenna deck on P2 and T5*).

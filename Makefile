@@ -550,5 +550,7 @@ signoff: final abstract
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/steps.txt) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/steps.txt
 
+# SIGNOFF_FLAGS=--record writes the figures of a run into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-%: $(BUILD)/%/6_final.def
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)

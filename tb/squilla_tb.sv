@@ -1864,6 +1864,217 @@ module squilla_tb;
       end
     endtask
 
+    // every memory loaded at its own address for the round and played twice, so that any beat left over from
+    // an earlier reset would be written between the two plays
+    static function int reload_base(input int k, input int round);
+      return 32 * ((k + round) % 3) + 8 * round;
+    endfunction
+
+    static task reload(input int round);
+      for (int k = 0; k < PORTS; k++) begin
+        load_tables(k, 4, 1'b0);
+        load_memory(k, reload_base(k, round), 32, 4, 10, 20);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        play(k, make_context(reload_base(k, round), reload_base(k, round) + 31, reload_base(k, round) + 4,
+                             reload_base(k, round) + 9, 2, 1));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        finish_pattern(k);
+        play(k, make_context(reload_base(k, round), reload_base(k, round) + 31, 0, 0, 1, 1));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        finish_pattern(k);
+      end
+    endtask
+
+    // rst_n in the middle of a vector stream, with a beat held for the memory of a running context and one behind
+    // it, after which the block must come up as from power-up
+    static task reset_in_stream(input int round);
+      beat_t beat;
+      int blocked;
+      blocked = round % PORTS;
+      for (int k = 0; k < PORTS; k++) begin
+        play(k, make_context(reload_base(k, round), reload_base(k, round) + 31, reload_base(k, round) + 4,
+                             reload_base(k, round) + 9, 2, 0), 1'b1);
+      end
+      #(300ns + random_below(300) * 1ns);
+      for (int i = 0; i < 6; i++) begin
+        beat.dest = 2'((i < 3) ? blocked : (blocked + 1 + i % 2) % PORTS);
+        beat.last = (i == 2 || i == 5);
+        beat.data = random_vector(4, 0, 0);
+        stream_queue.push_back(beat);
+      end
+      core_cycles(12 + random_below(30));
+      if (stream_queue.size() < 4) begin
+        fail($sformatf("stream took %0d beats with memory %0d in use", 6 - stream_queue.size(), blocked));
+      end
+      reset_assert();
+      stream_queue.delete();
+      repeat (8 + round % 2) @(negedge core_clk);
+      rst_n = 1'b1;
+      note("rst_n released");
+      for (int k = 0; k < PORTS; k++) begin
+        wait_trained(k);
+      end
+      check_defaults();
+    endtask
+
+    // START landing in each core cycle of a stream of one-beat bursts into the same memory; the beats rewrite an
+    // address that the context does not play, so the words played do not depend on which comes first
+    static task start_in_stream(input int k, input int delay);
+      context_t ctx;
+      beat_t beat;
+      reg_write(context_base(k) + 16'(LOAD_ADDR), 32'd200);
+      ctx = make_context(delay % 16, delay % 16 + 9, delay % 16 + 2, delay % 16 + 4, 2, 1);
+      write_context(k, ctx);
+      void'(pattern_add(k, ctx, 1'b0));
+      fork
+        start_context(k);
+        begin
+          wait (s_axi_awvalid);
+          core_cycles(delay);
+          for (int i = 0; i < 10; i++) begin
+            beat.dest = 2'(k);
+            beat.last = 1'b1;
+            beat.data = random_vector(4, 0, 0);
+            stream_queue.push_back(beat);
+          end
+        end
+      join
+      stream_drain();
+      finish_pattern(k);
+    endtask
+
+    // START during a burst into the same memory, with the burst's last beat landing a number of cycles later; the
+    // burst rewrites the words that the context plays, so the context must start only after its last beat
+    static task start_in_burst(input int k, input int delay);
+      context_t ctx;
+      beat_t beat;
+      int first;
+      first = 4 * (delay % 8);
+      reg_write(context_base(k) + 16'(LOAD_ADDR), 32'(first));
+      for (int i = 0; i < 3; i++) begin
+        stream_queue.push_back({2'(k), 1'b0, random_vector(4, 0, 0)});
+      end
+      stream_drain();
+      ctx = make_context(first + 1, first + 6, first + 2, first + 3, 2, 1);
+      write_context(k, ctx);
+      start_context(k);
+      core_cycles(delay);
+      for (int i = 3; i < 6; i++) begin
+        beat.dest = 2'(k);
+        beat.last = (i == 5);
+        beat.data = random_vector(4, 0, 0);
+        memory_write(k, first + i, beat.data);
+        stream_queue.push_back(beat);
+      end
+      void'(pattern_add(k, ctx, 1'b0));
+      stream_drain();
+      finish_pattern(k);
+    endtask
+
+    // beats for memories m and k arrive as context m starts, so that the beat for m may be held and the beat for
+    // k taken behind it; START of context k must then wait until that beat has been written, and a beat for k
+    // that was not taken waits until context k stops
+    static task start_behind_held(input int k, input int m, input int delay);
+      context_t ctx;
+      beat_t beat;
+      int first;
+      int taken;
+      first = 8 * (delay % 4);
+      reg_write(context_base(k) + 16'(LOAD_ADDR), 32'(first + 1));
+      reg_write(context_base(m) + 16'(LOAD_ADDR), 32'd300);
+      write_context(m, make_context(0, 31, 4, 9, 2, 0));
+      void'(pattern_add(m, make_context(0, 31, 4, 9, 2, 0), 1'b1));
+      beat.dest = 2'(k);
+      beat.last = 1'b1;
+      beat.data = random_vector(4, 0, 0);
+      taken = beats_accepted[k];
+      fork
+        start_context(m);
+        begin
+          wait (s_axi_awvalid);
+          core_cycles(delay);
+          stream_queue.push_back({2'(m), 1'b1, random_vector(4, 0, 0)});
+          stream_queue.push_back(beat);
+        end
+      join
+      core_cycles(30);
+      ctx = make_context(first, first + 5, first + 1, first + 2, 2, 1);
+      write_context(k, ctx);
+      if (beats_accepted[k] != taken) begin
+        memory_write(k, first + 1, beat.data);
+      end
+      note($sformatf("beat for memory %0d %s before START", k, (beats_accepted[k] != taken) ? "taken" : "not taken"));
+      void'(pattern_add(k, ctx, 1'b0));
+      start_context(k);
+      core_cycles(delay % 3);
+      stop_open(m);
+      stream_drain();
+      finish_pattern(k);
+    endtask
+
+    // a context that ends in a credit stall with beats for its memory held behind it, by DONE or by STOP
+    static task end_in_stall(input int k, input int delay, input bit by_stop);
+      context_t ctx;
+      beat_t beat;
+      reg_write(context_base(k) + 16'(LOAD_ADDR), 32'd201);
+      ctx = make_context(delay % 8, delay % 8 + 40, delay % 8 + 3, delay % 8 + 5, 3, 1);
+      play(k, ctx, by_stop);
+      wait_status(k, RUNNING, RUNNING);
+      for (int i = 0; i < 4; i++) begin
+        beat.dest = 2'(k);
+        beat.last = (i == 3);
+        beat.data = random_vector(4, 0, 0);
+        stream_queue.push_back(beat);
+      end
+      if (by_stop) begin
+        fork
+          stop_context(k);
+          begin
+            wait (s_axi_awvalid);
+            core_cycles(delay);
+            stop_clock(k, 12, 0);
+          end
+        join
+        wait_status(k, RUNNING | DONE, DONE);
+        core_cycles(120);
+        void'(pattern_finalize(k));
+      end else begin
+        core_cycles(delay);
+        stop_clock(k, 12, 0);
+        finish_pattern(k);
+      end
+      stream_drain();
+    endtask
+
+    static task test_reinit();
+      for (int round = 0; round < 2; round++) begin
+        reload(round);
+        reset_in_stream(round);
+      end
+      reload(2);
+      for (int k = 0; k < PORTS; k++) begin
+        load_memory(k, 0, 64, 4, 10, 20);
+      end
+      for (int delay = 0; delay < 10; delay++) begin
+        start_behind_held(0, 1 + delay % 3, delay);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        start_in_burst(0, delay);
+        start_in_burst(1, delay);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        start_in_stream(0, delay);
+        start_in_stream(2, delay);
+      end
+      for (int delay = 0; delay < 8; delay++) begin
+        end_in_stall(0, delay, delay % 2);
+        end_in_stall(1, delay, 1 - delay % 2);
+      end
+    endtask
+
     static task finish_bench();
       if (finished) begin
         return;
@@ -1927,6 +2138,11 @@ module squilla_tb;
         set_clock(3, 10000, 2500);
         bring_up();
         test_conflicts();
+      end
+      "reinit": begin
+        set_clock(1, 10000, 3300);
+        bring_up();
+        test_reinit();
       end
       default: fail($sformatf("unknown test %s", name));
       endcase

@@ -2049,6 +2049,60 @@ module squilla_tb;
       stream_drain();
     endtask
 
+    // a stream with random memories, burst ends and gaps while contexts start and stop, so that beats are held for
+    // running contexts and taken behind held ones; the stream writes from address 256 and the contexts play below
+    // it, then every memory plays back what the stream left there
+    static task stream_feed(input int count);
+      beat_t beat;
+      for (int i = 0; i < count; i++) begin
+        beat.dest = 2'(random_below(PORTS));
+        beat.last = random_below(4) == 0;
+        beat.data = random_vector(4, 0, 0);
+        stream_queue.push_back(beat);
+        if (random_below(8) == 0) begin
+          core_cycles(1 + random_below(3));
+        end
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        stream_queue.push_back({2'(k), 1'b1, random_vector(4, 0, 0)});
+      end
+    endtask
+
+    static task context_churn(input int rounds);
+      int k;
+      for (int i = 0; i < rounds; i++) begin
+        k = random_below(PORTS);
+        play(k, make_context(random_below(8), 20 + random_below(40), 0, 0, 1, 0), 1'b1);
+        wait_status(k, RUNNING, RUNNING, 400);
+        #(random_below(400) * 1ns);
+        stop_open(k);
+      end
+    endtask
+
+    static task stream_under_contexts();
+      int length;
+      for (int k = 0; k < PORTS; k++) begin
+        reg_write(context_base(k) + 16'(LOAD_ADDR), 32'd256);
+      end
+      fork
+        stream_feed(160);
+        context_churn(8);
+      join
+      stream_drain();
+      for (int k = 0; k < PORTS; k++) begin
+        length = 0;
+        while (length < 64 && memory_known[k][256 + length]) begin
+          length++;
+        end
+        if (length > 0) begin
+          play(k, make_context(256, 256 + length - 1, 0, 0, 1, 1));
+        end
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        finish_pattern(k);
+      end
+    endtask
+
     static task test_reinit();
       for (int round = 0; round < 2; round++) begin
         reload(round);
@@ -2058,6 +2112,7 @@ module squilla_tb;
       for (int k = 0; k < PORTS; k++) begin
         load_memory(k, 0, 64, 4, 10, 20);
       end
+      stream_under_contexts();
       for (int delay = 0; delay < 10; delay++) begin
         start_behind_held(0, 1 + delay % 3, delay);
       end

@@ -204,3 +204,48 @@ The surviving mutants are 4, 8, 16 and 25 over all modules and 98, 107 and 108 i
 Two bench faults were found on the way. The first mutant run caught survivors 4 and 25 in the ``resets`` run through a bench error, a write answered in the cycle before ``rst_n`` that the register model took after the reset had cleared it. The model now drops such a request, and both survive again. The four-state simulator showed that comparisons with unknown bits passed silently, so outputs are compared with ``!==`` and checked for unknown bits, and that an assertion of the encoder fails on port-clock edges before ``rst_n`` is first asserted, so the bench holds ``rst_n`` low from time zero.
 
 Not checked by the partition bench: a port reset that meets a request, table writes during a run, stops of 13 to 31 core cycles, the spacing of the 16 credits after ``link_up`` (only their number), and any latency.
+
+The reinit run
+--------------
+
+The run ``+test=reinit`` was added against the top's survivors. It is written from the interface manual's sections on resets, the vector stream, the sequencer contexts and requests that meet, and from the chip reset of the integration manual. It checks that:
+
+* ``rst_n``, held for 8 and 9 ``core_clk`` cycles with the clock running, in the middle of a stream that has a beat held for a running context and another behind it, leaves every register at its reset value, and every memory loaded again at another address then plays only the new words, twice over, so that a beat left from before the reset would show in the second play,
+* ``START`` landing in each of 12 core cycles of a stream of one-beat bursts into the same memory plays the memory as it was, and ``START`` during a burst into its memory waits for the burst's last beat, swept over 12 cycles on two memories,
+* a beat for a memory taken behind a beat held for another running context delays that memory's ``START`` until it is written, and a beat that was not taken waits until the context stops,
+* a random stream with random burst ends and gaps, under contexts that start and stop on every port, leaves in each memory exactly what the stream wrote, which every context then plays back,
+* patterns ended by ``DONE`` and by ``STOP`` in a credit stall, with beats for the same memory held behind them, send every word.
+
+It takes 331 us of simulation and 2.3 s of wall time, against a watchdog of 400 us. With it, ``signoff run signoff/squilla_fmt.toml --only lock,design,bench,mutants,coverage`` on commit 374a70f (the RTL of 1828c93) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (1828c93)
+     - After (374a70f)
+   * - bench
+     - 9 runs pass
+     - 10 runs pass, 17 of 17 items
+   * - coverage, lines and branches
+     -
+     - 99.705% (1,013 of 1,016), 99.523% (417 of 419)
+   * - mutants, all modules
+     - 25 of 30 (bar 26)
+     - 25 of 30 (bar 26), open
+   * - mutants, control logic
+     - 18 of 20 (bar 14)
+     - 18 of 20 (bar 14)
+
+::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The run catches none of the seven survivors, so the top's mutant row stays in ``signoff/pending``. Each survivor was also run alone against every step of the new run, and against a sweep of one- to eight-word patterns with gaps of 0 to 39 port-clock cycles on port 2 in both codings at 79 UI on every lane, which covers each edge of the drain and hold of the port's root gate. Neither caught any of them, and the sweep was not kept in the bench. The reasons are those of the table above:
+
+* ``head_valid`` without reset (survivor 11) is cleared on the first clock edge of any reset of the minimum length, before the release, and the stale beat that it could write in that edge lands in a memory whose contents the interface manual leaves undefined after ``rst_n``,
+* the read enable of memory 0 held high in write cycles (survivor 20) changes the memory output only in cycles after a stream write, and the loader writes a memory only while its context is stopped, so no link word carries the change in any of the cases above,
+* survivors 10 and 107 shorten the hold and the drain of port 2's root gate by at most eight edges, inside the margin of at least ten edges measured earlier, and survivor 2 keeps port 3's core band clocked, which changes only power and the latency that the manual leaves free,
+* survivors 15 and 106 differ only before the first ``core_clk`` edge of a reset, or in a field that the partition reads only with a request.
+
+Coverage shows one path that no run reaches: ``stream_loader.sv:134``, the write of a beat from the loader's second slot. The interface manual says that in a continuous stream one more beat can be taken after a blocked one, and neither the new sweeps nor the random stream brought the loader to take it. Mutants in that path would survive. The gate-level runs of the sign-off command were not run on this commit, because this build folder holds no netlists.

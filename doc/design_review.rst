@@ -1,7 +1,7 @@
 Squilla-FMT design review
 =========================
 
-The architecture of Squilla-FMT was checked before design work by working concrete cases through it. The cases covered area and pins against the floorplan, timing budgets across boundaries and corners, the clocking and power structure, and the hazards of the design itself. Each row below is a case that failed, with its fix as it now stands in *Squilla-FMT specification* and the test or run that covers it. A finding stays open until that test or run exists and passes. Status is as of the bench at commit 5d8781a, the layout runs P2 and T5 and their sign-off runs S3 and S4.
+The architecture of Squilla-FMT was checked before design work by working concrete cases through it. The cases covered area and pins against the floorplan, timing budgets across boundaries and corners, the clocking and power structure, and the hazards of the design itself. Each row below is a case that failed, with its fix as it now stands in *Squilla-FMT specification* and the test or run that covers it. A finding stays open until that test or run exists and passes. Status is as of the bench at commit ca647b6, the layout runs P4 and T7 and their sign-off runs S6 and S7, and each row names the run that closed it.
 
 Findings on the architecture
 ----------------------------
@@ -146,8 +146,8 @@ The outline was brought back to about 2:1 with the tables turned into columns. T
      - A turned table's Metal4 supply stripes run east to west, parallel to Metal5, so only TopMetal1 crosses them. At a 75.6 um strap pitch a 64 um column can cross a VDD strap and no VSS strap and leave ``VSS!`` open.
      - medium
      - Four TopMetal1 straps 15 um apart over each table, two of each net, placed from the table's orientation so that one VDD strap lies over ``VDD!`` and one over ``VDDARRAY!``, which is tied to VDD. The floorplan check finds a via on every supply pin shape of every table.
-     - ``scripts/check_floorplan.tcl`` in CI, seen to fail on a turned table in ``make floorplan-cases``, and the sign-off command's grid check. Its LVS check on ``fmt_port`` is still to run.
-     - closed for the grid, every shape with a via, grid and IR checks passed (runs P3, S5)
+     - ``scripts/check_floorplan.tcl`` in CI, seen to fail on a turned table in ``make floorplan-cases``, and the sign-off command's grid and LVS checks
+     - closed, every shape with a via, grid, IR and LVS checks passed (runs P4, S6)
    * - DR-18
      - Under a 784 um block of tables the band and the lanes would fill the rows at about 68%, while the 470 um beside the block held only the 330 passing signals, which need about 80 um.
      - medium

@@ -3,7 +3,7 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-Every figure names the run that produced it. Layouts P2 (partition) and T5 (top) are those of commit 2f6d04d, S3 and S4 are the sign-off runs on them, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P2 and T5. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+Every figure names the run that produced it. Layouts P4 (partition) and T7 (top) are the final layouts, built at commit aaed3d1. S6 and S7 are the whole sign-off runs on them, made by ``make signoff`` at commit ef745f8, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P4 and T7 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
 Two blocks on the chip
 ----------------------
@@ -13,7 +13,7 @@ Both blocks are the same GDS and use the same views. They share no signal, so th
 Outline and pins
 ----------------
 
-The figures of this section are those of layout T5 with partition P2, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``). The outline will change with the next floorplan (see Known limitations), and this section is then replaced from the new tables.
+The figures of this section are those of layout T7 with partition P4, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``) in ``make signoff`` at commit ef745f8. The strap pitch was read from the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,17 @@ The figures of this section are those of layout T5 with partition P2, from the t
      - Core (um)
      - Layout
    * - ``squilla_fmt``
-     - 4,048.32 x 1,564.92
-     - 4,038.72 x 1,557.36, at (4.80, 3.78)
-     - T5
+     - 3,608.64 x 1,765.26
+     - 3,599.04 x 1,757.70, at (4.80, 3.78)
+     - T7
    * - ``fmt_port``
-     - 989.76 x 1,202.04
-     - 980.16 x 1,194.48, at (4.80, 3.78)
-     - P2
+     - 879.84 x 1,338.12
+     - 870.24 x 1,330.56, at (4.80, 3.78)
+     - P4
 
-The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
+The block's die is 2.044:1, width over height (``make outlines``). Partition k is placed in R0 at (14.40 + k x 900.00, 22.68) um, so the channels between partitions are 20.16 um wide. The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
 
-.. list-table:: Pins of ``squilla_fmt`` (T5)
+.. list-table:: Pins of ``squilla_fmt`` (T7)
    :header-rows: 1
 
    * - Pins
@@ -45,65 +45,65 @@ The origin is the lower left corner of the die, and the block is delivered in R0
      - 1
      - north
      - Metal4
-     - 2024.16
+     - 1804.32
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``cfg_clk_phase``
      - 4
      - north
      - Metal4
-     - 2056.32 to 2068.80
+     - 1836.48 to 1848.96
    * - ``s_axi_*``
      - 114
      - north
      - Metal4
-     - 1625.76 to 1992.48
+     - 1405.92 to 1772.64
    * - ``vec_*``
      - 69
      - north
      - Metal4
-     - 2139.36 to 2422.08
+     - 1919.52 to 2202.24
    * - ``scan_in[71:0]``
      - 72
      - north
      - Metal4
-     - 416.16 to 3532.32
+     - 360.96 to 3147.36
    * - ``scan_out[71:0]``
      - 72
      - north
      - Metal4
-     - 526.08 to 3632.64
+     - 470.88 to 3247.68
    * - ``port_clk0`` to ``port_clk3``
      - 4
      - south
      - Metal4
-     - 509.28 to 3539.04, one under the middle of each partition
+     - 454.56 to 3154.56, one under the middle of each partition
    * - ``ser0_data``, ``ser0_mask``
      - 320
      - south
      - Metal4
-     - 23.52 to 995.04
+     - 23.52 to 885.12
    * - ``ser1_data``, ``ser1_mask``
      - 320
      - south
      - Metal4
-     - 1033.44 to 2004.96
+     - 923.52 to 1785.12
    * - ``ser2_data``, ``ser2_mask``
      - 320
      - south
      - Metal4
-     - 2043.36 to 3014.88
+     - 1823.52 to 2685.12
    * - ``ser3_data``, ``ser3_mask``
      - 320
      - south
      - Metal4
-     - 3053.28 to 4024.80
+     - 2723.52 to 3585.12
    * - ``VDD``
-     - 39
-     - east-west straps over the whole block
+     - 44
+     - east-west straps over the core
      - TopMetal2
      - 6 um wide, 40 um pitch
    * - ``VSS``
-     - 39
-     - east-west straps over the whole block
+     - 44
+     - east-west straps over the core
      - TopMetal2
      - 6 um wide, 40 um pitch
 
@@ -114,7 +114,7 @@ The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for its suppl
 Supply
 ------
 
-The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), and ground ``VSS``. Both are brought in on the 39 TopMetal2 straps of each net that cross the block from west to east. The top's grid carries them down to TopMetal1 and to the partitions' TopMetal1 supply pins, and the partitions' grids carry them to Metal5 and Metal1.
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), and ground ``VSS``. Both are brought in on the 44 TopMetal2 straps of each net that cross the block from west to east. The top's grid carries them down to TopMetal1 and to the partitions' TopMetal1 supply pins, and the partitions' grids carry them to Metal5 and Metal1.
 
 The specification's static IR-drop limit of 3% per rail is the block's own, from its TopMetal2 straps to the cells. It is shared between the levels as 2% inside a partition and 1% in the top's grid, because the two drops add. The drop that the chip's grid adds on the way to the straps is not part of these 3%, so the chip must hold it within its own budget, and the cells see the sum of the two.
 
@@ -127,26 +127,30 @@ The specification's static IR-drop limit of 3% per rail is the block's own, from
      - Run
    * - static IR drop in a partition
      - 2%
-     - 0.05%
-     - S3
+     - 0.21% (2.5 mV)
+     - S6
    * - static IR drop in the top's grid
      - 1%
-     - 0.08%
-     - S4
+     - 0.08% (0.91 mV)
+     - S7
    * - standard-cell power, sustained traffic on all 16 lanes, typical corner
-     - 
-     - 104.7 mW
-     - ``make idle-power`` on P2 and T5, over the workload run's 8 us window
+     -
+     - 125.71 mW
+     - ``make idle-power`` on P4 and T7, over the workload run's 8 us window
    * - standard-cell power in idle, all clocks running
      - 15% of full load
-     - 3.77 mW (3.6%)
-     - ``make idle-power`` on P2 and T5
-   * - whole-run average of the workload run, memories included
-     - 
-     - 41.5 mW
-     - S4
+     - 6.83 mW (5.4%)
+     - ``make idle-power`` on P4 and T7
+   * - power of one partition over the workload window, tables included
+     -
+     - 46.29 mW
+     - S6
+   * - power of the block over the workload window, memories and partitions included
+     -
+     - 229.11 mW
+     - S7
 
-Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. A block fed only at the east and west ends of its straps would drop about 0.5% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. The sign-off power figure averages a run that is mostly loading and training, so the 104.7 mW of the workload window is the figure to size the chip's grid with.
+Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. The top's figure counts each partition at the 46.29 mW of S6. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. Sign-off and the idle script each take the 8 us window of sustained traffic that the bench prints in its own run (91,755 to 99,755 ns in sign-off's run, 96,693.8 to 104,693.8 ns in the idle script's run). The 229.11 mW of S7 is the figure to size the chip's grid with. Both figures leave out glitch power, because their activity comes from runs without cell delays.
 
 Clocks
 ------
@@ -180,27 +184,27 @@ The block's clock insertion is inside the timing arcs of its Liberty views, whic
      - Port registers, mean and spread at slow (ns)
      - Run
    * - ``core_clk`` to the top's sinks (memories included)
-     - 1.683 to 1.945
-     - 0.649 to 0.785
-     - 1.889, 0.059
-     - ``make clock-reports``, S4
+     - 1.701 to 2.007
+     - 0.597 to 0.743
+     - 1.847, 0.069
+     - ``make clock-reports``, S7
    * - ``core_clk`` to the partitions' sinks
-     - 1.726 to 1.930
-     - 0.690 to 0.750
-     - 
+     - 1.866 to 1.970
+     - 0.698 to 0.761
+     -
      - ``make clock-reports``
    * - ``cfg_clk``, from ``core_clk``
-     - 2.237 to 2.315
-     - 0.852 to 0.894
-     - 2.268, 0.069
-     - ``make clock-reports``, S4
+     - 2.285 to 2.356
+     - 0.831 to 0.866
+     - 2.219, 0.040
+     - ``make clock-reports``, S7
    * - ``port_clk<k>``, partition k's sinks
-     - 1.197 to 1.484
-     - 0.467 to 0.600
-     - 1.359 + 0.015, 0.110
-     - ``make clock-reports``, S3
+     - 1.234 to 1.543
+     - 0.483 to 0.597
+     - 1.401 + 0.034, 0.037
+     - ``make clock-reports``, S6
 
-``port_clk<k>`` reaches partition k's pin 0.015 ns after the block pin at the slow corner, and the partition's port registers lie 1.359 ns after its pin on average (S3). The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.247 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
+``port_clk<k>`` reaches partition k's pin 0.034 ns after the block pin at the slow corner, and the partition's port registers lie 1.401 ns after its pin on average (S6). ``core_clk`` reaches the partitions' pins 0.771 to 0.837 ns after the block pin at the slow corner. The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.269 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
 
 Port budgets
 ------------
@@ -249,7 +253,7 @@ The input delay is the part of the period that the chip uses before the block's 
 
 The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. In ``shift`` every root runs at 40 ns, AXI4-Lite runs on ``core_clk``, and every functional port keeps its budget of 3.9 ns (3.5 ns on the serializers) against ``core_clk`` or its port clock. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget. ``rst_n`` asserts asynchronously and its path is bounded by one period in each mode.
 
-The block meets these budgets at the slow, typical and fast corners in both modes, with a worst setup slack of +0.041 ns and a worst hold slack of +0.050 ns in S4. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and parasitics (``make flat-timing`` on P2 and T5) reads hold +0.058 ns and setup -0.149 ns on four partition chain inputs in ``func`` at the slow corner, which stays open (see Known limitations).
+The block meets these budgets at the slow, typical and fast corners in both modes (S7). The worst setup slack is +0.728 ns, on the output ``scan_out[32]`` from ``u_port1/scan_out[8]`` in ``func`` at the slow corner, and the worst hold slack is +0.085 ns, on the input ``scan_in[49]`` to ``u_port2/scan_in[9]`` at the fast corner. The worst output hold slack is +0.159 ns, on ``s_axi_rdata[14]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing`` on P4 and T7) reads setup +1.004 ns, hold +0.089 ns, recovery +2.477 ns and removal +0.248 ns over both modes at the slow and fast corners, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S6 reads an output setup slack of +2.186 ns (``ser_mask[24]``), and its worst hold slack, +0.084 ns, is on the input ``scan_in[14]``.
 
 Reset and clock stop
 --------------------
@@ -257,7 +261,7 @@ Reset and clock stop
 Chip reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles.
+``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles. That record was made on the RTL of commit 90c0911, before the register stage on the partitions' requests (commit 1828c93), and was not made again.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +341,21 @@ Configuration sequence
 5. Write ``CTX_START``, ``CTX_END``, ``LOOP_START``, ``LOOP_END``, ``LOOP_COUNT`` and ``REPEAT`` of each context, then ``START`` in ``CTX_CTRL``. The context starts once its link is up and no burst into its memory is in progress. ``CTX_STATUS`` shows ``RUNNING``, then ``DONE`` or ``ABORTED``.
 6. ``STOP`` makes the next word the last one. A context with ``REPEAT`` of 0 plays until it is stopped.
 
+Every access to a partition's registers passes a register stage at the top, which adds two ``cfg_clk`` cycles at the AXI4-Lite ports. Accesses to the top's registers do not pass it. The time from an address to its response is not specified for a partition access (*Squilla-FMT interface*, section "Partition requests").
+
 Addresses and fields are given in *Squilla-FMT interface*, sections "Register map" and "Port partition registers".
 
 Scan and test mode
 ------------------
 
-The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 220 flops (``make scan-shift`` on P2 and T5), so a full load takes 220 shift cycles, 8.8 us at 25 MHz.
+The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P4 and T7), so a full load takes 241 shift cycles, 9.64 us at 25 MHz. The partitions' chains hold 191 to 211 flops.
 
 With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner and a LEF wider than its GDS. Both passed on P2 and T5 with the scripts of commit 8595011.
+``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner and a LEF wider than its GDS. Both passed on P4 and T7 in ``make signoff`` at commit ef745f8.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +393,7 @@ To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fm
 
 with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
 
-What ``make handoff-check`` reads back, on P2 and T5:
+What ``make handoff-check`` reads back, on P4 and T7:
 
 .. list-table::
    :header-rows: 1
@@ -408,16 +414,15 @@ What ``make handoff-check`` reads back, on P2 and T5:
      - KLayout
      - one top cell named as the LEF macro, the LEF's size, and every macro and partition with its shapes
 
-Every port is timed except the 36 partition inputs and 4 top inputs that the netlists never read (reserved lane-field bits, low address bits and unused strobes), which have no arc. The 96 memory outputs that no net reads (bits 40 to 63 of the 16 symbol tables) have no parasitics.
+Every port is timed except the 36 partition inputs and 4 top inputs that the netlists never read (reserved lane-field bits, low address bits and unused strobes), which have no arc. In the partition's SPEF the 96 memory outputs that no net reads (bits 40 to 63 of its four symbol tables) have no parasitics. In the top's SPEF one driver of a net that reaches nothing has none, and the check's log does not name it.
 
 Known limitations
 -----------------
 
-* The design is not signed off. The partition's sign-off (S3) is OPEN on its mutant bar, one mutant short, and the top's (S4) is OPEN through its levels check, which follows from the partition's. Every timing, electrical, layout, DRC and LVS check passes at both levels.
-* Flat timing misses setup by 0.149 ns on four partition chain inputs in ``func`` at the slow corner. Functional mode holds ``scan_en`` low, so these paths are not used there, but the constraint stands as written.
-* The outline of T5 is 2.59:1, not the specification's about 2:1, because the partitions' width sets the die width. A floorplan at about 2:1 (about 3,570 x 1,780 um, with the partitions at about 870 x 1,368 um) replaces it, and the outline, pin positions and every layout figure of this manual change with it.
+* The design is not signed off. The top's sign-off (S7) is OPEN on its mutant bar alone, with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off (S6) passes. Every timing, electrical, layout, DRC and LVS check passes at both levels.
+* The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well. The release run was not made.
+* The top's input pins carry nets up to a ratio of 199.8 of the antenna limit of 200 with no diffusion or diode on them (runs N1 to N3, on T5). The top's LEF carries no antenna values. A chip route into such a pin adds to that ratio until the chip's driver joins the net, so the chip must add a diode at the pin or hold the net within the limit with the block's part counted. On P4 and T7 the stricter antenna deck found no violation at 200 (``make antenna-strict`` in ``make signoff`` at commit ef745f8), and the margin of these two layouts below the limit was not measured.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
-* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, whose via resistances are the technology LEF's, while the top's views and every hand-off SPEF use sign-off's. Summed over every net of the typical SPEFs, the hand-off extraction reads 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, and its wire resistance is within 0.5% of sign-off's.
-* The restart record traces the RTL only. The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S3 and S4) and no event times.
-* The kit's antenna deck in its stricter form was not run on the merged top GDS.
+* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P4 and T7.
+* The restart record traces the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S6 and S7) and no event times.

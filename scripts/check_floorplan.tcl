@@ -29,7 +29,9 @@ proc area_um2 { master } {
   return [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
 }
 
-# the specification's targets of each level
+# the specification's targets of each level, with the growth of the cells from
+# synthesis to the routed layout that each core is sized with (measured on
+# the partition, run P3)
 set targets {
   fmt_port {
     max_layer Metal5
@@ -38,6 +40,7 @@ set targets {
     south {port_clk ser_data* ser_mask*}
     tables RM_IHPSG13_1P_64x64_c2_bm_bist
     chains 16
+    growth 1.077
   }
   squilla_fmt {
     max_layer TopMetal1
@@ -47,11 +50,11 @@ set targets {
     memories RM_IHPSG13_1P_512x64_c2_bm_bist
     partitions fmt_port
     chains 8
+    growth 1.18
   }
 }
 set utilization_target 52.0
 set utilization_band 2.0
-set growth 1.18
 set table_channel_min 57.0
 set back_gap_max 5.0
 set keep_out_min 2.0
@@ -297,10 +300,11 @@ proc check_utilization { level } {
   } else {
     puts [format "      utilization of the placed layout %.1f%%" $utilization]
     lassign [synthesized_area] netlist synthesized
-    set sized [expr { 100.0 * ($::growth * $synthesized + $macro_area) / $counted }]
+    set growth [dict get $::targets $level growth]
+    set sized [expr { 100.0 * ($growth * $synthesized + $macro_area) / $counted }]
     report [expr { $sized >= $low && $sized <= $high }] \
-      [format "sizing (%.2f x %.0f um2 synthesized + %.0f um2 macros) / %.0f um2 = %.1f%% (%.0f to %.0f%%)" \
-        $::growth $synthesized $macro_area $counted $sized $low $high]
+      [format "sizing (%.3f x %.0f um2 synthesized + %.0f um2 macros) / %.0f um2 = %.1f%% (%.0f to %.0f%%)" \
+        $growth $synthesized $macro_area $counted $sized $low $high]
   }
 }
 

@@ -45,7 +45,7 @@ export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export TIE_SEPARATION = 5
 
 # placement

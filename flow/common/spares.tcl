@@ -35,9 +35,9 @@ proc spare_ties { block group master_name output iterms } {
   set ties {}
   set count [expr { int(ceil(double([llength $iterms]) / $::spare_tie_loads)) }]
   for { set index 0 } { $index < $count } { incr index } {
-    set name "${group}_[regsub {^sg13g2_} $master_name {}]_$index"
-    set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set kind [regsub {^sg13g2_tie} $master_name {}]
+    set tie [odb::dbInst_create $block $master "${group}_tie${kind}_$index"]
+    set net [odb::dbNet_create $block "${group}_${kind}_$index"]
     [$tie findITerm $output] connect $net
     lappend ties $tie
   }

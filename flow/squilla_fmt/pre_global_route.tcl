@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] memory_buffers.tcl]
+source [file join [file dirname [info script]] input_antennas.tcl]
 source [file join [file dirname [info script]] partition_antennas.tcl]

@@ -1,7 +1,7 @@
 Restart record
 ==============
 
-This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 90c0911, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62368, skips 1512, blocks 5356, errors 0, ``restart_edges_max`` 9).
+This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 9e5bf87, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62820, skips 1516, blocks 5380, errors 0, ``restart_edges_max`` 9).
 
 ``core_clk`` runs at 8.695 ns. The port clocks run at 8.695, 9.1, 10.0 and 8.695 ns for ports 0 to 3, and every lane has a deskew of 79 UI.
 
@@ -18,35 +18,35 @@ The first stop of the run, of ``port_clk0`` for 32 cycles, while the other three
      - ``core_clk`` edges after the last port edge
      - Port-clock edge, the returning one counted 1
    * - last rising edge of ``port_clk0`` before the stop
-     - 47553.955
+     - 52301.425
      - 0
      -
    * - stop detector sets ``CLOCK_STOPPED``
-     - 47714.812
+     - 52462.282
      - 19
      -
    * - port reset asserted, ``link_up`` falls
-     - 47714.812
+     - 52462.282
      - 19
      -
    * - port reset released, clock still stopped
-     - 47784.372
+     - 52531.842
      - 27
      -
    * - first rising edge of the returning clock
-     - 47840.890
+     - 52588.360
      - 33
      - 1
    * - port domain leaves reset
-     - 47849.585
+     - 52597.055
      - 34
      - 2
    * - ``CLOCK_STOPPED`` clears
-     - 47862.627
+     - 52610.097
      - 36
      - 3
    * - ``link_up`` rises
-     - 47888.712
+     - 52636.182
      - 39
      - 6
    * - first training word on all four lanes (8b/10b, DESKEW 79)
@@ -219,42 +219,42 @@ SOFT_RESET
      - Port reset (``core_clk`` cycles)
      - Port domain out of reset (port-clock edges after the release)
      - ``link_up`` (``core_clk`` edges after the release)
-   * - 2961.648
+   * - 3170.328
      - 0
      - 12
      - 2
      - 5
-   * - 13273.918
+   * - 14665.118
      - 1
      - 12
      - 2
      - 5
-   * - 23777.478
+   * - 26333.808
      - 2
      - 12
      - 2
-     - 6
-   * - 34333.208
+     - 5
+   * - 38089.448
      - 3
      - 12
      - 2
      - 5
-   * - 85095.140
+   * - 90242.058
      - 0
      - 12
      - 2
      - 5
-   * - 87146.638
+   * - 92381.028
      - 1
      - 12
      - 2
      - 5
-   * - 89250.828
+   * - 94537.388
      - 2
      - 12
      - 2
      - 5
-   * - 91285.458
+   * - 96658.968
      - 3
      - 12
      - 2

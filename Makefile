@@ -184,7 +184,8 @@ extract-$1: $(call extracted,$1)/netlist.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call extract-rules,$(level))))
 
-# layout pictures of the final layouts, for runs/ and the README
+# layout pictures of the final layouts, for runs/ and the README, with each
+# spare group outlined
 picture_lefs_fmt_port := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 picture_lefs_squilla_fmt := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/fmt_port/fmt_port.lef
 picture_resolution_fmt_port := 2.0
@@ -194,6 +195,7 @@ $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_LEFS="$(picture_lefs_$*)" LAYOUT_PNG=$@ \
 	  LAYOUT_RESOLUTION=$(picture_resolution_$*) openroad -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
+	python3 scripts/mark_groups.py $@ $< $(picture_resolution_$*) 'spare_(\d+)_.*' >> $@.log
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)

@@ -8,4 +8,10 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution $::env(LAYOUT_RESOLUTION) $::env(LAYOUT_PNG)
+# the die alone, so that a pixel is LAYOUT_RESOLUTION um from its corner
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list [expr { double([$die xMin]) / $dbu }] [expr { double([$die yMin]) / $dbu }] \
+  [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]] \
+  -resolution $::env(LAYOUT_RESOLUTION) $::env(LAYOUT_PNG)

@@ -530,6 +530,40 @@ floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_moved.sh $(abspath $<)
 
+# layout digests
+# runs/layouts.sha256 holds the SHA-256 of each level's final DEF, written
+# from the recorded layouts by layout-digests-record. A rebuild must give
+# the same layouts, since a later metal-only change is made on a rebuilt
+# database. The case shows the check failing on a DEF with one cell moved.
+LAYOUT_DIGESTS := runs/layouts.sha256
+final_defs := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.def)
+
+.PHONY: layout-digests layout-digests-record layout-digests-case
+layout-digests: $(final_defs)
+	@test -s $(LAYOUT_DIGESTS) || { echo "FAIL  no digests in $(LAYOUT_DIGESTS)"; exit 1; }
+	@sed 's|  build/|  $(BUILD)/|' $(LAYOUT_DIGESTS) | sha256sum --check --strict \
+	  && echo "PASS  each final DEF equals its recorded digest" \
+	  || { echo "FAIL  a final DEF differs from its recorded digest"; exit 1; }
+
+layout-digests-record: $(final_defs)
+	sha256sum $(final_defs) | sed 's|  $(BUILD)/|  build/|' > $(LAYOUT_DIGESTS)
+
+layout_digest_case_dir := $(BUILD)/digest-case
+layout-digests-case: $(BUILD)/fmt_port/6_final.def
+	@rm -rf $(layout_digest_case_dir)
+	@mkdir -p $(layout_digest_case_dir)/build/fmt_port
+	@sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $< > $(layout_digest_case_dir)/build/fmt_port/6_final.def
+	@! cmp -s $< $(layout_digest_case_dir)/build/fmt_port/6_final.def || { echo "FAIL  the case moved no cell"; exit 1; }
+	@grep '  build/fmt_port/' $(LAYOUT_DIGESTS) > $(layout_digest_case_dir)/layouts.sha256
+	@if $(MAKE) --no-print-directory layout-digests BUILD=$(layout_digest_case_dir)/build \
+	    LAYOUT_DIGESTS=$(layout_digest_case_dir)/layouts.sha256 final_defs= > $(layout_digest_case_dir)/check.log 2>&1; then \
+	  echo "FAIL  the digest check passed a DEF with a moved cell"; exit 1; \
+	else \
+	  grep -q '^FAIL  a final DEF differs' $(layout_digest_case_dir)/check.log \
+	    && echo "PASS  the digest check fails on a DEF with a moved cell" \
+	    || { cat $(layout_digest_case_dir)/check.log; echo "FAIL  the digest check failed for another reason"; exit 1; }; \
+	fi
+
 # sign-off
 # The sign-off command runs on both levels, the partition first, and then the
 # project's own checks on the final layouts, netlists and hand-off views,
@@ -538,7 +572,7 @@ floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
   antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases \
-  antenna-strict-cases
+  antenna-strict-cases layout-digests layout-digests-case
 
 .PHONY: signoff
 signoff: final abstract

@@ -517,6 +517,57 @@ Every table spans y = 393.12 to 1,177.60 um of the die. The gap between the two 
 
 Metal1 to Metal4 are blocked over the tables, so the signals between the band and the rows below pass in the strips and the channels, about 590 um of the width. The lanes are placed at the density of the band: grown by 18%, their cells take 45% of the area beside and below the tables, and the band's cells 44% of the band. The floorplan check holds the band, the strips beside the tables, the pin channels and the rows below each within 10 points of the whole on the placed partition. ``port_clk`` enters at the middle of the south edge, and its root gate sits beside the pin.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later functional change be made in the metal layers alone, on the frozen base layers. Like taps and fill they are physical cells, placed by the flow and counted apart from the logic cells, though their area counts in the utilization. They stand in groups, and each group holds the cells that the usual fixes need: an inverted or missing term, an added enable or select, a register stage and a buffer on a long net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - low
+   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - low
+   * - ``sg13g2_sdfrbpq_1``, the design's scan flop with reset
+     - 2
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - drive the 27 low and 2 high inputs, at most 8 each
+   * - group
+     - 17 cells, 67.2 um of row, 254 um2
+     -
+
+Every input of a spare is tied by a tie cell of its own group, so that a change cuts the tie's wire and joins the spare to its new net in metal. No tie cell drives more than eight loads, the kit's fanout limit, and the outputs are left open. A spare flop's clock, reset and scan inputs are tied inactive, so it joins no clock tree and no scan chain, and its state is unknown until a change connects it. Each group stands as two rows of cells about 35 um wide, centred on a point of the plan below, and its cells are named ``spare_<group>_<cell>_<copy>``, its ties ``spare_<group>_tielo_<k>`` and ``spare_<group>_tiehi_<k>``. The flow creates the groups after the first global placement, once the scan chains are stitched, and detailed placement legalizes them. Spare gates and tie cells are marked dont_touch, so that buffer removal, resizing and repair leave them, and fill takes only the gaps around them. The flops are not marked, because a dont_touch flop stops the clock tree builder, and the spare measure confirms their master and place on the final layout instead.
+
+Every row that holds logic lies within 150 um of a group centre, so that a change rarely needs a wire longer than about 150 um from the cells that it changes to its spares. A cell's own row is counted, with the distance taken in a straight line from any point of the row outside the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Groups
+     - Spare cells
+   * - ``fmt_port``
+     - a grid of 6 columns (145.0 um) by 7 rows (190.1 um) over the core, without the 8 points on the table pairs, every row within 124 um of a point
+     - 34
+     - 578, 8,637 um2, 0.75% of the core
+   * - ``squilla_fmt``
+     - 13 points (276.8 um apart) on the output buffers' rows under the partitions, 16 (224.9 um) on the rows between the partitions and the memories, 13 on the rows over the memories, and one in each of the 5 gaps beside the memories, every row within 140 um of a point
+     - 47
+     - 799, 11,939 um2, 0.74% of the core outside the partitions
+   * - block
+     - four partitions and the top
+     - 183
+     - 3,111, 46,485 um2
+
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -63,7 +63,7 @@ outline-%: FORCE
 MEASURE_CASES := clock-report-case-late-sink clock-report-case-late-partition clock-report-case-late-port-pin \
   clock-report-case-tight-slew \
   clock-report-case-no-parasitics clock-report-case-garbled-latency outline-case-moved-partition outline-case-wide-die \
-  outline-case-no-layout
+  outline-case-packed-window outline-case-no-layout
 measure_case_dir = $(MEASURE_OUT)/cases
 
 # $(call measure-expect,log,exit code,pattern,case)
@@ -130,6 +130,14 @@ outline-case-wide-die:
 	  || { tail -5 $(measure_case_dir)/wide_die_make.log; exit 1; }
 	@$(call measure-outline,squilla_fmt,$(measure_case_dir)/wide_die.odb,$(measure_case_dir)/wide_die.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/wide_die.log,1,'^FAIL  die aspect ratio',wide die)
+
+outline-case-packed-window:
+	@mkdir -p $(measure_case_dir)
+	@CASE_INPUT=$(FINAL_DB_fmt_port) CASE_OUTPUT=$(measure_case_dir)/packed_window.odb \
+	  $(measure_run) tests/cases/outline_packed_window.tcl > $(measure_case_dir)/packed_window_make.log 2>&1 \
+	  || { tail -5 $(measure_case_dir)/packed_window_make.log; exit 1; }
+	@$(call measure-outline,fmt_port,$(measure_case_dir)/packed_window.odb,$(measure_case_dir)/packed_window.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/packed_window.log,1,'^FAIL  largest window density',packed window)
 
 outline-case-no-layout:
 	@mkdir -p $(measure_case_dir)

@@ -32,6 +32,10 @@ macro_libs_$1 := $$(wildcard $$(foreach macro,$$(call json,$1,macros),$(PLATFORM
 endef
 $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
 
+# spare groups of each level's plan, as the specification gives them
+SPARE_GROUPS_fmt_port := 34
+SPARE_GROUPS_squilla_fmt := 47
+
 # The last database of the CI flow at each level: the partition is placed
 # globally, the top is synthesized only.
 ci_database_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.odb

@@ -143,3 +143,61 @@ outline-case-no-layout:
 	@mkdir -p $(measure_case_dir)
 	@$(call measure-outline,squilla_fmt,$(measure_case_dir)/missing.odb,$(measure_case_dir)/no_layout.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/no_layout.log,2,'^FAIL  cannot check: cannot read',missing layout)
+
+# spare cells
+# $(call measure-spares,level,database,log)
+measure-spares = SPARES_DB=$2 SPARES_GROUPS=$(SPARE_GROUPS_$1) $(measure_run) scripts/check_spares.tcl > $3 2>&1
+
+.PHONY: spares
+spares: $(addprefix spare-,$(LEVELS))
+
+spare-%: FORCE
+	@mkdir -p $(MEASURE_OUT)/$*
+	@$(call measure-spares,$*,$(FINAL_DB_$*),$(MEASURE_OUT)/$*/spares.log); \
+	  status=$$?; $(call measure_show,$(MEASURE_OUT)/$*/spares.log); exit $$status
+
+# Each case writes a bad copy of the partition's final database with a
+# script of tests/cases and passes only when the check fails on it as stated.
+SPARE_CASES := spare-case-missing-group spare-case-joined-output spare-case-tie-loads spare-case-flop-clock \
+  spare-case-no-layout
+
+# $(call spare-copy,case)
+spare-copy = CASE_INPUT=$(FINAL_DB_fmt_port) CASE_OUTPUT=$(measure_case_dir)/spare_$1.odb \
+  $(measure_run) tests/cases/spare_$1.tcl > $(measure_case_dir)/spare_$1_make.log 2>&1 \
+  || { tail -5 $(measure_case_dir)/spare_$1_make.log; exit 1; }
+
+.PHONY: spare-cases $(SPARE_CASES)
+spare-cases: $(SPARE_CASES)
+
+spare-case-missing-group:
+	@mkdir -p $(measure_case_dir)
+	@$(call spare-copy,missing_group)
+	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_missing_group.odb,$(measure_case_dir)/spare_missing_group.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_missing_group.log,1,\
+	  '^FAIL  $(shell expr $(SPARE_GROUPS_fmt_port) - 1) spare groups ($(SPARE_GROUPS_fmt_port) planned)',group removed)
+
+spare-case-joined-output:
+	@mkdir -p $(measure_case_dir)
+	@$(call spare-copy,joined_output)
+	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_joined_output.odb,$(measure_case_dir)/spare_joined_output.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_joined_output.log,1,\
+	  '^FAIL  spare outputs on a net: 1 .spare_0_nand2_1_0/Y drives',spare output on a logic net)
+
+spare-case-tie-loads:
+	@mkdir -p $(measure_case_dir)
+	@$(call spare-copy,tie_loads)
+	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_tie_loads.odb,$(measure_case_dir)/spare_tie_loads.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_tie_loads.log,1,\
+	  '^FAIL  spare ties over 8 loads or on other terminals: 1 (spare_0_tielo_0/L_LO drives 9 loads)',tie cell with nine loads)
+
+spare-case-flop-clock:
+	@mkdir -p $(measure_case_dir)
+	@$(call spare-copy,flop_clock)
+	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_flop_clock.odb,$(measure_case_dir)/spare_flop_clock.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_flop_clock.log,1,\
+	  '^FAIL  spare inputs not on the right tie of their group: 1 .spare_0_sdfrbpq_1_0/CLK is on',spare flop on a clock net)
+
+spare-case-no-layout:
+	@mkdir -p $(measure_case_dir)
+	@$(call measure-spares,fmt_port,$(measure_case_dir)/missing.odb,$(measure_case_dir)/spare_no_layout.log); \
+	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_no_layout.log,2,'^FAIL  cannot check: cannot read',missing layout)

@@ -40,3 +40,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/squilla_fmt/squilla_fmt_$(corner)
 
 $(HANDOFF)/squilla_fmt/squilla_fmt.lef: $(HANDOFF)/squilla_fmt/squilla_fmt_slow.lib
 	cp $(handoff_views)/slow/squilla_fmt.lef $@
+
+# spare-cell list of each level
+define handoff-spare-list
+$(HANDOFF)/$1/$1_spares.csv: $(BUILD)/$1/6_final.gds scripts/spare_list.tcl
+	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
+	HANDOFF_DATABASE=$(BUILD)/$1/6_final.odb HANDOFF_SPARES=$$@.new \
+	  $$(handoff_run) scripts/spare_list.tcl > $(HANDOFF_WORK)/$1/spares.log 2>&1 \
+	  || $$(call handoff-fail,$(HANDOFF_WORK)/$1/spares.log)
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff-spare-list,$(level))))

@@ -233,7 +233,7 @@ handoff_sram_corner_fast := fast_1p32V_m55C
 # user times both modes on the same views.
 handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc
 
-handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst \
+handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # pin groups of the outline tables
@@ -326,6 +326,9 @@ handoff-parasitics = CHECK=parasitics NETLIST=$(HANDOFF)/$1/$1_physical.v TOP=$1
 handoff-gds = $(PYTHON_EXE) scripts/handoff_gds.py $2 $3 '$(PLATFORM_GDS_ALLOW_EMPTY)' \
   $(call handoff_macros,$1) $(call handoff_partitions,$1) > $4 2>&1
 
+# $(call handoff-spares,level,list,log)
+handoff-spares = python3 scripts/handoff_spares.py $2 $(HANDOFF)/$1/$1.v $(BUILD)/$1/6_final.def > $3 2>&1
+
 # $(call handoff-ports,level) lists the netlist's ports, and writes the chip netlist of the
 # level that holds the partitions
 handoff-ports = mkdir -p $(HANDOFF_CHECK_OUT)/$1 && python3 scripts/verilog_ports.py $(HANDOFF)/$1/$1.v $1 \
@@ -338,7 +341,7 @@ handoff-show = status=$$?; grep -E '^(PASS|FAIL)' $1; \
 
 define handoff-check-level
 .PHONY: handoff-check-$1
-handoff-check-$1: handoff
+handoff-check-$1: handoff $(BUILD)/$1/6_final.def
 	@$$(call handoff-ports,$1)
 	@failed=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),echo "views $1 $(corner)"; \
@@ -353,6 +356,9 @@ handoff-check-$1: handoff
 	echo "GDS $1"; \
 	$$(call handoff-gds,$1,$(HANDOFF)/$1/$1.gds,$(HANDOFF)/$1/$1.lef,$(HANDOFF_CHECK_OUT)/$1/gds.log); \
 	$$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/gds.log); \
+	echo "spares $1"; \
+	$$(call handoff-spares,$1,$(HANDOFF)/$1/$1_spares.csv,$(HANDOFF_CHECK_OUT)/$1/spares.log); \
+	$$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/spares.log); \
 	exit $$$$failed
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff-check-level,$(level))))
@@ -365,7 +371,7 @@ handoff-check: $(addprefix handoff-check-,$(LEVELS))
 # with exit code 1 and names the fault.
 handoff_case_dir = $(HANDOFF_CHECK_OUT)/cases
 HANDOFF_CASES := handoff-case-liberty-pin handoff-case-sdc-port handoff-case-spef-nets handoff-case-spef-corner \
-  handoff-case-lef-size
+  handoff-case-lef-size handoff-case-spares-retyped handoff-case-spares-missing
 
 # $(call handoff-expect,log,pattern,case)
 handoff-expect = status=$$?; if [ $$status -eq 1 ] && grep -q -e $2 $1; then \
@@ -408,6 +414,20 @@ handoff-case-lef-size: handoff
 	@awk -v grow=0.48 -f tests/cases/lef_grow.awk $(HANDOFF)/fmt_port/fmt_port.lef > $(handoff_case_dir)/fmt_port.lef
 	@$(call handoff-gds,fmt_port,$(HANDOFF)/fmt_port/fmt_port.gds,$(handoff_case_dir)/fmt_port.lef,$(handoff_case_dir)/lef_size.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/lef_size.log,'^FAIL  extent',LEF wider than the GDS)
+
+handoff-case-spares-retyped: handoff $(BUILD)/fmt_port/6_final.def
+	@mkdir -p $(handoff_case_dir)
+	@awk -f tests/cases/spare_list_retype.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/retyped_spares.csv
+	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/retyped_spares.csv,$(handoff_case_dir)/spares_retyped.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/spares_retyped.log,\
+	  '^FAIL  listed spares not in the netlist with their type: 1 .spare_[0-9]*_nand2_1_[0-9]* is sg13g2_nand2_1 in the netlist',spare listed with another type)
+
+handoff-case-spares-missing: handoff $(BUILD)/fmt_port/6_final.def
+	@mkdir -p $(handoff_case_dir)
+	@awk -f tests/cases/spare_list_drop.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/missing_spares.csv
+	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/missing_spares.csv,$(handoff_case_dir)/spares_missing.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/spares_missing.log,\
+	  '^FAIL  spares of the layout not in the list: 1 (spare_[0-9]*_tiehi_[0-9]*)',spare left out of the list)
 
 # antennas of the merged layouts
 # The kit's antenna deck takes a net as protected when a diffusion joins it
@@ -575,8 +595,8 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 # and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases \
-  antenna-strict-cases layout-digests layout-digests-case
+  spares antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases \
+  antenna-strict-cases spare-cases layout-digests layout-digests-case
 
 .PHONY: signoff
 signoff: final abstract

@@ -20,6 +20,7 @@ def expected(level):
         f"{level}.v": ("netlist without physical-only cells", "", ""),
         f"{level}_physical.v": ("netlist with physical-only cells", "", ""),
         f"{level}_pins.rst": ("outline and pin table", "", ""),
+        f"{level}_spares.csv": ("spare-cell list", "", ""),
     }
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = ("Liberty", corner, "")

@@ -544,7 +544,7 @@ Spare cells let a later functional change be made in the metal layers alone, on 
      - 17 cells, 67.2 um of row, 254 um2
      -
 
-Every input of a spare is tied by a tie cell of its own group, so that a change cuts the tie's wire and joins the spare to its new net in metal. No tie cell drives more than eight loads, the kit's fanout limit, and the outputs are left open. A spare flop's clock, reset and scan inputs are tied inactive, so it joins no clock tree and no scan chain, and its state is unknown until a change connects it. Each group stands as two rows of cells about 35 um wide, centred on a point of the plan below, and its cells are named ``spare_<group>_<cell>_<copy>``, its ties ``spare_<group>_tielo_<k>`` and ``spare_<group>_tiehi_<k>``. The flow creates the groups after the first global placement, once the scan chains are stitched, and detailed placement legalizes them. Spare gates and tie cells are marked dont_touch, so that buffer removal, resizing and repair leave them, and fill takes only the gaps around them. The flops are not marked, because a dont_touch flop stops the clock tree builder, and the spare measure confirms their master and place on the final layout instead.
+Every input of a spare is tied by a tie cell of its own group, so that a change cuts the tie's wire and joins the spare to its new net in metal. No tie cell drives more than eight loads, the kit's fanout limit, and the outputs are left open. A spare flop's clock, reset and scan inputs are tied inactive, so it joins no clock tree and no scan chain, and its state is unknown until a change connects it. Each group is set down as two rows of cells about 35 um wide, centred on a point of the plan below, and detailed placement then legalizes it among the logic, which spreads it over up to five rows and 48.5 um. Its cells are named ``spare_<group>_<cell>_<copy>``, its ties ``spare_<group>_tielo_<k>`` and ``spare_<group>_tiehi_<k>``. The flow creates the groups after the first global placement, once the scan chains are stitched. Spare gates and tie cells are marked dont_touch, so that buffer removal, resizing and repair leave them, and fill takes only the gaps around them. The flops are not marked, because a dont_touch flop stops the clock tree builder, and the spare measure confirms their master and place on the final layout instead.
 
 Every row that holds logic lies within 150 um of a group centre, so that a change rarely needs a wire longer than about 150 um from the cells that it changes to its spares. A cell's own row is counted, with the distance taken in a straight line from any point of the row outside the macros.
 
@@ -567,6 +567,8 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - four partitions and the top
      - 183
      - 3,111, 46,485 um2
+
+The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -682,8 +684,14 @@ Targets and where they are measured
      - sign-off goal of the top, from the ``lane_gbps`` figure of ``+test=workload``
    * - skew (macro clock pins included), insertion delay and clock slew
      - ``scripts/clock_report.tcl`` on the final layouts, insertion to partition sinks from the pins of ``squilla_fmt`` (``make clock-reports``)
-   * - utilization, channel width and the die's aspect ratio
+   * - utilization, channel width, the die's aspect ratio and placement density in 50 um windows
      - ``scripts/check_outline.tcl`` on the final layouts (``make outlines``), and ``scripts/check_floorplan.tcl`` on the placed partition in CI
+   * - spare groups: count, content, ties, open outputs, and every logic row within 150 um of a group
+     - ``scripts/check_spares.tcl`` on the final layouts (``make spares``)
+   * - antenna ratios under the stricter deck, in which only diffusion on the layer or below protects a net
+     - ``make antenna-strict`` on the merged GDS of both levels
+   * - the final layouts equal their recorded digests
+     - ``make layout-digests`` against ``runs/layouts.sha256``
    * - idle power at most 15% of full load
      - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` over each run's measured window, with the timer, corner and parasitics of sign-off's power check (``make idle-power``)
    * - first training word within 12 edges of a restart at 79 UI

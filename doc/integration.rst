@@ -352,6 +352,29 @@ The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_i
 
 With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes on its base layers. Each partition holds 34 groups and the top 47, so that the block has 183 groups of 17 cells, and every row that holds logic lies within 150 um of a group (123.5 um in the partition and 142.5 um at the top, ``make spares``). A change inside the partition changes all four copies, since they are one layout. The plan and the group's content are given in *Squilla-FMT specification*, section "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Names
+     - Connections as delivered
+   * - two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, ``sg13g2_buf_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - ``spare_<group>_<cell>_<copy>``, for example ``spare_12_nand2_1_0``
+     - every input on a tie low, output open
+   * - two ``sg13g2_sdfrbpq_1``
+     - ``spare_<group>_sdfrbpq_1_<copy>``
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` on a tie low, ``RESET_B`` on a tie high, ``Q`` open
+   * - four ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - ``spare_<group>_tielo_<k>`` on net ``spare_<group>_lo_<k>``, ``spare_<group>_tiehi_0`` on net ``spare_<group>_hi_0``
+     - at most eight loads each, all of them spare inputs of the group
+
+A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and ``make handoff-check`` reads it back against the hand-off netlist and the final DEF.
+
 Hand-off views
 --------------
 
@@ -378,6 +401,8 @@ Hand-off views
      - the level's constraints of each mode, as committed in ``constraints/``
    * - ``LEVEL_pins.rst``
      - outline and pin table of the LEF, as in Outline and pins
+   * - ``LEVEL_spares.csv``
+     - the spare cells, as in Spare cells
 
 The chip uses the top's views, ``squilla_fmt.*``, for both instances. The partition's views are needed only to time or simulate the block flat. The partition's LEF and Liberty are those that the top was built and signed off with.
 

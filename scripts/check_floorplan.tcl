@@ -62,6 +62,14 @@ set fill_band 10.0
 set partition_gap_max 25.0
 set chain_limit 500
 
+# Spare cells for metal-only changes are no part of the logic, so they are
+# counted apart from it, but they take area like any other cell.
+set spare_prefix spare_
+
+proc is_spare { inst } {
+  return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
 proc load_layout {} {
   set layout [setting LAYOUT]
   if { ![file readable $layout] } {
@@ -265,6 +273,9 @@ proc check_utilization { level } {
   set macro_area 0.0
   set cell_area 0.0
   set cells 0
+  set spare_area 0.0
+  set spares 0
+  set spare_groups {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -275,15 +286,23 @@ proc check_utilization { level } {
       set partition_area [expr { $partition_area + [area_um2 $master] }]
     } elseif { [$master isBlock] } {
       set macro_area [expr { $macro_area + [area_um2 $master] }]
+    } elseif { [is_spare $inst] } {
+      set spare_area [expr { $spare_area + [area_um2 $master] }]
+      incr spares
+      if { [regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> group] } {
+        dict set spare_groups $group 1
+      }
     } elseif { [$inst isPlaced] } {
       set cell_area [expr { $cell_area + [area_um2 $master] }]
       incr cells
     }
   }
   set counted [expr { $core_area - $partition_area }]
-  set utilization [expr { 100.0 * ($cell_area + $macro_area) / $counted }]
+  set utilization [expr { 100.0 * ($cell_area + $spare_area + $macro_area) / $counted }]
   puts [format "      core %.0f um2, counted %.0f um2, %d placed cells %.0f um2, macros %.0f um2" \
     $core_area $counted $cells $cell_area $macro_area]
+  puts [format "      %d spare cells in %d groups %.0f um2, counted in the utilization" \
+    $spares [dict size $spare_groups] $spare_area]
   set low [expr { $::utilization_target - $::utilization_band }]
   set high [expr { $::utilization_target + $::utilization_band }]
 
@@ -301,10 +320,10 @@ proc check_utilization { level } {
     puts [format "      utilization of the placed layout %.1f%%" $utilization]
     lassign [synthesized_area] netlist synthesized
     set growth [dict get $::targets $level growth]
-    set sized [expr { 100.0 * ($growth * $synthesized + $macro_area) / $counted }]
+    set sized [expr { 100.0 * ($growth * $synthesized + $spare_area + $macro_area) / $counted }]
     report [expr { $sized >= $low && $sized <= $high }] \
-      [format "sizing (%.3f x %.0f um2 synthesized + %.0f um2 macros) / %.0f um2 = %.1f%% (%.0f to %.0f%%)" \
-        $growth $synthesized $macro_area $counted $sized $low $high]
+      [format "sizing (%.3f x %.0f um2 synthesized + %.0f um2 spares + %.0f um2 macros) / %.0f um2 = %.1f%% (%.0f to %.0f%%)" \
+        $growth $synthesized $spare_area $macro_area $counted $sized $low $high]
   }
 }
 
@@ -729,8 +748,17 @@ proc check_layers { level max_layer supply_layer } {
 proc check_scan { chains } {
   set block [ord::get_db_block]
   set plain [llength [insts_of sg13g2_dfrbpq_*]]
-  set flops [insts_of sg13g2_sdfrbpq_*]
+  set flops {}
+  set spares 0
+  foreach inst [insts_of sg13g2_sdfrbpq_*] {
+    if { [is_spare $inst] } {
+      incr spares
+    } else {
+      lappend flops $inst
+    }
+  }
   report [expr { $plain == 0 && [llength $flops] > 0 }] "[llength $flops] scan flops, $plain plain flops"
+  puts "      $spares spare flops left out of the scan counts"
   set enables {}
   set open 0
   foreach inst $flops {
@@ -746,6 +774,7 @@ proc check_scan { chains } {
   }
   report [expr { $open == 0 }] "$open scan flops with an open scan input"
 
+  set chained [dict create]
   for {set k 0} {$k < $chains} {incr k} {
     set bterm [$block findBTerm "scan_out\[$k\]"]
     if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
@@ -780,6 +809,7 @@ proc check_scan { chains } {
         set last [$inst getName]
       }
       incr length
+      dict set chained [$inst getName] 1
       dict incr roots [source_of [[$inst findITerm CLK] getNet]]
       set net [[$inst findITerm SCD] getNet]
       if { $net == "NULL" || $length > 10 * $::chain_limit } {
@@ -791,6 +821,14 @@ proc check_scan { chains } {
       "chain $k: $length flops from $start, clock [dict keys $roots]"
     report [expr { ![regexp {stage1} $last] }] "chain $k ends on $last"
   }
+  set unchained {}
+  foreach inst $flops {
+    if { ![dict exists $chained [$inst getName]] } {
+      lappend unchained [$inst getName]
+    }
+  }
+  report [expr { [llength $unchained] == 0 }] \
+    "[expr { [llength $flops] - [llength $unchained] }] of [llength $flops] scan flops on the chains[expr { [llength $unchained] ? ", not: [join [lrange $unchained 0 9] " "]" : "" }]"
 
   # the other chain outputs come from the partitions
   set passed 0

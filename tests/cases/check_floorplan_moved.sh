@@ -1,8 +1,8 @@
 #!/bin/bash
 # The floorplan check must fail on a placed fmt_port whose lane 1 table is
 # turned, whose lane 3 table is mirrored, whose cells beside lane 0 crowd
-# into its pin channel and whose ser_data[0] pin is moved, and name each
-# miss.
+# into its pin channel, whose ser_data[0] pin is moved and one of whose
+# spare flops is renamed without the spare prefix, and name each miss.
 # usage: check_floorplan_moved.sh PLACED_DEF [make arguments]
 set -u
 placed=$1
@@ -28,9 +28,11 @@ if [ $status -ne 0 ] && grep -q '^floorplan check: [0-9]* misses' "$work/check.l
     && grep -q '^FAIL  g_lane\\\[1\\\].u_table.u_sram VDDARRAY! to VDD' "$work/check.log" \
     && grep -q '^FAIL  g_lane\\\[3\\\].u_table.u_sram MX' "$work/check.log" \
     && grep -q '^FAIL  cells fill [0-9]*% of the free area of the pin channels' "$work/check.log" \
-    && grep -q '^FAIL  ser_data out of lane order' "$work/check.log"; then
-  echo "floorplan check failed on the turned and mirrored tables, the crowded channel and the moved pin, as it must"
+    && grep -q '^FAIL  ser_data out of lane order' "$work/check.log" \
+    && grep -q '^FAIL  scan enables driven from: .*spare_0_tielo_' "$work/check.log" \
+    && grep -q '^FAIL  [0-9]* of [0-9]* scan flops on the chains, not: stray_0_sdfrbpq_1_0$' "$work/check.log"; then
+  echo "floorplan check failed on the turned and mirrored tables, the crowded channel, the moved pin and the renamed spare flop, as it must"
   exit 0
 fi
-echo "floorplan check did not report the turned and mirrored tables, the crowded channel and the moved pin (exit $status)"
+echo "floorplan check did not report the turned and mirrored tables, the crowded channel, the moved pin and the renamed spare flop (exit $status)"
 exit 1

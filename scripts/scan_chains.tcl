@@ -97,9 +97,18 @@ if { [info exists ::env(CHAIN_MEMBERS)] && $::env(CHAIN_MEMBERS) != "" } {
   set members_file [open $::env(CHAIN_MEMBERS) w]
 }
 
+# Spare flops for metal-only changes have their scan pins tied off, so they
+# belong to no chain and are counted apart from the flops of the logic.
+set spare_prefix spare_
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
+  if { ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [string match "${spare_prefix}*" [$inst getName]] } {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -107,6 +116,7 @@ foreach inst [$block getInsts] {
 # trace from each scan input
 set chain 0
 set on_chains 0
+set spares_on_chains 0
 set visited [dict create]
 while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
   set net [$bterm getNet]
@@ -147,7 +157,11 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
       }
       dict set visited $object $chain
       incr length
-      incr on_chains
+      if { [string match "${spare_prefix}*" [$object getName]] } {
+        incr spares_on_chains
+      } else {
+        incr on_chains
+      }
       if { $members_file != "" } {
         puts $members_file "$chain [$object getName]"
       }
@@ -172,8 +186,16 @@ if { $chain == 0 } {
   exit 1
 }
 puts "scan chains: $chain chains of [$block getName], $on_chains of its $scan_flops scan flops on them"
+puts "scan chains: $spare_flops spare flops ($spare_prefix*) counted apart, $spares_on_chains of them on a chain"
 if { $on_chains != $scan_flops } {
-  puts "FAIL scan chains: [expr { $scan_flops - $on_chains }] scan flops are on no chain"
+  set missing {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $visited $inst]
+         && ![string match "${spare_prefix}*" [$inst getName]] } {
+      lappend missing [$inst getName]
+    }
+  }
+  puts "FAIL scan chains: [expr { $scan_flops - $on_chains }] scan flops are on no chain: [join [lrange $missing 0 9] " "]"
   exit 1
 }
 puts "PASS scan chains traced"

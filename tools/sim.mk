@@ -23,8 +23,9 @@ DATABASE_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.odb
 # The flop models of tb/cells come first, and the kit's cells are read as a
 # library, so that only the cells that the netlist uses and tb/cells lacks
 # come from the kit.
-sim_cells = tb/cells/sg13g2_sdfrbpq_1.v tb/cells/sg13g2_sdfrbpq_2.v \
-  -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+sim_delayed = $(wildcard tb/cells/*.v)
+sim_kit_cells = $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+sim_cells = $(sim_delayed) -v $(sim_kit_cells) -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 sim_sram = $(SIM_LIBS)/sg13g2_sram/verilog
 sim_macros_fmt_port = $(sim_sram)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(sim_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 sim_macros_squilla_fmt = $(sim_macros_fmt_port) $(sim_sram)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
@@ -35,9 +36,20 @@ sim_blocks_squilla_fmt = fmt_port=$(abspath $(SIM_OUT))/fmt_port/chains.txt
 sim_tb_scan_shift = tb/scan_shift_tb.sv
 sim_tb_reset_x :=
 
-# Sequential cells without a delayed model in tb/cells would race the clock
-# tree, so a netlist that holds one is refused.
-sim_unmodelled = sed -En 's/^ *(sg13g2_(dfrbp|sdfbbp|sdfrbp|dlh|dll)[a-z0-9_]*) .*/\1/p' $1 | sort -u | grep -Evx 'sg13g2_sdfrbpq_[12]'
+# Every master of the netlists, the spare cells and their ties included,
+# must be a module of the files that are read. Sequential cells without a
+# delayed model in tb/cells would race the clock tree, so a netlist that
+# holds one is refused too.
+# $(call sim_unmodelled,netlists,model files,folder) lists each such master
+# with its reason, and is true when it lists one.
+sim_masters = sed -En 's/^ *([A-Za-z_][A-Za-z0-9_]*) +(\\[^ ]+ |[A-Za-z_][A-Za-z0-9_$$]*) *\(.*/\1/p' $1 | grep -vx module | sort -u
+sim_modules = sed -En 's/^ *module +([A-Za-z_][A-Za-z0-9_]*).*/\1/p' $1 | sort -u
+sim_unmodelled = { for file in $2; do test -r $$file || echo "$$file (cannot be read)"; done; \
+  $(call sim_modules,$2) > $3/modules.txt; \
+  $(call sim_masters,$1) > $3/masters.txt; \
+  grep -vxFf $3/modules.txt $3/masters.txt | sed 's/$$/ (no model)/'; \
+  grep -Ex 'sg13g2_(dfrbp|sdfbbp|sdfrbp|dlh|dll)[a-z0-9_]*' $3/masters.txt \
+    | grep -vxF $(addprefix -e ,$(notdir $(basename $(sim_delayed)))) | sed 's/$$/ (no delayed model)/'; } | grep .
 
 # $(call sim-run,level,test,netlists,folder,plusargs)
 # one shell command, true only when the simulator exits 0 and prints the
@@ -45,7 +57,8 @@ sim_unmodelled = sed -En 's/^ *(sg13g2_(dfrbp|sdfbbp|sdfrbp|dlh|dll)[a-z0-9_]*) 
 define sim-run
 mkdir -p $4 && \
 for netlist in $3; do test -r $$netlist || { echo "FAIL $2 $1: $$netlist cannot be read"; exit 1; }; done && \
-if $(call sim_unmodelled,$3); then echo "FAIL $2 $1: the netlist holds the cells above, which tb/cells does not model"; exit 1; fi && \
+if $(call sim_unmodelled,$3,$(sim_delayed) $(sim_kit_cells) $(sim_macros_$1) $3,$4); then \
+  echo "FAIL $2 $1: the netlist holds the masters above, which the simulation does not model"; exit 1; fi && \
 printf '%s\n' rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) tb/$2_$1.sv > $4/$2.f && \
 { timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $4/$2.f --top $2_$1 $(SIM_OPTIONS) $5 > $4/$2.log 2>&1; status=$$?; \
   grep -E '^(chain |scan shift|reset x|first unknown|PASS|FAIL|ERROR|Error)' $4/$2.log; \
@@ -113,7 +126,24 @@ rtl-bench:
 # the case's reason.
 sim_broken := $(SIM_OUT)/broken
 
-.PHONY: scan-shift-broken reset-x-broken rtl-bench-broken sim-cases
+.PHONY: scan-chains-broken scan-shift-broken reset-x-broken model-flop-broken model-block-broken rtl-bench-broken sim-cases
+scan-chains-broken: scan-chains-fmt_port
+	@mkdir -p $(sim_broken)
+	@CASE_INPUT=$(DATABASE_fmt_port) CASE_OUTPUT=$(sim_broken)/fmt_port_unstitched.odb \
+	  CASE_MEMBERS=$(SIM_OUT)/fmt_port/chain_members.txt CASE_CHAIN=5 CASE_POSITION=40 \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) tests/cases/scan_chain_unstitched.tcl \
+	  > $(sim_broken)/unstitched_make.log 2>&1 || { tail -5 $(sim_broken)/unstitched_make.log; exit 1; }
+	@CHAIN_DATABASE=$(sim_broken)/fmt_port_unstitched.odb CHAIN_REPORT=$(sim_broken)/chains.txt \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/scan_chains.tcl > $(sim_broken)/chains.log 2>&1; \
+	  status=$$?; grep -E '^(scan chains|PASS|FAIL)' $(sim_broken)/chains.log; \
+	  flop=$$(sed -n 's/^stitched out: //p' $(sim_broken)/unstitched_make.log); \
+	  if [ $$status -eq 1 ] && [ -n "$$flop" ] \
+	    && grep -qxF "FAIL scan chains: 1 scan flops are on no chain: $$flop" $(sim_broken)/chains.log; then \
+	    echo "PASS scan-chains-broken: the chain trace failed on the flop stitched out of chain 5, as it must"; \
+	  else \
+	    echo "FAIL scan-chains-broken: the chain trace ended with $$status and did not name the flop stitched out of chain 5"; exit 1; \
+	  fi
+
 scan-shift-broken: scan-chains-fmt_port
 	@mkdir -p $(sim_broken)
 	@python3 tests/cases/scan_chain_swap.py $(SIM_OUT)/fmt_port/chain_members.txt $(NETLIST_fmt_port) \
@@ -134,6 +164,32 @@ reset-x-broken:
 	  || { echo "FAIL reset-x-broken: the simulation did not fail on cfg_err"; exit 1; }
 	@echo "PASS reset-x-broken: the reset simulation failed on cfg_err, as it must"
 
+model-flop-broken:
+	@mkdir -p $(sim_broken)
+	@rm -rf $(sim_broken)/unmodelled
+	@sed -f tests/cases/spare_flop_unmodelled.sed $(NETLIST_fmt_port) > $(sim_broken)/fmt_port_unmodelled.v
+	@grep -q '^ sg13g2_sdfrbp_1 spare_0_sdfrbpq_1_0 (' $(sim_broken)/fmt_port_unmodelled.v \
+	  || { echo "FAIL model-flop-broken: $(NETLIST_fmt_port) has no spare flop spare_0_sdfrbpq_1_0 to change"; exit 1; }
+	@if ( $(call sim-run,fmt_port,reset_x,$(sim_broken)/fmt_port_unmodelled.v,$(sim_broken)/unmodelled) ) > $(sim_broken)/unmodelled.log; then \
+	  cat $(sim_broken)/unmodelled.log; echo "FAIL model-flop-broken: the reset simulation ran a netlist with a flop that tb/cells does not model"; exit 1; fi
+	@cat $(sim_broken)/unmodelled.log
+	@grep -qx 'sg13g2_sdfrbp_1 (no delayed model)' $(sim_broken)/unmodelled.log \
+	  && ! test -e $(sim_broken)/unmodelled/reset_x.log \
+	  || { echo "FAIL model-flop-broken: the run did not stop on sg13g2_sdfrbp_1 before the simulation"; exit 1; }
+	@echo "PASS model-flop-broken: the reset simulation stopped on the flop without a delayed model, as it must"
+
+# the top's netlist without the partition's, so fmt_port has no model
+model-block-broken:
+	@mkdir -p $(sim_broken)
+	@rm -rf $(sim_broken)/no_partition
+	@if ( $(call sim-run,squilla_fmt,reset_x,$(NETLIST_squilla_fmt),$(sim_broken)/no_partition) ) > $(sim_broken)/no_partition.log; then \
+	  cat $(sim_broken)/no_partition.log; echo "FAIL model-block-broken: the reset simulation ran the top without a model of fmt_port"; exit 1; fi
+	@cat $(sim_broken)/no_partition.log
+	@grep -qx 'fmt_port (no model)' $(sim_broken)/no_partition.log \
+	  && ! test -e $(sim_broken)/no_partition/reset_x.log \
+	  || { echo "FAIL model-block-broken: the run did not stop on fmt_port before the simulation"; exit 1; }
+	@echo "PASS model-block-broken: the reset simulation stopped on the partition without a model, as it must"
+
 rtl-bench-broken:
 	@mkdir -p $(sim_broken)
 	@sed -f tests/cases/fmt_port_tb_early_req.sed tb/fmt_port_tb.sv > $(sim_broken)/fmt_port_tb_early_req.sv
@@ -143,7 +199,7 @@ rtl-bench-broken:
 	  || { echo "FAIL rtl-bench-broken: the handshake assertion did not fire"; exit 1; }
 	@echo "PASS rtl-bench-broken: the handshake assertion failed on the early cfg_req, as it must"
 
-sim-cases: scan-shift-broken reset-x-broken rtl-bench-broken
+sim-cases: scan-chains-broken scan-shift-broken reset-x-broken model-flop-broken model-block-broken rtl-bench-broken
 
 
 # restart trace

@@ -64,6 +64,7 @@ proc read_flat_design {} {
     give_up "the parasitic annotation report cannot be read"
   }
   set loaded 0
+  set open 0
   foreach line [split $annotation "\n"] {
     if { ![regexp {^\s+(\S+)$} $line -> name] } {
       continue
@@ -77,6 +78,11 @@ proc read_flat_design {} {
     } else {
       give_up "the unannotated driver $name is not in the design"
     }
+    # an open output, such as a spare cell's, has no net
+    if { $nets == "NULL" || $nets == "" } {
+      incr open
+      continue
+    }
     foreach net $nets {
       if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
         incr loaded
@@ -86,7 +92,7 @@ proc read_flat_design {} {
       }
     }
   }
-  puts "parasitics: $unannotated drivers without, $loaded of them with loads"
+  puts "parasitics: $unannotated drivers without, $open of them open, $loaded with loads"
   if { $loaded > 0 } {
     give_up "$loaded loaded nets have no parasitics"
   }

@@ -102,9 +102,10 @@ if { ![regexp {library\s*\(\s*"?([^")\s]+)} [read $channel 4096] -> cell_library
   give_up "the standard-cell library has no name"
 }
 close $channel
-foreach group {cells macros} {
+foreach group {cells macros spares} {
   set power($group) {0.0 0.0 0.0 0.0}
 }
+set spares 0
 set partition_w [dict create]
 foreach cell [get_cells *] {
   if { [get_property $cell ref_name] == "fmt_port" } {
@@ -124,7 +125,14 @@ foreach instance [sta::network_leaf_instances] {
   set power($group) [lmap sum $power($group) part $parts {
     expr { $sum + $part }
   }]
-  set partition [lindex [split [get_full_name $instance] /] 0]
+  set path [split [get_full_name $instance] /]
+  if { $group == "cells" && [string match spare_* [lindex $path end]] } {
+    incr spares
+    set power(spares) [lmap sum $power(spares) part $parts {
+      expr { $sum + $part }
+    }]
+  }
+  set partition [lindex $path 0]
   if { $group == "cells" && [dict exists $partition_w $partition] } {
     dict set partition_w $partition [expr { [dict get $partition_w $partition] + [lindex $parts 3] }]
   }
@@ -136,6 +144,17 @@ if { ![string is double -strict $cells_mw] || $cells_mw <= 0.0 } {
 }
 puts [format "standard-cell power %.3f mW: internal %.3f, switching %.3f, leakage %.3f (macros %.3f mW, left out)" \
   $cells_mw $internal $switching $leakage $macros_mw]
+
+# Spare cells for metal-only changes have every input tied, so they draw
+# leakage alone. They are part of the standard-cell power above.
+lassign [lmap part $power(spares) { expr { $part * 1e6 } }] spare_internal spare_switching spare_leakage spare_uw
+if { $spares == 0 } {
+  puts "spare cells: none in the netlists"
+} else {
+  puts [format "spare cells %d, %.3f uW: leakage %.3f (%.1f%% of the cells' leakage), internal and switching %.3f,\
+    %.3f%% of the standard-cell power" $spares $spare_uw $spare_leakage [expr { 0.1 * $spare_leakage / max($leakage, 1e-9) }] \
+    [expr { $spare_internal + $spare_switching }] [expr { 0.1 * $spare_uw / $cells_mw }]]
+}
 
 # per level
 # Sign-off counts each partition at the top by its own run, so a partition's

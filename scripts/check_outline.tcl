@@ -54,10 +54,10 @@ proc check_utilization { partitions } {
   set core_area [expr { ($x1 - $x0) * ($y1 - $y0) }]
 
   # Fill and decap fillers (LEF class CORE SPACER) only take the gaps that
-  # placement left, so they are not counted. Tie, antenna, tap and end cells
-  # count as standard cells.
-  set kinds { cells 0 spacers 0 taps 0 antennas 0 macros 0 unplaced 0 }
-  set areas { cells 0.0 spacers 0.0 taps 0.0 antennas 0.0 macros 0.0 }
+  # placement left, so they are not counted. Tie, antenna, tap, end and
+  # spare cells count as standard cells.
+  set kinds { cells 0 spacers 0 taps 0 antennas 0 macros 0 unplaced 0 spares 0 }
+  set areas { cells 0.0 spacers 0.0 taps 0.0 antennas 0.0 macros 0.0 spares 0.0 }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [lsearch -exact $partitions $inst] >= 0 } {
@@ -77,6 +77,10 @@ proc check_utilization { partitions } {
     }
     dict incr kinds $kind
     dict set areas $kind [expr { [dict get $areas $kind] + [master_area $master] }]
+    if { $kind == "cells" && [string match spare_* [$inst getName]] } {
+      dict incr kinds spares
+      dict set areas spares [expr { [dict get $areas spares] + [master_area $master] }]
+    }
     if { $kind != "macros" && ![$inst isPlaced] } {
       dict incr kinds unplaced
     }
@@ -94,9 +98,9 @@ proc check_utilization { partitions } {
 
   puts [format "core %.2f x %.2f um, %.0f um2, partitions %.0f um2, counted %.0f um2" \
     [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] $core_area $covered $counted]
-  puts [format "standard cells %d, %.0f um2 (tap and end cells %d, antenna cells %d)" \
+  puts [format "standard cells %d, %.0f um2 (tap and end cells %d, antenna cells %d, spare cells %d of %.0f um2)" \
     [expr { [dict get $kinds cells] + [dict get $kinds taps] + [dict get $kinds antennas] }] $standard \
-    [dict get $kinds taps] [dict get $kinds antennas]]
+    [dict get $kinds taps] [dict get $kinds antennas] [dict get $kinds spares] [dict get $areas spares]]
   puts [format "macros %d, %.0f um2" [dict get $kinds macros] [dict get $areas macros]]
   puts [format "fill and decap fillers %d, %.0f um2, not counted" [dict get $kinds spacers] [dict get $areas spacers]]
 

@@ -261,7 +261,7 @@ Reset and clock stop
 Chip reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles. That record was made on the RTL of commit 90c0911, before the register stage on the partitions' requests (commit 1828c93), and was not made again.
+``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles. That record was made on the RTL of commit 9e5bf87, which holds the register stage on the partitions' requests.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ The specification allows up to 29 cycles for the detection and the reset, agains
 Soft reset
 ~~~~~~~~~~
 
-``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. In the restart record the port reset is held for 12 ``core_clk`` cycles, the port domain leaves reset on the 2nd port-clock edge after the release, and ``link_up`` rises 5 or 6 ``core_clk`` edges after the release. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
+``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. In the restart record the port reset is held for 12 ``core_clk`` cycles, the port domain leaves reset on the 2nd port-clock edge after the release, and ``link_up`` rises 5 ``core_clk`` edges after the release. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
 
 Configuration sequence
 ----------------------
@@ -446,7 +446,7 @@ Known limitations
 
 * The design is not signed off. The top's sign-off (S7) is OPEN on its mutant bar alone, with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off (S6) passes. Every timing, electrical, layout, DRC and LVS check passes at both levels.
 * The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well. The release run was not made.
-* The top's input pins carry nets up to a ratio of 199.8 of the antenna limit of 200 with no diffusion or diode on them (runs N1 to N3, on T5). The top's LEF carries no antenna values. A chip route into such a pin adds to that ratio until the chip's driver joins the net, so the chip must add a diode at the pin or hold the net within the limit with the block's part counted. On P4 and T7 the stricter antenna deck found no violation at 200 (``make antenna-strict`` in ``make signoff`` at commit ef745f8), and the margin of these two layouts below the limit was not measured.
+* Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes carry 107 input nets that would read over 200 without them, so they must stay. The top's LEF carries no antenna values, so the chip's router cannot see this allowance and must be given it.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
 * The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P4 and T7.

@@ -217,7 +217,7 @@ The partition's floorplan differs from the revision above, since its table pairs
      - low
      - The outline check measures placement density in 50 um windows over the final layout and holds the densest window of each level to a bound set just over the densest window that has routed, as *Squilla-FMT specification*, section "Placement density", derives from the global route.
      - ``scripts/check_outline.tcl`` on the final layouts (``make outlines``), which fails on a window packed with a neighbour's cells (``outline-case-packed-window``)
-     - closed, 73.9% on P4 and 78.7% on the partition with spare cells (flow of commit 5e9f85c)
+     - closed, 73.9% on P4 and 78.7% on P5 (run S10)
    * - DR-27
      - Figures of the first estimate no longer match the netlist: 90 functional nets per table (202 were assumed), 3,296 flops per partition in chains of 191 to 211 (about 6,000 and 375 were assumed) and 7.7% growth.
      - low

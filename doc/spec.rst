@@ -568,7 +568,7 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - 183
      - 3,111, 46,485 um2
 
-The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
+With the spares, and with the repairs that their places changed, the final layouts read 52.67% (run P5) and 53.02% (run T8, outside the partitions), within the band. The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -626,7 +626,7 @@ Placement density
 
 Utilization is an average over the core, so the outline check also measures placement density in 50 um windows at a 25 um step over the core of the final layout. A window's density is its cell area over its free area, which is the window less the macros, the partitions and the hard placement blockages over and around the macros. Fill and decap cells are not counted. Every other cell counts where it stands, tie, antenna and spare cells included, and a cell across a window edge counts by its area on each side. A window that is less than half free is left out, because its figure rests on a few rows beside a macro that hold the ties and buffers of the macro's pins. The 15.8 um of rows under each memory read up to 96.9% in this way, and the check prints the densest window that it leaves out without judging it.
 
-The routing usage of a window is read from the global route that the final layout keeps. It is the share of the tracks on all routing layers that wires and blockages take in the gcells (7.2 um) lying wholly in the window's free area, and the fullest of those gcells in either direction. The densest windows of the 1.0 layouts and of the layouts with spare cells (flow of commit 5e9f85c, which also adds the top's input diodes) are given below. All four routed without global route overflow and without detailed routing violations.
+The routing usage of a window is read from the global route that the final layout keeps. It is the share of the tracks on all routing layers that wires and blockages take in the gcells (7.2 um) lying wholly in the window's free area, and the fullest of those gcells in either direction. The densest windows of the 1.0 layouts P4 and T7 and of the 1.1 layouts P5 and T8, which add the spare cells and the top's input diodes, are given below. All four routed without global route overflow and without detailed routing violations.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +641,7 @@ The routing usage of a window is read from the global route that the final layou
      - 73.9%
      - 40%
      - 70%
-   * - ``fmt_port``, spare cells
+   * - ``fmt_port``, run P5
      - 354.80, 853.78 to 404.80, 903.78
      - 78.7%, of which 4.8% spare cells
      - 38%
@@ -651,13 +651,13 @@ The routing usage of a window is read from the global route that the final layou
      - 64.6%
      - 42%
      - 78%
-   * - ``squilla_fmt``, spare cells
+   * - ``squilla_fmt``, run T8
      - 1,954.80, 1,478.78 to 2,004.80, 1,528.78
      - 64.0%
      - 49%
      - 91%
 
-In the partition the densest window lies in the middle strip, at the router's tightest area of run P4. The window where the ``core_clk`` band meets the middle strip reads 71.9% on P4 by this measure and 73.7% with spare cells. Windows over 70% use 20 to 40% of their tracks, with their fullest gcell at 41 to 70%, which is within the range of the windows at 50 to 70% (11 to 39%, fullest gcell 21 to 80%). At the top the densest windows lie in the contexts' rows under the memories, where the read buses run. The gcells of the top's windows over 60% are at 69 to 91% in their fullest direction, and the global route needed five extra rounds (T7) and six (spare cells) to clear its overflow.
+In the partition the densest window lies in the middle strip, at the router's tightest area of run P4. The window where the ``core_clk`` band meets the middle strip reads 71.9% on P4 by this measure and 73.7% on P5. Windows over 70% use 20 to 40% of their tracks, with their fullest gcell at 41 to 70%, which is within the range of the windows at 50 to 70% (11 to 39%, fullest gcell 21 to 80%). At the top the densest windows lie in the contexts' rows under the memories, where the read buses run. The gcells of the top's windows over 60% are at 69 to 91% in their fullest direction, and the global route needed five extra rounds (T7) and six (T8) to clear its overflow.
 
 Each level's bound is the density of its densest window that has routed, rounded up to a whole percent, plus one point. That is 80% for ``fmt_port`` (78.7%) and 66% for ``squilla_fmt`` (64.6%). A larger step would rest on no routed layout, and at the top the gcells of the densest windows leave little room. A layout that exceeds its bound has a window denser than any that has routed, and the global route in that window must be read before the layout is accepted.
 

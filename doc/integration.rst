@@ -3,7 +3,7 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-Every figure names the run that produced it. Layouts P4 (partition) and T7 (top) are the final layouts, built at commit aaed3d1. S6 and S7 are the whole sign-off runs on them, made by ``make signoff`` at commit ef745f8, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P4 and T7 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+Every figure names the run that produced it. Layouts P5 (partition) and T8 (top) are the final layouts, with spare cells at both levels and an antenna diode at each input pin of the top. S10 and S11 are the whole sign-off runs on them, made by ``make signoff`` at commit d0dacf3, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P5 and T8 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
 Two blocks on the chip
 ----------------------
@@ -13,7 +13,7 @@ Both blocks are the same GDS and use the same views. They share no signal, so th
 Outline and pins
 ----------------
 
-The figures of this section are those of layout T7 with partition P4, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``) in ``make signoff`` at commit ef745f8. The strap pitch was read from the same LEF.
+The figures of this section are those of layout T8 with partition P5, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``) in ``make signoff`` at commit d0dacf3. The strap pitch was read from the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +25,15 @@ The figures of this section are those of layout T7 with partition P4, from the t
    * - ``squilla_fmt``
      - 3,608.64 x 1,765.26
      - 3,599.04 x 1,757.70, at (4.80, 3.78)
-     - T7
+     - T8
    * - ``fmt_port``
      - 879.84 x 1,338.12
      - 870.24 x 1,330.56, at (4.80, 3.78)
-     - P4
+     - P5
 
 The block's die is 2.044:1, width over height (``make outlines``). Partition k is placed in R0 at (14.40 + k x 900.00, 22.68) um, so the channels between partitions are 20.16 um wide. The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
 
-.. list-table:: Pins of ``squilla_fmt`` (T7)
+.. list-table:: Pins of ``squilla_fmt`` (T8)
    :header-rows: 1
 
    * - Pins
@@ -127,30 +127,30 @@ The specification's static IR-drop limit of 3% per rail is the block's own, from
      - Run
    * - static IR drop in a partition
      - 2%
-     - 0.21% (2.5 mV)
-     - S6
+     - 0.23% (2.72 mV)
+     - S10
    * - static IR drop in the top's grid
      - 1%
-     - 0.08% (0.91 mV)
-     - S7
+     - 0.08% (1.01 mV)
+     - S11
    * - standard-cell power, sustained traffic on all 16 lanes, typical corner
      -
-     - 125.71 mW
-     - ``make idle-power`` on P4 and T7, over the workload run's 8 us window
+     - 126.91 mW
+     - ``make idle-power`` on P5 and T8, over the workload run's 8 us window
    * - standard-cell power in idle, all clocks running
      - 15% of full load
-     - 6.83 mW (5.4%)
-     - ``make idle-power`` on P4 and T7
+     - 6.75 mW (5.3%)
+     - ``make idle-power`` on P5 and T8
    * - power of one partition over the workload window, tables included
      -
-     - 46.29 mW
-     - S6
+     - 46.60 mW
+     - S10
    * - power of the block over the workload window, memories and partitions included
      -
-     - 229.11 mW
-     - S7
+     - 230.29 mW
+     - S11
 
-Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. The top's figure counts each partition at the 46.29 mW of S6. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. Sign-off and the idle script each take the 8 us window of sustained traffic that the bench prints in its own run (91,755 to 99,755 ns in sign-off's run, 96,693.8 to 104,693.8 ns in the idle script's run). The 229.11 mW of S7 is the figure to size the chip's grid with. Both figures leave out glitch power, because their activity comes from runs without cell delays.
+Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. The top's figure counts each partition at the 46.60 mW of S10. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. Sign-off and the idle script each take the 8 us window of sustained traffic that the bench prints in its own run (91,755 to 99,755 ns in sign-off's run, 96,693.8 to 104,693.8 ns in the idle script's run). The 230.29 mW of S11 is the figure to size the chip's grid with. Both figures leave out glitch power, because their activity comes from runs without cell delays.
 
 Clocks
 ------
@@ -184,27 +184,27 @@ The block's clock insertion is inside the timing arcs of its Liberty views, whic
      - Port registers, mean and spread at slow (ns)
      - Run
    * - ``core_clk`` to the top's sinks (memories included)
-     - 1.701 to 2.007
-     - 0.597 to 0.743
-     - 1.847, 0.069
-     - ``make clock-reports``, S7
+     - 1.583 to 1.858
+     - 0.597 to 0.699
+     - 1.669, 0.057
+     - ``make clock-reports``, S11
    * - ``core_clk`` to the partitions' sinks
-     - 1.866 to 1.970
-     - 0.698 to 0.761
+     - 1.689 to 1.779
+     - 0.666 to 0.689
      -
      - ``make clock-reports``
    * - ``cfg_clk``, from ``core_clk``
-     - 2.285 to 2.356
-     - 0.831 to 0.866
-     - 2.219, 0.040
-     - ``make clock-reports``, S7
+     - 2.119 to 2.237
+     - 0.777 to 0.832
+     - 2.093, 0.075
+     - ``make clock-reports``, S11
    * - ``port_clk<k>``, partition k's sinks
-     - 1.234 to 1.543
-     - 0.483 to 0.597
-     - 1.401 + 0.034, 0.037
-     - ``make clock-reports``, S6
+     - 1.167 to 1.402
+     - 0.462 to 0.547
+     - 1.274 + 0.017, 0.028
+     - ``make clock-reports``, S10
 
-``port_clk<k>`` reaches partition k's pin 0.034 ns after the block pin at the slow corner, and the partition's port registers lie 1.401 ns after its pin on average (S6). ``core_clk`` reaches the partitions' pins 0.771 to 0.837 ns after the block pin at the slow corner. The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.269 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
+``port_clk<k>`` reaches partition k's pin 0.017 ns after the block pin at the slow corner, and the partition's port registers lie 1.274 ns after its pin on average (S10). ``core_clk`` reaches the partitions' pins 0.594 to 0.633 ns after the block pin at the slow corner. The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.195 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
 
 Port budgets
 ------------
@@ -253,7 +253,7 @@ The input delay is the part of the period that the chip uses before the block's 
 
 The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. In ``shift`` every root runs at 40 ns, AXI4-Lite runs on ``core_clk``, and every functional port keeps its budget of 3.9 ns (3.5 ns on the serializers) against ``core_clk`` or its port clock. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget. ``rst_n`` asserts asynchronously and its path is bounded by one period in each mode.
 
-The block meets these budgets at the slow, typical and fast corners in both modes (S7). The worst setup slack is +0.728 ns, on the output ``scan_out[32]`` from ``u_port1/scan_out[8]`` in ``func`` at the slow corner, and the worst hold slack is +0.085 ns, on the input ``scan_in[49]`` to ``u_port2/scan_in[9]`` at the fast corner. The worst output hold slack is +0.159 ns, on ``s_axi_rdata[14]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing`` on P4 and T7) reads setup +1.004 ns, hold +0.089 ns, recovery +2.477 ns and removal +0.248 ns over both modes at the slow and fast corners, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S6 reads an output setup slack of +2.186 ns (``ser_mask[24]``), and its worst hold slack, +0.084 ns, is on the input ``scan_in[14]``.
+The block meets these budgets at the slow, typical and fast corners in both modes (S11). The worst setup slack is +0.888 ns, on the output ``scan_out[29]`` from ``u_port1/scan_out[5]`` in ``func`` at the slow corner, and the worst hold slack is +0.076 ns, on the input ``scan_in[17]`` to ``u_port0/scan_in[9]`` at the fast corner. The worst output hold slack is +0.151 ns, on ``s_axi_rresp[1]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing`` on P5 and T8) reads setup +1.047 ns, hold +0.074 ns, recovery +2.549 ns and removal +0.232 ns over both modes at the slow and fast corners, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S10 reads an output setup slack of +2.311 ns (``ser_mask[24]``) and an input hold slack of +0.088 ns (``link_data[2]``, fast corner).
 
 Reset and clock stop
 --------------------
@@ -348,7 +348,7 @@ Addresses and fields are given in *Squilla-FMT interface*, sections "Register ma
 Scan and test mode
 ------------------
 
-The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P4 and T7), so a full load takes 241 shift cycles, 9.64 us at 25 MHz. The partitions' chains hold 191 to 211 flops.
+The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P5 and T8), so a full load takes 241 shift cycles, 9.64 us at 25 MHz. The partitions' chains hold 191 to 211 flops.
 
 With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
@@ -378,7 +378,7 @@ A change cuts a spare input's wire from its tie and joins the input to its new n
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner and a LEF wider than its GDS. Both passed on P4 and T7 in ``make signoff`` at commit ef745f8.
+``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner, a LEF wider than its GDS, and a spare list with a retyped or a missing row. Both passed on P5 and T8 in ``make signoff`` at commit d0dacf3.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fm
 
 with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
 
-What ``make handoff-check`` reads back, on P4 and T7:
+What ``make handoff-check`` reads back, on P5 and T8:
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +438,19 @@ What ``make handoff-check`` reads back, on P4 and T7:
    * - GDS
      - KLayout
      - one top cell named as the LEF macro, the LEF's size, and every macro and partition with its shapes
+   * - spare list
+     - Python, against the hand-off netlist and the final DEF
+     - every spare of the layout listed, each with its type in the netlist, and with its type, origin and orientation in the layout
 
-Every port is timed except the 36 partition inputs and 4 top inputs that the netlists never read (reserved lane-field bits, low address bits and unused strobes), which have no arc. In the partition's SPEF the 96 memory outputs that no net reads (bits 40 to 63 of its four symbol tables) have no parasitics. In the top's SPEF one driver of a net that reaches nothing has none, and the check's log does not name it.
+Every port is timed except the 36 partition inputs and 4 top inputs that the netlists never read (reserved lane-field bits, low address bits and unused strobes), which have no arc. In the partition's SPEF the 96 memory outputs that no net reads (bits 40 to 63 of its four symbol tables) and the 408 open outputs of its spare cells have no parasitics. In the top's SPEF the 564 open outputs of its spare cells have none.
 
 Known limitations
 -----------------
 
-* The design is not signed off. The top's sign-off (S7) is OPEN on its mutant bar alone, with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off (S6) passes. Every timing, electrical, layout, DRC and LVS check passes at both levels.
+* The design is not signed off. The top's sign-off (S11) is OPEN on its mutant bar alone, with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off (S10) passes. Every timing, electrical, layout, DRC and LVS check passes at both levels.
 * The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well. The release run was not made.
-* Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes carry 107 input nets that would read over 200 without them, so they must stay. The top's LEF carries no antenna values, so the chip's router cannot see this allowance and must be given it.
+* Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes carry 107 input nets that would read over 200 without them, so they must stay. The top's LEF gives every input pin the diode's 2.0154 um2 as its diffusion area (``ANTENNADIFFAREA``), but the cumulative ratio that it gives for the block's part of the net (``ANTENNAMAXAREACAR``) is counted without the diode and reaches 5,193.9 on ``scan_in[50]``, so the chip's router must hold these pins to the limit with a diode.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
-* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P4 and T7.
-* The restart record traces the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S6 and S7) and no event times.
+* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P5 and T8.
+* The restart record traces the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S10 and S11) and no event times.

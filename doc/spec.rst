@@ -556,11 +556,11 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - Groups
      - Spare cells
    * - ``fmt_port``
-     - a grid of 6 columns (145.0 um) by 7 rows (190.1 um) over the core, without the 8 points on the table pairs, every row within 124 um of a point
+     - a grid of 6 columns (145.0 um) by 7 rows (190.1 um) over the core, without the 8 points on the table pairs, every row within 124 um of a point (123.5 um from the legalized groups of run P5)
      - 34
      - 578, 8,637 um2, 0.75% of the core
    * - ``squilla_fmt``
-     - 13 points (276.8 um apart) on the output buffers' rows under the partitions, 16 (224.9 um) on the rows between the partitions and the memories, 13 on the rows over the memories, and one in each of the 5 gaps beside the memories, every row within 140 um of a point
+     - 13 points (276.8 um apart) on the output buffers' rows under the partitions, 16 (224.9 um) on the rows between the partitions and the memories, 13 on the rows over the memories, and one in each of the 5 gaps beside the memories, every row within about 140 um of a point (142.5 um from the legalized groups of run T8)
      - 47
      - 799, 11,939 um2, 0.74% of the core outside the partitions
    * - block

@@ -1,5 +1,51 @@
-Release 1.0: make signoff from a clean clone
-============================================
+Release runs: make signoff from a clean clone
+=============================================
+
+Release 1.1
+-----------
+
+``make signoff`` ran once from a clean clone of commit f1e4248, with an empty build folder and an empty home folder, on this machine. The design, flow and scripts of that commit are those of d0dacf3, on which S10 and S11 were made, and the commits between them change only documents and run records. It built both levels from the RTL to GDS, ran the sign-off command on ``fmt_port`` (run S12) and on ``squilla_fmt`` (run S13), and then the project's own checks and their failing cases. It took 71 minutes of wall time and passed 19 of 19 steps, while a CI run shared the machine for its first ten minutes.
+
+::
+
+   SIGNOFF PASS fmt_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN squilla_fmt (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The rebuilt final DEFs equal the digests of P5 and T8 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are P5 and T8. Both record checks passed, and every figure of S12 and S13 equals that of S10 and S11 except the simulators' run times. ``signoff run --release`` was not run, because ``squilla_fmt`` is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff-fmt_port``
+     - SIGNOFF PASS (S12)
+   * - ``signoff-squilla_fmt``
+     - SIGNOFF OPEN on its mutant bar (S13)
+   * - ``scan-shift``, ``reset-x``
+     - 16 chains of ``fmt_port`` and 72 of ``squilla_fmt`` return their pattern, spare flops on none; no unknown control output after reset
+   * - ``clock-reports``
+     - skew, insertion and clock slew within their limits at slow and fast
+   * - ``outlines``
+     - 52.67% and 53.02%, 2.044:1, channels 20.16 um, densest windows 78.7% and 64.0%
+   * - ``spares``
+     - 34 and 47 groups as planned, 123.5 and 142.5 um from a logic row to a group
+   * - ``antenna-strict``
+     - no violation of the 31 rules at either level
+   * - ``flat-timing``
+     - func and shift at slow and fast pass
+   * - ``idle-power``
+     - 6.75 mW against 126.91 mW, 5.3%
+   * - ``handoff-check``
+     - every view of both levels read back, spare lists included
+   * - ``layout-digests``
+     - both final DEFs equal their recorded digests
+   * - ``sim-cases``, ``measure-cases``, ``analysis-cases``, ``handoff-cases``, ``antenna-strict-cases``, ``spare-cases``, ``layout-digests-case``
+     - every check fails on its bad input, as it must
+
+Release 1.0
+-----------
 
 ``make signoff`` ran once from a clean clone of commit 93a0812, with an empty build folder, on this machine. It built both levels from the RTL to GDS (layouts P4 and T7, the same DEF and figures as the build in which runs S6 and S7 were made), ran the sign-off command on ``fmt_port`` (run S8) and on ``squilla_fmt`` (run S9), and then the project's own checks and their failing cases. It took 64 minutes of wall time and passed 15 of 15 steps.
 

@@ -9,14 +9,14 @@ define synthesize
 	SYNTH_TOP=$(top_$1) \
 	SYNTH_FILES="$(rtl_$1)" \
 	SYNTH_BLACKBOXES="$(blackboxes_$1)" \
-	SYNTH_SDC=constraints/$1.sdc \
+	SYNTH_SDC=$(or $(sdc_$1),constraints/$1.sdc) \
 	SYNTH_LIBS="$(stdcell_lib) $(macro_libs_$1)" \
 	SYNTH_OUT=$(BUILD)/$1 \
 	SYNTH_THREADS=$(SYNTHESIS_THREADS) \
 	DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/$1/synth.log 2>&1 || { tail -20 $(BUILD)/$1/synth.log; exit 1; }
-	cp constraints/$1.sdc $(BUILD)/$1/synth.sdc
+	cp $(or $(sdc_$1),constraints/$1.sdc) $(BUILD)/$1/synth.sdc
 	@grep -h "\[FLOW-040\]" $(BUILD)/$1/synth.log
 endef
 

@@ -154,6 +154,41 @@ $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
+# release 1.2
+# Release 1.2 adds an underrun flag to the partition by a metal-only change
+# on the rebuilt 1.1 layout. Its RTL, model and bench changes are patches in
+# eco/, applied to a copy in build/1.2, and the patched partition is
+# synthesized for the comparison of the changed layout with its RTL. The
+# layouts of 1.2 stand in build/LEVEL-1.2.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(BUILD)/1.2
+RELEASE_LEVELS := $(addsuffix -1.2,$(LEVELS))
+
+$(ECO_SOURCES)/sources.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCHES))
+$(ECO_SOURCES)/patched: $(ECO_SOURCES)/sources.stamp
+	rm -rf $(addprefix $(ECO_SOURCES)/,rtl model tb)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/patched
+
+design_fmt_port-1.2 := designs/fmt_port-1.2.json
+design_squilla_fmt-1.2 := designs/squilla_fmt-1.2.json
+top_fmt_port-1.2 := fmt_port
+rtl_fmt_port-1.2 = $(call json,fmt_port-1.2,files)
+macro_libs_fmt_port-1.2 = $(macro_libs_fmt_port)
+sdc_fmt_port-1.2 := constraints/fmt_port.sdc
+
+$(BUILD)/fmt_port-1.2/synth.stamp: FORCE $(ECO_SOURCES)/patched
+	$(call stamp,$(design_fmt_port-1.2) $(rtl_fmt_port-1.2) $(sdc_fmt_port-1.2) tools/synth.tcl)
+$(BUILD)/fmt_port-1.2/synth.v: $(BUILD)/fmt_port-1.2/synth.stamp
+	$(call synthesize,fmt_port-1.2)
+.PHONY: synth-fmt_port-1.2
+synth-fmt_port-1.2: $(BUILD)/fmt_port-1.2/synth.v
+
 # parasitics as sign-off extracts them
 # Flat timing, the clock reports and idle power read each final layout
 # extracted with the kit's rules and cut resistances. Each corner's file has

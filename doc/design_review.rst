@@ -225,4 +225,90 @@ The partition's floorplan differs from the revision above, since its table pairs
      - *Squilla-FMT specification*, section on the partition floorplan
      - closed
 
+Findings on release 1.1
+-----------------------
+
+The changes of release 1.1 (spare cells, input antenna diodes, windowed density) were checked against the requirements and the released design before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-28
+     - Every flop of both netlists is a scan flop that the cell models of the scan-shift, four-state and idle-power runs know. A plain spare flop is refused there as unmodelled, and a scan flop kept off the chains fails the chain check and the floorplan check.
+     - high
+     - The scripts that read every flop or cell count the spare prefix apart, and each still fails on its bad input.
+     - ``make signoff`` and ``make ci`` on P5 and T8, with the cases of a spare flop renamed without the prefix, a flop stitched out of its chain and a spare flop without a model
+     - closed (runs S10, S11)
+   * - DR-29
+     - A dont_touch flop stops the clock tree builder at both levels, and one tie cell for the about 20 tied inputs of a group breaks the kit's fanout limit of 8.
+     - high
+     - Spare gates and tie cells are dont_touch and the flops are not. Each group has 4 tie-low cells and one tie-high cell, with at most 8 loads each.
+     - the sign-off command's ``electrical`` and ``clocks`` checks, and the spare measure (``make spares``)
+     - closed, 7 loads at most (runs S10, S11)
+   * - DR-30
+     - With groups only north of the partitions, the top's output buffers south of them are about 1,338 um from a group.
+     - medium
+     - Groups in the south rows too, 13 of the top's 47.
+     - the spare measure on both final layouts
+     - closed, 142.5 um at the top (run T8)
+   * - DR-31
+     - The partition's own bench cannot replace the top's bench for the partition without taking the power activity from another workload than the top's, which the requirements name.
+     - high
+     - The partition keeps the top's bench as its own, and at a release its mutant bar rests on that bench.
+     - the README's open items
+     - accepted, 25 of 30 at a release
+   * - DR-32
+     - Spare cells and diodes add cells, area and leakage, so not every figure can stay as at release 1.0.
+     - medium
+     - Every target is met, and each figure that moved is given with its cause.
+     - the README's table of changes against release 1.0
+     - closed
+
+Findings on release 1.2
+-----------------------
+
+The plan of release 1.2, *Squilla-FMT specification*, section "Release 1.2: underrun flag", was checked against the requirements, release 1.1 and the sign-off command before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-33
+     - The partition routes signals up to Metal5, its least used layer, so the global router puts the new long spans there, and the router also moves neighbouring wires whatever their wire type. Lowering the top layer on the routed database stops at the old guides, and the frozen-layers comparison then fails on Metal5 and Via4.
+     - high
+     - The changed nets are routed on Metal1 to Metal4 in a scratch session from the DEF, with every other net special, and their wiring is spliced into the patched DEF.
+     - the 1.2 partition's ``frozen`` check (layers and base layers) and the layer-by-layer comparison of the 1.1 and 1.2 GDS
+     - open
+   * - DR-34
+     - A flag cleared only by a port reset does not describe a run: pattern A has a gap, pattern B plays clean without a reset, and the flag still reads 1. A pattern with a gap followed by a clock stop is cleared by the clock-stop reset before software reads it.
+     - medium
+     - The flag is also cleared at the FIFO read that starts a run. The interface states when a run's value is final after ``DONE`` and that the clock-stop reset clears it.
+     - bench cases of two runs in a row, gap then clean and clean then gap, and a read after ``DONE`` at the stated time
+     - open
+   * - DR-35
+     - The spare measure fails on any spare input off its tie and any spare output on a net, and one of its failing cases is a spare flop on a clock net. The change does exactly that to three flops and a few gates.
+     - medium
+     - The measure takes the change's list of used spares, checks those as connected by the change, and holds every other spare to the rules of release 1.1. Its cases still fail.
+     - ``make spares`` and ``make spare-cases`` on the 1.2 layout
+     - open
+   * - DR-36
+     - A leaf with seven sinks that takes both synchronizer stages reaches nine against the fanout limit of 8. Stages on different leaves put skew on a path without logic against a hold margin of +0.083 ns, and the leaves with room are often behind a FIFO entry's clock gate, which clocks only on a write. Reset and scan enable loads were not counted.
+     - low
+     - Both stages on one leaf of the ungated ``core_clk`` tree with two free loads. Every net that gains a load (clock, reset, ``scan_en``) stays within 8, with a spare ``sg13g2_buf_2`` where a net is full.
+     - the sign-off command's ``electrical`` and timing checks and the project's clock reports on the 1.2 layout
+     - open
+
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

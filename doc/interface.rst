@@ -283,7 +283,7 @@ Local addresses within the 4 KB window of port k:
      - ``PORT_STATUS``
      - RO
      - 0
-     - [0] ``IN_RESET``, [1] ``CLOCK_STOPPED``, [2] ``SOFT_RESET_BUSY``
+     - [0] ``IN_RESET``, [1] ``CLOCK_STOPPED``, [2] ``SOFT_RESET_BUSY``, [3] ``UNDERRUN``
    * - 0x00C
      - ``SOFT_RESET``
      - WO
@@ -350,6 +350,15 @@ Each port is in one of three states, and all its lanes follow it.
 * Run. In each payload unit the port takes the next vector word from its FIFO and each lane sends its entry. If the FIFO is empty the unit is an idle unit. A word with ``link_last`` ends the run, and the port returns to electrical idle after it.
 
 During a run, every ``SKIP_INTERVAL``-th unit is a skip ordered set in place of a vector word, counted from the first unit of the run. A unit is a word in 8b/10b and a block in 128b/130b. No skip is sent in training or in electrical idle.
+
+Underrun flag
+~~~~~~~~~~~~~
+
+``UNDERRUN`` tells software whether the port's last run was played without gaps. It is set when, during a run, a payload unit is sent as an idle unit because the port's FIFO is empty. It is cleared at the FIFO read that starts a run, so each run starts with the flag low, and by every port reset: a soft reset, the clock-stop reset and ``rst_n``. It keeps its value after the run ends, until the next run starts or the port is reset.
+
+Only a payload unit that finds the FIFO empty sets the flag. Skip ordered sets, 128b/130b hold cycles, training, electrical idle and the idle units that follow the ``link_last`` word in the last 128b/130b block do not set it. A gap on one port never changes another port's flag.
+
+The flag is held in the port domain and read on ``core_clk``, so the value for a run is final 64 ``core_clk`` cycles after the context sets ``DONE``, with the port clock at 100 MHz or faster and not stopped. Software reads ``PORT_STATUS`` after that time and before the serializer stops the port clock, because the clock-stop reset clears the flag. A read in the first cycle after a port reset ends returns ``UNDERRUN`` low. The field is present from release 1.2, and release 1.1 reads the bit as 0.
 
 8b/10b coding
 -------------

@@ -666,6 +666,50 @@ Scan
 
 Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for its 3,296 flops (191 to 211 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The port domain's 2,529 flops take chains 0 to 11 and the band's 767 take chains 12 to 15, and the top times the ports of each chain against the root of its flops. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
 
+Release 1.2: underrun flag
+--------------------------
+
+Release 1.2 differs from release 1.1 in one field, ``PORT_STATUS[3]`` ``UNDERRUN`` of each port, which *Squilla-FMT interface*, section "Underrun flag", defines. It is made as a metal-only change on the 1.1 partition layout with its spare cells. The base layers, the top's RTL, netlist and layout, and every other function stay those of release 1.1, and the top's four partition instances take the changed partition.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The flag is one register in ``port_ctrl``, ``u_ctrl.underrun``, on the port's gated clock and reset by the port domain's reset, so every port reset clears it. Its next state is held low by the read that starts a run (``start_run``) and otherwise set by a payload unit that finds the FIFO empty, the term ``run_slot & want_word & fifo_empty & ~hold``. ``want_word`` already leaves out skip ordered sets and, in 128b/130b, the units after the ``link_last`` word of the block. ``hold`` leaves out the hold cycles, and training and electrical idle are no run slots. The flag is read on the ungated ``core_clk`` through a two-flop synchronizer of the ``sync_bit`` kind, ``u_cfg.u_underrun_sync``, reset by the reset of the ungated ``core_clk``, whose output is bit 3 of the status word in the existing ``PORT_STATUS`` read path. The flag is a level that changes at most twice in a run, so the synchronizer needs no handshake, and a read sees it at most three ``core_clk`` cycles late.
+
+The RTL, model and bench changes are patches in ``eco/`` against release 1.1. The build applies them to a copy, and ``rtl/``, ``model/`` and ``tb/`` stay those of release 1.1, so that the 1.1 layouts are rebuilt as they were.
+
+Final value after DONE
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a context sets ``DONE`` it has sent its last word, and at most 16 words, one for each credit, are still in the link or the FIFO. The last of them leaves the FIFO latest with ``SKIP_INTERVAL`` at 2, where every second unit is a skip ordered set, and with the port clock at its lowest rate, 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Port-clock cycles
+     - ``core_clk`` cycles
+   * - link registers and FIFO write of the last word
+     -
+     - 3
+   * - write pointer into the port clock, with a late capture
+     - 3
+     -
+   * - 16 words and 16 skip units, 8b/10b; 4 data and 4 skip blocks and one hold cycle, 128b/130b
+     - 33
+     -
+   * - flag register
+     - 1
+     -
+   * - synchronizer and status read register
+     -
+     - 3
+   * - total, at 10 ns a port-clock cycle and 8.695 ns a ``core_clk`` cycle
+     - 37, 370 ns
+     - 43 + 6 = 49
+
+The value is therefore stated as final 64 ``core_clk`` cycles after ``DONE``, which leaves 15 cycles for the FIFO's own pipeline and for reads that meet the request path. A clock stop of up to 12 cycles, a pause, is outside this bound.
+
 Targets and where they are measured
 -----------------------------------
 

@@ -121,24 +121,6 @@ $(call pnr-stage,$1,cts,$(BUILD)/$1/3_place.odb,$(BUILD)/$1/4_cts.odb,do-cts)
 $(call pnr-stage,$1,route,$(BUILD)/$1/4_cts.odb,$(BUILD)/$1/5_route.odb,do-route)
 $(call pnr-stage,$1,final,$(BUILD)/$1/5_route.odb,$(BUILD)/$1/6_final.gds,do-finish do-gds,$(layouts_needed_$1))
 
-# Timing views come from the final layout, one corner a session with that
-# corner's parasitics, and from the functional constraints without drivers
-# and case analysis: the driving cell would count into every arc, and the top
-# times both modes on these views.
-$(BUILD)/$1/abstract.stamp: FORCE $(BUILD)/$1/6_final.gds
-	$$(call stamp,$(BUILD)/$1/6_final.gds constraints/$1.sdc)
-$(views_$1) &: $(BUILD)/$1/abstract.stamp
-	rm -rf $(BUILD)/$1/views
-	mkdir -p $(BUILD)/$1/views
-	ln -s ../6_final.odb $(BUILD)/$1/views/
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc > $(BUILD)/$1/views/6_final.sdc
-	$$(foreach corner,slow typ fast,test -s $(BUILD)/$1/6_final_$$(corner).spef && \
-	  ln -sf ../6_final_$$(corner).spef $(BUILD)/$1/views/6_final.spef && \
-	  $$(call orfs,$1,RESULTS_DIR=$(abspath $(BUILD)/$1/views) CORNERS=$$(corner) do-generate_abstract) &&) true
-	cp $(BUILD)/$1/views/$(top_$1)_*.lib $(BUILD)/$1/views/$(top_$1).lef $(BUILD)/$1/
-.PHONY: abstract-$1
-abstract-$1: $(views_$1)
-
 $(BUILD)/$1/%.def: $(BUILD)/$1/%.odb
 	$$(call write-def,$$<,$$@)
 
@@ -146,11 +128,33 @@ $(BUILD)/$1/%.def: $(BUILD)/$1/%.odb
 $(BUILD)/$1/6_final.odb: $(BUILD)/$1/6_final.gds ;
 endef
 
+# Timing views come from the final layout, one corner a session with that
+# corner's parasitics, and from the functional constraints without drivers
+# and case analysis: the driving cell would count into every arc, and the top
+# times both modes on these views.
+# $(call abstract-rules,level,constraints)
+define abstract-rules
+$(BUILD)/$1/abstract.stamp: FORCE $(BUILD)/$1/6_final.gds
+	$$(call stamp,$(BUILD)/$1/6_final.gds $2)
+$(views_$1) &: $(BUILD)/$1/abstract.stamp
+	rm -rf $(BUILD)/$1/views
+	mkdir -p $(BUILD)/$1/views
+	ln -s ../6_final.odb $(BUILD)/$1/views/
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $2 > $(BUILD)/$1/views/6_final.sdc
+	$$(foreach corner,slow typ fast,test -s $(BUILD)/$1/6_final_$$(corner).spef && \
+	  ln -sf ../6_final_$$(corner).spef $(BUILD)/$1/views/6_final.spef && \
+	  $$(call orfs,$1,RESULTS_DIR=$(abspath $(BUILD)/$1/views) CORNERS=$$(corner) do-generate_abstract) &&) true
+	cp $(BUILD)/$1/views/$(top_$1)_*.lib $(BUILD)/$1/views/$(top_$1).lef $(BUILD)/$1/
+.PHONY: abstract-$1
+abstract-$1: $(views_$1)
+endef
+
 views = $(addprefix $(BUILD)/$1/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)
 $(foreach level,$(LEVELS),$(eval views_$(level) := $(call views,$(level))))
 views_needed_squilla_fmt := $(views_fmt_port)
 layouts_needed_squilla_fmt := $(BUILD)/fmt_port/6_final.gds
 $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(level).sdc)))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
@@ -188,6 +192,55 @@ $(BUILD)/fmt_port-1.2/synth.v: $(BUILD)/fmt_port-1.2/synth.stamp
 	$(call synthesize,fmt_port-1.2)
 .PHONY: synth-fmt_port-1.2
 synth-fmt_port-1.2: $(BUILD)/fmt_port-1.2/synth.v
+
+# metal-only change on P5
+# Four sessions make the changed layout from the final database of 1.1: the
+# spare map's connections, a route of the changed nets alone in a scratch
+# session, the splice of that wiring into the edited DEF, and the checks of
+# the spliced layout, which is saved as the variant's 6_1_fill.odb. The stock
+# flow's final report and GDS merge then run on it as on 1.1.
+ECO := $(BUILD)/fmt_port-1.2
+ECO_WORK := $(ECO)/eco
+ECO_FILES := $(sort $(wildcard flow/fmt_port-1.2/*)) flow/fmt_port/config.mk tools/flow.mk
+ECO_THREADS := 4
+
+# $(call eco-session,script,log name,settings)
+eco-session = $(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/$1) RUN_LOG_NAME_STEM=$2 \
+  ECO_OUT=$(abspath $(ECO_WORK)) ECO_CHANGED=$(abspath $(ECO_WORK)/changed_nets.txt) $3 run) > /dev/null
+
+$(ECO)/eco.stamp: FORCE $(BUILD)/fmt_port/6_final.odb
+	$(call stamp,$(BUILD)/fmt_port/6_final.odb $(BUILD)/fmt_port/6_final.sdc $(ECO_FILES))
+$(ECO)/6_1_fill.odb: $(ECO)/eco.stamp
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	$(call eco-session,eco.tcl,eco_edit,NUM_CORES=$(ECO_THREADS) ECO_DATABASE=$(abspath $(BUILD)/fmt_port/6_final.odb))
+	$(call eco-session,route.tcl,eco_route,ECO_EDIT_DEF=$(abspath $(ECO_WORK)/edit.def) \
+	  ECO_ROUTED_DEF=$(abspath $(ECO_WORK)/routed.def))
+	tclsh flow/fmt_port-1.2/splice.tcl $(ECO_WORK)/edit.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt \
+	  $(ECO_WORK)/spliced.def
+	$(call eco-session,finish.tcl,eco_finish,NUM_CORES=$(ECO_THREADS) ECO_SPLICED_DEF=$(abspath $(ECO_WORK)/spliced.def) \
+	  ECO_DATABASE_OUT=$(abspath $@))
+	cp $(BUILD)/fmt_port/6_1_fill.sdc $(ECO)/6_1_fill.sdc
+	cp $(BUILD)/fmt_port/6_final.sdc $(ECO)/6_final.sdc
+$(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
+	$(call orfs,fmt_port-1.2,NUM_CORES=$(ECO_THREADS) do-6_report do-gds)
+$(addprefix $(ECO)/6_final,.odb .def .v .spef _slow.spef _typ.spef _fast.spef): $(ECO)/6_final.gds ;
+
+views_fmt_port-1.2 := $(call views,fmt_port-1.2)
+$(eval $(call abstract-rules,fmt_port-1.2,$(sdc_fmt_port-1.2)))
+
+# The top keeps T8 and takes the changed partition's GDS into its merge.
+TOP_ECO := $(BUILD)/squilla_fmt-1.2
+$(TOP_ECO)/6_final.gds: $(BUILD)/squilla_fmt/6_final.gds $(ECO)/6_final.gds $(views_fmt_port-1.2)
+	mkdir -p $(TOP_ECO)/logs
+	$(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc,ln -sf ../squilla_fmt/$(file) $(TOP_ECO)/$(file);)
+	$(call orfs,squilla_fmt-1.2,NUM_CORES=$(ECO_THREADS) PORT_RESULTS=$(abspath $(ECO)) do-gds)
+
+# the equivalence check of the release proves the changed layout
+ci_database_fmt_port-1.2 := $(ECO)/6_final.odb
+
+.PHONY: eco
+eco: $(ECO)/synth.v $(ECO)/6_final.gds $(views_fmt_port-1.2) $(TOP_ECO)/6_final.gds
 
 # parasitics as sign-off extracts them
 # Flat timing, the clock reports and idle power read each final layout

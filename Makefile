@@ -201,7 +201,8 @@ synth-fmt_port-1.2: $(BUILD)/fmt_port-1.2/synth.v
 # flow's final report and GDS merge then run on it as on 1.1.
 ECO := $(BUILD)/fmt_port-1.2
 ECO_WORK := $(ECO)/eco
-ECO_FILES := $(sort $(wildcard flow/fmt_port-1.2/*)) flow/fmt_port/config.mk tools/flow.mk
+ECO_FILES := $(addprefix flow/fmt_port-1.2/,config.mk spare_map.tsv eco.tcl route.tcl splice.tcl finish.tcl) \
+  flow/fmt_port/config.mk tools/flow.mk
 ECO_THREADS := 4
 
 # $(call eco-session,script,log name,settings)
@@ -235,6 +236,66 @@ $(TOP_ECO)/6_final.gds: $(BUILD)/squilla_fmt/6_final.gds $(ECO)/6_final.gds $(vi
 	mkdir -p $(TOP_ECO)/logs
 	$(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc,ln -sf ../squilla_fmt/$(file) $(TOP_ECO)/$(file);)
 	$(call orfs,squilla_fmt-1.2,NUM_CORES=$(ECO_THREADS) PORT_RESULTS=$(abspath $(ECO)) do-gds)
+
+# Load, slew and fanout of each changed net, and the paths through them, at
+# the slow and fast corners on sign-off's extraction, in both modes. The
+# figures are for the run record. Sign-off's own checks judge them.
+ECO_PATHS_SDC_func := $(ECO)/6_final.sdc
+ECO_PATHS_SDC_shift := constraints/fmt_port_shift.sdc
+
+.PHONY: eco-paths
+eco-paths: $(foreach corner,slow fast,$(call extracted_spef,fmt_port-1.2,$(corner)))
+	$(foreach mode,func shift,$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/paths.tcl) \
+	  RUN_LOG_NAME_STEM=eco_paths_$(mode) NUM_CORES=$(ECO_THREADS) PATHS_DB=$(abspath $(ECO)/6_final.odb) \
+	  PATHS_SDC=$(abspath $(ECO_PATHS_SDC_$(mode))) PATHS_NETS=$(abspath $(ECO_WORK)/changed_nets.txt) \
+	  PATHS_SLOW_LIBS="$(call measure_slow_libs,fmt_port-1.2)" PATHS_FAST_LIBS="$(call measure_fast_libs,fmt_port-1.2)" \
+	  PATHS_SLOW_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,slow)) \
+	  PATHS_FAST_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,fast)) run) > $(ECO)/paths_$(mode).txt &&) true
+
+# failing cases of the change's own checks
+# Three spare maps with an extra gate fail the edit: one loads a net that
+# has eight loads already, one takes a net with wire on Metal5, and one
+# leaves an input of the gate on its tie unnamed. The splice fails on a
+# scratch DEF without a changed net, and the checks of the spliced layout on
+# a changed net with a segment cut out.
+eco_case_dir := $(ECO)/eco-cases
+ECO_CASES := eco-case-full-net eco-case-upper-wire eco-case-open-input eco-case-splice eco-case-open-wire
+
+# $(call eco-map-case,case,map rows,expected line)
+define eco-map-case
+.PHONY: $1
+$1: $(ECO)/6_1_fill.odb
+	@mkdir -p $(eco_case_dir)/$1
+	@cat flow/fmt_port-1.2/spare_map.tsv $2 > $(eco_case_dir)/$1/spare_map.tsv
+	@$$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/eco.tcl) RUN_LOG_NAME_STEM=$1 NUM_CORES=$(ECO_THREADS) \
+	  ECO_MAP=$(abspath $(eco_case_dir)/$1/spare_map.tsv) ECO_OUT=$(abspath $(eco_case_dir)/$1) \
+	  ECO_DATABASE=$(abspath $(BUILD)/fmt_port/6_final.odb) run) > $(eco_case_dir)/$1.log 2>&1; \
+	  status=$$$$?; $$(call expect-miss,2,$(eco_case_dir)/$1.log,$3,the spare map of $1)
+endef
+$(eval $(call eco-map-case,eco-case-full-net,tests/cases/eco_map_full_net.tsv,'net2200 has 9 loads'))
+$(eval $(call eco-map-case,eco-case-upper-wire,tests/cases/eco_map_upper_wire.tsv,'_00159_ has wire above Metal4'))
+$(eval $(call eco-map-case,eco-case-open-input,tests/cases/eco_map_open_input.tsv,'spare_26_nor2_1_1/B is not in the spare map'))
+
+eco-case-splice: $(ECO)/6_1_fill.odb
+	@mkdir -p $(eco_case_dir)
+	@awk -v net=u_ctrl.underrun -f tests/cases/eco_drop_net.awk $(ECO_WORK)/routed.def > $(eco_case_dir)/routed.def
+	@tclsh flow/fmt_port-1.2/splice.tcl $(ECO_WORK)/edit.def $(eco_case_dir)/routed.def $(ECO_WORK)/changed_nets.txt \
+	  $(eco_case_dir)/spliced.def > $(eco_case_dir)/splice.log 2>&1; \
+	  status=$$?; $(call expect-miss,1,$(eco_case_dir)/splice.log,'changed net u_ctrl.underrun is missing',a scratch DEF without a changed net)
+
+eco-case-open-wire: $(ECO)/6_1_fill.odb
+	@mkdir -p $(eco_case_dir)/open-wire
+	@cp $(ECO_WORK)/dont_touch.txt $(eco_case_dir)/open-wire/
+	@awk -v net=u_ctrl.underrun -f tests/cases/eco_cut_wire.awk $(ECO_WORK)/spliced.def > $(eco_case_dir)/open-wire/spliced.def
+	@! cmp -s $(ECO_WORK)/spliced.def $(eco_case_dir)/open-wire/spliced.def || { echo "FAIL  the case cut no wire"; exit 1; }
+	@$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/finish.tcl) RUN_LOG_NAME_STEM=eco-case-open-wire \
+	  NUM_CORES=$(ECO_THREADS) ECO_OUT=$(abspath $(eco_case_dir)/open-wire) ECO_CHANGED=$(abspath $(ECO_WORK)/changed_nets.txt) \
+	  ECO_SPLICED_DEF=$(abspath $(eco_case_dir)/open-wire/spliced.def) \
+	  ECO_DATABASE_OUT=$(abspath $(eco_case_dir)/open-wire/6_1_fill.odb) run) > $(eco_case_dir)/open-wire.log 2>&1; \
+	  status=$$?; $(call expect-miss,2,$(eco_case_dir)/open-wire.log,'the spliced layout has [1-9][0-9]* faults',a changed net cut open)
+
+.PHONY: eco-cases $(ECO_CASES)
+eco-cases: $(ECO_CASES)
 
 # the equivalence check of the release proves the changed layout
 ci_database_fmt_port-1.2 := $(ECO)/6_final.odb
@@ -274,7 +335,7 @@ $(call extracted,$1)/netlist.v $(foreach corner,$(extract_corners),$(call extrac
 .PHONY: extract-$1
 extract-$1: $(call extracted,$1)/netlist.v
 endef
-$(foreach level,$(LEVELS),$(eval $(call extract-rules,$(level))))
+$(foreach level,$(LEVELS) fmt_port-1.2,$(eval $(call extract-rules,$(level))))
 
 # layout pictures of the final layouts, for runs/ and the README, with each
 # spare group outlined

@@ -220,6 +220,15 @@ dict for {net_name net} $changed {
 }
 close $table
 
+# wire of the changed nets in 1.1, for the run record
+set routed {}
+dict for {net_name net} $changed {
+  if { [$net getWire] != "NULL" } {
+    lappend routed $net_name
+  }
+}
+report_wire_length -net $routed -detailed_route -verbose -file $out/wire_length_before.txt
+
 # The changed nets lose their wires and are routed again as a whole.
 set names [open $out/changed_nets.txt w]
 dict for {net_name net} $changed {

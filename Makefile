@@ -252,6 +252,15 @@ eco-paths: $(foreach corner,slow fast,$(call extracted_spef,fmt_port-1.2,$(corne
 	  PATHS_SLOW_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,slow)) \
 	  PATHS_FAST_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,fast)) run) > $(ECO)/paths_$(mode).txt &&) true
 
+# The masks that differ from 1.1: the area of the XOR of every layer of the
+# partition between P5's GDS and the changed one, and between the changed
+# one and the partition as merged into the top's GDS of 1.2.
+$(ECO)/masks.tsv: $(BUILD)/fmt_port/6_final.gds $(ECO)/6_final.gds $(TOP_ECO)/6_final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py fmt_port $(BUILD)/fmt_port/6_final.gds $(ECO)/6_final.gds $(TOP_ECO)/6_final.gds > $@.new
+	mv $@.new $@
+.PHONY: eco-masks
+eco-masks: $(ECO)/masks.tsv
+
 # failing cases of the change's own checks
 # Three spare maps with an extra gate fail the edit: one loads a net that
 # has eight loads already, one takes a net with wire on Metal5, and one

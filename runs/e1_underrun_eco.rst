@@ -113,6 +113,22 @@ Wire of the changed nets in micrometres by layer, from the router's report befor
 
 ``u_ctrl.underrun`` is the crossing from the flag to ``stage1``, about 190 um north on Metal4, and is bounded by the constraints' one period between the clocks.
 
+Masks
+-----
+
+``make eco-masks`` compares the partition's GDS of E1 with P5's, layer by layer (``scripts/gds_layers.py``). Seven masks differ, and every other layer of the partition, Via4, Metal5, TopVia1 and TopMetal1 among them, is equal. The partition as merged into the top's GDS of 1.2 equals E1 on every layer.
+
+.. csv-table::
+   :header: Mask, GDS layer, Area of the XOR with P5 (um2)
+
+   Metal1, 8/0, 1.26
+   Via1, 19/0, 1.87
+   Metal2, 10/0, 182.78
+   Via2, 29/0, 6.09
+   Metal3, 30/0, 190.16
+   Via3, 49/0, 0.25
+   Metal4, 50/0, 48.64
+
 Fanout
 ------
 
@@ -202,13 +218,15 @@ The digests of the rebuilt layouts did not match. ``make layout-digests`` rebuil
 
 The first spare plan took ``fifo_empty`` from its register and clocked both stages from ``clknet_leaf_0_core_clk``. Both nets have wire on Metal5, which the route on Metal1 to Metal4 would have removed, so the change's first session now refuses a changed net with wire above Metal4, and the plan was changed to ``pop`` and to a buffer on ``clknet_leaf_3_core_clk``. The router refused to connect the spare gates, which are dont_touch, so their marks are taken off while the pins move and put back after. The first scratch session routed the 36 nets with 7 violations in its first pass and none after the second, but could not write its DEF, because some held wires, as special wires, are patches of an odd size in both directions, which DEF cannot write. The held nets now lose those copies before the DEF is written, since only the changed nets are taken from it. The first GDS merge of the top stopped for want of its log folder.
 
+The project's scan shift and four-state reset simulations pass on E1's netlist (``make scan-shift-fmt_port reset-x-fmt_port FINAL_fmt_port=build/fmt_port-1.2``). The chain trace finds the three used spare flops on chains, chain 7 now 212 flops long (211 on P5) and chain 15 193 (191), and every chain shifts its pattern through.
+
 ``make eco-cases`` sees each check of the change fail once: a spare map that gives ``net2200`` a ninth load, one that takes ``_00159_`` with its Metal5 wire, one that leaves an input of a used gate unnamed, a scratch DEF without ``u_ctrl.underrun``, which the splice refuses, and a spliced DEF with a Metal4 segment of ``u_ctrl.underrun`` cut out, which reads 11 wiring faults and 2 routing rule violations.
 
 Not run
 -------
 
 - Sign-off's bench, gate-level simulation, coverage, mutants, power, IR drop, grid, macros, corners, parasitics and the SDC checks on E1, and every check on the top of 1.2 (``build/squilla_fmt-1.2``) with the changed partition's views. The top's ``core_clk`` skew across levels was not measured again with the later synchronizer sinks (0.14 ns later than any ``core_clk`` sink of P5).
-- The project's scan shift simulation, which must now pass one more flop in a ``port_clk`` chain and two more in a ``core_clk`` chain, the four-state reset, flat timing, idle power and the spare measure, which still holds every spare to the 1.1 rules (review finding DR-35).
+- Flat timing, idle power, the outline check and the spare measure on E1. The spare measure still holds every spare to the 1.1 rules (review finding DR-35), so it would fail on the eleven used spares.
 - The stricter antenna deck on E1's GDS. The router's antenna check and sign-off's passed.
 
 Notes

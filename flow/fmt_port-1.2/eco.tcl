@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set out $::env(ECO_OUT)
 file mkdir $out
 
-# The kit's fanout limit, which every net that gains a load must keep.
+# the kit's fanout limit
 set fanout_max 8
 
 # Wires above this routing level would be routed anew on Metal1 to Metal4
@@ -15,7 +15,12 @@ proc fail { message } {
 }
 
 proc driver_count { net } {
-  set count [llength [$net getBTerms]]
+  set count 0
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      incr count
+    }
+  }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       incr count
@@ -118,7 +123,7 @@ dict for {name inst} $spares {
   }
 }
 
-# new nets need exactly one driver in the map
+# every new net needs a driver in the map
 foreach row $rows {
   lassign $row name master_name pin net_name
   if { [$block findNet $net_name] != "NULL" } {

@@ -195,7 +195,7 @@ The 13 checks on E1, in one run:
    PASS  drc          3 of 3 items passed, 748 s
    figures: ... setup_slack_ns=2.0922 hold_slack_ns=0.083447
 
-The worst setup, hold, recovery and removal are those of P5 (setup +2.140 ns, hold +0.083 ns, recovery +2.092 ns), and the worst fanout is 8, at ``_17091_``, a net that the change does not touch. ``frozen`` held ports, pins, pin order, outline, placement and base layers with no change, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 with no change, and the clock tree but for the three new sinks and the buffer. When this run was made the sign-off configuration of 1.2 had no ``[frozen]`` table and no crossing entry of the new synchronizer, so the run used these, added for it:
+The same 13 checks, run again on E1 as rebuilt at commit 3fe927e with the same DEF, passed with the same figures. The worst setup, hold, recovery and removal are those of P5 (setup +2.140 ns, hold +0.083 ns, recovery +2.092 ns), and the worst fanout is 8, at ``_17091_``, a net that the change does not touch. ``frozen`` held ports, pins, pin order, outline, placement and base layers with no change, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 with no change, and the clock tree but for the three new sinks and the buffer. When this run was made the sign-off configuration of 1.2 had no ``[frozen]`` table and no crossing entry of the new synchronizer, so the run used these, added for it:
 
 ::
 

@@ -678,6 +678,38 @@ The flag is one register in ``port_ctrl``, ``u_ctrl.underrun``, on the port's ga
 
 The RTL, model and bench changes are patches in ``eco/`` against release 1.1. The build applies them to a copy, and ``rtl/``, ``model/`` and ``tb/`` stay those of release 1.1, so that the 1.1 layouts are rebuilt as they were.
 
+Spare cells of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 11 spare cells of two groups of the 1.1 partition, and its map, ``flow/fmt_port-1.2/spare_map.tsv``, gives each pin of a used spare and the net that it takes. The flag's terms come from group 26, about 60 um from the port control's decode, and the synchronizer and the read term from group 32, beside the read path of ``cfg_rdata[3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Spare cells
+     - Function
+   * - set
+     - two ``nand2_1``, a ``nor2_1`` and an ``inv_1`` of group 26
+     - ``starved``, built as (``want_word`` & ~``hold``) & ~``pop`` & ``run_slot``, since ``pop`` is ``want_word`` & ~``hold`` & ~``fifo_empty``
+   * - clear
+     - ``a21oi_1`` of group 26, its ``B1`` left on its tie
+     - ~``start_run`` = ~(``pop`` & ``idle_slot``)
+   * - hold
+     - ``mux2_1`` of group 26
+     - next state = ``underrun`` ? ~``start_run`` : ``starved``
+   * - flag
+     - ``sdfrbpq_1`` of group 26
+     - ``u_ctrl.underrun`` on a ``port_gated_clk`` leaf, in a port-domain chain
+   * - synchronizer
+     - both ``sdfrbpq_1`` of group 32, and its ``buf_2`` as their clock buffer
+     - ``u_cfg.u_underrun_sync``, on one net behind the buffer on an ungated ``core_clk`` leaf, in a ``core_clk`` chain with the first stage straight into the second
+   * - read
+     - ``mux2_1`` of group 32
+     - next state of ``cfg_rdata[3]`` = status word selected ? ``stage2`` : the 1.1 next state, which is 0 whenever the status word is selected
+
+The set and clear terms never meet, because ``start_run`` needs an idle slot and ``starved`` a run slot. The only ungated ``core_clk`` leaf with two free loads has wire on Metal5, which a route on Metal1 to Metal4 would have moved, so the stages take the group's buffer on a leaf with one free load. Every net that gains a load keeps within the fanout limit of 8. The changed nets are routed on Metal1 to Metal4 alone, and Metal5, the top metals and their vias stay those of release 1.1.
+
 Final value after DONE
 ~~~~~~~~~~~~~~~~~~~~~~
 

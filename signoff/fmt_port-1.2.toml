@@ -181,6 +181,12 @@ from = ["u_cfg.port_alive"]
 reason = "release of the port domain's reset, synchronized back into the core band before link_up rises"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.underrun"]
+to = ["u_cfg.u_underrun_sync.stage1"]
+reason = "underrun flag of the last run, a level on the port clock that changes at most once a run, read on the ungated core clock through a two-flop sync_bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 reason = "FIFO entries, written before the write pointer moves and read only once the synchronized pointer shows them"
@@ -194,3 +200,14 @@ reason = "configuration request fields, held from before the request rises until
 scheme = "qualified"
 from = ["u_cfg.cross_rdata"]
 reason = "read data, held from before the acknowledge rises until the request falls and taken on the synchronized acknowledge"
+
+# Release 1.2 is a metal-only change of release 1.1's partition layout P5.
+# The flag and both synchronizer stages are spare flops that the change puts
+# on clock leaves, and the stages take their clock through a spare buf_2,
+# because the ungated core_clk leaf has no room for two more loads.
+[frozen]
+start = "build/fmt_port/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_26_sdfrbpq_1_0", "spare_32_buf_2_0", "spare_32_sdfrbpq_1_0", "spare_32_sdfrbpq_1_1"]
+reason = "the clock tree gains the spare flop of u_ctrl.underrun on a port_clk leaf, and the spare flops of u_cfg.u_underrun_sync.stage1 and stage2 behind a spare buf_2 on one leaf of the ungated core_clk band tree, as the change's spare map gives them"

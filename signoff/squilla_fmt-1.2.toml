@@ -7,7 +7,7 @@ layout = "6_final"
 
 [files]
 synth = "build/squilla_fmt/synth.v"
-def = "build/squilla_fmt/$layout.def"
+def = "build/squilla_fmt-1.2/$layout.def"
 gds = "build/squilla_fmt-1.2/6_final.gds"
 
 [[macro]]
@@ -122,3 +122,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 reason = "rst_n clears every top domain at once and is released through a two-stage reset_sync in each domain"
+
+# The top of release 1.2 is release 1.1's layout T8 with the changed
+# partition placed in it, so everything of its own is held.
+[frozen]
+start = "build/squilla_fmt/6_final.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]

@@ -124,8 +124,11 @@ from = ["rst_n"]
 reason = "rst_n clears every top domain at once and is released through a two-stage reset_sync in each domain"
 
 # The top of release 1.2 is release 1.1's layout T8 with the changed
-# partition placed in it, so everything of its own is held.
+# partition placed in it, so everything of its own is held. Its final DEF is
+# T8's own, and the sign-off command refuses a start equal to the final
+# layout, so the start is T8's netlist and the kinds that need a layout
+# (placement, base layers, pins, pin order, outline, layers) are not judged
+# here. The layout digests hold this DEF to T8's instead.
 [frozen]
-start = "build/squilla_fmt/6_final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+start = "build/squilla_fmt/6_final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]

@@ -41,6 +41,28 @@ SPARE_GROUPS_squilla_fmt := 47
 ci_database_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.odb
 ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 
+# layouts that the checks read
+# The project's checks read the final layouts of one release, build/LEVEL for
+# release 1.1 and build/LEVEL-1.2 for release 1.2, the default. Each release
+# has its own sources, benches and output folders, so that the results of one
+# never stand in for the other. FINAL_LEVEL moves a single level.
+CHECK_RELEASE ?= 1.2
+check_suffix := $(if $(filter 1.1,$(CHECK_RELEASE)),,-$(CHECK_RELEASE))
+$(foreach level,$(LEVELS),$(eval FINAL_$(level) ?= $(BUILD)/$(level)$(check_suffix)))
+CHECK_SOURCES := $(if $(check_suffix),$(BUILD)/$(CHECK_RELEASE)/)
+CHECK_DESIGN_fmt_port := designs/fmt_port$(check_suffix).json
+CHECK_DESIGN_squilla_fmt := $(if $(check_suffix),designs/squilla_fmt$(check_suffix).json,design.json)
+CHECK_CONFIG_fmt_port := signoff/fmt_port$(check_suffix).toml
+check_views = $(addprefix $(FINAL_$1)/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)
+SIM_OUT ?= $(BUILD)/sim$(check_suffix)
+MEASURE_OUT ?= $(BUILD)/measure$(check_suffix)
+ANALYSIS_OUT ?= $(BUILD)/analysis$(check_suffix)
+
+# Release 1.2's change lists the spares that it connects in its spare map.
+# The spare measure and the hand-off's spare list read those spares from it.
+SPARE_MAP_fmt_port ?= $(if $(check_suffix),flow/fmt_port$(check_suffix)/spare_map.tsv)
+spares_used = $(if $(SPARE_MAP_$1),$(MEASURE_OUT)/$1/spares_used.tsv)
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/measure.mk
@@ -312,6 +334,13 @@ ci_database_fmt_port-1.2 := $(ECO)/6_final.odb
 .PHONY: eco
 eco: $(ECO)/synth.v $(ECO)/6_final.gds $(views_fmt_port-1.2) $(TOP_ECO)/6_final.gds
 
+# spares that the change uses, one pin a line, for the spare measure and the
+# hand-off's spare list
+$(MEASURE_OUT)/%/spares_used.tsv: $$(SPARE_MAP_$$*) scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< > $@.new
+	mv $@.new $@
+
 # parasitics as sign-off extracts them
 # Flat timing, the clock reports and idle power read each final layout
 # extracted with the kit's rules and cut resistances. Each corner's file has
@@ -326,18 +355,19 @@ extract_scale_fast := 0.88
 extract_scales := $(foreach corner,$(extract_corners),$(corner) $(extract_scale_$(corner)))
 extract_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(filter-out $(LEVELS),$(call json,$1,macros)),$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(foreach partition,$(blackboxes_$1),$(BUILD)/$(partition)/$(partition).lef)
-extracted = $(BUILD)/$1/extracted
+  $(foreach partition,$(blackboxes_$1),$(FINAL_$(partition))/$(partition).lef)
+final_folder = $(or $(FINAL_$1),$(BUILD)/$1)
+extracted = $(call final_folder,$1)/extracted
 extracted_spef = $(call extracted,$1)/$2.spef
 
 define extract-rules
-$(call extracted,$1)/stamp: FORCE $(BUILD)/$1/6_final.def
+$(call extracted,$1)/stamp: FORCE $(call final_folder,$1)/6_final.def
 	@mkdir -p $$(@D)
-	@{ sha256sum $(BUILD)/$1/6_final.def $(call extract_lefs,$1) $(EXTRACT_RULES) $(EXTRACT_CUT_LEF) \
+	@{ sha256sum $(call final_folder,$1)/6_final.def $(call extract_lefs,$1) $(EXTRACT_RULES) $(EXTRACT_CUT_LEF) \
 	  scripts/extract_parasitics.tcl && echo "$(extract_scales)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(call extracted,$1)/netlist.v $(foreach corner,$(extract_corners),$(call extracted_spef,$1,$(corner))) &: $(call extracted,$1)/stamp
-	EXTRACT_DEF=$(BUILD)/$1/6_final.def EXTRACT_LEFS="$(call extract_lefs,$1)" EXTRACT_TOP=$(top_$1) \
+	EXTRACT_DEF=$(call final_folder,$1)/6_final.def EXTRACT_LEFS="$(call extract_lefs,$1)" EXTRACT_TOP=$(top_$1) \
 	  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CUT_LEF=$(EXTRACT_CUT_LEF) EXTRACT_SCALES="$(extract_scales)" \
 	  EXTRACT_OUT=$(call extracted,$1) timeout 30m openroad -no_init -no_splash -exit -threads $(ANALYSIS_THREADS) \
 	  scripts/extract_parasitics.tcl > $(call extracted,$1)/extract.log 2>&1 || { tail -20 $(call extracted,$1)/extract.log; exit 1; }
@@ -367,8 +397,8 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
 # handoff-check reads each one back with the tools that chip integration
 # uses. The partition's LEF and Liberty are those that the top was built
 # and signed off with, so they are copied and not written again.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF := $(BUILD)/handoff$(check_suffix)
+HANDOFF_WORK := $(BUILD)/handoff-work$(check_suffix)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -401,7 +431,7 @@ handoff_pin_groups_squilla_fmt := core_clk 'port_clk*' rst_n test_mode scan_en '
   'scan_in*' 'scan_out*' 'ser0_*' 'ser1_*' 'ser2_*' 'ser3_*'
 
 define handoff-level
-$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/6_final.gds
+$(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -426,7 +456,7 @@ handoff-$1: $(call handoff_files,$1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff-level,$(level))))
 
-$(addprefix $(HANDOFF)/fmt_port/,$(notdir $(views_fmt_port))): $(HANDOFF)/fmt_port/%: $(BUILD)/fmt_port/%
+$(addprefix $(HANDOFF)/fmt_port/,$(notdir $(views_fmt_port))): $(HANDOFF)/fmt_port/%: $(FINAL_fmt_port)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -446,7 +476,7 @@ handoff: $(HANDOFF)/manifest.csv
 # the partition, two copies on a chip netlist for the top), each SDC against
 # the level's netlist, each SPEF by the timer with the netlist that holds the
 # physical cells, whose antenna diodes it names, and the GDS by KLayout.
-HANDOFF_CHECK_OUT := $(BUILD)/handoff-check
+HANDOFF_CHECK_OUT := $(BUILD)/handoff-check$(check_suffix)
 handoff_timer = timeout 20m openroad -exit -no_init scripts/handoff_check.tcl
 PLATFORM_GDS_ALLOW_EMPTY = $(shell printf 'include $(PLATFORM_DIR)/config.mk\n$$(info $$(GDS_ALLOW_EMPTY))\nprint:;@:\n' | \
   MAKEFLAGS= $(MAKE) -s --no-print-directory -f - PLATFORM_DIR=$(PLATFORM_DIR) print)
@@ -485,7 +515,7 @@ handoff-gds = $(PYTHON_EXE) scripts/handoff_gds.py $2 $3 '$(PLATFORM_GDS_ALLOW_E
   $(call handoff_macros,$1) $(call handoff_partitions,$1) > $4 2>&1
 
 # $(call handoff-spares,level,list,log)
-handoff-spares = python3 scripts/handoff_spares.py $2 $(HANDOFF)/$1/$1.v $(BUILD)/$1/6_final.def > $3 2>&1
+handoff-spares = python3 scripts/handoff_spares.py $2 $(HANDOFF)/$1/$1.v $(FINAL_$1)/6_final.def $(call spares_used,$1) > $3 2>&1
 
 # $(call handoff-ports,level) lists the netlist's ports, and writes the chip netlist of the
 # level that holds the partitions
@@ -499,7 +529,7 @@ handoff-show = status=$$?; grep -E '^(PASS|FAIL)' $1; \
 
 define handoff-check-level
 .PHONY: handoff-check-$1
-handoff-check-$1: handoff $(BUILD)/$1/6_final.def
+handoff-check-$1: handoff $(FINAL_$1)/6_final.def
 	@$$(call handoff-ports,$1)
 	@failed=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),echo "views $1 $(corner)"; \
@@ -529,7 +559,8 @@ handoff-check: $(addprefix handoff-check-,$(LEVELS))
 # with exit code 1 and names the fault.
 handoff_case_dir = $(HANDOFF_CHECK_OUT)/cases
 HANDOFF_CASES := handoff-case-liberty-pin handoff-case-sdc-port handoff-case-spef-nets handoff-case-spef-corner \
-  handoff-case-lef-size handoff-case-spares-retyped handoff-case-spares-missing
+  handoff-case-lef-size handoff-case-spares-retyped handoff-case-spares-missing \
+  $(if $(SPARE_MAP_fmt_port),handoff-case-spares-unmarked)
 
 # $(call handoff-expect,log,pattern,case)
 handoff-expect = status=$$?; if [ $$status -eq 1 ] && grep -q -e $2 $1; then \
@@ -573,19 +604,26 @@ handoff-case-lef-size: handoff
 	@$(call handoff-gds,fmt_port,$(HANDOFF)/fmt_port/fmt_port.gds,$(handoff_case_dir)/fmt_port.lef,$(handoff_case_dir)/lef_size.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/lef_size.log,'^FAIL  extent',LEF wider than the GDS)
 
-handoff-case-spares-retyped: handoff $(BUILD)/fmt_port/6_final.def
+handoff-case-spares-retyped: handoff $(FINAL_fmt_port)/6_final.def
 	@mkdir -p $(handoff_case_dir)
 	@awk -f tests/cases/spare_list_retype.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/retyped_spares.csv
 	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/retyped_spares.csv,$(handoff_case_dir)/spares_retyped.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/spares_retyped.log,\
 	  '^FAIL  listed spares not in the netlist with their type: 1 .spare_[0-9]*_nand2_1_[0-9]* is sg13g2_nand2_1 in the netlist',spare listed with another type)
 
-handoff-case-spares-missing: handoff $(BUILD)/fmt_port/6_final.def
+handoff-case-spares-missing: handoff $(FINAL_fmt_port)/6_final.def
 	@mkdir -p $(handoff_case_dir)
 	@awk -f tests/cases/spare_list_drop.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/missing_spares.csv
 	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/missing_spares.csv,$(handoff_case_dir)/spares_missing.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/spares_missing.log,\
 	  '^FAIL  spares of the layout not in the list: 1 (spare_[0-9]*_tiehi_[0-9]*)',spare left out of the list)
+
+handoff-case-spares-unmarked: handoff $(FINAL_fmt_port)/6_final.def
+	@mkdir -p $(handoff_case_dir)
+	@awk -f tests/cases/spare_list_unmark.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/unmarked_spares.csv
+	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/unmarked_spares.csv,$(handoff_case_dir)/spares_unmarked.log); \
+	  $(call handoff-expect,$(handoff_case_dir)/spares_unmarked.log,\
+	  '^FAIL  spares whose mark differs from the netlist: 1 .spare_[0-9]*_[a-z0-9_]* is marked unused',used spare marked unused)
 
 # antennas of the merged layouts
 # The kit's antenna deck takes a net as protected when a diffusion joins it
@@ -593,12 +631,12 @@ handoff-case-spares-missing: handoff $(BUILD)/fmt_port/6_final.def
 # with all the area below. The stricter deck is made from the kit's at run
 # time: it counts the area of each layer that the net has before a diffusion
 # joins it on that layer or below, against the limit without a diode.
-ANTENNA_OUT := $(BUILD)/antenna
+ANTENNA_OUT := $(BUILD)/antenna$(check_suffix)
 ANTENNA_DECKS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS := 4
 ANTENNA_TIMEOUT := 3h
-ANTENNA_LAYOUT_fmt_port ?= $(BUILD)/fmt_port/6_final.gds
-ANTENNA_LAYOUT_squilla_fmt ?= $(BUILD)/squilla_fmt/6_final.gds
+ANTENNA_LAYOUT_fmt_port ?= $(FINAL_fmt_port)/6_final.gds
+ANTENNA_LAYOUT_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.gds
 
 $(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -672,36 +710,32 @@ restart-record: restart-trace
 	mv $(BUILD)/restart.rst runs/restart.rst
 
 # CI
-# Each step runs on its own, so that one failure still lets the others report.
+# Each step runs on its own, so that one failure still lets the others
+# report. The configurations that ship are those of release 1.2, whose
+# design descriptions read the patched copy of the sources. The flow through
+# global placement, its floorplan check and its equivalence check run on the
+# partition of release 1.1, whose RTL and scripts rebuild P5.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := design-fmt_port design-squilla_fmt macros-fmt_port globalplace-fmt_port equivalence-fmt_port \
+CI_STEPS := design-fmt_port-1.2 design-squilla_fmt-1.2 macros-fmt_port globalplace-fmt_port equivalence-fmt_port \
   early-fmt_port early-squilla_fmt floorplan-check-fmt_port floorplan-cases
 
 .PHONY: ci
 ci:
-	@rm -rf $(CI_OUT)
-	@mkdir -p $(CI_OUT)
-	@for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(CI_OUT)/steps.txt; \
-	  else echo "FAIL $$step" >> $(CI_OUT)/steps.txt; fi; \
-	done
-	@cat $(CI_OUT)/steps.txt
-	@echo "$$(grep -c '^PASS' $(CI_OUT)/steps.txt) passed, $$(grep -c '^FAIL' $(CI_OUT)/steps.txt) failed"
-	@! grep -q '^FAIL' $(CI_OUT)/steps.txt
+	$(call timed-steps,$(CI_STEPS),$(CI_OUT))
 
-design-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
+design-%: $$(if $$(filter %-1.2,$$*),$(ECO_SOURCES)/patched)
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
 
 # macro placement and supply connections, on the floorplan, since global
 # placement still lets cells overlap and leaves new buffers off the grid
 macros-%: $(BUILD)/%/2_floorplan.def
-	signoff run signoff/$*.toml --only macros,grid -D layout=2_floorplan --out $(CI_OUT)/$*-macros
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only macros,grid -D layout=2_floorplan --out $(CI_OUT)/$*-macros
 
 early_input_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.def
 early_input_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 
 early-%: $$(early_input_$$*)
-	signoff run signoff/$*.toml --early $< --out $(CI_OUT)/$*-early
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/$*-early
 
 floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 	$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) LAYOUT=$(abspath $<) run)
@@ -713,16 +747,20 @@ floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_moved.sh $(abspath $<)
 
 # layout digests
-# runs/layouts.sha256 holds the SHA-256 of each level's final DEF, written
-# from the recorded layouts by layout-digests-record. A rebuild must give
-# the same layouts, since a later metal-only change is made on a rebuilt
-# database. The case shows the check failing on a DEF with one cell moved.
+# runs/layouts.sha256 holds the SHA-256 of each final DEF, written from the
+# recorded layouts by layout-digests-record: release 1.1's P5 and T8, which
+# make rebuilds and release 1.2's change is made on, and both levels of
+# release 1.2, whose top must keep T8's DEF. A rebuild must give the same
+# layouts. The case shows the check failing on a DEF with one cell moved.
 LAYOUT_DIGESTS := runs/layouts.sha256
-final_defs := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.def)
+final_defs := $(foreach level,$(LEVELS) $(RELEASE_LEVELS),$(BUILD)/$(level)/6_final.def)
 
 .PHONY: layout-digests layout-digests-record layout-digests-case
 layout-digests: $(final_defs)
 	@test -s $(LAYOUT_DIGESTS) || { echo "FAIL  no digests in $(LAYOUT_DIGESTS)"; exit 1; }
+	@missing=0; for def in $(patsubst $(BUILD)/%,build/%,$(final_defs)); do \
+	  grep -q "  $$def\$$" $(LAYOUT_DIGESTS) || { echo "FAIL  $(LAYOUT_DIGESTS) holds no digest of $$def"; missing=1; }; \
+	done; exit $$missing
 	@sed 's|  build/|  $(BUILD)/|' $(LAYOUT_DIGESTS) | sha256sum --check --strict \
 	  && echo "PASS  each final DEF equals its recorded digest" \
 	  || { echo "FAIL  a final DEF differs from its recorded digest"; exit 1; }
@@ -746,29 +784,82 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 	    || { cat $(layout_digest_case_dir)/check.log; echo "FAIL  the digest check failed for another reason"; exit 1; }; \
 	fi
 
+# masks changed by release 1.2
+# Each level's GDS of release 1.2 is compared with that of 1.1 layer by
+# layer. The change may alter the masks of Metal1 to Metal4 and Via1 to Via3
+# alone, so every other layer, the base layers and Metal5 up, must be equal.
+# The top's own shapes are those of T8, so its masks may differ only inside
+# the partitions.
+GDS_LAYERS_OUT := $(BUILD)/gds-layers
+GDS_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_CHANGED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+# $(call gds-layers,before,after,log) leaves the exit status in $$status
+gds-layers = $(PYTHON_EXE) scripts/gds_layers_diff.py $1 $2 $(GDS_LAYER_TABLE) $(GDS_CHANGED_LAYERS) > $3 2>&1; \
+  status=$$?; cat $3
+
+.PHONY: gds-layers gds-layers-cases gds-layers-case-shapes gds-layers-case-missing
+gds-layers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)-1.2/6_final.gds)
+	@mkdir -p $(GDS_LAYERS_OUT)
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(call gds-layers,$(BUILD)/$(level)/6_final.gds,$(BUILD)/$(level)-1.2/6_final.gds,\
+	  $(GDS_LAYERS_OUT)/$(level).log); [ $$status -eq 0 ] || failed=1;) \
+	exit $$failed
+
+# The case adds a shape on Metal5 and one on Cont to a copy of the
+# partition's GDS of 1.2, each where that layer has none.
+gds-layers-cases: gds-layers-case-shapes gds-layers-case-missing
+
+gds-layers-case-shapes: $(BUILD)/fmt_port/6_final.gds $(BUILD)/fmt_port-1.2/6_final.gds
+	@mkdir -p $(GDS_LAYERS_OUT)/cases
+	@$(PYTHON_EXE) tests/cases/gds_added_shapes.py $(BUILD)/fmt_port-1.2/6_final.gds $(GDS_LAYERS_OUT)/cases/added_shapes.gds 67/0 6/0
+	@$(call gds-layers,$(BUILD)/fmt_port/6_final.gds,$(GDS_LAYERS_OUT)/cases/added_shapes.gds,$(GDS_LAYERS_OUT)/cases/added_shapes.log); \
+	  $(call expect-miss,1,$(GDS_LAYERS_OUT)/cases/added_shapes.log,\
+	  '^FAIL  masks outside .* differ: 2 (6/0 Cont.drawing, 67/0 Metal5.drawing)$$',the layer comparison with shapes added on Metal5 and Cont)
+
+gds-layers-case-missing: $(BUILD)/fmt_port/6_final.gds
+	@mkdir -p $(GDS_LAYERS_OUT)/cases
+	@$(call gds-layers,$(BUILD)/fmt_port/6_final.gds,$(GDS_LAYERS_OUT)/cases/missing.gds,$(GDS_LAYERS_OUT)/cases/missing.log); \
+	  $(call expect-miss,2,$(GDS_LAYERS_OUT)/cases/missing.log,'^FAIL  cannot compare',the layer comparison without a GDS)
+
 # sign-off
-# The sign-off command runs on both levels, the partition first, and then the
-# project's own checks on the final layouts, netlists and hand-off views,
-# each seen to fail on a bad input by the *-cases targets. Every step runs,
-# and the target fails at the end if any step failed.
+# make signoff rebuilds release 1.1's layouts P5 and T8, which the digests
+# hold to their records, and release 1.2's change on them. The sign-off
+# command then runs on both levels of 1.2, the partition first, and the
+# project's own checks on the 1.2 layouts, netlists and hand-off views, each
+# seen to fail on a bad input by the *-cases targets. Release 1.1's own
+# configurations are not run here, because 1.1 was signed off from its own
+# commit (Release runs, section "Release 1.1") and its layouts are held to
+# their digests. Every step runs, and the target fails at the end if any
+# step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  spares antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases analysis-cases handoff-cases \
-  antenna-strict-cases spare-cases layout-digests layout-digests-case
+SIGNOFF_RELEASE := 1.2
+SIGNOFF_STEPS := signoff-fmt_port-1.2 signoff-squilla_fmt-1.2 scan-shift reset-x clock-reports outlines \
+  spares antenna-strict flat-timing idle-power handoff-check gds-layers sim-cases measure-cases analysis-cases \
+  handoff-cases antenna-strict-cases spare-cases gds-layers-cases layout-digests layout-digests-case
+
+# $(call timed-steps,steps,folder) runs each step in its own make and lists
+# it with its verdict and wall time in folder/steps.txt
+define timed-steps
+	@rm -rf $2
+	@mkdir -p $2
+	@for step in $1; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $3; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" >> $2/steps.txt; \
+	done
+	@cat $2/steps.txt
+	@echo "$$(grep -c '^PASS' $2/steps.txt) passed, $$(grep -c '^FAIL' $2/steps.txt) failed"
+	@! grep -q '^FAIL' $2/steps.txt
+endef
 
 .PHONY: signoff
-signoff: final abstract
-	@rm -rf $(SIGNOFF_OUT)
-	@mkdir -p $(SIGNOFF_OUT)
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_OUT)/steps.txt; \
-	  else echo "FAIL $$step" >> $(SIGNOFF_OUT)/steps.txt; fi; \
-	done
-	@cat $(SIGNOFF_OUT)/steps.txt
-	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/steps.txt) failed"
-	@! grep -q '^FAIL' $(SIGNOFF_OUT)/steps.txt
+signoff: final abstract eco eco-sources
+	$(call timed-steps,$(SIGNOFF_STEPS),$(SIGNOFF_OUT),CHECK_RELEASE=$(SIGNOFF_RELEASE))
 
 # SIGNOFF_FLAGS=--record writes the figures of a run into runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# cores of each sign-off run
+SIGNOFF_CORES ?= 4
 signoff-%: $(BUILD)/%/6_final.def
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

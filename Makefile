@@ -723,7 +723,10 @@ CI_STEPS := design-fmt_port-1.2 design-squilla_fmt-1.2 macros-fmt_port globalpla
 ci:
 	$(call timed-steps,$(CI_STEPS),$(CI_OUT))
 
-design-%: $$(if $$(filter %-1.2,$$*),$(ECO_SOURCES)/patched)
+# A configuration of release 1.2 reads the patched copy of the sources.
+patched_sources = $(if $(filter %-1.2,$1),$(ECO_SOURCES)/patched)
+
+design-%: $$(call patched_sources,$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
 
 # macro placement and supply connections, on the floorplan, since global

@@ -856,7 +856,9 @@ define timed-steps
 	@! grep -q '^FAIL' $2/steps.txt
 endef
 
-.PHONY: signoff
+# The ECO stage's target shares its name with the eco/ folder, so it is
+# phony, or the folder would count as made.
+.PHONY: signoff eco
 signoff: final abstract eco eco-sources
 	$(call timed-steps,$(SIGNOFF_STEPS),$(SIGNOFF_OUT),CHECK_RELEASE=$(SIGNOFF_RELEASE))
 

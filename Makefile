@@ -274,15 +274,6 @@ eco-paths: $(foreach corner,slow fast,$(call extracted_spef,fmt_port-1.2,$(corne
 	  PATHS_SLOW_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,slow)) \
 	  PATHS_FAST_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,fast)) run) > $(ECO)/paths_$(mode).txt &&) true
 
-# The masks that differ from 1.1: the area of the XOR of every layer of the
-# partition between P5's GDS and the changed one, and between the changed
-# one and the partition as merged into the top's GDS of 1.2.
-$(ECO)/masks.tsv: $(BUILD)/fmt_port/6_final.gds $(ECO)/6_final.gds $(TOP_ECO)/6_final.gds scripts/gds_layers.py
-	$(PYTHON_EXE) scripts/gds_layers.py fmt_port $(BUILD)/fmt_port/6_final.gds $(ECO)/6_final.gds $(TOP_ECO)/6_final.gds > $@.new
-	mv $@.new $@
-.PHONY: eco-masks
-eco-masks: $(ECO)/masks.tsv
-
 # failing cases of the change's own checks
 # Three spare maps with an extra gate fail the edit: one loads a net that
 # has eight loads already, one takes a net with wire on Metal5, and one
@@ -374,7 +365,9 @@ $(call extracted,$1)/netlist.v $(foreach corner,$(extract_corners),$(call extrac
 .PHONY: extract-$1
 extract-$1: $(call extracted,$1)/netlist.v
 endef
-$(foreach level,$(LEVELS) fmt_port-1.2,$(eval $(call extract-rules,$(level))))
+# Under release 1.2 the partition's final folder is the changed layout's, so
+# its rules serve the change's path report too.
+$(foreach level,$(LEVELS) $(if $(check_suffix),,fmt_port-1.2),$(eval $(call extract-rules,$(level))))
 
 # layout pictures of the final layouts, for runs/ and the README, with each
 # spare group outlined
@@ -758,18 +751,26 @@ floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 LAYOUT_DIGESTS := runs/layouts.sha256
 final_defs := $(foreach level,$(LEVELS) $(RELEASE_LEVELS),$(BUILD)/$(level)/6_final.def)
 
+# A digest leaves out the DEF's comment lines, where the router's writer may
+# put a banner of its own version, so that it covers the layout alone.
 .PHONY: layout-digests layout-digests-record layout-digests-case
 layout-digests: $(final_defs)
 	@test -s $(LAYOUT_DIGESTS) || { echo "FAIL  no digests in $(LAYOUT_DIGESTS)"; exit 1; }
 	@missing=0; for def in $(patsubst $(BUILD)/%,build/%,$(final_defs)); do \
 	  grep -q "  $$def\$$" $(LAYOUT_DIGESTS) || { echo "FAIL  $(LAYOUT_DIGESTS) holds no digest of $$def"; missing=1; }; \
 	done; exit $$missing
-	@sed 's|  build/|  $(BUILD)/|' $(LAYOUT_DIGESTS) | sha256sum --check --strict \
-	  && echo "PASS  each final DEF equals its recorded digest" \
-	  || { echo "FAIL  a final DEF differs from its recorded digest"; exit 1; }
+	@differs=0; while read -r recorded name; do \
+	  def=$$(echo "$$name" | sed 's|^build/|$(BUILD)/|'); \
+	  if ! test -r $$def; then echo "$$name: cannot be read"; differs=1; continue; fi; \
+	  actual=$$(grep -v '^#' $$def | sha256sum | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$recorded" ]; then echo "$$name: OK"; else echo "$$name: FAILED"; differs=1; fi; \
+	done < $(LAYOUT_DIGESTS); \
+	if [ $$differs -eq 0 ]; then echo "PASS  each final DEF equals its recorded digest"; \
+	else echo "FAIL  a final DEF differs from its recorded digest"; exit 1; fi
 
 layout-digests-record: $(final_defs)
-	sha256sum $(final_defs) | sed 's|  $(BUILD)/|  build/|' > $(LAYOUT_DIGESTS)
+	for def in $(final_defs); do echo "$$(grep -v '^#' $$def | sha256sum | cut -d' ' -f1)  $$def"; done \
+	  | sed 's|  $(BUILD)/|  build/|' > $(LAYOUT_DIGESTS)
 
 layout_digest_case_dir := $(BUILD)/digest-case
 layout-digests-case: $(BUILD)/fmt_port/6_final.def

@@ -116,7 +116,7 @@ Wire of the changed nets in micrometres by layer, from the router's report befor
 Masks
 -----
 
-``make eco-masks`` compares the partition's GDS of E1 with P5's, layer by layer (``scripts/gds_layers.py``). Seven masks differ, and every other layer of the partition, Via4, Metal5, TopVia1 and TopMetal1 among them, is equal. The partition as merged into the top's GDS of 1.2 equals E1 on every layer.
+The masks that the change alters were compared layer by layer with P5's at the time of E1. Seven masks differ, Metal1 to Metal4 and Via1 to Via3, and every other layer of the partition, Via4, Metal5, TopVia1 and TopMetal1 among them, is equal. ``make gds-layers`` now makes that comparison at both levels in ``make signoff``.
 
 .. csv-table::
    :header: Mask, GDS layer, Area of the XOR with P5 (um2)

@@ -866,6 +866,6 @@ signoff: final abstract eco eco-sources
 # SIGNOFF_FLAGS=--record writes the figures of a run into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # cores of each sign-off run
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 signoff-%: $(BUILD)/%/6_final.def
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

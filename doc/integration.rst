@@ -3,6 +3,8 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
+Release 1.2 adds the status field ``UNDERRUN`` to each port (*Squilla-FMT interface*, section "Underrun flag") as a metal-only change on the partition layout P5, made with its spare cells (run E1). The top's layout is T8 as it was, and its four partition instances take the changed partition, so the block's outline, pins, supply, clock pins and port budgets are those of release 1.1, and its GDS differs from 1.1 only on Metal1 to Metal4 and Via1 to Via3 inside the partitions (``make gds-layers``). The hand-off views of release 1.2 are built from the changed partition and T8, and the figures of this manual that are not named otherwise stand for both releases, since the change moves no cell and no timing figure of the block's ports.
+
 Every figure names the run that produced it. Layouts P5 (partition) and T8 (top) are the final layouts, with spare cells at both levels and an antenna diode at each input pin of the top. S10 and S11 are the whole sign-off runs on them, made by ``make signoff`` at commit d0dacf3, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P5 and T8 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
 Two blocks on the chip
@@ -373,7 +375,7 @@ The block carries spare cells for metal-only changes on its base layers. Each pa
      - ``spare_<group>_tielo_<k>`` on net ``spare_<group>_lo_<k>``, ``spare_<group>_tiehi_0`` on net ``spare_<group>_hi_0``
      - at most eight loads each, all of them spare inputs of the group
 
-A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and ``make handoff-check`` reads it back against the hand-off netlist and the final DEF.
+A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and whether a change uses it, and ``make handoff-check`` reads it back against the hand-off netlist, the final DEF and the change's spare map. Release 1.2 uses 11 spares of the partition's groups 26 and 32, listed in its spare map (``flow/fmt_port-1.2/spare_map.tsv``) and in *Squilla-FMT specification*, section "Spare cells of the change". Every copy of the partition carries the change, so 32 groups of each copy and all 47 of the top remain whole, while groups 26 and 32 keep 5 and 8 of their 12 spare gates and flops unused.
 
 Hand-off views
 --------------

@@ -62,7 +62,9 @@
       "+test=handshake",
       "+test=review",
       "+test=conflicts",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=underrun",
+      "+test=underrun128"
     ]
   },
   "spec": "doc/spec.rst",

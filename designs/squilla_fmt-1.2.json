@@ -77,7 +77,9 @@
       "+test=review",
       "+test=conflicts",
       "+test=testmode",
-      "+test=reinit"
+      "+test=reinit",
+      "+test=underrun",
+      "+test=underrun128"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,6 +35,8 @@ plusargs = [
   "+test=stop128 +seed=5",
   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
   "+test=testmode +seed=7",
+  "+test=underrun +seed=8",
+  "+test=underrun128 +seed=9",
 ]
 
 [[mode]]

@@ -225,3 +225,50 @@ restart-trace:
 	  grep -E '^(FIGURE|BENCH|ERROR)' $(RESTART_LOG); \
 	  test $$status -eq 124 && echo "FAIL restart trace: the simulation ran past $(SIM_TIMEOUT) s"; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RESTART_LOG)
+
+
+# underrun cases of release 1.2
+# Each case patches a copy of the release 1.2 sources with a fault of the
+# underrun flag from tests/cases, and passes only when the partition bench's
+# run fails on it with the error that the fault causes.
+underrun_dir = $(SIM_OUT)/underrun_cases
+underrun_bench_query = python3 -c 'import json, tomllib; \
+  design = json.load(open("designs/fmt_port-1.2.json")); \
+  bench = [b for b in tomllib.load(open("signoff/fmt_port-1.2.toml", "rb"))["extra_bench"] if b["top"] == "fmt_port_tb"][0]; \
+  print("\n".join(design["files"] + bench["files"])); \
+  print("+period_ns=%g" % design["clocks"][0]["period_ns"], file=open("$1/period.txt", "w"))'
+
+# $(call underrun-case,case,run,error text)
+define underrun-case
+rm -rf $(underrun_dir)/$1 && mkdir -p $(underrun_dir)/$1 && \
+cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(underrun_dir)/$1/ && \
+patch -p1 -s -d $(underrun_dir)/$1 < tests/cases/underrun_$1.patch && \
+{ $(call underrun_bench_query,$(underrun_dir)/$1) | sed 's|^$(ECO_SOURCES)/|$(underrun_dir)/$1/|'; \
+  printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $(underrun_dir)/$1/bench.f && \
+{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(underrun_dir)/$1/bench.f --top fmt_port_tb $(SIM_OPTIONS) \
+    $2 $$(cat $(underrun_dir)/$1/period.txt) > $(underrun_dir)/$1/bench.log 2>&1; status=$$?; \
+  if test $$status -eq 124; then echo "FAIL underrun-case-$1: the simulation ran past $(SIM_TIMEOUT) s"; exit 1; fi; \
+  if ! grep -q '^BENCH' $(underrun_dir)/$1/bench.log; then \
+    echo "FAIL underrun-case-$1: the bench did not finish (exit $$status), log $(underrun_dir)/$1/bench.log"; exit 1; fi; \
+  if grep -q '^BENCH PASS' $(underrun_dir)/$1/bench.log; then \
+    echo "FAIL underrun-case-$1: the bench passed the RTL of tests/cases/underrun_$1.patch"; exit 1; fi; \
+  grep -m 1 -F '$3' $(underrun_dir)/$1/bench.log \
+    || { echo "FAIL underrun-case-$1: the bench failed, but not with '$3'"; exit 1; }; \
+  echo "PASS underrun-case-$1: the bench failed on the RTL of tests/cases/underrun_$1.patch, as it must"; }
+endef
+
+UNDERRUN_CASES := underrun-case-no_clear underrun-case-skip_sets underrun-case-bit_tied underrun-case-block_end_sets
+.PHONY: underrun-cases $(UNDERRUN_CASES)
+underrun-cases: $(UNDERRUN_CASES)
+
+underrun-case-no_clear: eco-sources
+	@$(call underrun-case,no_clear,+test=underrun +seed=8,in the run after a run with a gap: PORT_STATUS 1000)
+
+underrun-case-skip_sets: eco-sources
+	@$(call underrun-case,skip_sets,+test=underrun +seed=8,after a burst paced)
+
+underrun-case-bit_tied: eco-sources
+	@$(call underrun-case,bit_tied,+test=underrun +seed=8,after a run with a gap: PORT_STATUS 0000$(comma) expected UNDERRUN 1)
+
+underrun-case-block_end_sets: eco-sources
+	@$(call underrun-case,block_end_sets,+test=underrun128 +seed=9,the lanes show UNDERRUN 0)

@@ -1,0 +1,143 @@
+Bench of release 1.2: the underrun flag
+=======================================
+
+Release 1.2 adds ``UNDERRUN``, bit 3 of ``PORT_STATUS``. It describes the port's last run: it is set when a payload unit of a run goes out as an idle unit because the port's FIFO is empty, cleared at the FIFO read that starts a run and by every port reset, and read through a two-flop synchronizer on ``core_clk``. Its value for a run is final 64 ``core_clk`` cycles after the context's ``DONE``. The benches learn the field through two patches, ``eco/underrun_model.patch`` (the reference model) and ``eco/underrun_tb.patch`` (the top's bench, its scoreboard and the partition bench), which ``make eco-sources`` applies with the RTL patch to the copy in ``build/1.2``. The benches of release 1.1 in ``tb/`` and ``model/`` are unchanged.
+
+Prediction of the flag
+----------------------
+
+The model holds the flag of each port as the serializer words show it. A run start and the first idle unit of a run are seen at the lane outputs up to about 20 port-clock cycles after the port took them, so each is placed in a window of 300 ns that ends where it was seen. A soft reset is placed between its write and the first read that shows ``SOFT_RESET_BUSY`` clear, a clock-stop reset between the stop and 40 core cycles after the clock returns, and ``rst_n`` at its assertion. A stop of 13 to 31 core cycles may or may not reset the port, and the model then allows both values. Every ``PORT_STATUS`` read in every run of both benches is recorded with its request window, widened by 4 core cycles for the synchronizer, and judged at the end of the run against the values that the flag can hold across that window. An unknown bit fails.
+
+Beyond that judgement, which allows either value near a change, the new runs hold reads to one exact value where the specification fixes it:
+
+* after a run, in electrical idle and in the next run once it has started, the value that the lanes show,
+* 64 core cycles after ``DONE``, the run's final value,
+* at the first read that shows ``SOFT_RESET_BUSY`` clear after a soft reset, at every read issued after a read that showed ``CLOCK_STOPPED`` has been answered, at the first reads after the port clock returns, and at the first read after ``rst_n``, the value 0.
+
+The first of these also checks the bench itself: a test that expects a gap fails when the lanes show none, and the reverse.
+
+How a gap is made
+-----------------
+
+At the top a context sends at most one word per core cycle, so a gap is made by running the port clock faster than ``core_clk`` for a while in the middle of a run: 5.0 ns for 600 ns with the port at 115 MHz, and 3.0 ns for 600 ns with the port at 100 MHz and ``SKIP_INTERVAL`` 2, where the port needs far more than the context sends. Both are outside the port clock's range of 100 to 115 MHz and serve only to starve the FIFO. In the partition bench the bench is the top's side of the link, and a gap is made by withholding link words for 60 or 80 core cycles after a given word. The partition bench also paces the link at the port's own rate after a pause of 0 to 10 cycles (one word in 2 cycles at ``SKIP_INTERVAL`` 2, two in 3 at 3, four in 8 in 128b/130b at 2, and 64 in 65 in 128b/130b without skips), so that some runs find the FIFO empty at a skip ordered set or a hold cycle while every vector word is still in time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Run
+     - Simulated, wall time in sign-off's Verilator
+   * - top (``squilla_tb``)
+     - ``+test=underrun`` (8b/10b), ``+test=underrun128``
+     - 337 us each, 2.3 s of CPU each
+   * - partition (``fmt_port_tb``)
+     - ``+test=underrun +seed=8``, ``+test=underrun128 +seed=9``
+     - 89 us in 0.11 s, 941 us in 0.81 s
+
+The top's runs are in the bench plusargs of ``designs/fmt_port-1.2.json`` and ``designs/squilla_fmt-1.2.json``, and the partition's in the ``[[extra_bench]]`` of ``signoff/fmt_port-1.2.toml``. The top's bench has 12 runs at the top level, the most that the sign-off command takes. The workload run also reads every port's flag after its patterns, and the partition bench's earlier runs hold ``PORT_STATUS`` to 0000 after each reset.
+
+Cases and where they are checked
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Top bench
+     - Partition bench
+   * - gap in mid-run sets the flag, every port, both codings
+     - rounds 0 to 3, one port faster than ``core_clk`` in each
+     - burst with the link held after word 60
+   * - gap on one port leaves the other ports at 0
+     - rounds 0 to 3, every port read after each round
+     -
+   * - clean full-rate run leaves 0 on every port
+     - all ports at 115 MHz without skips, and the ``workload`` run
+     - 300 words at full rate without skips, and no gap allowed in the lanes
+   * - gap then clean, clean then gap, the flag kept in electrical idle
+     - round k plays port k-1 clean after its gap and port k with a gap after a clean run, read in the run and after it
+     - the same on the single port, read 200 cycles into electrical idle and 10 cycles into the next run
+   * - training and electrical idle do not set it
+     - all ports read after training and 2 us of idle
+     - read after training and 200 cycles of idle, and after every reset in the earlier runs
+   * - skip ordered sets do not set it
+     - runs at ``SKIP_INTERVAL`` 2
+     - paced runs at ``SKIP_INTERVAL`` 2 and 3 (8b/10b) and 2 (128b/130b)
+   * - hold cycles do not set it
+     - 128b/130b runs (no case with the FIFO empty at a hold)
+     - paced runs of 64 words in 65 cycles, 585 runs
+   * - idle units after the ``link_last`` word of the last block do not set it
+     - patterns of 1 to 5 and 40 words at 100 MHz and ``SKIP_INTERVAL`` 2 (the last word in units 0 to 3 of its block)
+     - bursts of 1 to 6 and 60 words at 100 MHz and ``SKIP_INTERVAL`` 2
+   * - value final 64 core cycles after ``DONE``, at 100 MHz and ``SKIP_INTERVAL`` 2
+     - the read is issued 64 cycles after the first ``CTX_STATUS`` read with ``DONE`` is answered, and samples the flag 64 to at most 121.1 cycles after ``DONE``
+     - the request rises 64 cycles after the ``link_last`` word reaches the partition
+   * - soft reset in mid-run clears it, read in the first cycle after
+     - port 1, first read with ``SOFT_RESET_BUSY`` clear
+     - first read with ``SOFT_RESET_BUSY`` clear
+   * - clock-stop reset in mid-run clears it
+     - port 2, stop of 60 core cycles with reads back to back, and four reads after the clock returns
+     - the same, and a read in the first cycle after the clock returns
+   * - ``rst_n`` in mid-run clears it
+     - ports 0 and 3 with gaps, a read waiting across the release
+     - read in the first cycle after the release
+
+Sign-off runs
+-------------
+
+All on commit 6ff973b (the patches of commits d838af2 and 8b458b3 on the RTL patch of 0b5a035), build folder ``/var/cache/squilla/s5/hb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/fmt_port-1.2.toml --only bench --out build/so-hb-bench``
+     - bench 15 of 15 items, 29 s
+   * - ``signoff run signoff/squilla_fmt-1.2.toml --only bench --out build/so-hb-bench-top``
+     - bench 19 of 19 items, 32 s
+   * - ``signoff run signoff/fmt_port-1.2.toml --only bench,mutants,coverage --out build/so-hb-mut``
+     - PARTIAL, every check that ran passes; mutants 26 of 30 (3 proved equivalent, bar 26) and 17 of 20 in control logic (1 set aside, bar 14); lines 653 of 653 and branches 275 of 275; 6 min 52 s
+   * - ``signoff run signoff/squilla_fmt-1.2.toml --only bench,mutants,coverage --out build/so-hb-mut-top``
+     - FAIL on mutants alone, 25 of 30 (1 set aside, bar 26) and 18 of 20 in control logic; lines 1,020 of 1,023 and branches 421 of 423; 8 min 36 s
+
+::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The top misses its bar by one mutant, as release 1.1 does (``signoff/pending``, ``runs/bench.rst``), and its survivors are those of 1.1: port 3's band wake with its request term stuck at 1, port 2's gate hold count bit 2 stuck at 0, ``head_valid`` without reset, ``u_cfg_stage2.port_write`` and ``u_cfg_stage3.port_req`` without reset, memory 0's read enable stuck at 1 in writes, and port 2's drain count bit 3 stuck at 0. The partition's survivors are again 4, 8, 16 and 25 over all modules and 98, 107 and 108 in control logic of ``runs/bench.rst``, with the line numbers that the RTL patch moves (``port_ctrl.sv:278`` and ``:346``). Coverage leaves out at the top the write of a beat from the stream loader's second slot and the default item of the context register write decode, three lines and two branches, as many as in 1.1's record. Neither draw holds a mutant of the new logic, so the sign-off command's figures say nothing about it. At a release the command counts only the design's own bench, which for ``fmt_port-1.2`` is the top's, and gives 25 of 30, as for 1.1.
+
+Planted faults
+--------------
+
+Because neither draw reached the new logic, faults were planted by hand in copies of ``build/1.2/rtl``, one at a time, and each copy was run in the four-state simulator through the partition bench's nine runs and through the top's ``underrun``, ``underrun128``, ``workload``, ``resets``, ``conflicts`` and ``handshake`` runs, stopping at the first failure. The faults hit every term of the set condition (each stuck at 0 and at 1, and the condition inverted), the clear at the run start (stuck at 0 and 1, inverted value), the set value, the flag's reset, the synchronizer's input, each stage's reset, each stage's output and its reset value, and bit 3 of the status word (stuck at 0 and 1, inverted). The module of the synchronizer was copied for the fault so that the other synchronizers stayed intact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - Partition bench
+     - Top bench
+   * - 24
+     - 23 fail
+     - 20 fail
+   * - not caught
+     - second stage without reset
+     - second stage without reset, first stage without reset, both stages resetting to 1, hold term stuck at 0 (the flag set on a hold cycle)
+
+The synchronizer's faults differ from the design only in the two core cycles after ``rst_n`` is released, while no request to the partition can be answered, so no bench at the ports can see the second stage's. The partition bench sees the other two by a request raised in the first cycle after the release, which the top cannot present that early through the AXI slave and the request stage. The hold fault is seen by one paced run of the 585 (64 words in 65 cycles, phase 20 after a pause of 7), because the FIFO must be empty exactly at the hold cycle with the next word in time. The top's bench has no such run.
+
+Four of the faults are kept as patches in ``tests/cases`` (no clear at the run start, set on skip ordered sets, bit 3 tied low, set by the idle units after the last word of a 128b/130b block). ``make underrun-cases`` applies each to a copy of ``build/1.2`` and passes only when the partition bench's underrun run fails with the error that the fault causes; all four pass in 5 s. Run alone in Verilator, the top's ``underrun`` and ``underrun128`` runs pass the flag set on skips and on hold cycles, and the 8b/10b run passes the flag set after a block end, which only 128b/130b has.
+
+What failed on the way
+----------------------
+
+The first rounds made no gap on ports 0 and 1, because the patterns were started one after the other and ports 0 and 1 had finished before the faster clock came. The contexts of a round are now written first and started together. A section that ran all port clocks at about twice ``core_clk`` with ``SKIP_INTERVAL`` 2, to bring the FIFO near empty at the top, reset every port: the stop detector samples a register that toggles on each port-clock edge, and at twice the core rate it reads the same value every cycle and declares the clock stopped. This is outside the port clock's range, where the specification's argument of one change in 10 ns holds, and the section was removed. The first version of the ``DONE`` poll reported ``DONE`` missing although the polls read it; written as a plain while loop it works, and the cause was not pursued. The partition's ``underrun128`` run passed the 200 us watchdog with the hold sweep, so the underrun runs of the partition bench have 1,500 us and those of the top 600 us.
+
+Not checked
+-----------
+
+The top's read after ``DONE`` samples between 64 and 121.1 cycles after ``DONE``, because the bench sees ``DONE`` only through ``CTX_STATUS``. The tight read at 64 cycles is made only in the partition bench. The hold-cycle case rests on one paced run and on the partition bench alone. The gate-level runs were not made, because this build folder holds the patched partition's synthesized netlist but no final layout of it. The crossing from ``u_ctrl.underrun`` into its synchronizer is not listed among the crossings of ``signoff/fmt_port-1.2.toml``, and the crossings check was not run here.

@@ -291,24 +291,24 @@ The plan of release 1.2, *Squilla-FMT specification*, section "Release 1.2: unde
      - high
      - The changed nets are routed on Metal1 to Metal4 in a scratch session from the DEF, with every other net special, and their wiring is spliced into the patched DEF.
      - the 1.2 partition's ``frozen`` check (layers and base layers) and the layer-by-layer comparison of the 1.1 and 1.2 GDS
-     - open
+     - closed, Metal5 and above unchanged (E1, S14)
    * - DR-34
      - A flag cleared only by a port reset does not describe a run: pattern A has a gap, pattern B plays clean without a reset, and the flag still reads 1. A pattern with a gap followed by a clock stop is cleared by the clock-stop reset before software reads it.
      - medium
      - The flag is also cleared at the FIFO read that starts a run. The interface states when a run's value is final after ``DONE`` and that the clock-stop reset clears it.
      - bench cases of two runs in a row, gap then clean and clean then gap, and a read after ``DONE`` at the stated time
-     - open
+     - closed, ``underrun`` and ``underrun128`` runs at both levels (S14, S15)
    * - DR-35
      - The spare measure fails on any spare input off its tie and any spare output on a net, and one of its failing cases is a spare flop on a clock net. The change does exactly that to three flops and a few gates.
      - medium
      - The measure takes the change's list of used spares, checks those as connected by the change, and holds every other spare to the rules of release 1.1. Its cases still fail.
      - ``make spares`` and ``make spare-cases`` on the 1.2 layout
-     - open
+     - closed, 11 used spares checked against the spare map (E1)
    * - DR-36
      - A leaf with seven sinks that takes both synchronizer stages reaches nine against the fanout limit of 8. Stages on different leaves put skew on a path without logic against a hold margin of +0.083 ns, and the leaves with room are often behind a FIFO entry's clock gate, which clocks only on a write. Reset and scan enable loads were not counted.
      - low
      - Both stages on one leaf of the ungated ``core_clk`` tree with two free loads. Every net that gains a load (clock, reset, ``scan_en``) stays within 8, with a spare ``sg13g2_buf_2`` where a net is full.
      - the sign-off command's ``electrical`` and timing checks and the project's clock reports on the 1.2 layout
-     - open
+     - closed, fanout 8 at most, partition ``core_clk`` skew 0.190 ns (E1, S14)
 
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

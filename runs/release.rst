@@ -1,6 +1,66 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of commit cf9e922, with an empty build folder and an empty home folder, on this machine. It built both levels of release 1.1 from the RTL to GDS (P5 and T8), applied the patches of ``eco/`` to a copy of the sources, made the metal-only change on P5 (``make eco``, the layout E1) and merged the top's GDS again with it, ran the sign-off command on ``fmt_port-1.2`` (run S14) and ``squilla_fmt-1.2`` (run S15) with 12 cores each, and then the project's checks on E1 and T8 and their failing cases. It took 71 minutes of wall time and passed 21 of 21 steps. The record wrote the rows of both 1.2 configurations into ``runs/signoff.csv`` and left the rows of 1.1 as they were.
+
+::
+
+   SIGNOFF PASS fmt_port-1.2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN squilla_fmt-1.2 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+The rebuilt DEFs of P5, T8 and E1 equal the digests in ``runs/layouts.sha256`` (the ``layout-digests`` step). At ``fmt_port-1.2`` the [frozen] check holds ports, pins, pin order, outline, placement, base layers and the clock tree against P5, with the three new sinks and the synchronizer's clock buffer listed, and Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 show no change. The equivalence and RTL checks prove 3,300 register next states of E1 against the synthesized patched RTL and the patched RTL. The crossing check finds the new synchronizer as listed. The mutant draw of ``fmt_port-1.2`` holds no mutant of the new logic (26 of 30, 17 of 20 in control logic), so the benches' own faults of the flag stand for it (``runs/bench_underrun.rst``). The top misses its mutant bar by one, 25 of 30, with the survivors of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff-fmt_port-1.2``
+     - SIGNOFF PASS (S14), 799 s
+   * - ``signoff-squilla_fmt-1.2``
+     - SIGNOFF OPEN on its mutant bar (S15), 1,129 s
+   * - ``scan-shift``, ``reset-x``
+     - 16 chains of ``fmt_port`` and 72 of ``squilla_fmt`` return their pattern, with the three used spare flops on their chains; no unknown control output after reset
+   * - ``clock-reports``
+     - partition ``core_clk`` skew 0.190 ns, top ``core_clk`` 0.275 ns, 0.335 ns across levels; ``core_clk`` insertion to partition sinks 1.92 ns at slow
+   * - ``outlines``
+     - 52.67% and 53.02%, 2.044:1, channels 20.16 um, densest windows 78.7% and 64.0%
+   * - ``spares``
+     - 34 and 47 groups; the 11 used spares connected as the spare map gives, every other spare tied and unloaded; 123.5 and 142.5 um from a logic row to a group
+   * - ``antenna-strict``
+     - no violation at either level, 1,009 s
+   * - ``flat-timing``
+     - setup +1.047 ns, hold +0.074 ns, recovery +2.549 ns, removal +0.232 ns over both modes at slow and fast
+   * - ``idle-power``
+     - 6.81 mW against 127.00 mW, 5.4%
+   * - ``handoff-check``
+     - every view of both levels read back, the spare lists with their used spares
+   * - ``gds-layers``
+     - at each level only Metal1 to Metal4 and Via1 to Via3 differ from release 1.1
+   * - ``layout-digests``
+     - the four final DEFs equal their recorded digests
+   * - ``sim-cases``, ``measure-cases``, ``analysis-cases``, ``handoff-cases``, ``antenna-strict-cases``, ``spare-cases``, ``gds-layers-cases``, ``layout-digests-case``
+     - every check fails on its bad input, as it must
+
+The changed partition's layer comparison, from the run's log:
+
+::
+
+   layer  kit name              removed    added  labels    area um2  mask
+    8/0   Metal1.drawing             32       74       0       1.260  allowed
+   10/0   Metal2.drawing            280      351       0     182.784  allowed
+   19/0   Via1.drawing               32       39       0       1.867  allowed
+   29/0   Via2.drawing               75       97       0       6.086  allowed
+   30/0   Metal3.drawing            146      191       0     190.161  allowed
+   49/0   Via3.drawing                2        5       0       0.253  allowed
+   50/0   Metal4.drawing              3        8       0      48.642  allowed
+   PASS  only masks of Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 differ
+
+Not in this run: the change's own failing cases (``make eco-cases``) and the benches' faults of the flag (``make underrun-cases``, added after commit cf9e922) are not steps of ``make signoff``. Each of the five eco cases failed as it must in the same clone after the run, and each of the four flag faults failed the partition bench in the working build. ``signoff run --release`` was not run, because ``squilla_fmt-1.2`` is not signed off. Commits after cf9e922 change documents, run records and the ``underrun-cases`` target.
+
 Release 1.1
 -----------
 

@@ -39,7 +39,8 @@
             "plusargs": ["+test=workload", "+test=mode128", "+test=restart", "+test=idle",
                          "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
                          "+test=handshake", "+test=review", "+test=conflicts",
-                         "+test=testmode", "+test=reinit"]},
+                         "+test=testmode", "+test=reinit",
+                         "+test=underrun", "+test=underrun128"]},
   "spec": "doc/spec.rst",
   "model": "model/squilla_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "fmt_port"],

@@ -50,7 +50,9 @@
       "+test=handshake",
       "+test=review",
       "+test=conflicts",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=underrun",
+      "+test=underrun128"
     ]
   },
   "spec": "doc/spec.rst",

@@ -95,6 +95,7 @@ module fmt_port
   logic [LANES_PER_PORT-1:0]         unit_mask_off;
   logic [LANES_PER_PORT-1:0]         unit_invert;
   logic                              ctrl_busy;
+  logic                              underrun;
 
   // core band gate
   assign core_wake = link_band_wake | cfg_band_wake;
@@ -255,6 +256,7 @@ module fmt_port
     .port_wake(cfg_port_wake),
     .port_up(port_up),
     .link_up(link_up),
+    .underrun(underrun),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -318,7 +320,8 @@ module fmt_port
     .unit_entry(unit_entry),
     .unit_mask_off(unit_mask_off),
     .unit_invert(unit_invert),
-    .busy(ctrl_busy)
+    .busy(ctrl_busy),
+    .underrun(underrun)
   );
 
   // lanes

@@ -25,6 +25,7 @@ module port_cfg
 
   output logic                        port_up,
   input  logic                        link_up,
+  input  logic                        underrun,
 
   input  logic                        cfg_req,
   input  logic                        cfg_write,
@@ -109,6 +110,7 @@ module port_cfg
   logic        staging_write;
   logic        port_ready;
   logic [31:0] status_word;
+  logic        underrun_seen;
   logic [1:0]  cfg_state;
   logic [31:0] staging;
 
@@ -285,6 +287,14 @@ module port_cfg
     .q(port_up)
   );
 
+  // underrun flag of the port's last run, read on the ungated core clock
+  sync_bit u_underrun_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(underrun),
+    .q(underrun_seen)
+  );
+
   // local address decode
   assign word_addr = cfg_addr[11:2];
   assign hit_port_ctrl = word_addr == 10'h000;
@@ -296,7 +306,7 @@ module port_cfg
   assign port_access = hit_port_ctrl | hit_skip | hit_deskew | (hit_table & (~cfg_write | word_addr[0]));
   assign staging_write = hit_table & cfg_write & ~word_addr[0];
   assign port_ready = link_up & (soft_state != SOFT_QUIESCE);
-  assign status_word = {29'd0, soft_busy, clock_stopped, ~link_up};
+  assign status_word = {28'd0, underrun_seen, soft_busy, clock_stopped, ~link_up};
 
   // request and decode, registered on the ungated clock
   // The top holds the fields from the edge that raises cfg_req to the next request, so the

@@ -35,7 +35,8 @@ module port_ctrl
   output logic [LANES_PER_PORT-1:0]      unit_mask_off,
   output logic [LANES_PER_PORT-1:0]      unit_invert,
 
-  output logic                           busy
+  output logic                           busy,
+  output logic                           underrun
 );
 
   localparam logic [1:0] STATE_TRAIN = 2'd0;
@@ -93,6 +94,8 @@ module port_ctrl
   logic       active;
   logic [3:0] drain;
 
+  logic       starved;
+
   // hold cadence
   // the count leaves reset at 4 because the hold issued at 64 reaches
   // os_insert three stages later, at edge 63 of every 65
@@ -124,6 +127,22 @@ module port_ctrl
   assign run_end = block_end & (last_pop | run_ending);
 
   assign fifo_read = pop;
+
+  // underrun flag
+  // A payload unit of a run that finds the FIFO empty goes out as an idle
+  // unit. The flag keeps the last run's result until the read that starts
+  // the next run, so software can read it after DONE.
+  assign starved = run_slot & want_word & fifo_empty & ~hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun <= 1'b0;
+    end else if (start_run) begin
+      underrun <= 1'b0;
+    end else if (starved) begin
+      underrun <= 1'b1;
+    end
+  end
 
   always_comb begin
     state_next = state;

@@ -35,6 +35,8 @@ plusargs = [
   "+test=stop128 +seed=5",
   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
   "+test=testmode +seed=7",
+  "+test=underrun +seed=8",
+  "+test=underrun128 +seed=9",
 ]
 
 [[mode]]
@@ -174,6 +176,12 @@ reason = "four-phase handshakes of configuration requests and of the soft reset,
 scheme = "synchroniser"
 from = ["u_cfg.port_toggle"]
 reason = "stop detector: a toggle register on the ungated port clock watched by a two-flop synchronizer in the core band"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.underrun"]
+to = ["u_cfg.u_underrun_sync.stage1"]
+reason = "underrun flag of the last run, a level on the port clock that changes at most once a run, read on the ungated core clock through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"

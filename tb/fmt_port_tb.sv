@@ -17,9 +17,17 @@ module fmt_port_tb;
   localparam int IN_RESET = 0;
   localparam int CLOCK_STOPPED = 1;
   localparam int SOFT_RESET_BUSY = 2;
+  localparam int UNDERRUN = STATUS_UNDERRUN;
   localparam int REQUEST_LIMIT = 2000;
   localparam int TRAIN_LIMIT = 400;
   localparam int RESTART_EDGES = 12;
+
+  // UNDERRUN reaches PORT_STATUS through a two-flop synchronizer, so a read may show the flag as it was this
+  // many core cycles before the request
+  localparam int SYNC_CYCLES = 4;
+
+  // a unit leaves the lanes at most about 20 port-clock cycles after the port takes it
+  localparam real FLAG_LEAD_NS = 300.0;
 
   // inputs change this long after the core_clk edge, as the top's link and request registers would
   localparam time DRIVE_DELAY = 1ns;
@@ -141,6 +149,21 @@ module fmt_port_tb;
   int           restart_edge [LANES_PER_PORT];
   int           words_checked;
   int           skips_checked;
+
+  // UNDERRUN as the lanes show it
+  underrun_flag flag;
+  int           lane_runs [LANES_PER_PORT];
+  int           flag_runs;
+  int           flag_gap_run;
+  real          last_sent_ns;
+  real          stop_from_ns;
+  bit           link_hold;
+  int           pace_period;
+  int           pace_group;
+  int           pace_phase;
+  int           pace_delay;
+  int           pace_cycle;
+  int           burst_first;
   int           blocks_checked;
   int           sets_checked;
 
@@ -197,6 +220,11 @@ module fmt_port_tb;
     if (finished) begin
       return;
     end
+    void'(flag.judge(1.0e18));
+    foreach (flag.faults[i]) begin
+      fail(flag.faults[i]);
+    end
+    $display("NOTE UNDERRUN: %0d reads judged, %0d runs with a gap", flag.judged, flag.gaps);
     $display("NOTE requests %0d (%0d refused), training sets %0d, words %0d, skips %0d, blocks %0d, errors %0d",
              requests_done, refusals_seen, sets_checked, words_checked, skips_checked, blocks_checked, errors);
     finished = 1'b1;
@@ -481,13 +509,18 @@ module fmt_port_tb;
     bit answered;
     logic [31:0] expected;
     logic [31:0] defined;
+    real issued;
     kind = decode(address, l, e);
     if (kind == REG_NONE) begin
       refused = 1'b1;
     end
+    issued = $realtime;
     request(1'b0, address, '0, 4'h0, err, data, answered);
     if (!answered) begin
       return;
+    end
+    if (kind == REG_STATUS && !err) begin
+      flag.read_seen(issued - SYNC_CYCLES * core_period_ns(), $realtime, data[UNDERRUN], "PORT_STATUS");
     end
     if (err !== refused) begin
       fail($sformatf("read of local %03h: cfg_err %b, expected %b", address, err, refused));
@@ -527,10 +560,10 @@ module fmt_port_tb;
     end
   endtask
 
-  task automatic read_status(output logic [2:0] status);
+  task automatic read_status(output logic [3:0] status);
     logic [31:0] data;
     port_read(PORT_STATUS, data);
-    status = data[2:0];
+    status = data[3:0];
   endtask
 
   task automatic check_registers();
@@ -593,15 +626,34 @@ module fmt_port_tb;
       assert (credits <= LINK_CREDITS) else $error("the partition returned more than %0d credits", LINK_CREDITS);
     end
     wake_cycles = link_wake ? wake_cycles + 1 : 0;
-    if (rst_n && link_send && link_wake && wake_cycles > 4 && credits > 0 && to_send.size() > 0
-        && random_below(100) >= link_gap_percent) begin
+    pace_cycle++;
+    if (rst_n && link_send && !link_hold && link_wake && wake_cycles > 4 && credits > 0 && to_send.size() > 0
+        && random_below(100) >= link_gap_percent && pace_allows()) begin
       link_valid = 1'b1;
       link_data = to_send[0][63:0];
       link_last = to_send[0][64];
+      if (link_last) begin
+        last_sent_ns = $realtime;
+      end
+      if (sent.size() == burst_first) begin
+        pace_cycle = 0;
+      end
       sent.push_back(to_send.pop_front());
       credits--;
     end
   end
+
+  // after the first word of a burst and a pause of pace_delay cycles, a paced link sends only in the first
+  // pace_group cycles of every pace_period, counted from the first word and shifted by pace_phase
+  function automatic bit pace_allows();
+    if (pace_period == 0 || sent.size() == burst_first) begin
+      return 1'b1;
+    end
+    if (pace_cycle <= pace_delay) begin
+      return 1'b0;
+    end
+    return (pace_cycle + pace_period - pace_phase) % pace_period < pace_group;
+  endfunction
 
   task automatic wait_link_up(input int limit = 300);
     int waited;
@@ -674,6 +726,7 @@ module fmt_port_tb;
   // words go out as credits allow, with link_wake from 4 cycles before the first until after the last
   task automatic send_burst(input int count, input int entries, input int gap_percent);
     int waited;
+    burst_first = sent.size();
     for (int i = 0; i < count; i++) begin
       to_send.push_back({1'(i == count - 1), random_vector(entries, 15, 15)});
     end
@@ -724,6 +777,37 @@ module fmt_port_tb;
     end
   endtask
 
+  // UNDERRUN
+
+  function automatic real core_period_ns();
+    return real'(core_high_ps + core_low_ps) / 1000.0;
+  endfunction
+
+  function automatic void flag_run_started(input int l);
+    lane_runs[l]++;
+    if (lane_runs[l] > flag_runs) begin
+      flag_runs = lane_runs[l];
+      flag.run_started($realtime);
+    end
+  endfunction
+
+  function automatic void flag_gap(input int l);
+    if (lane_runs[l] == flag_runs && flag_gap_run != flag_runs) begin
+      flag_gap_run = flag_runs;
+      flag.gap_seen($realtime);
+    end
+  endfunction
+
+  // A stop of 32 core cycles or more restarts the port, one of 13 to 31 may, and a shorter one is a pause. The
+  // reset lands somewhere between the stop and the first cycles of the returning clock.
+  function automatic void flag_stop_ended();
+    real cycles;
+    cycles = ($realtime - stop_from_ns) / core_period_ns();
+    if (cycles > 12.0) begin
+      flag.reset_window(stop_from_ns, $realtime + 40.0 * core_period_ns(), cycles >= 32.0);
+    end
+  endfunction
+
   // lanes
 
   function automatic int lane_width(input int l);
@@ -742,6 +826,7 @@ module fmt_port_tb;
   // a port reset: zeros, then TRAIN_COUNT training ordered sets in the coding that PORT_CTRL holds
   function automatic void lanes_expect_reset();
     for (int l = 0; l < LANES_PER_PORT; l++) begin
+      lane_runs[l] = flag_runs;
       lane_state[l] = LANE_WAIT;
       lane_mode[l] = ctrl_model[0];
       lane_wait[l] = 0;
@@ -786,6 +871,7 @@ module fmt_port_tb;
       return;
     end
     if (data == '0 && mask == '0) begin
+      flag_gap(l);
       return;
     end
     vector = next_vector(l, last, due);
@@ -845,6 +931,7 @@ module fmt_port_tb;
         end
         lane_state[l] = LANE_RUN;
         lane_unit[l] = 0;
+        flag_run_started(l);
         run_word_8b10b(l, data, mask);
       end
       LANE_RUN: run_word_8b10b(l, data, mask);
@@ -874,6 +961,7 @@ module fmt_port_tb;
       return;
     end
     if (block_data[l] == '0 && block_mask[l] == '0) begin
+      flag_gap(l);
       return;
     end
     if (block_data[l][1:0] !== 2'b10 || block_mask[l][1:0] !== 2'b11) begin
@@ -886,6 +974,9 @@ module fmt_port_tb;
       data = block_unit(block_data[l], u);
       mask = block_unit(block_mask[l], u);
       if (ended || (u > 0 && data == '0 && mask == '0)) begin
+        if (!ended) begin
+          flag_gap(l);
+        end
         if (data !== '0 || mask !== '0) begin
           lane_fault(l, $sformatf("unit %0d of block %0d after the last word is %08h mask %08h, not idle", u,
                                   lane_unit[l], data, mask));
@@ -951,6 +1042,7 @@ module fmt_port_tb;
         if (mask === 1'b1) begin
           lane_state[l] = LANE_RUN;
           lane_unit[l] = 0;
+          flag_run_started(l);
           block_data[l][0] = data;
           block_mask[l][0] = mask;
           block_bits[l] = 1;
@@ -1062,6 +1154,7 @@ module fmt_port_tb;
     rst_n = 1'b0;
     monitors_on = 1'b1;
     reset_epoch++;
+    flag.reset_window($realtime, $realtime, 1'b1);
     cfg_req = 1'b0;
     link_wake = 1'b0;
     link_send = 1'b0;
@@ -1082,12 +1175,14 @@ module fmt_port_tb;
 
   // SOFT_RESET of a port in electrical idle
   task automatic soft_reset();
-    logic [2:0] status;
+    logic [3:0] status;
     bit busy_seen;
     int polls;
+    real soft_from;
     lanes_expect_reset();
     staging_model = '0;
     up_fell = 1'b0;
+    soft_from = $realtime;
     port_write(SOFT_RESET, 32'd1, 4'(random32()) | 4'h1);
     busy_seen = 1'b0;
     polls = 0;
@@ -1096,6 +1191,10 @@ module fmt_port_tb;
       busy_seen |= status[SOFT_RESET_BUSY];
       polls++;
     end while (status[SOFT_RESET_BUSY] && polls < 60);
+    flag.reset_window(soft_from, $realtime, 1'b1);
+    if (!status[SOFT_RESET_BUSY] && status[UNDERRUN]) begin
+      fail($sformatf("PORT_STATUS %04b once SOFT_RESET_BUSY has cleared, UNDERRUN still set", status));
+    end
     if (!busy_seen) begin
       fail("SOFT_RESET_BUSY never read high after SOFT_RESET");
     end
@@ -1108,8 +1207,8 @@ module fmt_port_tb;
     end
     wait_trained();
     read_status(status);
-    if (status !== 3'b000) begin
-      fail($sformatf("PORT_STATUS %03b after SOFT_RESET completed, expected 000", status));
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after SOFT_RESET completed, expected 0000", status));
     end
   endtask
 
@@ -1129,6 +1228,7 @@ module fmt_port_tb;
   task automatic stop_port_clock();
     @(negedge port_clk);
     port_running = 1'b0;
+    stop_from_ns = $realtime;
   endtask
 
   task automatic restart_port_clock(input bit measure);
@@ -1139,6 +1239,7 @@ module fmt_port_tb;
       port_edges = 0;
       restart_watch = 1'b1;
     end
+    flag_stop_ended();
     port_running = 1'b1;
   endtask
 
@@ -1146,7 +1247,7 @@ module fmt_port_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [2:0] status;
+    logic [3:0] status;
     logic [39:0] value;
     int address;
     int refused [10] = '{'h014, 'h018, 'h01C, 'h050, 'h060, 'h0F0, 'h100, 'h400, 'h7FC, 'h44C};
@@ -1154,8 +1255,8 @@ module fmt_port_tb;
     note("reset values");
     check_registers();
     read_status(status);
-    if (status !== 3'b000) begin
-      fail($sformatf("PORT_STATUS %03b after rst_n, expected 000", status));
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after rst_n, expected 0000", status));
     end
 
     note("lane configuration registers with strobes");
@@ -1286,7 +1387,7 @@ module fmt_port_tb;
 
   task automatic test_stop(input logic mode);
     logic [31:0] data;
-    logic [2:0] status;
+    logic [3:0] status;
     logic [39:0] value;
     int edges;
 
@@ -1324,7 +1425,7 @@ module fmt_port_tb;
     core_cycles(44);
     read_status(status);
     if (!status[CLOCK_STOPPED]) begin
-      fail($sformatf("PORT_STATUS %03b with the port clock stopped, CLOCK_STOPPED low", status));
+      fail($sformatf("PORT_STATUS %04b with the port clock stopped, CLOCK_STOPPED low", status));
     end
     if (!up_fell || up_seen) begin
       fail("link_up still high with the port clock stopped");
@@ -1349,8 +1450,8 @@ module fmt_port_tb;
     end
     note($sformatf("first training word %0d edges after the restart, deskew %0d to %0d", edges, 0, 79));
     read_status(status);
-    if (status !== 3'b000) begin
-      fail($sformatf("PORT_STATUS %03b after the restart, expected 000", status));
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after the restart, expected 0000", status));
     end
     check_registers();
     port_write(entry_addr(3, 63, 1), {24'd0, value[39:32]});
@@ -1369,15 +1470,15 @@ module fmt_port_tb;
       core_cycles(10);
       read_status(status);
       if (!status[SOFT_RESET_BUSY] || !status[CLOCK_STOPPED]) begin
-        fail($sformatf("PORT_STATUS %03b after SOFT_RESET with the port clock stopped", status));
+        fail($sformatf("PORT_STATUS %04b after SOFT_RESET with the port clock stopped", status));
       end
     end
     restart_port_clock(1'b0);
     wait_link_up();
     wait_trained();
     read_status(status);
-    if (status !== 3'b000) begin
-      fail($sformatf("PORT_STATUS %03b after the port clock returned, expected 000", status));
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after the port clock returned, expected 0000", status));
     end
     send_burst(30, 8, 0);
     wait_drained();
@@ -1386,7 +1487,7 @@ module fmt_port_tb;
   // rst_n at a random point of a request or of a run
   task automatic test_resets();
     logic [31:0] data;
-    logic [2:0] status;
+    logic [3:0] status;
     int epoch;
     for (int n = 0; n < 4; n++) begin
       setup_port(MODE_8B10B, 1'b1, 1, 4 + n, random_below(80), random_below(80), random_below(80),
@@ -1412,8 +1513,8 @@ module fmt_port_tb;
       join
       check_registers();
       read_status(status);
-      if (status !== 3'b000) begin
-        fail($sformatf("PORT_STATUS %03b after rst_n, expected 000", status));
+      if (status !== 4'b0000) begin
+        fail($sformatf("PORT_STATUS %04b after rst_n, expected 0000", status));
       end
     end
     load_tables(6);
@@ -1424,7 +1525,7 @@ module fmt_port_tb;
   // Test mode opens every clock gate and lets every asynchronous reset follow rst_n. The FIFO entries' write
   // gates are open too, so no vector traffic is expected, only registers, the link and training after rst_n.
   task automatic test_testmode();
-    logic [2:0] status;
+    logic [3:0] status;
     note("registers in test mode");
     port_write(PORT_CTRL, 32'h0000_0000, 4'h1);
     port_write(SKIP_INTERVAL, 32'd9);
@@ -1462,9 +1563,283 @@ module fmt_port_tb;
     wait_trained();
     check_registers();
     read_status(status);
-    if (status !== 3'b000) begin
-      fail($sformatf("PORT_STATUS %03b after the port clock returned, expected 000", status));
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after the port clock returned, expected 0000", status));
     end
+  endtask
+
+  // UNDERRUN
+
+  // a read whose UNDERRUN must be the value that the lanes have shown
+  task automatic flag_expect(input bit value, input string when);
+    logic [3:0] status;
+    if (!flag.certain_now() || flag.value_now() != value) begin
+      fail($sformatf("bench: %s, the lanes show UNDERRUN %0d where the test expects %0d", when, flag.value_now(),
+                     value));
+    end
+    read_status(status);
+    if (status[UNDERRUN] !== value) begin
+      fail($sformatf("%s: PORT_STATUS %04b, expected UNDERRUN %0d", when, status, value));
+    end
+  endtask
+
+  // a burst whose link words are withheld for a while after the given word, so that the FIFO runs empty
+  task automatic burst_with_hold(input int count, input int entries, input int after, input int hold_cycles);
+    int first;
+    first = sent.size();
+    fork
+      send_burst(count, entries, 0);
+      begin
+        do begin
+          @(posedge core_clk);
+        end while (sent.size() < first + after && to_send.size() > 0);
+        link_hold = 1'b1;
+        core_cycles(hold_cycles);
+        link_hold = 1'b0;
+      end
+    join
+  endtask
+
+  // The top sets DONE no later than the cycle in which the link_last word reaches the partition, so a request
+  // raised UNDERRUN_FINAL_CYCLES core cycles after that word samples the flag at least that long after DONE.
+  task automatic read_after_done(output logic [3:0] status);
+    int most;
+    while ($realtime < last_sent_ns + UNDERRUN_FINAL_CYCLES * core_period_ns() - core_period_ns()) begin
+      @(posedge core_clk);
+    end
+    most = gap_most;
+    gap_most = 0;
+    read_status(status);
+    gap_most = most;
+  endtask
+
+  // one burst whose UNDERRUN is read at DONE and judged once its last word has left
+  task automatic burst_after_done(input int count, input int hold_after, input string what);
+    logic [3:0] status;
+    int gaps;
+    gaps = flag.gaps;
+    if (hold_after >= 0) begin
+      burst_with_hold(count, 8, hold_after, 80);
+    end else begin
+      send_burst(count, 8, 0);
+    end
+    read_after_done(status);
+    wait_drained();
+    if (status[UNDERRUN] !== flag.value_now() || !flag.certain_now()) begin
+      fail($sformatf("%s: PORT_STATUS %04b %0d core cycles after the link_last word, the lanes show UNDERRUN %0d",
+                     what, status, UNDERRUN_FINAL_CYCLES, flag.value_now()));
+    end
+    if ((flag.gaps != gaps) != (hold_after >= 0)) begin
+      fail($sformatf("bench: %s shows %0d runs with a gap", what, flag.gaps - gaps));
+    end
+    flag_expect(hold_after >= 0, {what, ", in electrical idle"});
+  endtask
+
+  // the link stops at once, and the words still queued are dropped
+  task automatic link_stop();
+    to_send.delete();
+    link_send = 1'b0;
+    link_wake = 1'b0;
+  endtask
+
+  task automatic gap_in_run(input int count);
+    int runs;
+    runs = flag_runs;
+    fork
+      burst_with_hold(count, 8, 40, 60);
+      begin
+        while (flag_runs == runs || flag_gap_run != flag_runs) begin
+          @(posedge core_clk);
+        end
+        core_cycles(60);
+        flag_expect(1'b1, "in a run after a gap");
+        link_stop();
+      end
+    join
+  endtask
+
+  // The port wakes from electrical idle some cycles after the first word, so the FIFO holds a few words when
+  // the run starts. A supply paced at the port's own rate after a pause drains that margin by about one word
+  // for each period of the pause, so some pause leaves the FIFO empty at skip ordered sets with every vector
+  // word still in time, and a longer one gives a gap. Every run's flag must be what its lanes show, and at
+  // least one run of each sweep must be clean.
+  task automatic paced_burst(input int count, input int period, input int group, input int phase, input int delay,
+                             inout int clean);
+    logic [3:0] status;
+    int gaps;
+    gaps = flag.gaps;
+    pace_period = period;
+    pace_group = group;
+    pace_phase = phase;
+    pace_delay = delay;
+    send_burst(count, 8, 0);
+    pace_period = 0;
+    wait_drained();
+    read_status(status);
+    if (status[UNDERRUN] !== flag.value_now() || !flag.certain_now()) begin
+      fail($sformatf("PORT_STATUS %04b after a burst paced %0d in %0d from cycle %0d after a pause of %0d, the lanes show UNDERRUN %0d",
+                     status, group, period, phase, delay, flag.value_now()));
+    end
+    if (flag.gaps == gaps) begin
+      clean++;
+    end
+  endtask
+
+  task automatic paced_sweep(input int skip, input int period, input int group, input int phase_step,
+                             input int delay_most);
+    int clean;
+    int runs;
+    port_write(SKIP_INTERVAL, 32'(skip));
+    clean = 0;
+    runs = 0;
+    for (int phase = 0; phase < period; phase += phase_step) begin
+      for (int delay = 0; delay <= delay_most; delay++) begin
+        paced_burst((period > 8) ? 70 : 40, period, group, phase, delay, clean);
+        runs++;
+      end
+    end
+    note($sformatf("paced runs at SKIP_INTERVAL %0d, %0d words in %0d cycles: %0d of %0d clean", skip, group,
+                   period, clean, runs));
+    if (clean == 0) begin
+      fail($sformatf("bench: no paced run at SKIP_INTERVAL %0d was clean", skip));
+    end
+  endtask
+
+  task automatic paced_runs(input logic mode);
+    if (mode == MODE_8B10B) begin
+      paced_sweep(2, 2, 1, 1, 6);
+      paced_sweep(3, 3, 2, 2, 9);
+    end else begin
+      paced_sweep(2, 8, 4, 1, 10);
+
+      // 64 words in every 65 cycles with no skips, so that in some run the missing word meets the hold cycle
+      // with the FIFO empty
+      paced_sweep(0, 65, 64, 1, 8);
+    end
+    port_write(SKIP_INTERVAL, 32'd0);
+  endtask
+
+  task automatic test_underrun(input logic mode);
+    logic [3:0] status;
+    real issued;
+    real stop_seen;
+    int gaps;
+
+    setup_port(mode, 1'b1, 2, 0, 79, 0, 41, 17);
+    load_tables(8);
+
+    note("training and electrical idle");
+    core_cycles(200);
+    flag_expect(1'b0, "after training and electrical idle");
+
+    note("full rate, port clock equal to core_clk, no skips");
+    gaps = flag.gaps;
+    send_burst(300, 8, 0);
+    wait_drained();
+    if (flag.gaps != gaps) begin
+      fail("the lanes show a gap in a run at full rate");
+    end
+    flag_expect(1'b0, "after a run at full rate");
+
+    note("a gap, then a clean run, then a gap");
+    burst_with_hold(120, 8, 60, 60);
+    wait_drained();
+    flag_expect(1'b1, "after a run with a gap");
+    core_cycles(200);
+    flag_expect(1'b1, "in electrical idle after a run with a gap");
+    fork
+      send_burst(200, 8, 0);
+      begin
+        while (lane_state[0] != LANE_RUN) begin
+          @(posedge core_clk);
+        end
+        core_cycles(10);
+        flag_expect(1'b0, "in the run after a run with a gap");
+      end
+    join
+    wait_drained();
+    flag_expect(1'b0, "after a clean run that follows a gap");
+    burst_with_hold(120, 8, 100, 60);
+    wait_drained();
+    flag_expect(1'b1, "after a gap that follows a clean run");
+
+    note("paced supply");
+    paced_runs(mode);
+
+    note("skips and the 128b/130b block end, read at DONE, port clock at 100 MHz");
+    port_high_ps = 5000;
+    port_low_ps = 5000;
+    port_write(SKIP_INTERVAL, 32'd2);
+    for (int count = 1; count <= 6; count++) begin
+      burst_after_done(count, -1, $sformatf("a burst of %0d words", count));
+    end
+    burst_after_done(60, 30, "a burst of 60 words with a gap");
+    burst_after_done(60, -1, "a burst of 60 words");
+    burst_after_done(60, 58, "a burst of 60 words with a gap before its last word");
+    burst_after_done(3, -1, "a burst of 3 words");
+    port_high_ps = (8695 + 1) / 2;
+    port_low_ps = 8695 - port_high_ps;
+
+    note("SOFT_RESET in a run after a gap");
+    gap_in_run(400);
+    for (int l = 0; l < LANES_PER_PORT; l++) begin
+      lane_state[l] = LANE_OFF;
+    end
+    port_write(SOFT_RESET, 32'd1);
+    issued = $realtime;
+    do begin
+      read_status(status);
+    end while (status[SOFT_RESET_BUSY] && $realtime - issued < 2000.0);
+    flag.reset_window(issued, $realtime, 1'b1);
+    if (status[SOFT_RESET_BUSY] || status[UNDERRUN]) begin
+      fail($sformatf("PORT_STATUS %04b at the first read after SOFT_RESET_BUSY cleared", status));
+    end
+    wait_link_up();
+    soft_reset();
+    flag_expect(1'b0, "after SOFT_RESET in a run");
+
+    note("clock-stop reset in a run after a gap");
+    gap_in_run(400);
+    stop_port_clock();
+    stop_seen = -1.0;
+    while ($realtime - stop_from_ns < 60.0 * core_period_ns()) begin
+      issued = $realtime;
+      read_status(status);
+      if (stop_seen >= 0.0 && issued > stop_seen && status[UNDERRUN]) begin
+        fail($sformatf("PORT_STATUS %04b with the port clock stopped, after CLOCK_STOPPED was read", status));
+      end
+      if (status[CLOCK_STOPPED] && stop_seen < 0.0) begin
+        stop_seen = $realtime;
+      end
+    end
+    if (stop_seen < 0.0) begin
+      fail("CLOCK_STOPPED not read during a stop of 60 core cycles");
+    end
+    lanes_expect_reset();
+    staging_model = '0;
+    restart_port_clock(1'b0);
+    gap_most = 0;
+    read_status(status);
+    if (status[UNDERRUN]) begin
+      fail($sformatf("PORT_STATUS %04b in the first cycles after the port clock returned", status));
+    end
+    gap_most = 3;
+    wait_link_up();
+    wait_trained();
+    flag_expect(1'b0, "after the clock-stop reset in a run");
+
+    note("rst_n in a run after a gap");
+    gap_in_run(400);
+    reset_pulse(8);
+    gap_most = 0;
+    read_status(status);
+    if (status[UNDERRUN]) begin
+      fail($sformatf("PORT_STATUS %04b in the first cycle after rst_n", status));
+    end
+    gap_most = 3;
+    wait_link_up();
+    wait_trained();
+    flag_expect(1'b0, "after rst_n in a run");
   endtask
 
   // run
@@ -1513,7 +1888,20 @@ module fmt_port_tb;
     to_send.delete();
     sent.delete();
     reset_models();
+    flag = new(FLAG_LEAD_NS);
+    flag_runs = 0;
+    flag_gap_run = 0;
+    last_sent_ns = 0.0;
+    stop_from_ns = 0.0;
+    link_hold = 1'b0;
+    pace_period = 0;
+    pace_group = 0;
+    pace_phase = 0;
+    pace_delay = 0;
+    pace_cycle = 0;
+    burst_first = 0;
     for (int l = 0; l < LANES_PER_PORT; l++) begin
+      lane_runs[l] = 0;
       lane_state[l] = LANE_OFF;
       lane_mode[l] = MODE_8B10B;
       lane_next[l] = 0;
@@ -1555,6 +1943,8 @@ module fmt_port_tb;
       "stop128": test_stop(1'b1);
       "resets": test_resets();
       "testmode": test_testmode();
+      "underrun": test_underrun(MODE_8B10B);
+      "underrun128": test_underrun(MODE_128B130B);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
@@ -1562,9 +1952,11 @@ module fmt_port_tb;
   end
 
   initial begin
+    int limit_us;
     wait (bench_ready);
-    #200us;
-    fail($sformatf("watchdog: test %s still running after 200 us", test_name));
+    limit_us = (test_name.substr(0, 7) == "underrun") ? 1500 : 200;
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
     finish_bench();
   end
 

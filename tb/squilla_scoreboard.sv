@@ -117,6 +117,8 @@ package squilla_scoreboard;
     longint       train_end_cycle;
     longint       driven_bits;
     int           epoch;
+    int           runs;
+    real          gap_pending_ns;
   } lane_t;
 
   lane_t       lane [PORTS][LANES_PER_PORT];
@@ -143,6 +145,15 @@ package squilla_scoreboard;
   longint      lockstep_position [longint];
   int          lockstep_lanes [longint];
 
+  // UNDERRUN of each port, from the runs and idle units that the lanes show
+  // A unit leaves the lanes at most about 20 port-clock cycles after the port takes it, and a pause of up to
+  // 12 core cycles can hold it longer, so a change seen at the outputs is placed up to 300 ns earlier.
+  localparam real FLAG_LEAD_NS = 300.0;
+  underrun_flag flag [PORTS];
+  int          flag_runs [PORTS];
+  int          flag_gap_run [PORTS];
+  real         soft_from_ns [PORTS];
+
   function automatic void init();
     errors = 0;
     finished = 1'b0;
@@ -154,6 +165,10 @@ package squilla_scoreboard;
     blocks_checked = 0;
     init_tables();
     for (int k = 0; k < PORTS; k++) begin
+      flag[k] = new(FLAG_LEAD_NS);
+      flag_runs[k] = 0;
+      flag_gap_run[k] = 0;
+      soft_from_ns[k] = -1.0;
       port_cycle[k] = 0;
       port_epoch[k] = 0;
       origin_epoch[k] = -1;
@@ -171,6 +186,8 @@ package squilla_scoreboard;
         lane[k][l].restart_edges = -1;
         lane[k][l].measure = 0;
         lane[k][l].driven_bits = 0;
+        lane[k][l].runs = 0;
+        lane[k][l].gap_pending_ns = -1.0;
         lane_pending[k][l] = "";
         for (int h = 0; h < HISTORY; h++) begin
           history_data[k][l][h] = '0;
@@ -256,6 +273,9 @@ package squilla_scoreboard;
     chip_seen_reset = 1'b1;
     clear_models();
     for (int k = 0; k < PORTS; k++) begin
+      flag[k].reset_window(now_ns, now_ns, 1'b1);
+      flag_lanes_reset(k);
+      soft_from_ns[k] = -1.0;
       port_epoch[k]++;
       for (int l = 0; l < LANES_PER_PORT; l++) begin
         enter_wait(k, l);
@@ -264,6 +284,78 @@ package squilla_scoreboard;
         lane[k][l].pattern = 0;
         lane[k][l].word = 0;
       end
+    end
+  endfunction
+
+  // a port reset ends every run, so the lanes count runs from the port's count again
+  function automatic void flag_lanes_reset(input int k);
+    for (int l = 0; l < LANES_PER_PORT; l++) begin
+      lane[k][l].runs = flag_runs[k];
+      lane[k][l].gap_pending_ns = -1.0;
+    end
+  endfunction
+
+  function automatic void flag_run_started(input int k, input int l);
+    lane[k][l].runs++;
+    lane[k][l].gap_pending_ns = -1.0;
+    if (lane[k][l].runs > flag_runs[k]) begin
+      flag_runs[k] = lane[k][l].runs;
+      flag[k].run_started(now_ns);
+    end
+  endfunction
+
+  function automatic void flag_gap(input int k, input int l, input real seen_ns);
+    if (lane[k][l].runs == flag_runs[k] && flag_gap_run[k] != flag_runs[k]) begin
+      flag_gap_run[k] = flag_runs[k];
+      flag[k].gap_seen(seen_ns);
+    end
+  endfunction
+
+  // An idle unit of an open pattern may be the end of the run, which shows only later, so it counts as a gap
+  // once a vector word follows it in the same run.
+  function automatic void flag_idle_unit(input int k, input int l);
+    if (lane[k][l].reset_expected) begin
+      return;
+    end
+    if (!pattern_is_open(k, lane[k][l].pattern)) begin
+      flag_gap(k, l, now_ns);
+    end else if (lane[k][l].gap_pending_ns < 0.0) begin
+      lane[k][l].gap_pending_ns = now_ns;
+    end
+  endfunction
+
+  function automatic void flag_vector_unit(input int k, input int l);
+    if (lane[k][l].gap_pending_ns >= 0.0) begin
+      flag_gap(k, l, lane[k][l].gap_pending_ns);
+      lane[k][l].gap_pending_ns = -1.0;
+    end
+  endfunction
+
+  function automatic void soft_reset_began(input int k, input real from_ns);
+    soft_from_ns[k] = from_ns;
+  endfunction
+
+  function automatic void soft_reset_ended(input int k, input real until_ns);
+    if (soft_from_ns[k] >= 0.0) begin
+      flag[k].reset_window(soft_from_ns[k], until_ns, 1'b1);
+    end
+    soft_from_ns[k] = -1.0;
+  endfunction
+
+  // a read of PORT_STATUS, whose UNDERRUN is judged at the end of the run
+  function automatic void status_read(input int k, input real issued_ns, input real answered_ns, input logic value,
+                                      input real sync_ns);
+    flag[k].read_seen(issued_ns - sync_ns, answered_ns, value, $sformatf("port %0d PORT_STATUS", k));
+  endfunction
+
+  function automatic void flag_judge();
+    for (int k = 0; k < PORTS; k++) begin
+      void'(flag[k].judge(1.0e18));
+      $display("NOTE port %0d UNDERRUN: %0d reads judged, %0d runs with a gap", k, flag[k].judged, flag[k].gaps);
+      foreach (flag[k].faults[i]) begin
+        fail(flag[k].faults[i]);
+      end
+      flag[k].faults.delete();
     end
   endfunction
 
@@ -276,6 +368,7 @@ package squilla_scoreboard;
   // a port reset that has certainly happened, seen from the first edge after a long clock stop
   function automatic void port_reset_known(input int k, input int measure);
     port_epoch[k]++;
+    flag_lanes_reset(k);
     for (int l = 0; l < LANES_PER_PORT; l++) begin
       enter_wait(k, l);
       lane[k][l].reset_expected = 1'b0;
@@ -288,6 +381,7 @@ package squilla_scoreboard;
   // a port reset that may show at any later word, from a soft reset or a stop of 13 to 31 cycles
   function automatic void port_reset_expected(input int k, input int measure);
     port_epoch[k]++;
+    flag_lanes_reset(k);
     for (int l = 0; l < LANES_PER_PORT; l++) begin
       lane[k][l].reset_expected = 1'b1;
       lane[k][l].reset_cycle = port_cycle[k] + 1;
@@ -473,6 +567,7 @@ package squilla_scoreboard;
   // an idle word where the run would send a skip ends an open pattern
   function automatic void open_lane_ended(input int k, input int l);
     open_end[k][l] = lane[k][l].word;
+    lane[k][l].gap_pending_ns = -1.0;
     for (int m = 0; m < LANES_PER_PORT; m++) begin
       if (open_end[k][m] >= 0 && open_end[k][m] != open_end[k][l]) begin
         fail($sformatf("port %0d: lane %0d ended the stopped pattern after %0d words, lane %0d after %0d",
@@ -494,6 +589,7 @@ package squilla_scoreboard;
     for (int l = 0; l < LANES_PER_PORT; l++) begin
       if (open_end[k][l] < 0 && lane[k][l].pattern == p) begin
         open_end[k][l] = lane[k][l].word;
+        lane[k][l].gap_pending_ns = -1.0;
         if (lane[k][l].state == LANE_RUN) begin
           lane[k][l].state = LANE_IDLE;
         end
@@ -531,6 +627,7 @@ package squilla_scoreboard;
         if (lane[k][l].state == LANE_RUN) begin
           lane[k][l].state = LANE_IDLE;
         end
+        lane[k][l].gap_pending_ns = -1.0;
         lane_next_pattern(k, l);
       end
     end
@@ -849,6 +946,7 @@ package squilla_scoreboard;
   endfunction
 
   function automatic void start_run(input int k, input int l);
+    flag_run_started(k, l);
     lane[k][l].state = LANE_RUN;
     lane[k][l].unit = 0;
     lane[k][l].skip = port_skip[k];
@@ -896,6 +994,7 @@ package squilla_scoreboard;
     end
 
     if (bits.data == '0 && bits.mask == '0) begin
+      flag_idle_unit(k, l);
       return;
     end
 
@@ -940,6 +1039,7 @@ package squilla_scoreboard;
     end
     lane[k][l].rd = decoded.rd;
     lane[k][l].scrambler16 = scrambled.scrambler;
+    flag_vector_unit(k, l);
     lockstep(k, l, lane[k][l].next_word);
     words_checked++;
     lane[k][l].word++;
@@ -1021,6 +1121,7 @@ package squilla_scoreboard;
       end
       if (!matched) begin
         if (u > 0 && unit_data == '0 && unit_mask == '0) begin
+          flag_idle_unit(k, l);
           continue;
         end
         if (!have) begin
@@ -1034,6 +1135,7 @@ package squilla_scoreboard;
         return;
       end
       lane[k][l].scrambler23 = expected.scrambler;
+      flag_vector_unit(k, l);
       lockstep(k, l, lane[k][l].block_start * 4 + u);
       words_checked++;
       lane[k][l].word++;
@@ -1061,7 +1163,7 @@ package squilla_scoreboard;
       return;
     end
     case (kind)
-      BLOCK_IDLE: ;
+      BLOCK_IDLE: flag_idle_unit(k, l);
       BLOCK_DATA: begin
         lane[k][l].block_ended = 1'b0;
         data_block(k, l, data, mask);

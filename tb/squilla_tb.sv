@@ -39,6 +39,10 @@ module squilla_tb;
   localparam logic [4:0] START_PENDING = 5'b10000;
   localparam int AXI_LIMIT = 400;
 
+  // UNDERRUN reaches PORT_STATUS through a two-flop synchronizer, so a read may show the flag as it was this
+  // many core cycles before the request
+  localparam int SYNC_CYCLES = 4;
+
   // inputs change this long after the core_clk edge, as a master's clock-to-output would, so that the
   // derived cfg_clk and the gated trees never race them
   localparam time DRIVE_DELAY = 1ns;
@@ -62,6 +66,7 @@ module squilla_tb;
   int  stop_measure [PORTS];
   bit  stop_release [PORTS];
   bit  stopped [PORTS];
+  real stop_from_ns [PORTS];
   int  reset_count;
 
   // dut
@@ -462,7 +467,12 @@ module squilla_tb;
     static task port_read(input int k, input int local_address, output logic [31:0] data,
                           input logic [1:0] expected = OKAY);
       logic [1:0] response;
+      real issued;
+      issued = $realtime;
       axi_read(port_base(k) + 16'(local_address), data, response);
+      if (local_address == PORT_STATUS && response == OKAY) begin
+        status_read(k, issued, $realtime, data[STATUS_UNDERRUN], SYNC_CYCLES * core_period_ns);
+      end
       if (response != expected) begin
         fail($sformatf("port %0d read of local %03h: response %0d, expected %0d", k, local_address, response,
                        expected));
@@ -557,6 +567,7 @@ module squilla_tb;
       end
       note($sformatf("SOFT_RESET of port %0d", k));
       port_reset_expected(k, 0);
+      soft_reset_began(k, $realtime);
       port_write(k, SOFT_RESET, 32'd1);
       for (int i = 0; i < 100; i++) begin
         port_read(k, PORT_STATUS, data);
@@ -564,8 +575,12 @@ module squilla_tb;
           break;
         end
       end
+      soft_reset_ended(k, $realtime);
       if (data[2]) begin
         fail($sformatf("port %0d SOFT_RESET_BUSY still set", k));
+      end else if (data[STATUS_UNDERRUN]) begin
+        fail($sformatf("port %0d PORT_STATUS reads %08h once SOFT_RESET_BUSY has cleared, UNDERRUN still set", k,
+                       data));
       end
       waited = 0;
       for (int l = 0; l < LANES_PER_PORT; l++) begin
@@ -779,6 +794,7 @@ module squilla_tb;
       note("rst_n asserted");
       rst_n = 1'b0;
       reset_count++;
+      now_ns = $realtime;
       chip_reset();
       reset_register_model();
       s_axi_awvalid = 1'b0;
@@ -815,6 +831,7 @@ module squilla_tb;
       #(DRIVE_DELAY);
       rst_n = 1'b0;
       reset_count++;
+      now_ns = $realtime;
       chip_reset();
       reset_register_model();
       clocks_run = 1'b1;
@@ -835,6 +852,16 @@ module squilla_tb;
         wait_status(k, LINK_UP, LINK_UP);
       end
     endtask
+
+    // A stop of 32 core cycles or more restarts the port, one of 13 to 31 may, and a shorter one is a pause. The
+    // reset lands somewhere between the stop and the first cycles of the returning clock.
+    static function void stop_window(input int k, input real cycles);
+      if (cycles >= 32.0 || stop_class[k] == 1) begin
+        flag[k].reset_window(stop_from_ns[k], $realtime + 40.0 * core_period_ns, 1'b1);
+      end else if (cycles > 12.0 || stop_class[k] == 2) begin
+        flag[k].reset_window(stop_from_ns[k], $realtime + 40.0 * core_period_ns, 1'b0);
+      end
+    endfunction
 
     static function void set_clock(input int k, input int period_ps, input int phase_ps);
       port_high_ps[k] = (period_ps + 1) / 2;
@@ -900,6 +927,9 @@ module squilla_tb;
       end
       for (int k = 0; k < PORTS; k++) begin
         finish_pattern(k);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        flag_expect(k, 1'b0, "after the workload");
       end
     endtask
 
@@ -1144,6 +1174,7 @@ module squilla_tb;
       int resyncs;
       resyncs = lane_resyncs(k, 0);
       port_reset_expected(k, 0);
+      soft_reset_began(k, $realtime);
       fork
         axi_write(port_base(k) + 16'(SOFT_RESET), 32'd1, 4'hF, write_response);
         begin
@@ -1175,6 +1206,7 @@ module squilla_tb;
           break;
         end
       end
+      soft_reset_ended(k, $realtime);
       for (int i = 0; i < 3000 && lane_resyncs(k, 0) == resyncs; i++) begin
         @(posedge core_clk);
       end
@@ -1253,6 +1285,7 @@ module squilla_tb;
       hold_clock(0);
       core_cycles(10);
       port_reset_expected(1, 0);
+      soft_reset_began(1, $realtime);
       fork
         begin
           logic [1:0] response;
@@ -2130,10 +2163,269 @@ module squilla_tb;
       end
     endtask
 
+    // UNDERRUN
+
+    // a read whose UNDERRUN must be the value that the lanes have shown
+    static task flag_expect(input int k, input bit value, input string when);
+      logic [31:0] data;
+      if (!flag[k].certain_now() || flag[k].value_now() != value) begin
+        fail($sformatf("bench: port %0d %s, the lanes show UNDERRUN %0d where the test expects %0d", k, when,
+                       flag[k].value_now(), value));
+      end
+      port_read(k, PORT_STATUS, data);
+      if (data[STATUS_UNDERRUN] !== value) begin
+        fail($sformatf("port %0d %s: PORT_STATUS reads %08h, expected UNDERRUN %0d", k, when, data, value));
+      end
+    endtask
+
+    // The port clock runs faster than core_clk for a while. The context sends at most one word per core cycle,
+    // so the port's FIFO runs empty and the port sends idle units in its run.
+    static task starve(input int k, input int fast_ps, input int length_ns, input int normal_ps);
+      note($sformatf("port_clk%0d at %0d ps for %0d ns", k, fast_ps, length_ns));
+      set_clock(k, fast_ps, 0);
+      #(length_ns * 1ns);
+      set_clock(k, normal_ps, 0);
+    endtask
+
+    static task wait_running(input int k, input int limit_cycles = 4000);
+      for (int i = 0; i < limit_cycles && !port_running(k); i++) begin
+        @(posedge core_clk);
+      end
+      if (!port_running(k)) begin
+        fail($sformatf("port %0d did not start its run", k));
+      end
+    endtask
+
+    // DONE is set in a core cycle after the issue of the last CTX_STATUS read without it, so a PORT_STATUS read
+    // issued UNDERRUN_FINAL_CYCLES after the answer of the first read with DONE samples the flag at least that
+    // long after DONE, and at most the returned number of cycles after it
+    static task read_after_done(input int k, output logic [31:0] data, output real latest_cycles);
+      logic [4:0] status;
+      real last_without;
+      real issued;
+      int polls;
+      last_without = $realtime;
+      issued = $realtime;
+      status = '0;
+      polls = 0;
+      while ((status & DONE) == 0 && polls < 4000) begin
+        last_without = issued;
+        issued = $realtime;
+        ctx_status(k, status);
+        polls++;
+      end
+      if ((status & DONE) == 0) begin
+        fail($sformatf("context %0d never set DONE", k));
+      end
+      core_cycles(UNDERRUN_FINAL_CYCLES);
+      port_read(k, PORT_STATUS, data);
+      latest_cycles = ($realtime - last_without) / core_period_ns;
+    endtask
+
+    // one pattern of the given length, its UNDERRUN read at DONE and judged once its last word has left
+    static task pattern_after_done(input int k, input int start, input int length, input int starve_at_ns,
+                                   input int slow_ps, inout real latest_cycles);
+      logic [31:0] data;
+      real latest;
+      context_t ctx;
+      ctx = make_context(start, start + length - 1, 0, 0, 1, 1);
+      note($sformatf("port %0d plays %0d to %0d", k, ctx.start, ctx.finish));
+      reg_write(context_base(k) + 16'(CTX_START), 32'(ctx.start));
+      reg_write(context_base(k) + 16'(CTX_END), 32'(ctx.finish));
+      void'(pattern_add(k, ctx, 1'b0));
+      start_context(k);
+      if (starve_at_ns > 0) begin
+        wait_running(k);
+        #(starve_at_ns * 1ns);
+        starve(k, 3000, 600, slow_ps);
+      end
+      read_after_done(k, data, latest);
+      wait_patterns(k);
+      if (latest > latest_cycles) begin
+        latest_cycles = latest;
+      end
+      if (data[STATUS_UNDERRUN] !== flag[k].value_now() || !flag[k].certain_now()) begin
+        fail($sformatf("port %0d PORT_STATUS reads %08h %0d core cycles after DONE of a %0d-word pattern, the lanes show UNDERRUN %0d",
+                       k, data, UNDERRUN_FINAL_CYCLES, length, flag[k].value_now()));
+      end
+      if (flag[k].value_now() != (starve_at_ns > 0)) begin
+        fail($sformatf("bench: port %0d's %0d-word pattern shows UNDERRUN %0d, the test expects %0d", k, length,
+                       flag[k].value_now(), starve_at_ns > 0));
+      end
+      flag_expect(k, starve_at_ns > 0, "in electrical idle after the pattern");
+    endtask
+
+    // PORT_STATUS read back to back from a stop of the port clock to its return, where every read issued after
+    // one that showed CLOCK_STOPPED has been answered must show UNDERRUN clear
+    static task stop_with_reads(input int k, input int cycles);
+      logic [31:0] data;
+      real issued;
+      real stop_seen_ns;
+      int reads;
+      hold_clock(k);
+      stop_seen_ns = -1.0;
+      reads = 0;
+      while ($realtime - stop_from_ns[k] < real'(cycles) * core_period_ns) begin
+        issued = $realtime;
+        port_read(k, PORT_STATUS, data);
+        reads++;
+        if (stop_seen_ns >= 0.0 && issued > stop_seen_ns && data[STATUS_UNDERRUN]) begin
+          fail($sformatf("port %0d PORT_STATUS reads %08h with its clock stopped, after CLOCK_STOPPED was read",
+                         k, data));
+        end
+        if (data[1] && stop_seen_ns < 0.0) begin
+          stop_seen_ns = $realtime;
+        end
+      end
+      if (stop_seen_ns < 0.0) begin
+        fail($sformatf("port %0d: CLOCK_STOPPED not read in %0d reads over a stop of %0d core cycles", k, reads,
+                       cycles));
+      end
+      release_clock(k, 1);
+      for (int i = 0; i < 4; i++) begin
+        port_read(k, PORT_STATUS, data);
+        if (data[STATUS_UNDERRUN]) begin
+          fail($sformatf("port %0d PORT_STATUS reads %08h just after its clock returned", k, data));
+        end
+      end
+      after_port_reset(k);
+    endtask
+
+    // the same pattern on every port, started together
+    static task play_all(input context_t ctx);
+      for (int k = 0; k < PORTS; k++) begin
+        write_context(k, ctx);
+        void'(pattern_add(k, ctx, 1'b0));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        start_context(k);
+      end
+    endtask
+
+    // a run with a gap, still running when the port reset comes
+    static task gap_in_open_run(input int k, input context_t ctx);
+      play(k, ctx, 1'b1);
+      wait_running(k);
+      #300ns;
+      starve(k, 5000, 600, 8695);
+      #600ns;
+      flag_expect(k, 1'b1, "in a run after a gap");
+    endtask
+
+    static task test_underrun(input logic mode);
+      context_t long_ctx;
+      context_t open_ctx;
+      logic [31:0] data;
+      logic [1:0] response;
+      real latest_cycles;
+      int lengths [6];
+
+      long_ctx = make_context(0, 199, 20, 59, 3, 2);
+      open_ctx = make_context(0, 255, 8, 15, 2, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        setup_port(k, mode, 1'b1, 2, 0, 79, 13 * k, 40, 79 - 5 * k);
+        load_tables(k, 8, 1'b0);
+        load_memory(k, 0, 256, 8, 10, 20);
+      end
+
+      // training and electrical idle
+      #2000ns;
+      for (int k = 0; k < PORTS; k++) begin
+        flag_expect(k, 1'b0, "after training and electrical idle");
+      end
+
+      // full rate on every port, with port clocks equal to core_clk and no skips
+      play_all(long_ctx);
+      for (int k = 0; k < PORTS; k++) begin
+        finish_pattern(k);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        flag_expect(k, 1'b0, "after a full-rate pattern");
+      end
+
+      // a gap on one port at a time while the others play clean, so that each port also plays a clean run
+      // after its gap (port 3's comes in the last round) and a gap after a clean run
+      for (int round = 0; round < PORTS + 1; round++) begin
+        play_all(long_ctx);
+        for (int k = 0; k < PORTS; k++) begin
+          wait_running(k);
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          flag_expect(k, 1'b0, "in the run that follows");
+        end
+        if (round < PORTS) begin
+          starve(round, 5000, 600, 8695);
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          finish_pattern(k);
+        end
+        #1000ns;
+        for (int k = 0; k < PORTS; k++) begin
+          flag_expect(k, k == round, $sformatf("after round %0d", round));
+        end
+      end
+
+      // port resets in mid-run, each after a gap
+      gap_in_open_run(1, open_ctx);
+      soft_reset(1);
+      after_port_reset(1);
+      flag_expect(1, 1'b0, "after its soft reset");
+      gap_in_open_run(2, open_ctx);
+      stop_with_reads(2, 60);
+      flag_expect(2, 1'b0, "after its clock-stop reset");
+      gap_in_open_run(3, open_ctx);
+      gap_in_open_run(0, open_ctx);
+
+      // rst_n with a PORT_STATUS read waiting across the release
+      reset_assert();
+      fork
+        begin
+          real issued;
+          issued = $realtime;
+          axi_read(port_base(3) + 16'(PORT_STATUS), data, response, 1'b1);
+          status_read(3, issued, $realtime, data[STATUS_UNDERRUN], SYNC_CYCLES * core_period_ns);
+        end
+        begin
+          repeat (8) @(negedge core_clk);
+          rst_n = 1'b1;
+          note("rst_n released");
+        end
+      join
+      if (response != OKAY || data[STATUS_UNDERRUN]) begin
+        fail($sformatf("PORT_STATUS read waiting across the release of rst_n: response %0d, %08h", response, data));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        wait_trained(k);
+        wait_status(k, LINK_UP, LINK_UP);
+        flag_expect(k, 1'b0, "after rst_n");
+      end
+
+      // at the slowest port clock and the smallest skip interval, where the last word leaves latest after DONE
+      // a block of 128b/130b ends with the last word in each of its four units
+      lengths = '{1, 2, 3, 4, 5, 40};
+      latest_cycles = 0.0;
+      for (int k = 0; k < PORTS; k++) begin
+        set_clock(k, 10000, 0);
+        setup_port(k, mode, 1'b1, 1, 2, 79, 79, 3 * k, 79);
+        load_tables(k, 8, 1'b0);
+        load_memory(k, 0, 256, 8, 10, 20);
+        write_context(k, make_context(0, 0, 0, 0, 1, 1));
+        for (int i = 0; i < 6; i++) begin
+          pattern_after_done(k, 8 * i, lengths[i], 0, 10000, latest_cycles);
+        end
+        pattern_after_done(k, 0, 200, 800, 10000, latest_cycles);
+        pattern_after_done(k, 40 + k, 3 + k, 0, 10000, latest_cycles);
+        pattern_after_done(k, 20, 120, 400, 10000, latest_cycles);
+      end
+      note($sformatf("UNDERRUN read between %0d and %0.1f core cycles after DONE", UNDERRUN_FINAL_CYCLES,
+                     latest_cycles));
+    endtask
+
     static task finish_bench();
       if (finished) begin
         return;
       end
+      flag_judge();
       $display("NOTE words checked %0d, skips %0d, blocks %0d, errors %0d", words_checked, skips_checked,
                blocks_checked, errors);
       finished = 1'b1;
@@ -2199,6 +2491,14 @@ module squilla_tb;
         bring_up();
         test_reinit();
       end
+      "underrun": begin
+        bring_up();
+        test_underrun(MODE_8B10B);
+      end
+      "underrun128": begin
+        bring_up();
+        test_underrun(MODE_128B130B);
+      end
       default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2231,6 +2531,7 @@ module squilla_tb;
         if (stop_request[k]) begin
           stop_request[k] = 1'b0;
           stopped[k] = 1'b1;
+          stop_from_ns[k] = $realtime;
           if (stop_cycles[k] > 0) begin
             #(real'(stop_cycles[k]) * core_period_ns);
           end else begin
@@ -2242,6 +2543,7 @@ module squilla_tb;
             2: port_reset_expected(k, stop_measure[k]);
             default: ;
           endcase
+          bench::stop_window(k, ($realtime - stop_from_ns[k]) / core_period_ns);
           stopped[k] = 1'b0;
         end
       end
@@ -2576,7 +2878,7 @@ module squilla_tb;
     for (int k = 0; k < PORTS; k++) begin
       bench::set_clock(k, 8695, 1300 * k + 200 * (k % 2));
     end
-    watchdog_us = 400;
+    watchdog_us = test_name.substr(0, 7) == "underrun" ? 600 : 400;
     bench_ready = 1'b1;
 
     bench::run(test_name);

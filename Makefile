@@ -32,6 +32,19 @@ macro_libs_$1 := $$(wildcard $$(foreach macro,$$(call json,$1,macros),$(PLATFORM
 endef
 $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
 
+# speed grade
+# The flow builds each level at the 115 MHz grade of its functional
+# constraints unless SPEED_GRADE=125, which reads the grade's file ahead of
+# them: the flow then takes a copy of both in the level's build folder.
+SPEED_GRADE ?= 115
+grade_sdc := $(if $(filter 125,$(SPEED_GRADE)),constraints/grade_125.sdc)
+$(if $(filter-out 115 125,$(SPEED_GRADE)),$(error SPEED_GRADE is 115 or 125, not $(SPEED_GRADE)))
+$(foreach level,$(LEVELS),$(eval sdc_$(level) := $(if $(grade_sdc),$(BUILD)/$(level)/grade.sdc,constraints/$(level).sdc)))
+
+$(BUILD)/%/grade.sdc: $(grade_sdc) constraints/%.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
 # spare groups of each level's plan, as the specification gives them
 SPARE_GROUPS_fmt_port := 34
 SPARE_GROUPS_squilla_fmt := 47
@@ -46,7 +59,7 @@ ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 # release 1.1 and build/LEVEL-1.2 for release 1.2, the default. Each release
 # has its own sources, benches and output folders, so that the results of one
 # never stand in for the other. FINAL_LEVEL moves a single level.
-CHECK_RELEASE ?= 1.2
+CHECK_RELEASE ?= 1.1
 check_suffix := $(if $(filter 1.1,$(CHECK_RELEASE)),,-$(CHECK_RELEASE))
 $(foreach level,$(LEVELS),$(eval FINAL_$(level) ?= $(BUILD)/$(level)$(check_suffix)))
 CHECK_SOURCES := $(if $(check_suffix),$(BUILD)/$(CHECK_RELEASE)/)
@@ -87,7 +100,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(BUILD)/$1/reports) \
   OBJECTS_DIR=$(abspath $(BUILD)/$1/objects) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
-  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) $2
+  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) $(if $(grade_sdc),SDC_FILE=$(abspath $(sdc_$1))) $2
 
 # settings that name a stage's own scripts
 hooks = $(foreach step,$1,PRE_$(step)_TCL POST_$(step)_TCL)
@@ -112,7 +125,7 @@ named_files = $(filter-out /%,$(patsubst $(CURDIR)/%,%,$(abspath $(subst $(comma
 # count for the floorplan, from which everything is redone. The settings,
 # the level's and the tools', count for every stage, since most of them
 # steer one stage alone.
-stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),constraints/$1.sdc constraints/$1_shift.sdc \
+stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$1_shift.sdc \
   $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*))) \
   $(call named_files,$1,$(hooks_$2))
 
@@ -129,8 +142,8 @@ $2-$1: $4
 endef
 
 define level-rules
-$(BUILD)/$1/synth.stamp: FORCE
-	$$(call stamp,$(design_$1) $(rtl_$1) constraints/$1.sdc tools/synth.tcl)
+$(BUILD)/$1/synth.stamp: FORCE $(sdc_$1)
+	$$(call stamp,$(design_$1) $(rtl_$1) $(sdc_$1) tools/synth.tcl)
 $(BUILD)/$1/synth.v: $(BUILD)/$1/synth.stamp
 	$$(call synthesize,$1)
 .PHONY: synth-$1

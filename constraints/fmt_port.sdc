@@ -1,8 +1,16 @@
-# clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
-create_clock -name port_clk -period 8.695 [get_ports port_clk]
+# speed grade
+# The grade's core period is this mode's one variable. core_clk and every
+# port clock run at it, and setup uncertainty is 3% of each period, rounded
+# up to the picosecond. The 115 MHz grade's 8.695 ns stands unless a grade
+# file read ahead of this one sets another (constraints/grade_125.sdc).
+if {![info exists ::grade_period]} { set ::grade_period 8.695 }
+set grade_uncertainty [expr {ceil(30.0 * $::grade_period) / 1000.0}]
 
-set_clock_uncertainty -setup 0.261 [all_clocks]
+# clocks
+create_clock -name core_clk -period $::grade_period [get_ports core_clk]
+create_clock -name port_clk -period $::grade_period [get_ports port_clk]
+
+set_clock_uncertainty -setup $grade_uncertainty [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # on-chip variation
@@ -25,7 +33,8 @@ set port [at_mean_arrival port_clk]
 # link and configuration ports
 # both levels register these signals, and the top keeps the vector stream's
 # 3.9 ns for its register and route, which leaves 8.695 - 0.261 - 3.9 = 4.534 ns
-# here. the top feeds core_clk to the pin early by this level's latency, so both
+# here at 115 MHz and 8.000 - 0.240 - 3.9 = 3.860 ns at 125 MHz. the top feeds
+# core_clk to the pin early by this level's latency, so both
 # count from the same mean register arrival.
 set link_inputs [get_ports {link_wake link_valid link_data* link_last cfg_req cfg_write cfg_addr* cfg_wdata* cfg_strb*}]
 set link_outputs [get_ports {link_credit link_up cfg_ack cfg_err cfg_rdata*}]
@@ -57,7 +66,8 @@ foreach root [list $core $port] {
 # reset
 # rst_n asserts asynchronously and reaches only the reset synchronizers, whose
 # outputs are timed as recovery and removal, so its own path is only bounded.
-# the top keeps 5.7 ns of its bound of one period for its route from the north pin.
+# the top keeps 5.7 ns of its bound of one period for its route from the north
+# pin at 115 MHz, and 5.0 ns at 125 MHz.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n]
 # its release is synchronized in every domain, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
@@ -66,10 +76,10 @@ set_false_path -hold -from [get_ports rst_n]
 # core_clk and port_clk are asynchronous. every path between them is a Gray
 # pointer, a two-flop synchronizer, a handshake or a reset release, bounded by
 # one period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_max_delay $::grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
 # a synchronizer has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 # the same bound from the port domain back into the core band
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
+set_max_delay $::grade_period -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
 # and no hold check on the way back
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]

@@ -1,16 +1,25 @@
+# speed grade
+# The grade's core period is this mode's one variable. core_clk and every
+# port clock run at it, cfg_clk at twice it, and setup uncertainty is 3% of
+# each period, rounded up to the picosecond. The 115 MHz grade's 8.695 ns
+# stands unless a grade file read ahead of this one sets another
+# (constraints/grade_125.sdc).
+if {![info exists ::grade_period]} { set ::grade_period 8.695 }
+set grade_uncertainty [expr {ceil(30.0 * $::grade_period) / 1000.0}]
+
 # clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period $::grade_period [get_ports core_clk]
 
 # cfg_clk is declared on the divider's test bypass mux after the divider
 # register, since the tree builder fails on a generated clock at the register
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_pins u_divider.u_bypass/X]
 
 foreach port {0 1 2 3} {
-  create_clock -name port_clk$port -period 8.695 [get_ports port_clk$port]
+  create_clock -name port_clk$port -period $::grade_period [get_ports port_clk$port]
 }
 
-set_clock_uncertainty -setup 0.261 [get_clocks {core_clk port_clk*}]
-set_clock_uncertainty -setup 0.522 [get_clocks cfg_clk]
+set_clock_uncertainty -setup $grade_uncertainty [get_clocks {core_clk port_clk*}]
+set_clock_uncertainty -setup [expr {2 * $grade_uncertainty}] [get_clocks cfg_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # on-chip variation
@@ -79,6 +88,6 @@ for {set chain 0} {$chain < 72} {incr chain} {
 # reset
 # rst_n asserts asynchronously and reaches only the reset synchronizers, whose
 # outputs are timed as recovery and removal, so its own path is only bounded
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::grade_period -ignore_clock_latency -from [get_ports rst_n]
 # its release is synchronized in every domain, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]

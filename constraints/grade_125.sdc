@@ -1,0 +1,4 @@
+# 125 MHz speed grade
+# Read ahead of a level's functional constraints, this sets the grade's core
+# period, from which they take every clock's period and setup uncertainty.
+set ::grade_period 8.000

@@ -100,7 +100,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(BUILD)/$1/reports) \
   OBJECTS_DIR=$(abspath $(BUILD)/$1/objects) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
-  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) $(if $(grade_sdc),SDC_FILE=$(abspath $(sdc_$1))) $2
+  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) $(if $(grade_sdc),SDC_FILE=$(abspath $(sdc_$1))) \
+  $(if $(blackboxes_$1),PORT_RESULTS=$(abspath $(BUILD)/fmt_port)) $2
 
 # settings that name a stage's own scripts
 hooks = $(foreach step,$1,PRE_$(step)_TCL POST_$(step)_TCL)
@@ -192,6 +193,25 @@ $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(level).sdc)))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+
+# worst path of each class
+# The worst setup path of each class at the slow corner, and removal and
+# hold at the fast one, on the placed layout and after the tree, with the
+# flow's own estimates. trial-125 builds both levels with the 125 MHz
+# constraints in a folder of their own, the top on that partition's views.
+PATH_CLASS_STAGES := 3_place 4_cts
+TRIAL_125 := $(BUILD)/g125
+
+.PHONY: path-classes-% trial-125
+path-classes-%: $(BUILD)/%/4_cts.odb
+	$(foreach stage,$(PATH_CLASS_STAGES),$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
+	  RUN_LOG_NAME_STEM=classes_$(stage) CLASS_STAGE=$(stage) run) > $(BUILD)/$*/classes_$(stage).txt 2>&1 \
+	  || { tail -20 $(BUILD)/$*/classes_$(stage).txt; exit 1; };) true
+	@$(foreach stage,$(PATH_CLASS_STAGES),echo "$* $(stage)"; grep '^CLASS' $(BUILD)/$*/classes_$(stage).txt;)
+
+trial-125:
+	$(MAKE) --no-print-directory SPEED_GRADE=125 BUILD=$(TRIAL_125) final-fmt_port abstract-fmt_port path-classes-fmt_port \
+	  path-classes-squilla_fmt
 
 # release 1.2
 # Release 1.2 adds an underrun flag to the partition by a metal-only change

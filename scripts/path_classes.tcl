@@ -1,0 +1,116 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
+if { ![string match 3_* $::env(CLASS_STAGE)] } {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+set level $::env(DESIGN_NAME)
+
+proc kit_flops { clock } {
+  set flops {}
+  foreach cell [all_registers -cells -clock $clock] {
+    if { [string match sg13g2_* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      lappend flops $cell
+    }
+  }
+  return $flops
+}
+
+proc data_pins { cells } {
+  set pins {}
+  foreach cell $cells {
+    lappend pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+  }
+  return $pins
+}
+
+proc macros { pattern } {
+  set found {}
+  foreach cell [get_cells -quiet $pattern] {
+    if { ![string match sg13g2_* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+proc ports { pattern direction } {
+  get_ports -quiet -filter "direction == $direction" $pattern
+}
+
+# worst path of a class at one corner, with its detail in the log
+proc class { name delay corner args } {
+  set paths [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    puts [format "CLASS %-28s %-5s %-5s %9s  (no path)" $name $delay $corner -]
+    return
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "CLASS %-28s %-5s %-5s %9.3f  %s -> %s" $name $delay $corner [get_property $path slack] $start $end]
+  report_checks {*}$args -path_delay $delay -corner $corner -group_path_count 1 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3
+}
+
+set recovery_checks {}
+foreach cell [concat [all_registers -cells]] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if { [regexp {/(RESET_B|SET_B|RN|SN)$} [get_full_name $pin]] } {
+      lappend recovery_checks $pin
+    }
+  }
+}
+
+if { $level == "fmt_port" } {
+  class core_clk_band max slow -from [kit_flops core_clk] -to [data_pins [kit_flops core_clk]]
+  class port_clk max slow -from [kit_flops port_clk] -to [data_pins [kit_flops port_clk]]
+  class into_tables max slow -to [macros *]
+  class out_of_tables max slow -from [macros *]
+  class disparity_loop max slow -from [get_cells *u_encoder.disparity*] -to [get_cells *u_encoder.disparity*]
+  class scrambler_loop max slow -from [get_cells *u_encoder.lfsr*] -to [get_cells *u_encoder.lfsr*]
+  class link_inputs max slow -from [concat [ports link_* input] [ports cfg_* input]]
+  class link_outputs max slow -to [concat [ports link_* output] [ports cfg_* output]]
+  class serializer_outputs max slow -to [ports ser_* output]
+  class core_to_port max slow -from [kit_flops core_clk] -to [data_pins [kit_flops port_clk]]
+  class port_to_core max slow -from [kit_flops port_clk] -to [data_pins [kit_flops core_clk]]
+} else {
+  class core_clk_top max slow -from [kit_flops core_clk] -to [data_pins [kit_flops core_clk]]
+  class cfg_clk max slow -from [kit_flops cfg_clk] -to [data_pins [kit_flops cfg_clk]]
+  class cfg_to_core max slow -from [kit_flops cfg_clk] -to [data_pins [kit_flops core_clk]]
+  class core_to_cfg max slow -from [kit_flops core_clk] -to [data_pins [kit_flops cfg_clk]]
+  class memory_to_top max slow -from [macros *u_mem*] -to [data_pins [kit_flops core_clk]]
+  class into_memories max slow -to [macros *u_mem*]
+  class top_to_partition max slow -from [kit_flops core_clk] -to [macros u_port*]
+  class partition_to_top max slow -from [macros u_port*] -to [data_pins [kit_flops core_clk]]
+  class axi_inputs max slow -from [ports s_axi_* input]
+  class axi_outputs max slow -to [ports s_axi_* output]
+  class vector_inputs max slow -from [ports vec_* input]
+  class vector_outputs max slow -to [concat [ports vec_* output] [get_ports cfg_clk_phase]]
+  class serializer_outputs max slow -to [ports ser* output]
+}
+class scan_inputs max slow -from [ports scan_in* input]
+class scan_outputs max slow -to [ports scan_out* output]
+if { [llength $recovery_checks] > 0 } {
+  class recovery max slow -to $recovery_checks
+  class removal min fast -to $recovery_checks
+}
+class worst_setup max slow
+class worst_hold min fast
+
+# utilization as the floorplan check counts it: every cell but fill and
+# decap, over the core outside the partitions
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set counted [expr { [$core dx] * [$core dy] / 1e6 }]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+  if { [$master getName] == "fmt_port" } {
+    set counted [expr { $counted - $area }]
+  } elseif { ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]] } {
+    set used [expr { $used + $area }]
+  }
+}
+puts [format "CLASS %-28s %.0f of %.0f um2, %.2f%%" utilization $used $counted [expr { 100.0 * $used / $counted }]]

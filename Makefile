@@ -198,20 +198,32 @@ $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $
 # The worst setup path of each class at the slow corner, and removal and
 # hold at the fast one, on the placed layout and after the tree, with the
 # flow's own estimates. trial-125 builds both levels with the 125 MHz
-# constraints in a folder of their own, the top on that partition's views.
-PATH_CLASS_STAGES := 3_place 4_cts
+# constraints in a folder of their own, the top on that partition's views,
+# and reads them at placement, after the tree and routed.
+# final-classes-125 reads the final layouts, with the flow's extraction, at
+# the 125 MHz grade.
+PATH_CLASS_STAGES ?= 3_place 4_cts
 TRIAL_125 := $(BUILD)/g125
+CLASS_SDC_fmt_port ?=
+CLASS_SDC_squilla_fmt ?=
+CLASS_TAG ?=
 
-.PHONY: path-classes-% trial-125
+.PHONY: path-classes-% trial-125 final-classes-125
 path-classes-%: $(BUILD)/%/4_cts.odb
 	$(foreach stage,$(PATH_CLASS_STAGES),$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
-	  RUN_LOG_NAME_STEM=classes_$(stage) CLASS_STAGE=$(stage) run) > $(BUILD)/$*/classes_$(stage).txt 2>&1 \
-	  || { tail -20 $(BUILD)/$*/classes_$(stage).txt; exit 1; };) true
-	@$(foreach stage,$(PATH_CLASS_STAGES),echo "$* $(stage)"; grep '^CLASS' $(BUILD)/$*/classes_$(stage).txt;)
+	  RUN_LOG_NAME_STEM=classes_$(stage)$(CLASS_TAG) CLASS_STAGE=$(stage) \
+	  $(if $(CLASS_SDC_$*),CLASS_SDC="$(abspath $(CLASS_SDC_$*))") run) > $(BUILD)/$*/classes_$(stage)$(CLASS_TAG).txt 2>&1 \
+	  || { tail -20 $(BUILD)/$*/classes_$(stage)$(CLASS_TAG).txt; exit 1; };) true
+	@$(foreach stage,$(PATH_CLASS_STAGES),echo "$* $(stage)$(CLASS_TAG)"; grep '^CLASS' $(BUILD)/$*/classes_$(stage)$(CLASS_TAG).txt;)
+
+final-classes-125: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+	$(MAKE) --no-print-directory PATH_CLASS_STAGES=6_final CLASS_TAG=_125 \
+	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_125.sdc constraints/$(level).sdc") \
+	  $(addprefix path-classes-,$(LEVELS))
 
 trial-125:
-	$(MAKE) --no-print-directory SPEED_GRADE=125 BUILD=$(TRIAL_125) final-fmt_port abstract-fmt_port path-classes-fmt_port \
-	  path-classes-squilla_fmt
+	$(MAKE) --no-print-directory SPEED_GRADE=125 BUILD=$(TRIAL_125) PATH_CLASS_STAGES="3_place 4_cts 6_final" \
+	  final abstract-fmt_port $(addprefix path-classes-,$(LEVELS))
 
 # release 1.2
 # Release 1.2 adds an underrun flag to the partition by a metal-only change

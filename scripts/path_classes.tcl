@@ -1,9 +1,30 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
-if { ![string match 3_* $::env(CLASS_STAGE)] } {
+# a stage's database, with the constraints that the flow wrote for it unless
+# CLASS_SDC names others, such as another grade's
+set stage $::env(CLASS_STAGE)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { [info exists ::env(CLASS_SDC)] } {
+  set ::clock_tree_built [expr { ![string match 3_* $stage] }]
+  foreach file $::env(CLASS_SDC) {
+    read_sdc $file
+  }
+} else {
+  read_sdc $::env(RESULTS_DIR)/$stage.sdc
+}
+source $::env(LAYER_PARASITICS_FILE)
+if { ![string match 3_* $stage] } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# the flow's extraction of a routed layout, else the placement estimate
+if { [file exists $::env(RESULTS_DIR)/${stage}_slow.spef] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set level $::env(DESIGN_NAME)
 
 proc kit_flops { clock } {

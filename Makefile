@@ -225,6 +225,14 @@ trial-125:
 	$(MAKE) --no-print-directory SPEED_GRADE=125 BUILD=$(TRIAL_125) PATH_CLASS_STAGES="3_place 4_cts 6_final" \
 	  final abstract-fmt_port $(addprefix path-classes-,$(LEVELS))
 
+# the top's arrivals at the partitions' ports, from which the partition's
+# link, configuration, serializer and reset budgets are derived at each grade
+.PHONY: partition-budgets
+partition-budgets: $(BUILD)/squilla_fmt/6_final.gds
+	$(call orfs,squilla_fmt,RUN_SCRIPT=$(abspath scripts/partition_budgets.tcl) RUN_LOG_NAME_STEM=partition_budgets run) \
+	  > $(BUILD)/squilla_fmt/partition_budgets.txt 2>&1 || { tail -20 $(BUILD)/squilla_fmt/partition_budgets.txt; exit 1; }
+	@grep '^BUDGET' $(BUILD)/squilla_fmt/partition_budgets.txt
+
 # release 1.2
 # Release 1.2 adds an underrun flag to the partition by a metal-only change
 # on the rebuilt 1.1 layout. Its RTL, model and bench changes are patches in

@@ -274,7 +274,7 @@ The changes of release 1.1 (spare cells, input antenna diodes, windowed density)
 Findings on release 1.2
 -----------------------
 
-The plan of release 1.2, *Squilla-FMT specification*, section "Release 1.2: underrun flag", was checked against the requirements, release 1.1 and the sign-off command before the work began.
+The plan of release 1.2, the underrun flag as a metal-only change (*Squilla-FMT specification*, section "Underrun flag"), was checked against the requirements, release 1.1 and the sign-off command before the work began.
 
 .. list-table::
    :header-rows: 1
@@ -310,5 +310,39 @@ The plan of release 1.2, *Squilla-FMT specification*, section "Release 1.2: unde
      - Both stages on one leaf of the ungated ``core_clk`` tree with two free loads. Every net that gains a load (clock, reset, ``scan_en``) stays within 8, with a spare ``sg13g2_buf_2`` where a net is full.
      - the sign-off command's ``electrical`` and timing checks and the project's clock reports on the 1.2 layout
      - closed, fanout 8 at most, partition ``core_clk`` skew 0.190 ns (E1, S14)
+
+Findings on the 125 MHz grade
+-----------------------------
+
+The plan of the 125 MHz speed grade (*Squilla-FMT specification*, section "Speed grades") was checked against the requirements, the sign-off command and the benches before the main line was prepared for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-37
+     - The sign-off bench adds ``+period_ns`` from the first clock of the configuration's design description and takes power from those runs. With the 115 MHz descriptions and only the constraints' period moved, the 125 MHz configurations would play the workload at 8.695 ns, read a lane rate of 4.6 Gb/s against 5.0, and give 115 MHz power.
+     - high
+     - ``fmt_port-125`` and ``squilla_fmt-125`` name design descriptions of their own with every clock at 8.000 ns, and the top's 125 MHz configuration reads the partition's 125 MHz report.
+     - the sign-off command's design and bench checks and the lane-rate goal of ``squilla_fmt-125``, and the idle-power measure at both grades
+     - closed, both configurations pass lock, design and bench in ``make ci``
+   * - DR-38
+     - At the top only a port clock faster than ``core_clk`` can make the gap that sets ``UNDERRUN``, above either grade's port range. A rule that keeps every port rate in range forbids the underrun runs, and after the benches are locked they cannot be mended.
+     - medium
+     - The gap is the one stated exception: during it the port clock runs at 0.575 of the core period, outside the port range and in simulation only, as the bench says.
+     - the ``underrun`` and ``underrun128`` runs passing at 8.695 ns and at 8.000 ns
+     - closed, both runs pass at both grades at both levels
+   * - DR-39
+     - Utilization is 53.02% at the top and 52.67% in the partition, and the partitions fill the top's width, so a partition can grow only in height. The top's locked die area allows about 64 um of that and the partition's 71 um, so a partition grown by 64 to 71 um passes its own goal and fails the top's.
+     - medium
+     - The 125 MHz grade keeps the 1.1 outline, and area that closure needs beyond 54% utilization is removed at its cause in the RTL or in placement and repair.
+     - ``make outlines`` and the die-area goals at both grades, and the 125 MHz trial's utilization
+     - closed for the trial, 52.25% and 52.94% on the layouts built at 125 MHz (run G1)
 
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

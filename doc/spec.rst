@@ -1,7 +1,7 @@
 Squilla-FMT specification
 =========================
 
-Squilla-FMT is the drive formatter of one 16-channel bank of the pin ASIC. It reads test vectors from four 512x64 vector memories, expands the 16-bit field of each lane through that lane's symbol table, codes the result in 8b/10b or 128b/130b, and gives each of 16 serializers one word in every cycle of its port clock. The block is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C), and hold is also met at the fast corner. What is seen at the ports and registers is defined in *Squilla-FMT interface*, and this manual does not repeat it.
+Squilla-FMT is the drive formatter of one 16-channel bank of the pin ASIC. It reads test vectors from four 512x64 vector memories, expands the 16-bit field of each lane through that lane's symbol table, codes the result in 8b/10b or 128b/130b, and gives each of 16 serializers one word in every cycle of its port clock. The block is built in IHP SG13G2 for two speed grades, 115 MHz and 125 MHz, at the slow corner (1.08 V, 125 C), and hold is also met at the fast corner. What is seen at the ports and registers is defined in *Squilla-FMT interface*, and this manual does not repeat it.
 
 Levels and units
 ----------------
@@ -62,7 +62,7 @@ The 20 macros are the four vector memories at the top and the 16 symbol tables, 
 Line rates
 ~~~~~~~~~~
 
-In 8b/10b a lane sends a 40-bit word in every port-clock cycle, so at 115 MHz its line rate is 40 x 115 MHz = 4.6 Gb/s. In 128b/130b the word has 32 bits. Because 65 x 32 = 16 x 130, the gearbox sends 16 blocks in 65 cycles, and the payload side holds in one cycle of 65. A context sends at most one 64-bit vector word per ``core_clk`` cycle, which matches the fastest port clock.
+In 8b/10b a lane sends a 40-bit word in every port-clock cycle, so its line rate is 40 x 115 MHz = 4.6 Gb/s at the 115 MHz grade and 40 x 125 MHz = 5.0 Gb/s at the 125 MHz grade. In 128b/130b the word has 32 bits. Because 65 x 32 = 16 x 130, the gearbox sends 16 blocks in 65 cycles, and the payload side holds in one cycle of 65. A context sends at most one 64-bit vector word per ``core_clk`` cycle, which matches the fastest port clock.
 
 Clocks
 ------
@@ -77,17 +77,17 @@ Clocks
      - Sinks
    * - ``core_clk``
      - block pin, north edge
-     - 115 MHz (8.695 ns)
+     - 115 MHz (8.695 ns), or 125 MHz (8.000 ns) at the 125 MHz grade
      - 25 MHz
      - top, and the ``core_clk`` band along the north edge of each partition
    * - ``cfg_clk``
      - ``core_clk`` divided by two at the top
-     - 57.5 MHz (17.39 ns), synchronous to ``core_clk``, paths between them timed
+     - 57.5 MHz (17.39 ns), or 62.5 MHz (16.000 ns), synchronous to ``core_clk``, paths between them timed
      - ``core_clk`` through the bypass mux, 25 MHz
      - top only
    * - ``port_clk0`` to ``port_clk3``
      - block pins, south edge, one under each partition, from the serializer's transmit PLL
-     - 100 to 115 MHz, timed at 115 MHz
+     - 100 MHz up to the ``core_clk`` rate, timed at that rate
      - 25 MHz
      - partition k only
 
@@ -358,7 +358,7 @@ Logic between registers is kept to about 20 gate levels. At the slow corner a ga
 Memory read paths
 ~~~~~~~~~~~~~~~~~
 
-A 512x64 read has 6.4 to 6.7 ns of clock-to-output at the slow corner, so its data is captured by a register within 50 um of the macro pins. At 6.48 ns, or 6.80 ns with 5% OCV, with 0.34 ns of setup and 0.261 ns of uncertainty, the capture leaves 8.695 - 6.80 - 0.34 - 0.261 = 1.29 ns, about 1.2 ns after the short wire. The macros are clocked with their capture registers and get no early clock, and their clock pins count in the skew. A 64x64 read takes about 5.3 ns, which leaves about 2.5 ns after OCV, setup and uncertainty for the wire through the channel to the capture register. These figures come from the macros' slow Liberty and are estimates until the layout is extracted.
+A 512x64 read has 6.4 to 6.7 ns of clock-to-output at the slow corner, so its data is captured by a register within 50 um of the macro pins. At 6.48 ns, or 6.80 ns with 5% OCV, with 0.34 ns of setup and 0.261 ns of uncertainty, the capture leaves 8.695 - 6.80 - 0.34 - 0.261 = 1.29 ns, about 1.2 ns after the short wire. At 125 MHz it leaves 8.000 - 6.80 - 0.34 - 0.240 = 0.62 ns, which is the top's tightest path at that grade. The macros are clocked with their capture registers and get no early clock, and their clock pins count in the skew. A 64x64 read takes about 5.3 ns, which leaves about 2.5 ns after OCV, setup and uncertainty for the wire through the channel to the capture register. These figures come from the macros' slow Liberty and are estimates until the layout is extracted.
 
 Timing targets
 --------------
@@ -369,7 +369,7 @@ Timing targets
    * - Target
      - Value
    * - setup uncertainty
-     - 3% of each period, 0.261 ns at 115 MHz, 0.522 ns for ``cfg_clk``, 1.2 ns in ``shift``
+     - 3% of each period, 0.261 ns at 115 MHz and 0.240 ns at 125 MHz, 0.522 ns and 0.480 ns for ``cfg_clk``, 1.2 ns in ``shift``
    * - hold uncertainty
      - 0.05 ns
    * - OCV
@@ -393,7 +393,72 @@ Timing targets
 
 The root gate sits at the start of each tree, inside these insertion limits. The partition's own ``core_clk`` insertion is about 1.5 ns, so the top delivers ``core_clk`` to the partition pin about 1.5 ns before its own sinks, and both sets of sinks see about 3.0 ns.
 
-The port budgets leave 17.39 - 8.7 - 0.522 = 8.17 ns inside the block on the AXI4-Lite paths, 8.695 - 3.9 - 0.261 = 4.53 ns on the stream, and 8.695 - 3.5 - 0.261 = 4.93 ns on the serializer outputs. The last figure holds the port clock's insertion to the output registers, their clock-to-output and the output buffers, so the port tree must reach the output registers in well under 4 ns. ``cfg_clk_phase`` changes on every ``core_clk`` edge. Against ``cfg_clk`` it would launch at 8.695 ns and be captured at 17.39 ns, leaving 8.695 - 8.7 - 0.261 = -0.27 ns before any delay and about -1.1 ns with clock-to-output and wire. It therefore takes the stream's 3.9 ns budget against ``core_clk``. With a minimum delay of 0 ns, each input register needs hold delay about equal to its clock insertion at the fast corner, and the setup budget leaves room for it.
+The port budgets leave 17.39 - 8.7 - 0.522 = 8.17 ns inside the block on the AXI4-Lite paths, 8.695 - 3.9 - 0.261 = 4.53 ns on the stream, and 8.695 - 3.5 - 0.261 = 4.93 ns on the serializer outputs at 115 MHz, and 6.82 ns, 3.86 ns and 4.26 ns at 125 MHz. The last figure holds the port clock's insertion to the output registers, their clock-to-output and the output buffers, so the port tree must reach the output registers in well under 4 ns. ``cfg_clk_phase`` changes on every ``core_clk`` edge. Against ``cfg_clk`` it would launch at 8.695 ns and be captured at 17.39 ns, leaving 8.695 - 8.7 - 0.261 = -0.27 ns before any delay and about -1.1 ns with clock-to-output and wire. It therefore takes the stream's 3.9 ns budget against ``core_clk``. With a minimum delay of 0 ns, each input register needs hold delay about equal to its clock insertion at the fast corner, and the setup budget leaves room for it.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block has two speed grades on one layout of each level. The 125 MHz grade serves 5.0 Gb/s lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``core_clk``
+     - 8.695 ns
+     - 8.000 ns
+   * - ``cfg_clk``
+     - 17.39 ns
+     - 16.000 ns
+   * - ``port_clk0`` to ``port_clk3``
+     - 100 to 115 MHz
+     - 100 to 125 MHz
+   * - setup uncertainty
+     - 0.261 ns, 0.522 ns on ``cfg_clk``
+     - 0.240 ns, 0.480 ns on ``cfg_clk``
+   * - lane rate
+     - 4.6 Gb/s
+     - 5.0 Gb/s
+
+Everything else is the same at both grades: the interface budgets in nanoseconds, hold uncertainty, the shift rate, skew, insertion, recovery and removal, the idle-power ratio, utilization, channels, static drop and the restart bound in port-clock edges. The functional constraints of each level take every clock's period and setup uncertainty from one grade period, 8.695 ns unless ``constraints/grade_125.sdc`` is read first and sets 8.000 ns, so the grades differ in nothing else. Each level is signed off at both grades on the same GDS, netlists and views, by ``fmt_port`` and ``squilla_fmt`` at 115 MHz and by ``fmt_port-125`` and ``squilla_fmt-125`` at 125 MHz, whose design descriptions give every clock 8.000 ns so that the bench, the lane rate and power are measured at that grade's clocks.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition is signed off alone against budgets at its own ports. Its link and configuration ports count from the mean clock arrival at its registers, which is also the top's, because the top feeds ``core_clk`` to each partition pin early by the partition's own insertion. Its serializer outputs count from the port clock at its pin, and ``rst_n`` is bounded from the pin alone. The budgets come from the top's arrivals at the partition pins on the final top layout (run T9, ``make partition-budgets``, slow corner with the flow's extraction), worst over the four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top's measured share
+     - Partition budget
+     - Left inside the partition at 115 MHz
+     - At 125 MHz
+   * - link and configuration inputs
+     - arrive 1.46 ns after the mean arrival
+     - input delay 3.9 ns
+     - 8.695 - 0.261 - 3.9 = 4.53 ns
+     - 8.000 - 0.240 - 3.9 = 3.86 ns
+   * - link and configuration outputs
+     - required 1.38 ns before the next edge
+     - output delay 3.9 ns
+     - 4.53 ns
+     - 3.86 ns
+   * - serializer data and masks
+     - 3.5 ns at the block pin, 0.04 ns of port clock to the partition pin, 0.18 ns from the partition pin to the block pin
+     - output delay 4.0 ns from the clock at the partition pin
+     - 8.695 - 0.261 - 4.0 = 4.43 ns
+     - 8.000 - 0.240 - 4.0 = 3.76 ns
+   * - ``rst_n``
+     - 2.06 ns from the block pin
+     - 3.0 ns
+     - 5.7 ns of one period left to the top
+     - 5.0 ns left to the top
+
+The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.72 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. On the 115 MHz layout P6 the partition meets its ports at 125 MHz with +2.03 ns on the link and configuration inputs (``make final-classes-125``) and +1.61 ns on the serializer outputs (run S18).
 
 Idle power
 ----------
@@ -668,49 +733,15 @@ Scan
 
 Scan uses mux-D flops with reset (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by location after the first global placement. Each chain stays in one clock domain and one level, holds at most 500 flops and never ends on the first stage of a synchronizer, so no lockup latch is needed. A partition has 16 chains for its 3,296 flops (191 to 211 a chain), shared between its ``core_clk`` band and its port domain by their flop counts. The port domain's 2,529 flops take chains 0 to 11 and the band's 767 take chains 12 to 15, and the top times the ports of each chain against the root of its flops. The top has 8 chains for about 2,000 flops on ``core_clk`` and ``cfg_clk``. Each partition's chains leave through its own scan ports, and the chain numbers at the block pins are given in *Squilla-FMT interface*, section "Ports of squilla_fmt". ``scan_en`` is buffered as a tree to every scan flop.
 
-Release 1.2: underrun flag
---------------------------
+Underrun flag
+-------------
 
-Release 1.2 differs from release 1.1 in one field, ``PORT_STATUS[3]`` ``UNDERRUN`` of each port, which *Squilla-FMT interface*, section "Underrun flag", defines. It is made as a metal-only change on the 1.1 partition layout with its spare cells. The base layers, the top's RTL, netlist and layout, and every other function stay those of release 1.1, and the top's four partition instances take the changed partition.
+``PORT_STATUS[3]`` ``UNDERRUN`` of each port, which *Squilla-FMT interface*, section "Underrun flag", defines, tells whether a payload unit of the last run found the FIFO empty. It first shipped in release 1.2 as a metal-only change of the release 1.1 partition layout, whose spare map and checks are given with that release's runs, and it has been part of the RTL since.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The flag is one register in ``port_ctrl``, ``u_ctrl.underrun``, on the port's gated clock and reset by the port domain's reset, so every port reset clears it. Its next state is held low by the read that starts a run (``start_run``) and otherwise set by a payload unit that finds the FIFO empty, the term ``run_slot & want_word & fifo_empty & ~hold``. ``want_word`` already leaves out skip ordered sets and, in 128b/130b, the units after the ``link_last`` word of the block. ``hold`` leaves out the hold cycles, and training and electrical idle are no run slots. The flag is read on the ungated ``core_clk`` through a two-flop synchronizer of the ``sync_bit`` kind, ``u_cfg.u_underrun_sync``, reset by the reset of the ungated ``core_clk``, whose output is bit 3 of the status word in the existing ``PORT_STATUS`` read path. The flag is a level that changes at most twice in a run, so the synchronizer needs no handshake, and a read sees it at most three ``core_clk`` cycles late.
-
-The RTL, model and bench changes are patches in ``eco/`` against release 1.1. The build applies them to a copy, and ``rtl/``, ``model/`` and ``tb/`` stay those of release 1.1, so that the 1.1 layouts are rebuilt as they were.
-
-Spare cells of the change
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change uses 11 spare cells of two groups of the 1.1 partition, and its map, ``flow/fmt_port-1.2/spare_map.tsv``, gives each pin of a used spare and the net that it takes. The flag's terms come from group 26, about 60 um from the port control's decode, and the synchronizer and the read term from group 32, beside the read path of ``cfg_rdata[3]``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Spare cells
-     - Function
-   * - set
-     - two ``nand2_1``, a ``nor2_1`` and an ``inv_1`` of group 26
-     - ``starved``, built as (``want_word`` & ~``hold``) & ~``pop`` & ``run_slot``, since ``pop`` is ``want_word`` & ~``hold`` & ~``fifo_empty``
-   * - clear
-     - ``a21oi_1`` of group 26, its ``B1`` left on its tie
-     - ~``start_run`` = ~(``pop`` & ``idle_slot``)
-   * - hold
-     - ``mux2_1`` of group 26
-     - next state = ``underrun`` ? ~``start_run`` : ``starved``
-   * - flag
-     - ``sdfrbpq_1`` of group 26
-     - ``u_ctrl.underrun`` on a ``port_gated_clk`` leaf, in a port-domain chain
-   * - synchronizer
-     - both ``sdfrbpq_1`` of group 32, and its ``buf_2`` as their clock buffer
-     - ``u_cfg.u_underrun_sync``, on one net behind the buffer on an ungated ``core_clk`` leaf, in a ``core_clk`` chain with the first stage straight into the second
-   * - read
-     - ``mux2_1`` of group 32
-     - next state of ``cfg_rdata[3]`` = status word selected ? ``stage2`` : the 1.1 next state, which is 0 whenever the status word is selected
-
-The set and clear terms never meet, because ``start_run`` needs an idle slot and ``starved`` a run slot. The only ungated ``core_clk`` leaf with two free loads has wire on Metal5, which a route on Metal1 to Metal4 would have moved, so the stages take the group's buffer on a leaf with one free load. Every net that gains a load keeps within the fanout limit of 8. The changed nets are routed on Metal1 to Metal4 alone, and Metal5, the top metals and their vias stay those of release 1.1.
+The flag is one register in ``port_ctrl``, ``u_ctrl.underrun``, on the port's gated clock and reset by the port domain's reset, so every port reset clears it. Its next state is held low by the read that starts a run (``start_run``) and otherwise set by a payload unit that finds the FIFO empty, the term ``run_slot & want_word & fifo_empty & ~hold``. ``want_word`` already leaves out skip ordered sets and, in 128b/130b, the units after the ``link_last`` word of the block. ``hold`` leaves out the hold cycles, and training and electrical idle are no run slots. The set and clear terms never meet, because ``start_run`` needs an idle slot and the set term a run slot. The flag is read on the ungated ``core_clk`` through a two-flop synchronizer of the ``sync_bit`` kind, ``u_cfg.u_underrun_sync``, reset by the reset of the ungated ``core_clk``, whose output is bit 3 of the status word in the existing ``PORT_STATUS`` read path. The flag is a level that changes at most twice in a run, so the synchronizer needs no handshake, and a read sees it at most three ``core_clk`` cycles late.
 
 Final value after DONE
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -741,8 +772,11 @@ When a context sets ``DONE`` it has sent its last word, and at most 16 words, on
    * - total, at 10 ns a port-clock cycle and 8.695 ns a ``core_clk`` cycle
      - 37, 370 ns
      - 43 + 6 = 49
+   * - total at 8.000 ns a ``core_clk`` cycle
+     - 37, 370 ns
+     - 47 + 6 = 53
 
-The value is therefore stated as final 64 ``core_clk`` cycles after ``DONE``, which leaves 15 cycles for the FIFO's own pipeline and for reads that meet the request path. A clock stop of up to 12 cycles, a pause, is outside this bound.
+The value is therefore stated as final 64 ``core_clk`` cycles after ``DONE`` at both grades, which leaves 15 cycles at 115 MHz and 11 at 125 MHz for the FIFO's own pipeline and for reads that meet the request path. A clock stop of up to 12 cycles, a pause, is outside this bound.
 
 Targets and where they are measured
 -----------------------------------
@@ -753,13 +787,13 @@ Targets and where they are measured
    * - Target
      - Measured by
    * - setup, hold, recovery and removal in ``func`` and ``shift``, slow and fast corners
-     - sign-off at each level, and the flat timing script across the hierarchy on sign-off's extraction
+     - sign-off at each level and grade, and the flat timing script across the hierarchy on sign-off's extraction at both grades
    * - periods, uncertainty and port budgets
-     - sign-off of the top
+     - sign-off of the top at each grade
    * - routing, antennas, DRC, LVS and IR drop of each level
      - sign-off at each level
-   * - 4.6 Gb/s per lane
-     - sign-off goal of the top, from the ``lane_gbps`` figure of ``+test=workload``
+   * - 4.6 Gb/s per lane, 5.0 Gb/s at the 125 MHz grade
+     - sign-off goal of the top at each grade, from the ``lane_gbps`` figure of ``+test=workload``
    * - skew (macro clock pins included), insertion delay and clock slew
      - ``scripts/clock_report.tcl`` on the final layouts, insertion to partition sinks from the pins of ``squilla_fmt`` (``make clock-reports``)
    * - utilization, channel width, the die's aspect ratio and placement density in 50 um windows
@@ -771,7 +805,7 @@ Targets and where they are measured
    * - the final layouts equal their recorded digests
      - ``make layout-digests`` against ``runs/layouts.sha256``
    * - idle power at most 15% of full load
-     - ``scripts/idle_power.tcl`` on the final netlists, from the activity of ``+test=idle`` and ``+test=workload`` over each run's measured window, with the timer, corner and parasitics of sign-off's power check (``make idle-power``)
+     - ``scripts/idle_power.tcl`` on the final netlists at each grade, from the activity of ``+test=idle`` and ``+test=workload`` over each run's measured window, with the timer, corner and parasitics of sign-off's power check (``make idle-power``)
    * - first training word within 12 edges of a restart at 79 UI
      - ``+test=restart`` of the testbench, both codings, in the sign-off command's bench check
    * - scan shift through every chain, no unknown control output after reset
@@ -783,6 +817,8 @@ RTL freeze
 The RTL is frozen at commit 5d8781a, the RTL of the layouts P2 and T5 and of their sign-off runs S3 and S4. Those runs called for no RTL change: every miss of the first full pass was met in the flow or the floorplan. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
 
 The freeze was reopened once, for the register stage on each partition's requests and answers at the top (commit 1828c93). Run S4 passed the top's setup by only +0.041 ns, on the path from ``u_port3/cfg_ack`` over about 2 mm of top wire to the register bridge, and only with the flow's 12% aim on late data. The stage cuts that wire at a register beside each partition. It changes no function, because the request handshake leaves the latency free, and adds two ``cfg_clk`` cycles to each partition access at the AXI ports. The RTL is frozen again at that commit.
+
+It was reopened a second time for release 1.2's underrun flag (commit eecba0e), which release 1.2 made as a metal-only change and the main line takes into its RTL, model and benches. The 125 MHz trial (run G1) met every path class at both levels without an RTL change.
 
 The outlines join the limits with the freeze.
 

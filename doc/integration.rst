@@ -3,7 +3,7 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-Release 1.2 adds the status field ``UNDERRUN`` to each port (*Squilla-FMT interface*, section "Underrun flag") as a metal-only change on the partition layout P5, made with its spare cells (run E1). The top's layout is T8 as it was, and its four partition instances take the changed partition, so the block's outline, pins, supply, clock pins and port budgets are those of release 1.1, and its GDS differs from 1.1 only on Metal1 to Metal4 and Via1 to Via3 inside the partitions (``make gds-layers``). The hand-off views of release 1.2 are built from the changed partition and T8, and the figures of this manual that are not named otherwise stand for both releases, since the change moves no cell and no timing figure of the block's ports.
+This manual describes release 1.2, which is built and checked from its own commit (c42d89c). Release 1.2 adds the status field ``UNDERRUN`` to each port (*Squilla-FMT interface*, section "Underrun flag") as a metal-only change on the partition layout P5, made with its spare cells (run E1). The top's layout is T8 as it was, and its four partition instances take the changed partition, so the block's outline, pins, supply, clock pins and port budgets are those of release 1.1, and its GDS differs from 1.1 only on Metal1 to Metal4 and Via1 to Via3 inside the partitions. A 125 MHz speed grade with the same outline, pins and supply is in preparation (*Squilla-FMT specification*, section "Speed grades") and is not yet released. The hand-off views of release 1.2 are built from the changed partition and T8, and the figures of this manual that are not named otherwise stand for both releases, since the change moves no cell and no timing figure of the block's ports.
 
 Every figure names the run that produced it. Layouts P5 (partition) and T8 (top) are the final layouts, with spare cells at both levels and an antenna diode at each input pin of the top. S10 and S11 are the whole sign-off runs on them, made by ``make signoff`` at commit d0dacf3, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P5 and T8 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 

@@ -78,12 +78,11 @@ IDLE_LIMIT := 0.15
 
 power_dir = $(ANALYSIS_OUT)/power
 kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-# the bench and package of the checked release
-CHECK_DESIGN_squilla_fmt ?= design.json
-bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(CHECK_DESIGN_squilla_fmt))
+# the top's bench and package
+bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' design.json)
 bench_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))' \
-  $(CHECK_DESIGN_squilla_fmt))
+  design.json)
 
 # The flops come from tb/cells, whose delays keep every update behind the
 # clock tree as in the timed layout. The kit's models, read as libraries,

@@ -22,13 +22,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff-sessions,$(level))))
 
 # The top's timing views are written by the stock flow's abstract step, one
-# corner a session, as the partition's are, with the views of the checked
-# release's partition.
+# corner a session, as the partition's are, with the partition's final views.
 handoff_views := $(HANDOFF_WORK)/squilla_fmt/views
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/squilla_fmt/squilla_fmt_$(corner).lib): \
   $(HANDOFF)/squilla_fmt/squilla_fmt_%.lib: $(HANDOFF)/squilla_fmt/squilla_fmt_%.spef $(FINAL_squilla_fmt)/6_final.gds \
-  constraints/squilla_fmt.sdc $(call check_views,fmt_port)
+  constraints/squilla_fmt.sdc $(call final_views,fmt_port)
 	rm -rf $(handoff_views)/$*
 	mkdir -p $(handoff_views)/$*/logs $(handoff_views)/$*/reports
 	ln -s $(abspath $(FINAL_squilla_fmt)/6_final.odb) $(handoff_views)/$*/6_final.odb
@@ -44,9 +43,9 @@ $(HANDOFF)/squilla_fmt/squilla_fmt.lef: $(HANDOFF)/squilla_fmt/squilla_fmt_slow.
 
 # spare-cell list of each level
 define handoff-spare-list
-$(HANDOFF)/$1/$1_spares.csv: $(FINAL_$1)/6_final.gds scripts/spare_list.tcl $(call spares_used,$1)
+$(HANDOFF)/$1/$1_spares.csv: $(FINAL_$1)/6_final.gds scripts/spare_list.tcl
 	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
-	HANDOFF_DATABASE=$(FINAL_$1)/6_final.odb HANDOFF_SPARES=$$@.new HANDOFF_SPARES_USED=$(call spares_used,$1) \
+	HANDOFF_DATABASE=$(FINAL_$1)/6_final.odb HANDOFF_SPARES=$$@.new \
 	  $$(handoff_run) scripts/spare_list.tcl > $(HANDOFF_WORK)/$1/spares.log 2>&1 \
 	  || $$(call handoff-fail,$(HANDOFF_WORK)/$1/spares.log)
 	mv $$@.new $$@

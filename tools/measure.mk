@@ -146,14 +146,13 @@ outline-case-no-layout:
 
 # spare cells
 # $(call measure-spares,level,database,log)
-# The spares that a change uses come from its spare map.
-measure-spares = SPARES_DB=$2 SPARES_GROUPS=$(SPARE_GROUPS_$1) SPARES_USED=$(call spares_used,$1) \
+measure-spares = SPARES_DB=$2 SPARES_GROUPS=$(SPARE_GROUPS_$1) \
   $(measure_run) scripts/check_spares.tcl > $3 2>&1
 
 .PHONY: spares
 spares: $(addprefix spare-,$(LEVELS))
 
-spare-%: FORCE $$(call spares_used,$$*)
+spare-%: FORCE
 	@mkdir -p $(MEASURE_OUT)/$*
 	@$(call measure-spares,$*,$(FINAL_DB_$*),$(MEASURE_OUT)/$*/spares.log); \
 	  status=$$?; $(call measure_show,$(MEASURE_OUT)/$*/spares.log); exit $$status
@@ -161,7 +160,7 @@ spare-%: FORCE $$(call spares_used,$$*)
 # Each case writes a bad copy of the partition's final database with a
 # script of tests/cases and passes only when the check fails on it as stated.
 SPARE_CASES := spare-case-missing-group spare-case-joined-output spare-case-tie-loads spare-case-flop-clock \
-  spare-case-no-layout $(if $(call spares_used,fmt_port),spare-case-used-tied spare-case-used-unlisted)
+  spare-case-no-layout
 
 # $(call spare-copy,case)
 spare-copy = CASE_INPUT=$(FINAL_DB_fmt_port) CASE_OUTPUT=$(measure_case_dir)/spare_$1.odb \
@@ -171,28 +170,28 @@ spare-copy = CASE_INPUT=$(FINAL_DB_fmt_port) CASE_OUTPUT=$(measure_case_dir)/spa
 .PHONY: spare-cases $(SPARE_CASES)
 spare-cases: $(SPARE_CASES)
 
-spare-case-missing-group: $$(call spares_used,fmt_port)
+spare-case-missing-group:
 	@mkdir -p $(measure_case_dir)
 	@$(call spare-copy,missing_group)
 	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_missing_group.odb,$(measure_case_dir)/spare_missing_group.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_missing_group.log,1,\
 	  '^FAIL  $(shell expr $(SPARE_GROUPS_fmt_port) - 1) spare groups ($(SPARE_GROUPS_fmt_port) planned)',group removed)
 
-spare-case-joined-output: $$(call spares_used,fmt_port)
+spare-case-joined-output:
 	@mkdir -p $(measure_case_dir)
 	@$(call spare-copy,joined_output)
 	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_joined_output.odb,$(measure_case_dir)/spare_joined_output.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_joined_output.log,1,\
 	  '^FAIL  spare outputs on a net: 1 .spare_0_nand2_1_0/Y drives',spare output on a logic net)
 
-spare-case-tie-loads: $$(call spares_used,fmt_port)
+spare-case-tie-loads:
 	@mkdir -p $(measure_case_dir)
 	@$(call spare-copy,tie_loads)
 	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_tie_loads.odb,$(measure_case_dir)/spare_tie_loads.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_tie_loads.log,1,\
 	  '^FAIL  spare ties over 8 loads or on other terminals: 1 (spare_0_tielo_0/L_LO drives 9 loads)',tie cell with nine loads)
 
-spare-case-flop-clock: $$(call spares_used,fmt_port)
+spare-case-flop-clock:
 	@mkdir -p $(measure_case_dir)
 	@$(call spare-copy,flop_clock)
 	@$(call measure-spares,fmt_port,$(measure_case_dir)/spare_flop_clock.odb,$(measure_case_dir)/spare_flop_clock.log); \
@@ -203,24 +202,3 @@ spare-case-no-layout:
 	@mkdir -p $(measure_case_dir)
 	@$(call measure-spares,fmt_port,$(measure_case_dir)/missing.odb,$(measure_case_dir)/spare_no_layout.log); \
 	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_no_layout.log,2,'^FAIL  cannot check: cannot read',missing layout)
-
-# A used spare put back on its tie must fail, and so must a used spare that
-# the list leaves out, which the rules of release 1.1 then hold.
-spare-case-used-tied: $$(call spares_used,fmt_port)
-	@mkdir -p $(measure_case_dir)
-	@CASE_INPUT=$(FINAL_DB_fmt_port) CASE_OUTPUT=$(measure_case_dir)/spare_used_tied.odb CASE_USED=$(call spares_used,fmt_port) \
-	  $(measure_run) tests/cases/spare_used_tied.tcl > $(measure_case_dir)/spare_used_tied_make.log 2>&1 \
-	  || { tail -5 $(measure_case_dir)/spare_used_tied_make.log; exit 1; }
-	@pin=$$(sed -n 's/^tied: \([^ ]*\) .*/\1/p' $(measure_case_dir)/spare_used_tied_make.log); \
-	  $(call measure-spares,fmt_port,$(measure_case_dir)/spare_used_tied.odb,$(measure_case_dir)/spare_used_tied.log); \
-	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_used_tied.log,1,\
-	  "^FAIL  used spares not connected as the list gives: .*$$pin is still on spare_",used spare input on its tie)
-
-spare-case-used-unlisted: $$(call spares_used,fmt_port)
-	@mkdir -p $(measure_case_dir)
-	@spare=$$(grep -m 1 '^spare_' $(call spares_used,fmt_port) | cut -f1); \
-	  awk -F '\t' -v spare=$$spare '$$1 != spare' $(call spares_used,fmt_port) > $(measure_case_dir)/spares_unlisted.tsv; \
-	  SPARES_DB=$(FINAL_DB_fmt_port) SPARES_GROUPS=$(SPARE_GROUPS_fmt_port) SPARES_USED=$(measure_case_dir)/spares_unlisted.tsv \
-	  $(measure_run) scripts/check_spares.tcl > $(measure_case_dir)/spare_used_unlisted.log 2>&1; \
-	  status=$$?; $(call measure-expect,$(measure_case_dir)/spare_used_unlisted.log,1,\
-	  "^FAIL  spare inputs not on the right tie of their group: .*$$spare/",used spare left out of the list)

@@ -12,12 +12,9 @@ BUILD ?= build
 SIM_OUT ?= $(BUILD)/sim
 SIM_LIBS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 
-# final layouts, each overridable on its own, and the release's sources
+# final layouts, each overridable on its own
 FINAL_fmt_port ?= $(BUILD)/fmt_port
 FINAL_squilla_fmt ?= $(BUILD)/squilla_fmt
-CHECK_SOURCES ?=
-CHECK_DESIGN_fmt_port ?= designs/fmt_port.json
-CHECK_CONFIG_fmt_port ?= signoff/fmt_port.toml
 NETLIST_fmt_port ?= $(FINAL_fmt_port)/6_final.v
 NETLIST_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.v
 DATABASE_fmt_port ?= $(FINAL_fmt_port)/6_final.odb
@@ -36,7 +33,7 @@ sim_netlists_fmt_port = $(NETLIST_fmt_port)
 sim_netlists_squilla_fmt = $(NETLIST_fmt_port) $(NETLIST_squilla_fmt)
 sim_blocks_fmt_port :=
 sim_blocks_squilla_fmt = fmt_port=$(abspath $(SIM_OUT))/fmt_port/chains.txt
-sim_tb_scan_shift = $(CHECK_SOURCES)tb/scan_shift_tb.sv
+sim_tb_scan_shift = tb/scan_shift_tb.sv
 sim_tb_reset_x :=
 
 # Every master of the netlists, the spare cells and their ties included,
@@ -62,7 +59,7 @@ mkdir -p $4 && \
 for netlist in $3; do test -r $$netlist || { echo "FAIL $2 $1: $$netlist cannot be read"; exit 1; }; done && \
 if $(call sim_unmodelled,$3,$(sim_delayed) $(sim_kit_cells) $(sim_macros_$1) $3,$4); then \
   echo "FAIL $2 $1: the netlist holds the masters above, which the simulation does not model"; exit 1; fi && \
-printf '%s\n' $(CHECK_SOURCES)rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) $(CHECK_SOURCES)tb/$2_$1.sv > $4/$2.f && \
+printf '%s\n' rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) tb/$2_$1.sv > $4/$2.f && \
 { timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $4/$2.f --top $2_$1 $(SIM_OPTIONS) $5 > $4/$2.log 2>&1; status=$$?; \
   grep -E '^(chain |scan shift|reset x|first unknown|PASS|FAIL|ERROR|Error)' $4/$2.log; \
   test $$status -eq 124 && echo "FAIL $2 $1: the simulation ran past $(SIM_TIMEOUT) s"; \
@@ -96,9 +93,14 @@ reset-x: reset-x-fmt_port reset-x-squilla_fmt
 # partition testbench on the RTL
 # Every run of the partition's extra bench in its sign-off configuration, in
 # four states, with the period of the first clock added as sign-off adds it.
+# The bench stands in a file that the configuration includes.
+RTL_BENCH_CONFIG ?= signoff/fmt_port.toml
 rtl_bench_query = python3 -c 'import json, sys, tomllib; \
-  design = json.load(open("$(CHECK_DESIGN_fmt_port)")); \
-  bench = [b for b in tomllib.load(open("$(CHECK_CONFIG_fmt_port)", "rb"))["extra_bench"] if b["top"] == "fmt_port_tb"][0]; \
+  config = tomllib.load(open("$(RTL_BENCH_CONFIG)", "rb")); \
+  included = config.get("include", []); \
+  parts = [config] + [tomllib.load(open(name, "rb")) for name in ([included] if isinstance(included, str) else included)]; \
+  design = json.load(open(config["design"])); \
+  bench = [b for part in parts for b in part.get("extra_bench", []) if b["top"] == "fmt_port_tb"][0]; \
   period = " +period_ns=%g" % design["clocks"][0]["period_ns"]; \
   print("\n".join(design["files"] + bench["files"] if sys.argv[1] == "files" else [run + period for run in bench["plusargs"]]))' $1
 rtl_bench_cells = -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -107,7 +109,7 @@ rtl_bench_cells = -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SI
 # one shell command, true only when every run exits 0 and prints BENCH PASS
 define rtl-bench
 mkdir -p $2 && \
-{ $(call rtl_bench_query,files) | sed 's|^$(CHECK_SOURCES)tb/fmt_port_tb.sv$$|$1|'; printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $2/bench.f && \
+{ $(call rtl_bench_query,files) | sed 's|^tb/fmt_port_tb.sv$$|$1|'; printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $2/bench.f && \
 $(call rtl_bench_query,runs) > $2/runs.txt && \
 failed=0; while read -r run; do \
   name=$$(echo "$$run" | sed 's/ *+period_ns=.*//; s/^+//; s/ +/,/g'); \
@@ -122,7 +124,7 @@ endef
 
 .PHONY: rtl-bench
 rtl-bench:
-	@$(call rtl-bench,$(CHECK_SOURCES)tb/fmt_port_tb.sv,$(SIM_OUT)/rtl_bench)
+	@$(call rtl-bench,tb/fmt_port_tb.sv,$(SIM_OUT)/rtl_bench)
 
 # failing cases
 # Each succeeds only when its check fails on the case's bad netlist, and for
@@ -195,7 +197,7 @@ model-block-broken:
 
 rtl-bench-broken:
 	@mkdir -p $(sim_broken)
-	@sed -f tests/cases/fmt_port_tb_early_req.sed $(CHECK_SOURCES)tb/fmt_port_tb.sv > $(sim_broken)/fmt_port_tb_early_req.sv
+	@sed -f tests/cases/fmt_port_tb_early_req.sed tb/fmt_port_tb.sv > $(sim_broken)/fmt_port_tb_early_req.sv
 	@if $(call rtl-bench,$(sim_broken)/fmt_port_tb_early_req.sv,$(sim_broken)/rtl_bench); then \
 	  echo "FAIL rtl-bench-broken: the testbench passed a requester that drops cfg_req before cfg_ack"; exit 1; fi
 	@grep -q 'cfg_req fell before cfg_ack was seen' $(sim_broken)/rtl_bench/test=registers,seed=1.log \

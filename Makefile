@@ -55,26 +55,9 @@ ci_database_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.odb
 ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 
 # layouts that the checks read
-# The project's checks read the final layouts of one release, build/LEVEL for
-# release 1.1 and build/LEVEL-1.2 for release 1.2, the default. Each release
-# has its own sources, benches and output folders, so that the results of one
-# never stand in for the other. FINAL_LEVEL moves a single level.
-CHECK_RELEASE ?= 1.1
-check_suffix := $(if $(filter 1.1,$(CHECK_RELEASE)),,-$(CHECK_RELEASE))
-$(foreach level,$(LEVELS),$(eval FINAL_$(level) ?= $(BUILD)/$(level)$(check_suffix)))
-CHECK_SOURCES := $(if $(check_suffix),$(BUILD)/$(CHECK_RELEASE)/)
-CHECK_DESIGN_fmt_port := designs/fmt_port$(check_suffix).json
-CHECK_DESIGN_squilla_fmt := $(if $(check_suffix),designs/squilla_fmt$(check_suffix).json,design.json)
-CHECK_CONFIG_fmt_port := signoff/fmt_port$(check_suffix).toml
-check_views = $(addprefix $(FINAL_$1)/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)
-SIM_OUT ?= $(BUILD)/sim$(check_suffix)
-MEASURE_OUT ?= $(BUILD)/measure$(check_suffix)
-ANALYSIS_OUT ?= $(BUILD)/analysis$(check_suffix)
-
-# Release 1.2's change lists the spares that it connects in its spare map.
-# The spare measure and the hand-off's spare list read those spares from it.
-SPARE_MAP_fmt_port ?= $(if $(check_suffix),flow/fmt_port$(check_suffix)/spare_map.tsv)
-spares_used = $(if $(SPARE_MAP_$1),$(MEASURE_OUT)/$1/spares_used.tsv)
+# FINAL_LEVEL moves the final folder of a single level.
+$(foreach level,$(LEVELS),$(eval FINAL_$(level) ?= $(BUILD)/$(level)))
+final_views = $(addprefix $(FINAL_$1)/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)
 
 include tools/flow.mk
 include tools/sim.mk
@@ -233,158 +216,6 @@ partition-budgets: $(BUILD)/squilla_fmt/6_final.gds
 	  > $(BUILD)/squilla_fmt/partition_budgets.txt 2>&1 || { tail -20 $(BUILD)/squilla_fmt/partition_budgets.txt; exit 1; }
 	@grep '^BUDGET' $(BUILD)/squilla_fmt/partition_budgets.txt
 
-# release 1.2
-# Release 1.2 adds an underrun flag to the partition by a metal-only change
-# on the rebuilt 1.1 layout. Its RTL, model and bench changes are patches in
-# eco/, applied to a copy in build/1.2, and the patched partition is
-# synthesized for the comparison of the changed layout with its RTL. The
-# layouts of 1.2 stand in build/LEVEL-1.2.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(BUILD)/1.2
-RELEASE_LEVELS := $(addsuffix -1.2,$(LEVELS))
-
-$(ECO_SOURCES)/sources.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCHES))
-$(ECO_SOURCES)/patched: $(ECO_SOURCES)/sources.stamp
-	rm -rf $(addprefix $(ECO_SOURCES)/,rtl model tb)
-	cp -r rtl model tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/patched
-
-design_fmt_port-1.2 := designs/fmt_port-1.2.json
-design_squilla_fmt-1.2 := designs/squilla_fmt-1.2.json
-top_fmt_port-1.2 := fmt_port
-rtl_fmt_port-1.2 = $(call json,fmt_port-1.2,files)
-macro_libs_fmt_port-1.2 = $(macro_libs_fmt_port)
-sdc_fmt_port-1.2 := constraints/fmt_port.sdc
-
-$(BUILD)/fmt_port-1.2/synth.stamp: FORCE $(ECO_SOURCES)/patched
-	$(call stamp,$(design_fmt_port-1.2) $(rtl_fmt_port-1.2) $(sdc_fmt_port-1.2) tools/synth.tcl)
-$(BUILD)/fmt_port-1.2/synth.v: $(BUILD)/fmt_port-1.2/synth.stamp
-	$(call synthesize,fmt_port-1.2)
-.PHONY: synth-fmt_port-1.2
-synth-fmt_port-1.2: $(BUILD)/fmt_port-1.2/synth.v
-
-# metal-only change on P5
-# Four sessions make the changed layout from the final database of 1.1: the
-# spare map's connections, a route of the changed nets alone in a scratch
-# session, the splice of that wiring into the edited DEF, and the checks of
-# the spliced layout, which is saved as the variant's 6_1_fill.odb. The stock
-# flow's final report and GDS merge then run on it as on 1.1.
-ECO := $(BUILD)/fmt_port-1.2
-ECO_WORK := $(ECO)/eco
-ECO_FILES := $(addprefix flow/fmt_port-1.2/,config.mk spare_map.tsv eco.tcl route.tcl splice.tcl finish.tcl) \
-  flow/fmt_port/config.mk tools/flow.mk
-ECO_THREADS := 4
-
-# $(call eco-session,script,log name,settings)
-eco-session = $(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/$1) RUN_LOG_NAME_STEM=$2 \
-  ECO_OUT=$(abspath $(ECO_WORK)) ECO_CHANGED=$(abspath $(ECO_WORK)/changed_nets.txt) $3 run) > /dev/null
-
-$(ECO)/eco.stamp: FORCE $(BUILD)/fmt_port/6_final.odb
-	$(call stamp,$(BUILD)/fmt_port/6_final.odb $(BUILD)/fmt_port/6_final.sdc $(ECO_FILES))
-$(ECO)/6_1_fill.odb: $(ECO)/eco.stamp
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK)
-	$(call eco-session,eco.tcl,eco_edit,NUM_CORES=$(ECO_THREADS) ECO_DATABASE=$(abspath $(BUILD)/fmt_port/6_final.odb))
-	$(call eco-session,route.tcl,eco_route,ECO_EDIT_DEF=$(abspath $(ECO_WORK)/edit.def) \
-	  ECO_ROUTED_DEF=$(abspath $(ECO_WORK)/routed.def))
-	tclsh flow/fmt_port-1.2/splice.tcl $(ECO_WORK)/edit.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt \
-	  $(ECO_WORK)/spliced.def
-	$(call eco-session,finish.tcl,eco_finish,NUM_CORES=$(ECO_THREADS) ECO_SPLICED_DEF=$(abspath $(ECO_WORK)/spliced.def) \
-	  ECO_DATABASE_OUT=$(abspath $@))
-	cp $(BUILD)/fmt_port/6_1_fill.sdc $(ECO)/6_1_fill.sdc
-	cp $(BUILD)/fmt_port/6_final.sdc $(ECO)/6_final.sdc
-$(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
-	$(call orfs,fmt_port-1.2,NUM_CORES=$(ECO_THREADS) do-6_report do-gds)
-$(addprefix $(ECO)/6_final,.odb .def .v .spef _slow.spef _typ.spef _fast.spef): $(ECO)/6_final.gds ;
-
-views_fmt_port-1.2 := $(call views,fmt_port-1.2)
-$(eval $(call abstract-rules,fmt_port-1.2,$(sdc_fmt_port-1.2)))
-
-# The top keeps T8 and takes the changed partition's GDS into its merge.
-TOP_ECO := $(BUILD)/squilla_fmt-1.2
-$(TOP_ECO)/6_final.gds: $(BUILD)/squilla_fmt/6_final.gds $(ECO)/6_final.gds $(views_fmt_port-1.2)
-	mkdir -p $(TOP_ECO)/logs
-	$(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc,ln -sf ../squilla_fmt/$(file) $(TOP_ECO)/$(file);)
-	$(call orfs,squilla_fmt-1.2,NUM_CORES=$(ECO_THREADS) PORT_RESULTS=$(abspath $(ECO)) do-gds)
-
-# Load, slew and fanout of each changed net, and the paths through them, at
-# the slow and fast corners on sign-off's extraction, in both modes. The
-# figures are for the run record. Sign-off's own checks judge them.
-ECO_PATHS_SDC_func := $(ECO)/6_final.sdc
-ECO_PATHS_SDC_shift := constraints/fmt_port_shift.sdc
-
-.PHONY: eco-paths
-eco-paths: $(foreach corner,slow fast,$(call extracted_spef,fmt_port-1.2,$(corner)))
-	$(foreach mode,func shift,$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/paths.tcl) \
-	  RUN_LOG_NAME_STEM=eco_paths_$(mode) NUM_CORES=$(ECO_THREADS) PATHS_DB=$(abspath $(ECO)/6_final.odb) \
-	  PATHS_SDC=$(abspath $(ECO_PATHS_SDC_$(mode))) PATHS_NETS=$(abspath $(ECO_WORK)/changed_nets.txt) \
-	  PATHS_SLOW_LIBS="$(call measure_slow_libs,fmt_port-1.2)" PATHS_FAST_LIBS="$(call measure_fast_libs,fmt_port-1.2)" \
-	  PATHS_SLOW_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,slow)) \
-	  PATHS_FAST_SPEF=$(abspath $(call extracted_spef,fmt_port-1.2,fast)) run) > $(ECO)/paths_$(mode).txt &&) true
-
-# failing cases of the change's own checks
-# Three spare maps with an extra gate fail the edit: one loads a net that
-# has eight loads already, one takes a net with wire on Metal5, and one
-# leaves an input of the gate on its tie unnamed. The splice fails on a
-# scratch DEF without a changed net, and the checks of the spliced layout on
-# a changed net with a segment cut out.
-eco_case_dir := $(ECO)/eco-cases
-ECO_CASES := eco-case-full-net eco-case-upper-wire eco-case-open-input eco-case-splice eco-case-open-wire
-
-# $(call eco-map-case,case,map rows,expected line)
-define eco-map-case
-.PHONY: $1
-$1: $(ECO)/6_1_fill.odb
-	@mkdir -p $(eco_case_dir)/$1
-	@cat flow/fmt_port-1.2/spare_map.tsv $2 > $(eco_case_dir)/$1/spare_map.tsv
-	@$$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/eco.tcl) RUN_LOG_NAME_STEM=$1 NUM_CORES=$(ECO_THREADS) \
-	  ECO_MAP=$(abspath $(eco_case_dir)/$1/spare_map.tsv) ECO_OUT=$(abspath $(eco_case_dir)/$1) \
-	  ECO_DATABASE=$(abspath $(BUILD)/fmt_port/6_final.odb) run) > $(eco_case_dir)/$1.log 2>&1; \
-	  status=$$$$?; $$(call expect-miss,2,$(eco_case_dir)/$1.log,$3,the spare map of $1)
-endef
-$(eval $(call eco-map-case,eco-case-full-net,tests/cases/eco_map_full_net.tsv,'net2200 has 9 loads'))
-$(eval $(call eco-map-case,eco-case-upper-wire,tests/cases/eco_map_upper_wire.tsv,'_00159_ has wire above Metal4'))
-$(eval $(call eco-map-case,eco-case-open-input,tests/cases/eco_map_open_input.tsv,'spare_26_nor2_1_1/B is not in the spare map'))
-
-eco-case-splice: $(ECO)/6_1_fill.odb
-	@mkdir -p $(eco_case_dir)
-	@awk -v net=u_ctrl.underrun -f tests/cases/eco_drop_net.awk $(ECO_WORK)/routed.def > $(eco_case_dir)/routed.def
-	@tclsh flow/fmt_port-1.2/splice.tcl $(ECO_WORK)/edit.def $(eco_case_dir)/routed.def $(ECO_WORK)/changed_nets.txt \
-	  $(eco_case_dir)/spliced.def > $(eco_case_dir)/splice.log 2>&1; \
-	  status=$$?; $(call expect-miss,1,$(eco_case_dir)/splice.log,'changed net u_ctrl.underrun is missing',a scratch DEF without a changed net)
-
-eco-case-open-wire: $(ECO)/6_1_fill.odb
-	@mkdir -p $(eco_case_dir)/open-wire
-	@cp $(ECO_WORK)/dont_touch.txt $(eco_case_dir)/open-wire/
-	@awk -v net=u_ctrl.underrun -f tests/cases/eco_cut_wire.awk $(ECO_WORK)/spliced.def > $(eco_case_dir)/open-wire/spliced.def
-	@! cmp -s $(ECO_WORK)/spliced.def $(eco_case_dir)/open-wire/spliced.def || { echo "FAIL  the case cut no wire"; exit 1; }
-	@$(call orfs,fmt_port-1.2,RUN_SCRIPT=$(abspath flow/fmt_port-1.2/finish.tcl) RUN_LOG_NAME_STEM=eco-case-open-wire \
-	  NUM_CORES=$(ECO_THREADS) ECO_OUT=$(abspath $(eco_case_dir)/open-wire) ECO_CHANGED=$(abspath $(ECO_WORK)/changed_nets.txt) \
-	  ECO_SPLICED_DEF=$(abspath $(eco_case_dir)/open-wire/spliced.def) \
-	  ECO_DATABASE_OUT=$(abspath $(eco_case_dir)/open-wire/6_1_fill.odb) run) > $(eco_case_dir)/open-wire.log 2>&1; \
-	  status=$$?; $(call expect-miss,2,$(eco_case_dir)/open-wire.log,'the spliced layout has [1-9][0-9]* faults',a changed net cut open)
-
-.PHONY: eco-cases $(ECO_CASES)
-eco-cases: $(ECO_CASES)
-
-# the equivalence check of the release proves the changed layout
-ci_database_fmt_port-1.2 := $(ECO)/6_final.odb
-
-.PHONY: eco
-eco: $(ECO)/synth.v $(ECO)/6_final.gds $(views_fmt_port-1.2) $(TOP_ECO)/6_final.gds
-
-# spares that the change uses, one pin a line, for the spare measure and the
-# hand-off's spare list
-$(MEASURE_OUT)/%/spares_used.tsv: $$(SPARE_MAP_$$*) scripts/spare_map.py
-	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< > $@.new
-	mv $@.new $@
-
 # parasitics as sign-off extracts them
 # Flat timing, the clock reports and idle power read each final layout
 # extracted with the kit's rules and cut resistances. Each corner's file has
@@ -418,9 +249,7 @@ $(call extracted,$1)/netlist.v $(foreach corner,$(extract_corners),$(call extrac
 .PHONY: extract-$1
 extract-$1: $(call extracted,$1)/netlist.v
 endef
-# Under release 1.2 the partition's final folder is the changed layout's, so
-# its rules serve the change's path report too.
-$(foreach level,$(LEVELS) $(if $(check_suffix),,fmt_port-1.2),$(eval $(call extract-rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call extract-rules,$(level))))
 
 # layout pictures of the final layouts, for runs/ and the README, with each
 # spare group outlined
@@ -443,8 +272,8 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
 # handoff-check reads each one back with the tools that chip integration
 # uses. The partition's LEF and Liberty are those that the top was built
 # and signed off with, so they are copied and not written again.
-HANDOFF := $(BUILD)/handoff$(check_suffix)
-HANDOFF_WORK := $(BUILD)/handoff-work$(check_suffix)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -522,7 +351,7 @@ handoff: $(HANDOFF)/manifest.csv
 # the partition, two copies on a chip netlist for the top), each SDC against
 # the level's netlist, each SPEF by the timer with the netlist that holds the
 # physical cells, whose antenna diodes it names, and the GDS by KLayout.
-HANDOFF_CHECK_OUT := $(BUILD)/handoff-check$(check_suffix)
+HANDOFF_CHECK_OUT := $(BUILD)/handoff-check
 handoff_timer = timeout 20m openroad -exit -no_init scripts/handoff_check.tcl
 PLATFORM_GDS_ALLOW_EMPTY = $(shell printf 'include $(PLATFORM_DIR)/config.mk\n$$(info $$(GDS_ALLOW_EMPTY))\nprint:;@:\n' | \
   MAKEFLAGS= $(MAKE) -s --no-print-directory -f - PLATFORM_DIR=$(PLATFORM_DIR) print)
@@ -561,7 +390,7 @@ handoff-gds = $(PYTHON_EXE) scripts/handoff_gds.py $2 $3 '$(PLATFORM_GDS_ALLOW_E
   $(call handoff_macros,$1) $(call handoff_partitions,$1) > $4 2>&1
 
 # $(call handoff-spares,level,list,log)
-handoff-spares = python3 scripts/handoff_spares.py $2 $(HANDOFF)/$1/$1.v $(FINAL_$1)/6_final.def $(call spares_used,$1) > $3 2>&1
+handoff-spares = python3 scripts/handoff_spares.py $2 $(HANDOFF)/$1/$1.v $(FINAL_$1)/6_final.def > $3 2>&1
 
 # $(call handoff-ports,level) lists the netlist's ports, and writes the chip netlist of the
 # level that holds the partitions
@@ -605,8 +434,7 @@ handoff-check: $(addprefix handoff-check-,$(LEVELS))
 # with exit code 1 and names the fault.
 handoff_case_dir = $(HANDOFF_CHECK_OUT)/cases
 HANDOFF_CASES := handoff-case-liberty-pin handoff-case-sdc-port handoff-case-spef-nets handoff-case-spef-corner \
-  handoff-case-lef-size handoff-case-spares-retyped handoff-case-spares-missing \
-  $(if $(SPARE_MAP_fmt_port),handoff-case-spares-unmarked)
+  handoff-case-lef-size handoff-case-spares-retyped handoff-case-spares-missing
 
 # $(call handoff-expect,log,pattern,case)
 handoff-expect = status=$$?; if [ $$status -eq 1 ] && grep -q -e $2 $1; then \
@@ -664,20 +492,13 @@ handoff-case-spares-missing: handoff $(FINAL_fmt_port)/6_final.def
 	  $(call handoff-expect,$(handoff_case_dir)/spares_missing.log,\
 	  '^FAIL  spares of the layout not in the list: 1 (spare_[0-9]*_tiehi_[0-9]*)',spare left out of the list)
 
-handoff-case-spares-unmarked: handoff $(FINAL_fmt_port)/6_final.def
-	@mkdir -p $(handoff_case_dir)
-	@awk -f tests/cases/spare_list_unmark.awk $(HANDOFF)/fmt_port/fmt_port_spares.csv > $(handoff_case_dir)/unmarked_spares.csv
-	@$(call handoff-spares,fmt_port,$(handoff_case_dir)/unmarked_spares.csv,$(handoff_case_dir)/spares_unmarked.log); \
-	  $(call handoff-expect,$(handoff_case_dir)/spares_unmarked.log,\
-	  '^FAIL  spares whose mark differs from the netlist: 1 .spare_[0-9]*_[a-z0-9_]* is marked unused',used spare marked unused)
-
 # antennas of the merged layouts
 # The kit's antenna deck takes a net as protected when a diffusion joins it
 # on any layer, so a gate whose driver joins its net only above Metal2 passes
 # with all the area below. The stricter deck is made from the kit's at run
 # time: it counts the area of each layer that the net has before a diffusion
 # joins it on that layer or below, against the limit without a diode.
-ANTENNA_OUT := $(BUILD)/antenna$(check_suffix)
+ANTENNA_OUT := $(BUILD)/antenna
 ANTENNA_DECKS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS := 4
 ANTENNA_TIMEOUT := 3h
@@ -757,22 +578,18 @@ restart-record: restart-trace
 
 # CI
 # Each step runs on its own, so that one failure still lets the others
-# report. The configurations that ship are those of release 1.2, whose
-# design descriptions read the patched copy of the sources. The flow through
-# global placement, its floorplan check and its equivalence check run on the
-# partition of release 1.1, whose RTL and scripts rebuild P5.
+# report. The flow through global placement, its floorplan check and its
+# equivalence check run on the partition at the grade that SPEED_GRADE
+# selects.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := design-fmt_port-1.2 design-squilla_fmt-1.2 macros-fmt_port globalplace-fmt_port equivalence-fmt_port \
-  early-fmt_port early-squilla_fmt floorplan-check-fmt_port floorplan-cases
+CI_STEPS := design-fmt_port design-squilla_fmt macros-fmt_port \
+  globalplace-fmt_port equivalence-fmt_port early-fmt_port early-squilla_fmt floorplan-check-fmt_port floorplan-cases
 
 .PHONY: ci
 ci:
 	$(call timed-steps,$(CI_STEPS),$(CI_OUT))
 
-# A configuration of release 1.2 reads the patched copy of the sources.
-patched_sources = $(if $(filter %-1.2,$1),$(ECO_SOURCES)/patched)
-
-design-%: $$(call patched_sources,$$*)
+design-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
 
 # macro placement and supply connections, on the floorplan, since global
@@ -796,13 +613,12 @@ floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_moved.sh $(abspath $<)
 
 # layout digests
-# runs/layouts.sha256 holds the SHA-256 of each final DEF, written from the
-# recorded layouts by layout-digests-record: release 1.1's P5 and T8, which
-# make rebuilds and release 1.2's change is made on, and both levels of
-# release 1.2, whose top must keep T8's DEF. A rebuild must give the same
-# layouts. The case shows the check failing on a DEF with one cell moved.
+# runs/layouts.sha256 holds the SHA-256 of each level's final DEF, written
+# from the signed-off layouts by layout-digests-record. A rebuild must give
+# the same layouts. The case shows the check failing on a DEF with one cell
+# moved.
 LAYOUT_DIGESTS := runs/layouts.sha256
-final_defs := $(foreach level,$(LEVELS) $(RELEASE_LEVELS),$(BUILD)/$(level)/6_final.def)
+final_defs := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.def)
 
 # A digest leaves out the DEF's comment lines, where the router's writer may
 # put a banner of its own version, so that it covers the layout alone.
@@ -841,59 +657,16 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 	    || { cat $(layout_digest_case_dir)/check.log; echo "FAIL  the digest check failed for another reason"; exit 1; }; \
 	fi
 
-# masks changed by release 1.2
-# Each level's GDS of release 1.2 is compared with that of 1.1 layer by
-# layer. The change may alter the masks of Metal1 to Metal4 and Via1 to Via3
-# alone, so every other layer, the base layers and Metal5 up, must be equal.
-# The top's own shapes are those of T8, so its masks may differ only inside
-# the partitions.
-GDS_LAYERS_OUT := $(BUILD)/gds-layers
-GDS_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-GDS_CHANGED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
-
-# $(call gds-layers,before,after,log) leaves the exit status in $$status
-gds-layers = $(PYTHON_EXE) scripts/gds_layers_diff.py $1 $2 $(GDS_LAYER_TABLE) $(GDS_CHANGED_LAYERS) > $3 2>&1; \
-  status=$$?; cat $3
-
-.PHONY: gds-layers gds-layers-cases gds-layers-case-shapes gds-layers-case-missing
-gds-layers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)-1.2/6_final.gds)
-	@mkdir -p $(GDS_LAYERS_OUT)
-	@failed=0; \
-	$(foreach level,$(LEVELS),$(call gds-layers,$(BUILD)/$(level)/6_final.gds,$(BUILD)/$(level)-1.2/6_final.gds,\
-	  $(GDS_LAYERS_OUT)/$(level).log); [ $$status -eq 0 ] || failed=1;) \
-	exit $$failed
-
-# The case adds a shape on Metal5 and one on Cont to a copy of the
-# partition's GDS of 1.2, each where that layer has none.
-gds-layers-cases: gds-layers-case-shapes gds-layers-case-missing
-
-gds-layers-case-shapes: $(BUILD)/fmt_port/6_final.gds $(BUILD)/fmt_port-1.2/6_final.gds
-	@mkdir -p $(GDS_LAYERS_OUT)/cases
-	@$(PYTHON_EXE) tests/cases/gds_added_shapes.py $(BUILD)/fmt_port-1.2/6_final.gds $(GDS_LAYERS_OUT)/cases/added_shapes.gds 67/0 6/0
-	@$(call gds-layers,$(BUILD)/fmt_port/6_final.gds,$(GDS_LAYERS_OUT)/cases/added_shapes.gds,$(GDS_LAYERS_OUT)/cases/added_shapes.log); \
-	  $(call expect-miss,1,$(GDS_LAYERS_OUT)/cases/added_shapes.log,\
-	  '^FAIL  masks outside .* differ: 2 (6/0 Cont.drawing, 67/0 Metal5.drawing)$$',the layer comparison with shapes added on Metal5 and Cont)
-
-gds-layers-case-missing: $(BUILD)/fmt_port/6_final.gds
-	@mkdir -p $(GDS_LAYERS_OUT)/cases
-	@$(call gds-layers,$(BUILD)/fmt_port/6_final.gds,$(GDS_LAYERS_OUT)/cases/missing.gds,$(GDS_LAYERS_OUT)/cases/missing.log); \
-	  $(call expect-miss,2,$(GDS_LAYERS_OUT)/cases/missing.log,'^FAIL  cannot compare',the layer comparison without a GDS)
-
 # sign-off
-# make signoff rebuilds release 1.1's layouts P5 and T8, which the digests
-# hold to their records, and release 1.2's change on them. The sign-off
-# command then runs on both levels of 1.2, the partition first, and the
-# project's own checks on the 1.2 layouts, netlists and hand-off views, each
-# seen to fail on a bad input by the *-cases targets. Release 1.1's own
-# configurations are not run here, because 1.1 was signed off from its own
-# commit (Release runs, section "Release 1.1") and its layouts are held to
-# their digests. Every step runs, and the target fails at the end if any
-# step failed.
+# make signoff builds both levels and runs the sign-off command on each at
+# the 115 MHz grade, the partition first, and the project's own checks on
+# the final layouts, netlists and hand-off views, each seen to fail on a bad
+# input by the *-cases targets. Every step runs, and the target fails at the
+# end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_RELEASE := 1.2
-SIGNOFF_STEPS := signoff-fmt_port-1.2 signoff-squilla_fmt-1.2 scan-shift reset-x clock-reports outlines \
-  spares antenna-strict flat-timing idle-power handoff-check gds-layers sim-cases measure-cases analysis-cases \
-  handoff-cases antenna-strict-cases spare-cases gds-layers-cases layout-digests layout-digests-case
+SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
+  spares antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases \
+  analysis-cases handoff-cases antenna-strict-cases spare-cases layout-digests layout-digests-case
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
 # it with its verdict and wall time in folder/steps.txt
@@ -902,7 +675,7 @@ define timed-steps
 	@mkdir -p $2
 	@for step in $1; do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $3; then verdict=PASS; else verdict=FAIL; fi; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" >> $2/steps.txt; \
 	done
 	@cat $2/steps.txt
@@ -910,11 +683,9 @@ define timed-steps
 	@! grep -q '^FAIL' $2/steps.txt
 endef
 
-# The ECO stage's target shares its name with the eco/ folder, so it is
-# phony, or the folder would count as made.
-.PHONY: signoff eco
-signoff: final abstract eco eco-sources
-	$(call timed-steps,$(SIGNOFF_STEPS),$(SIGNOFF_OUT),CHECK_RELEASE=$(SIGNOFF_RELEASE))
+.PHONY: signoff
+signoff: final abstract
+	$(call timed-steps,$(SIGNOFF_STEPS),$(SIGNOFF_OUT))
 
 # SIGNOFF_FLAGS=--record writes the figures of a run into runs/signoff.csv
 SIGNOFF_FLAGS ?=

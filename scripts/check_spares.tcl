@@ -89,135 +89,6 @@ proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The connections of a metal-only change, from the list that
-# scripts/spare_map.py writes: instance, master, pin and net a line. Its
-# instances are the spares that the change uses and cells of the logic
-# whose pins it moves.
-proc read_used { path } {
-  if { ![file isfile $path] || ![file readable $path] } {
-    error "cannot read the list of used spares $path"
-  }
-  set used {}
-  set channel [open $path]
-  set number 0
-  while { [gets $channel line] >= 0 } {
-    incr number
-    set fields [split $line "\t"]
-    if { [llength $fields] != 4 || [lindex $fields 0] == "" || [lindex $fields 2] == "" } {
-      close $channel
-      error "cannot read line $number of $path"
-    }
-    lassign $fields name master pin net
-    dict set used $name master $master
-    dict set used $name pins $pin $net
-  }
-  close $channel
-  if { [llength [dict filter $used key spare_*]] == 0 } {
-    error "$path lists no used spare"
-  }
-  return $used
-}
-
-proc bare { name } {
-  return [string map { "\\" "" } $name]
-}
-
-proc tie_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]
-         && [is_tie [string range [[[$iterm getInst] getMaster] getName] [string length $::kit_prefix] end]] } {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
-}
-
-# A used spare must have every input off its tie and every output loaded,
-# each pin on the net that the list gives it. An input may stay on a tie
-# only where the list names that tie's net for it. A cell of the logic
-# must have each pin that the list names on its net.
-proc check_used { block spares used moved } {
-  set found {}
-  foreach group [dict keys $spares] {
-    foreach spare [dict get $spares $group] {
-      dict set found [[lindex $spare 0] getName] [lindex $spare 0]
-    }
-  }
-  set missing {}
-  set faults {}
-  set pins 0
-  foreach name [lsort -dictionary [dict keys $used]] {
-    if { ![dict exists $found $name] } {
-      lappend missing $name
-      continue
-    }
-    set inst [dict get $found $name]
-    set master [[$inst getMaster] getName]
-    set listed [dict get $used $name pins]
-    if { [dict get $used $name master] != "" && [dict get $used $name master] != $master } {
-      lappend faults "$name is $master, listed as [dict get $used $name master]"
-    }
-    dict for { pin net } $listed {
-      if { [$inst findITerm $pin] == "NULL" } {
-        lappend faults "$name has no pin $pin"
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
-        continue
-      }
-      incr pins
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      set wanted [expr { [dict exists $listed $pin] ? [dict get $listed $pin] : "" }]
-      if { $net == "NULL" } {
-        lappend faults "[pin_name $iterm] is unconnected"
-        continue
-      }
-      if { $wanted != "" && [bare [$net getName]] != $wanted } {
-        lappend faults "[pin_name $iterm] is on [$net getName], listed on $wanted"
-      }
-      if { [$iterm isInputSignal] } {
-        set tie [tie_driver $net]
-        if { $tie != "" && $wanted != [bare [$net getName]] } {
-          lappend faults "[pin_name $iterm] is still on $tie"
-        }
-      } elseif { [llength [other_terminals $net $iterm]] == 0 } {
-        lappend faults "[pin_name $iterm] drives nothing on [$net getName]"
-      }
-    }
-  }
-  puts "used spares [dict size $used] ([some [lsort -dictionary [dict keys $used]]]), $pins signal pins"
-  faults $missing "every used spare of the list is a spare of the layout" "listed used spares not among the layout's spares"
-  faults $faults "every used spare is connected as the list gives, no input on a tie and every output loaded" \
-    "used spares not connected as the list gives"
-
-  set faults {}
-  dict for { name entry } $moved {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      lappend faults "$name is not in the layout"
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if { [dict get $entry master] != "" && [dict get $entry master] != $master } {
-      lappend faults "$name is $master, listed as [dict get $entry master]"
-    }
-    dict for { pin wanted } [dict get $entry pins] {
-      set iterm [$inst findITerm $pin]
-      if { $iterm == "NULL" } {
-        lappend faults "$name has no pin $pin"
-      } elseif { [$iterm getNet] == "NULL" } {
-        lappend faults "$name/$pin is unconnected"
-      } elseif { [bare [[$iterm getNet] getName]] != $wanted } {
-        lappend faults "$name/$pin is on [[$iterm getNet] getName], listed on $wanted"
-      }
-    }
-  }
-  puts "logic cells with pins that the change moves [dict size $moved]"
-  faults $faults "every pin of the logic that the list names is on its net" "pins of the logic not on the net that the list gives"
-}
-
 proc find_spares { block } {
   set spares {}
   set unnamed {}
@@ -322,21 +193,13 @@ proc is_logic { inst } {
   return [expr { ![string match "$::kit_prefix*" $name] || ![is_tie [string range $name [string length $::kit_prefix] end]] }]
 }
 
-proc check_placement { spares used } {
+proc check_placement { spares } {
   set touch {}
   set free {}
   set unplaced {}
   foreach group [dict keys $spares] {
     foreach spare [dict get $spares $group] {
       lassign $spare inst kind
-      if { ![$inst isPlaced] } {
-        lappend unplaced "[$inst getName] is [$inst getPlacementStatus]"
-      }
-
-      # a used spare may keep or drop dont_touch
-      if { [dict exists $used [$inst getName]] } {
-        continue
-      }
       if { [is_flop $kind] } {
         if { [$inst isDoNotTouch] } {
           lappend free "[$inst getName] is dont_touch"
@@ -344,15 +207,17 @@ proc check_placement { spares used } {
       } elseif { ![$inst isDoNotTouch] } {
         lappend touch "[$inst getName] is not dont_touch"
       }
+      if { ![$inst isPlaced] } {
+        lappend unplaced "[$inst getName] is [$inst getPlacementStatus]"
+      }
     }
   }
-  set unused [expr { [dict size $used] ? "unused " : "" }]
-  faults $touch "every ${unused}spare gate and tie is dont_touch" "spare gates or ties without dont_touch"
-  faults $free "no ${unused}spare flop is dont_touch" "spare flops with dont_touch"
+  faults $touch "every spare gate and tie is dont_touch" "spare gates or ties without dont_touch"
+  faults $free "no spare flop is dont_touch" "spare flops with dont_touch"
   faults $unplaced "every spare is placed" "spares not placed"
 }
 
-proc check_ties { spares used } {
+proc check_ties { spares } {
   set inputs {}
   set loads {}
   set outputs {}
@@ -392,9 +257,6 @@ proc check_ties { spares used } {
         }
         continue
       }
-      if { [dict exists $used [$inst getName]] } {
-        continue
-      }
 
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] } {
@@ -426,12 +288,11 @@ proc check_ties { spares used } {
     }
   }
   puts "$ties spare ties, at most $worst loads on one"
-  set others [expr { [dict size $used] ? "every unused spare" : "every spare" }]
-  faults $inputs "$others input is on a tie of its own group, RESET_B of the flops high and the rest low" \
+  faults $inputs "every spare input is on a tie of its own group, RESET_B of the flops high and the rest low" \
     "spare inputs not on the right tie of their group"
   faults $loads "every spare tie drives at most $::tie_loads_max spare inputs and nothing else" \
     "spare ties over $::tie_loads_max loads or on other terminals"
-  faults $outputs "$others output is open" "spare outputs on a net"
+  faults $outputs "every spare output is open" "spare outputs on a net"
 }
 
 # group boxes and centres, in microns
@@ -608,20 +469,10 @@ proc check_spares {} {
   if { [dict size $spares] == 0 } {
     error "$layout holds no instance named spare_*"
   }
-  set used {}
-  set moved {}
-  if { [info exists ::env(SPARES_USED)] && [string trim $::env(SPARES_USED)] != "" } {
-    set change [read_used [string trim $::env(SPARES_USED)]]
-    set used [dict filter $change key spare_*]
-    set moved [dict filter $change script { name entry } { expr { ![string match spare_* $name] } }]
-  }
   check_groups $spares $unnamed $planned
   check_cells $block $spares
-  check_placement $spares $used
-  if { [dict size $used] > 0 } {
-    check_used $block $spares $used $moved
-  }
-  check_ties $spares $used
+  check_placement $spares
+  check_ties $spares
   set boxes [group_boxes $spares]
   check_extent $boxes
   check_distance $block $boxes

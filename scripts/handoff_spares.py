@@ -1,20 +1,14 @@
 """Reads a level's spare-cell list back against its hand-off netlist and
 the DEF of its final layout.
 
-usage: handoff_spares.py LIST NETLIST DEF [USED]
-
-A spare is marked used where the netlist joins one of its pins to a net
-that no spare tie drives, or, for a tie, where its net reaches a cell that
-is not a spare. USED, the list of a metal-only change's connections from
-scripts/spare_map.py, must name exactly the spares marked used.
+usage: handoff_spares.py LIST NETLIST DEF
 """
 
 import csv
 import re
 import sys
 
-HEADER = ["instance", "group", "type", "x", "y", "orientation", "used"]
-TIES = {"sg13g2_tielo", "sg13g2_tiehi"}
+HEADER = ["instance", "group", "type", "x", "y", "orientation"]
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW", "R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"}
 
 # DEF names orientations by compass, the database by rotation
@@ -39,17 +33,17 @@ def read_list(path):
     for line, row in enumerate(rows[1:], start=2):
         if len(row) != len(HEADER):
             raise ValueError(f"cannot read line {line} of {path}")
-        name, group, kind, x, y, orientation, used = row
+        name, group, kind, x, y, orientation = row
         try:
             x, y = float(x), float(y)
         except ValueError:
             raise ValueError(f"cannot read line {line} of {path}") from None
         if not re.fullmatch(rf"spare_{re.escape(group)}_\S+", name) or not group.isdigit() \
-                or orientation not in ORIENTATIONS or used not in ("yes", "no"):
+                or orientation not in ORIENTATIONS:
             raise ValueError(f"cannot read line {line} of {path}")
         if name in spares:
             raise ValueError(f"{name} is listed twice in {path}")
-        spares[name] = (kind, x, y, orientation, used == "yes")
+        spares[name] = (kind, x, y, orientation)
     if not spares:
         raise ValueError(f"{path} lists no spare cell")
     return spares
@@ -58,47 +52,12 @@ def read_list(path):
 def read_netlist(path):
     text = open(path).read()
     cells = {}
-    pins = {}
-    for kind, name, connections in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
-                                              text, re.M | re.S):
-        if kind in KEYWORDS:
-            continue
-        name = name.lstrip("\\")
-        cells[name] = kind
-        pins[name] = {pin: net.strip().lstrip("\\")
-                      for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", connections) if net.strip()}
+    for kind, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        if kind not in KEYWORDS:
+            cells[name.lstrip("\\")] = kind
     if not cells:
         raise ValueError(f"{path} holds no cell")
-    return cells, pins
-
-
-# spares that the netlist joins to the design
-def in_use(cells, pins):
-    spares = [name for name in cells if name.startswith("spare_")]
-    tie_nets = {net for name in spares if cells[name] in TIES for net in pins[name].values()}
-    reached = set()
-    for name, connections in pins.items():
-        if not name.startswith("spare_"):
-            reached.update(net for net in connections.values() if net in tie_nets)
-    used = set()
-    for name in spares:
-        nets = set(pins[name].values())
-        if cells[name] in TIES and nets & reached or cells[name] not in TIES and nets - tie_nets:
-            used.add(name)
-    return used
-
-
-def read_used(path):
-    names = set()
-    for line, text in enumerate(open(path), start=1):
-        fields = text.rstrip("\n").split("\t")
-        if len(fields) != 4:
-            raise ValueError(f"cannot read line {line} of {path}")
-        if fields[0].startswith("spare_"):
-            names.add(fields[0])
-    if not names:
-        raise ValueError(f"{path} lists no used spare")
-    return names
+    return cells
 
 
 def read_def(path):
@@ -129,15 +88,14 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) != 4:
         print(__doc__)
         return 2
-    list_path, netlist_path, def_path = sys.argv[1:4]
+    list_path, netlist_path, def_path = sys.argv[1:]
     try:
         listed = read_list(list_path)
-        cells, pins = read_netlist(netlist_path)
+        cells = read_netlist(netlist_path)
         placed = read_def(def_path)
-        change = read_used(sys.argv[4]) if len(sys.argv) == 5 else None
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot check: {error}")
         return 2
@@ -157,7 +115,7 @@ def main():
           f"{len(placed)} in the layout")
 
     netlist_faults = []
-    for instance, (kind, _, _, _, _) in sorted(listed.items()):
+    for instance, (kind, _, _, _) in sorted(listed.items()):
         if instance not in cells:
             netlist_faults.append(f"{instance} is not in the netlist")
         elif cells[instance] != kind:
@@ -172,7 +130,7 @@ def main():
 
     moved = []
     for instance in sorted(set(listed) & set(placed)):
-        kind, x, y, orientation, _ = listed[instance]
+        kind, x, y, orientation = listed[instance]
         master, def_x, def_y, def_orientation = placed[instance]
         orientation = DEF_ORIENTATION.get(orientation, orientation)
         if master != kind:
@@ -183,20 +141,6 @@ def main():
             moved.append(f"{instance} stands at {def_x:.3f} {def_y:.3f} {def_orientation} in the layout")
     verdict(moved, "every listed spare has the type, origin and orientation of the layout",
             "listed spares that differ from the layout")
-
-    connected = in_use(cells, pins)
-    marked = {instance for instance, row in listed.items() if row[4]}
-    print(f"{len(marked)} spares marked used ({some(sorted(marked)) or 'none'})")
-    marks = [f"{instance} is marked {'used' if instance in marked else 'unused'}, "
-             f"{'joined to the design' if instance in connected else 'on its ties'} in the netlist"
-             for instance in sorted(set(listed)) if (instance in marked) != (instance in connected)]
-    verdict(marks, "every spare is marked used exactly where the netlist joins it to the design",
-            "spares whose mark differs from the netlist")
-    if change is not None:
-        differ = [f"{instance} is {'marked used' if instance in marked else 'not marked used'}"
-                  for instance in sorted(marked ^ change)]
-        verdict(differ, "the spares marked used are those of the change's list",
-                "spares whose mark differs from the change's list")
     return 1 if misses else 0
 
 

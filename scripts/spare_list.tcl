@@ -2,24 +2,6 @@ read_db $::env(HANDOFF_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# spares that a metal-only change uses, from the list of its connections
-# that scripts/spare_map.py writes
-set used {}
-if { [info exists ::env(HANDOFF_SPARES_USED)] && $::env(HANDOFF_SPARES_USED) != "" } {
-  set channel [open $::env(HANDOFF_SPARES_USED)]
-  while { [gets $channel line] >= 0 } {
-    set name [lindex [split $line "\t"] 0]
-    if { [string match spare_* $name] } {
-      dict set used $name 1
-    }
-  }
-  close $channel
-  if { [dict size $used] == 0 } {
-    puts "$::env(HANDOFF_SPARES_USED) lists no used spare"
-    exit 1
-  }
-}
-
 # orientations as DEF names them
 set compass { R0 N R180 S R90 W R270 E MY FN MX FS MXR90 FW MYR90 FE }
 
@@ -39,22 +21,15 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend rows [list $name $group [[$inst getMaster] getName] \
-    [format %.3f [expr { double($x) / $dbu }]] [format %.3f [expr { double($y) / $dbu }]] [dict get $compass [$inst getOrient]] \
-    [expr { [dict exists $used $name] ? "yes" : "no" }]]
-  dict unset used $name
+    [format %.3f [expr { double($x) / $dbu }]] [format %.3f [expr { double($y) / $dbu }]] [dict get $compass [$inst getOrient]]]
 }
 if { [llength $rows] == 0 } {
   puts "the layout holds no spare cell"
   exit 1
 }
 
-if { [dict size $used] > 0 } {
-  puts "used spares not in the layout: [join [dict keys $used] { }]"
-  exit 1
-}
-
 set file [open $::env(HANDOFF_SPARES) w]
-puts $file "instance,group,type,x,y,orientation,used"
+puts $file "instance,group,type,x,y,orientation"
 foreach row [lsort -dictionary -index 0 $rows] {
   puts $file [join $row ,]
 }

@@ -32,21 +32,41 @@ flat-inputs = TOP_NETLIST=$(ANALYSIS_NETLIST_squilla_fmt) PORT_NETLIST=$(ANALYSI
 # the router's own messages, left out of what a session shows
 pnr_messages := -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' -e '^Annotated '
 
+# speed grade
+# Flat timing and idle power depend on the period, so they run on the one
+# layout at the grade that ANALYSIS_GRADE selects. The grade's design
+# description gives the bench's period, and the grade's file is read ahead
+# of the functional constraints. Shift mode runs at 25 MHz at both grades,
+# so its flat timing runs at 115 MHz alone.
+ANALYSIS_GRADE ?= 115
+$(if $(filter-out 115 125,$(ANALYSIS_GRADE)),$(error ANALYSIS_GRADE is 115 or 125, not $(ANALYSIS_GRADE)))
+analysis_design_115 := design.json
+analysis_design_125 := designs/squilla_fmt-125.json
+analysis_design := $(analysis_design_$(ANALYSIS_GRADE))
+analysis_period := $(shell python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(analysis_design))
+grade_constraints_125 := constraints/grade_125.sdc
+grade_folder := $(if $(filter 125,$(ANALYSIS_GRADE)),-125)
+
 # modes
 # the partitions' own crossings follow each mode's constraints
-sdc_func := constraints/squilla_fmt.sdc constraints/squilla_fmt_flat.sdc
+sdc_func := $(grade_constraints_$(ANALYSIS_GRADE)) constraints/squilla_fmt.sdc constraints/squilla_fmt_flat.sdc
 sdc_shift := constraints/squilla_fmt_shift.sdc constraints/squilla_fmt_flat.sdc
 checks_func := setup hold recovery removal
 # Shift mode has no removal check, because the tester holds rst_n still
 # while it shifts and the shift constraints drop the hold side of rst_n.
 checks_shift := setup hold recovery
+# core period of each mode, which a session holds the constraints to
+period_func = $(analysis_period)
+period_shift := 40.000
 
-flat_dir = $(ANALYSIS_OUT)/flat
-FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+flat_dir = $(ANALYSIS_OUT)/flat$(grade_folder)
+FLAT_RUNS := func-slow func-fast $(if $(grade_folder),,shift-slow shift-fast)
 
-# $(call flat-session,mode,corner,output stem,sdc,partition spef) leaves the exit status in $$status
+# $(call flat-session,mode,corner,output stem,sdc,partition spef,period) leaves the exit status in $$status
 flat-session = mkdir -p $(dir $3); \
-  MODE=$1 CORNER=$2 CHECKS="$(checks_$1)" PATHS=$3.paths $(call flat-inputs,$2,$(or $4,$(sdc_$1)),$5) \
+  MODE=$1 CORNER=$2 CHECKS="$(checks_$1)" PATHS=$3.paths PERIOD=$(or $6,$(period_$1)) \
+  $(call flat-inputs,$2,$(or $4,$(sdc_$1)),$5) \
   timeout 20m $(ANALYSIS_PNR) scripts/flat_timing.tcl > $3.log 2>&1; status=$$?; \
   grep -v $(pnr_messages) $3.log; \
   if [ $$status -eq 0 ] && ! grep -q '^PASS  flat timing' $3.log; then \
@@ -76,13 +96,13 @@ PDK_ROOT ?= /opt/pdk
 # the specification's idle limit, standard cells against full load
 IDLE_LIMIT := 0.15
 
-power_dir = $(ANALYSIS_OUT)/power
+power_dir = $(ANALYSIS_OUT)/power$(grade_folder)
 kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the top's bench and package
-bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' design.json)
+bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(analysis_design))
 bench_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))' \
-  design.json)
+  $(analysis_design))
 
 # The flops come from tb/cells, whose delays keep every update behind the
 # clock tree as in the timed layout. The kit's models, read as libraries,
@@ -95,7 +115,7 @@ sequential_cells = sed -En 's/^ *(sg13g2_(s?df|dl[hl])[a-z0-9_]*) .*/\1/p' $1 | 
 
 # $(call simulate,run) with the run's own file list and build folder
 simulate = timeout 30m $(SIMULATOR) sim -f $(power_dir)/$1.f --top $(bench_top) --seed 1 -nospecify -DFUNCTIONAL \
-  --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --cache $(power_dir)/$1.cache +test=$1
+  --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --cache $(power_dir)/$1.cache +test=$1 +period_ns=$(analysis_period)
 
 .PHONY: activity-idle activity-workload
 activity-idle activity-workload: activity-%: $$(analysis_inputs)
@@ -120,7 +140,8 @@ activity-idle activity-workload: activity-%: $$(analysis_inputs)
 POWER_TIMER = sta -no_init -no_splash -exit -threads $(ANALYSIS_THREADS)
 
 # $(call power-session,run,activity,window,extra settings) leaves the exit status in $$status
-power-session = RUN=$1 ACTIVITY=$2 WINDOW="$$(cat $3)" SCOPE=$(bench_top)/dut RESULT=$(power_dir)/$1.power $4 \
+power-session = RUN=$1 ACTIVITY=$2 WINDOW="$$(cat $3)" SCOPE=$(bench_top)/dut RESULT=$(power_dir)/$1.power \
+  PERIOD=$(analysis_period) $4 \
   $(call flat-inputs,typ,$(sdc_func)) timeout 30m $(POWER_TIMER) scripts/idle_power.tcl > $(power_dir)/$1.power.log 2>&1; \
   status=$$?; \
   grep -v $(pnr_messages) $(power_dir)/$1.power.log; \
@@ -134,6 +155,11 @@ idle-power: activity-workload activity-idle
 	@$(call power-session,idle,$(power_dir)/idle.vcd,$(power_dir)/idle.window,\
 	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); exit $$status
 
+# both measures at the 125 MHz grade, with their own output folders
+.PHONY: flat-timing-125 idle-power-125
+flat-timing-125 idle-power-125: %-125:
+	@$(MAKE) --no-print-directory $* ANALYSIS_GRADE=125
+
 # checks seen to fail
 # Each case gives a check a bad input and passes only when the check fails
 # on it for the expected reason.
@@ -146,8 +172,10 @@ expect-miss = if [ $$status -eq $1 ] && grep -q $3 $2; then \
     echo "FAIL  $4 was not caught (exit $$status)"; exit 1; \
   fi
 
-.PHONY: analysis-cases flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef idle-power-case-dump idle-power-case-limit
-analysis-cases: flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef idle-power-case-dump idle-power-case-limit
+ANALYSIS_CASES := flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef flat-timing-case-grade \
+  idle-power-case-dump idle-power-case-limit
+.PHONY: analysis-cases $(ANALYSIS_CASES)
+analysis-cases: $(ANALYSIS_CASES)
 
 flat-timing-case-hold: $$(analysis_inputs)
 	@mkdir -p $(case_dir)
@@ -166,6 +194,13 @@ flat-timing-case-spef: $$(analysis_inputs)
 	@awk -f tests/cases/spef_drop_clock_nets.awk $(call corner_spef,fmt_port,slow) > $(case_dir)/no_clock_nets.spef
 	@$(call flat-session,func,slow,$(case_dir)/no_clock_nets,,$(case_dir)/no_clock_nets.spef); \
 	  $(call expect-miss,2,$(case_dir)/no_clock_nets.log,'loaded nets have no parasitics',flat timing without the partition clock nets)
+
+# the 115 MHz constraints in a run at the 125 MHz grade's period
+flat-timing-case-grade: $$(analysis_inputs)
+	@mkdir -p $(case_dir)
+	@$(call flat-session,func,slow,$(case_dir)/grade,$(filter-out $(grade_constraints_125),$(sdc_func)),,8.000); \
+	  $(call expect-miss,2,$(case_dir)/grade.log,'core_clk has a period of 8.695[0-9]* ns. not the grade.s 8.000 ns',flat \
+	  timing at 125 MHz without the grade file)
 
 idle-power-case-dump: activity-workload activity-idle
 	@mkdir -p $(case_dir)

@@ -110,4 +110,17 @@ proc read_flat_design {} {
     give_up "the constraints define no clock"
   }
   set_propagated_clock [all_clocks]
+
+  # The run names its grade's core period, so that constraints read without
+  # the grade's file cannot stand in for that grade.
+  set grade [setting PERIOD]
+  set clock [get_clocks -quiet core_clk]
+  if { $clock == "" } {
+    give_up "the constraints define no core_clk"
+  }
+  set period [get_property $clock period]
+  if { ![string is double -strict $grade] || abs($period - $grade) > 0.0005 } {
+    give_up "core_clk has a period of $period ns, not the grade's $grade ns"
+  }
+  puts "core_clk period $period ns"
 }

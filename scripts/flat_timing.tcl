@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 set label "flat timing"
-set label "flat timing [setting MODE] [setting CORNER]"
+set label "flat timing [setting MODE] [setting CORNER] at [setting PERIOD] ns"
 set expected [setting CHECKS]
 set paths [setting PATHS]
 read_flat_design

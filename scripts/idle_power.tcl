@@ -13,7 +13,7 @@ proc judge { ok text } {
 set misses 0
 set judged 0
 set label "idle power"
-set label "idle power, [setting RUN] run"
+set label "idle power, [setting RUN] run at [setting PERIOD] ns"
 set dump [input_files ACTIVITY]
 lassign [setting WINDOW] from_ns to_ns
 if { ![string is double -strict $from_ns] || ![string is double -strict $to_ns] || $to_ns <= $from_ns } {

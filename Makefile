@@ -659,13 +659,15 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 
 # sign-off
 # make signoff builds both levels and runs the sign-off command on each at
-# the 115 MHz grade, the partition first, and the project's own checks on
-# the final layouts, netlists and hand-off views, each seen to fail on a bad
-# input by the *-cases targets. Every step runs, and the target fails at the
-# end if any step failed.
+# the 115 MHz grade, the partition first, then the timing checks of the
+# 125 MHz grade on the same layouts, and the project's own checks on the
+# final layouts, netlists and hand-off views, each seen to fail on a bad
+# input by the *-cases targets. Flat timing and idle power depend on the
+# period, so they run at both grades. Every step runs, and the target fails
+# at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt scan-shift reset-x clock-reports outlines \
-  spares antenna-strict flat-timing idle-power handoff-check sim-cases measure-cases \
+SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt timing-125 scan-shift reset-x clock-reports outlines \
+  spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 handoff-check sim-cases measure-cases \
   analysis-cases handoff-cases antenna-strict-cases spare-cases layout-digests layout-digests-case
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
@@ -693,3 +695,15 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 12
 signoff-%: $(BUILD)/%/6_final.def
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# 125 MHz timing
+# Both grades read the same layouts, so the 125 MHz configurations are
+# timed on the final folders of the build. Each run writes to its own
+# folder build/signoff/NAME. The partition runs first, because the top's
+# configuration reads its report.
+.PHONY: timing-125
+timing-125: $(BUILD)/fmt_port/6_final.def $(BUILD)/squilla_fmt/6_final.def
+	@failed=0; \
+	signoff run signoff/fmt_port-125.toml -j $(SIGNOFF_CORES) --only timing || failed=1; \
+	signoff run signoff/squilla_fmt-125.toml -j $(SIGNOFF_CORES) --only timing || failed=1; \
+	exit $$failed

@@ -578,12 +578,15 @@ restart-record: restart-trace
 
 # CI
 # Each step runs on its own, so that one failure still lets the others
-# report. The flow through global placement, its floorplan check and its
-# equivalence check run on the partition at the grade that SPEED_GRADE
-# selects.
+# report. The configurations that ship are those of both speed grades, and
+# the early check holds each one's constraints on the same placed partition
+# and synthesized top. The flow through global placement, its floorplan
+# check and its equivalence check run on the partition at the grade that
+# SPEED_GRADE selects.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := design-fmt_port design-squilla_fmt macros-fmt_port \
-  globalplace-fmt_port equivalence-fmt_port early-fmt_port early-squilla_fmt floorplan-check-fmt_port floorplan-cases
+CI_STEPS := design-fmt_port design-squilla_fmt design-fmt_port-125 design-squilla_fmt-125 macros-fmt_port \
+  globalplace-fmt_port equivalence-fmt_port early-fmt_port early-squilla_fmt early-fmt_port-125 early-squilla_fmt-125 \
+  floorplan-check-fmt_port floorplan-cases
 
 .PHONY: ci
 ci:
@@ -599,6 +602,8 @@ macros-%: $(BUILD)/%/2_floorplan.def
 
 early_input_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.def
 early_input_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
+early_input_fmt_port-125 := $(early_input_fmt_port)
+early_input_squilla_fmt-125 := $(early_input_squilla_fmt)
 
 early-%: $$(early_input_$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/$*-early

@@ -145,16 +145,22 @@ package squilla_scoreboard;
   longint      lockstep_position [longint];
   int          lockstep_lanes [longint];
 
+  // the port range at either grade, from 100 MHz up to the core rate
+  localparam int SLOWEST_PORT_PS = 10000;
+
   // UNDERRUN of each port, from the runs and idle units that the lanes show
   // A unit leaves the lanes at most about 20 port-clock cycles after the port takes it, and a pause of up to
-  // 12 core cycles can hold it longer, so a change seen at the outputs is placed up to 300 ns earlier.
-  localparam real FLAG_LEAD_NS = 300.0;
+  // 12 core cycles can hold it longer, so a change seen at the outputs is placed that much earlier.
+  localparam int FLAG_LEAD_PORT_CYCLES = 20;
+  localparam int FLAG_LEAD_CORE_CYCLES = 12;
   underrun_flag flag [PORTS];
   int          flag_runs [PORTS];
   int          flag_gap_run [PORTS];
   real         soft_from_ns [PORTS];
 
-  function automatic void init();
+  function automatic void init(input real core_period_ns);
+    real lead_ns;
+    lead_ns = real'(FLAG_LEAD_PORT_CYCLES * SLOWEST_PORT_PS) / 1000.0 + real'(FLAG_LEAD_CORE_CYCLES) * core_period_ns;
     errors = 0;
     finished = 1'b0;
     next_uid = 1;
@@ -165,7 +171,7 @@ package squilla_scoreboard;
     blocks_checked = 0;
     init_tables();
     for (int k = 0; k < PORTS; k++) begin
-      flag[k] = new(FLAG_LEAD_NS);
+      flag[k] = new(lead_ns);
       flag_runs[k] = 0;
       flag_gap_run[k] = 0;
       soft_from_ns[k] = -1.0;

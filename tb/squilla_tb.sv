@@ -39,6 +39,16 @@ module squilla_tb;
   localparam logic [4:0] START_PENDING = 5'b10000;
   localparam int AXI_LIMIT = 400;
 
+  // A context sends at most one word per core cycle, so at the top only a port clock faster than core_clk can
+  // empty a FIFO in a run. The underrun gap is therefore the one place where a port clock leaves the port range:
+  // for GAP_CYCLES core cycles it runs at 0.575 of the core period (5.000 ns at 8.695 ns), in simulation only.
+  localparam real GAP_FRACTION = 0.575;
+  localparam int GAP_CYCLES = 69;
+
+  // watchdogs in core cycles, 400 us and 600 us at 8.695 ns
+  localparam int WATCHDOG_CYCLES = 46000;
+  localparam int UNDERRUN_WATCHDOG_CYCLES = 69000;
+
   // UNDERRUN reaches PORT_STATUS through a two-flop synchronizer, so a read may show the flag as it was this
   // many core cycles before the request
   localparam int SYNC_CYCLES = 4;
@@ -57,6 +67,7 @@ module squilla_tb;
   int  port_high_ps [PORTS];
   int  port_low_ps [PORTS];
   int  port_phase_ps [PORTS];
+  real port_position [PORTS];
   bit  clocks_run;
 
   // stop class: 0 pause, 1 certain restart, 2 pause or restart
@@ -148,6 +159,7 @@ module squilla_tb;
   beat_t      stream_queue [$];
   bit         ready_seen;
   int         beats_accepted [PORTS];
+  real        beat_taken_ns [PORTS];
   logic [8:0] load_pointer [PORTS];
   logic [8:0] load_addr_reg [PORTS];
 
@@ -165,7 +177,7 @@ module squilla_tb;
   bit    bench_ready = 1'b0;
   string test_name;
   int    seed;
-  int    watchdog_us;
+  int    watchdog_cycles;
 
   // rst_n reaches the dut through a process of its own, because the simulator otherwise folds rst_n and test_mode
   // of the reset bypass muxes into a term that it computes once at time 0 and never again
@@ -244,6 +256,16 @@ module squilla_tb;
 
     static task core_cycles(input int count);
       repeat (count) @(posedge core_clk);
+    endtask
+
+    // a wait of a number of core periods, not aligned to an edge
+    static task wait_core(input real cycles);
+      #(cycles * core_period_ns);
+    endtask
+
+    // a random wait of up to the given core periods, in tenths of a period
+    static task wait_random(input int most_cycles);
+      wait_core(real'(random_below(10 * most_cycles)) / 10.0);
     endtask
 
     static task axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -863,10 +885,24 @@ module squilla_tb;
       end
     endfunction
 
-    static function void set_clock(input int k, input int period_ps, input int phase_ps);
+    static function int core_ps();
+      return core_high_ps + core_low_ps;
+    endfunction
+
+    static function void clock_period(input int k, input int period_ps);
       port_high_ps[k] = (period_ps + 1) / 2;
       port_low_ps[k] = period_ps - port_high_ps[k];
-      port_phase_ps[k] = phase_ps;
+    endfunction
+
+    // A port rate is given by its place in the port range, 0 for 100 MHz and 1 for the core rate, so that a run
+    // keeps to the range at either grade. The phase, in core periods, delays the first edge.
+    static function void set_clock(input int k, input real position, input real phase = 0.0);
+      if (position < 0.0 || position > 1.0) begin
+        fail($sformatf("bench: port_clk%0d at %0.2f of the port range", k, position));
+      end
+      port_position[k] = position;
+      clock_period(k, int'(real'(SLOWEST_PORT_PS) - position * real'(SLOWEST_PORT_PS - core_ps())));
+      port_phase_ps[k] = int'(phase * real'(core_ps()));
     endfunction
 
     // tests
@@ -876,6 +912,7 @@ module squilla_tb;
       real to_ns;
       real rate;
       real slowest;
+      real target;
       for (int k = 0; k < PORTS; k++) begin
         setup_port(k, MODE_8B10B, 1'b1, 2, 64, (13 * k) % 80, (13 * k + 27) % 80, (13 * k + 54) % 80, 79 - 3 * k);
       end
@@ -895,12 +932,12 @@ module squilla_tb;
 
       // lane_gbps counts the driven bits (mask high) of every lane over a window of sustained traffic and
       // divides by the port-clock cycles sampled in the window times their measured period
-      #200ns;
+      wait_core(23);
       from_ns = $realtime;
       for (int k = 0; k < PORTS; k++) begin
         window_start(k);
       end
-      #8000ns;
+      wait_core(920);
       for (int k = 0; k < PORTS; k++) begin
         window_stop(k);
       end
@@ -917,8 +954,12 @@ module squilla_tb;
       $display("FIGURE lane_gbps %0.4f", slowest);
       $display("FIGURE workload_from_ns %0.1f", from_ns);
       $display("FIGURE workload_to_ns %0.1f", to_ns);
-      if (slowest < 4.6) begin
-        fail($sformatf("slowest lane drives %0.4f Gb/s over the window, target 4.6", slowest));
+
+      // every port-clock cycle of the window drives all 40 bits of every lane, and one word lost in the
+      // window would take 0.1% off
+      target = real'(LANE_BITS) / core_period_ns;
+      if (slowest < 0.9999 * target) begin
+        fail($sformatf("slowest lane drives %0.4f Gb/s over the window, target %0.4f", slowest, target));
       end
       for (int k = 0; k < PORTS; k++) begin
         if (!port_running(k)) begin
@@ -939,7 +980,7 @@ module squilla_tb;
         ctx = make_context(i * 3, i * 3 + i % 6, i * 3, i * 3, 1, 1 + (i % 2));
         play(k, ctx);
         finish_pattern(k);
-        #(random_below(300) * 1ns);
+        wait_random(35);
       end
     endtask
 
@@ -970,7 +1011,7 @@ module squilla_tb;
       for (int k = 0; k < PORTS; k += 3) begin
         play(k, make_context(0, 95, 20, 30, 2, 0), 1'b1);
       end
-      #3000ns;
+      wait_core(345);
       stop_open(0);
       stop_open(3);
 
@@ -986,7 +1027,8 @@ module squilla_tb;
       first_request(k);
       after_port_reset(k);
       play(k, ctx, 1'b1);
-      #(400ns + random_below(400) * 1ns);
+      wait_core(46);
+      wait_random(46);
     endtask
 
     // requests from the first edge of the restarted clock are refused until the port leaves reset, then answered
@@ -1015,7 +1057,7 @@ module squilla_tb;
       int earlier;
       earlier = lane_resyncs(k, 0);
       stop_clock(k, cycles, 2, 2);
-      #(RESYNC_LIMIT * 11ns);
+      repeat (RESYNC_LIMIT + RESYNC_LIMIT / 10) @(posedge port_clk[k]);
       port_reset_settled(k);
       ctx_status(k, status);
       if (lane_resyncs(k, 0) != earlier) begin
@@ -1045,7 +1087,7 @@ module squilla_tb;
         for (int k = 0; k < PORTS; k++) begin
           play(k, ctx, 1'b1);
         end
-        #1000ns;
+        wait_core(115);
         for (int k = 0; k < PORTS; k++) begin
           restart_port(k, 32, ctx);
         end
@@ -1055,7 +1097,7 @@ module squilla_tb;
           // pauses keep the stream and the context
           for (int k = 2; k < 4; k++) begin
             stop_clock(k, (k == 2) ? 8 : 12, 0);
-            #500ns;
+            wait_core(58);
             ctx_status(k, status);
             if ((status & (RUNNING | ABORTED)) != RUNNING) begin
               fail($sformatf("context %0d status %05b after a short stop, expected RUNNING", k, status));
@@ -1071,7 +1113,7 @@ module squilla_tb;
         end
 
         // restarts from electrical idle, with the root gate closed when the clock stops
-        #1000ns;
+        wait_core(115);
         for (int k = 0; k < PORTS; k++) begin
           stop_clock(k, 32, 1, 1);
           after_port_reset(k);
@@ -1089,9 +1131,9 @@ module squilla_tb;
         setup_port(k, (k % 2 == 0) ? MODE_8B10B : MODE_128B130B, 1'b1, 2, 64, 3 * k, 20 + k, 40, 79);
         load_tables(k, 2, 1'b1);
       end
-      #2000ns;
+      wait_core(230);
       from_ns = $realtime;
-      #6000ns;
+      wait_core(690);
       $display("FIGURE idle_from_ns %0.1f", from_ns);
       $display("FIGURE idle_to_ns %0.1f", $realtime);
       for (int k = 0; k < PORTS; k++) begin
@@ -1234,7 +1276,7 @@ module squilla_tb;
       for (int k = 0; k < PORTS; k++) begin
         play(k, ctx, 1'b1);
       end
-      #1500ns;
+      wait_core(173);
       reset_with_accesses(8, 9'h0AA, 64'h0002_0001_0000_0002);
       check_defaults();
 
@@ -1244,7 +1286,7 @@ module squilla_tb;
       for (int k = 0; k < PORTS; k++) begin
         play(k, ctx, 1'b1);
       end
-      #1000ns;
+      wait_core(115);
       for (int k = 0; k < PORTS; k++) begin
         soft_reset_frozen(k);
         after_port_reset(k);
@@ -1256,7 +1298,7 @@ module squilla_tb;
         if (k != 2) begin
           play(k, ctx, 1'b1);
         end
-        #(random_below(200) * 1ns);
+        wait_random(23);
       end
 
       // requests in each cycle after a soft reset of a port with traffic on the others
@@ -1271,7 +1313,7 @@ module squilla_tb;
 
       // clock-stop reset alone in mid-traffic
       play(2, ctx, 1'b1);
-      #500ns;
+      wait_core(58);
       stop_clock(2, 40, 1);
       after_port_reset(2);
       check_replay(2);
@@ -1281,7 +1323,7 @@ module squilla_tb;
 
       // rst_n together with a soft reset and with a stopped clock
       play(3, ctx, 1'b1);
-      #300ns;
+      wait_core(35);
       hold_clock(0);
       core_cycles(10);
       port_reset_expected(1, 0);
@@ -1508,7 +1550,7 @@ module squilla_tb;
         port_write(0, SKIP_INTERVAL, 32'(port_skip[0]));
         port_write(0, PORT_CTRL, 32'(port_ctrl_reg[0]));
       end
-      #3000ns;
+      wait_core(345);
       for (int e = 0; e < 8; e++) begin
         entry_write(0, e % 4, 8 + e, random_entry(1'b0, MODE_8B10B));
       end
@@ -1538,7 +1580,7 @@ module squilla_tb;
         wait_trained(m);
         train_count_settled(m);
       end
-      #2000ns;
+      wait_core(230);
 
       // DR-7, an entry in use rewritten from data to a control character between its two words, on every port
       // so that the staging register sees the other ports' writes in between
@@ -1556,25 +1598,25 @@ module squilla_tb;
         stream_drain();
         play(k, make_context(0, 31, 0, 0, 1, 0), 1'b1);
       end
-      #1000ns;
+      wait_core(115);
       for (int k = 0; k < PORTS; k++) begin
         old_value = table_new[k][1][3];
         new_value = {4'hF, 4'hF, 32'hBCBC_BCBC};
         port_write(k, entry_addr(1, 3, 0), new_value[31:0]);
       end
-      #800ns;
+      wait_core(92);
       for (int k = 0; k < PORTS; k++) begin
         table_write(k, 1, 3, {4'hF, 4'hF, 32'hBCBC_BCBC}, 1'b1);
         port_write(k, entry_addr(1, 3, 1), 32'h0000_00FF);
       end
-      #800ns;
+      wait_core(92);
       for (int k = 0; k < PORTS; k++) begin
         if (table_either[k][1][3]) begin
-          fail($sformatf("port %0d lane 1 still sends the old entry 800 ns after its write was answered", k));
+          fail($sformatf("port %0d lane 1 still sends the old entry 92 core cycles after its write was answered", k));
         end
         table_settle(k, 1, 3);
       end
-      #800ns;
+      wait_core(92);
       for (int k = 0; k < PORTS; k++) begin
         stop_open(k);
       end
@@ -1633,7 +1675,7 @@ module squilla_tb;
     static task stop_in_stall(input int k, input int delay);
       int length;
       play(k, make_context(0, 63, 8, 15, 3, 0), 1'b1);
-      #600ns;
+      wait_core(69);
       fork
         stop_context(k);
         begin
@@ -1873,12 +1915,13 @@ module squilla_tb;
         end
       end
 
-      // each port in turn has its clock held through rst_n, with the others running
+      // each port in turn has its clock held through rst_n, with the others running, and its PORT_STATUS read
+      // waiting across the release, which test mode lets through with no synchronizer
       for (int k = 0; k < PORTS; k++) begin
-        #(random_below(200) * 1ns);
+        wait_random(23);
         hold_clock(k);
         core_cycles(4);
-        chip_reset_pulse(8);
+        status_across_release(k, 8);
         core_cycles(20);
         release_clock(k, 0);
         for (int m = 0; m < PORTS; m++) begin
@@ -1931,7 +1974,8 @@ module squilla_tb;
         play(k, make_context(reload_base(k, round), reload_base(k, round) + 31, reload_base(k, round) + 4,
                              reload_base(k, round) + 9, 2, 0), 1'b1);
       end
-      #(300ns + random_below(300) * 1ns);
+      wait_core(35);
+      wait_random(35);
       for (int i = 0; i < 6; i++) begin
         beat.dest = 2'((i < 3) ? blocked : (blocked + 1 + i % 2) % PORTS);
         beat.last = (i == 2 || i == 5);
@@ -2107,7 +2151,7 @@ module squilla_tb;
         k = random_below(PORTS);
         play(k, make_context(random_below(8), 20 + random_below(40), 0, 0, 1, 0), 1'b1);
         wait_status(k, RUNNING, RUNNING, 400);
-        #(random_below(400) * 1ns);
+        wait_random(46);
         stop_open(k);
       end
     endtask
@@ -2178,13 +2222,12 @@ module squilla_tb;
       end
     endtask
 
-    // The port clock runs faster than core_clk for a while. The context sends at most one word per core cycle,
-    // so the port's FIFO runs empty and the port sends idle units in its run.
-    static task starve(input int k, input int fast_ps, input int length_ns, input int normal_ps);
-      note($sformatf("port_clk%0d at %0d ps for %0d ns", k, fast_ps, length_ns));
-      set_clock(k, fast_ps, 0);
-      #(length_ns * 1ns);
-      set_clock(k, normal_ps, 0);
+    // the port clock at GAP_FRACTION of the core period for GAP_CYCLES, then back at its rate in the port range
+    static task starve(input int k);
+      note($sformatf("port_clk%0d at %0.3f of the core period for %0d core cycles", k, GAP_FRACTION, GAP_CYCLES));
+      clock_period(k, int'(GAP_FRACTION * real'(core_ps())));
+      wait_core(GAP_CYCLES);
+      set_clock(k, port_position[k]);
     endtask
 
     static task wait_running(input int k, input int limit_cycles = 4000);
@@ -2222,37 +2265,101 @@ module squilla_tb;
       latest_cycles = ($realtime - last_without) / core_period_ns;
     endtask
 
-    // one pattern of the given length, its UNDERRUN read at DONE and judged once its last word has left
-    static task pattern_after_done(input int k, input int start, input int length, input int starve_at_ns,
-                                   input int slow_ps, inout real latest_cycles);
+    // A beat for the memory of a running context waits until the context stops, and one more beat can be taken
+    // behind it. Of three one-beat bursts, the first taken after a wait is then taken a fixed number of core
+    // cycles after DONE, so a PORT_STATUS read issued UNDERRUN_FINAL_CYCLES after it samples the flag that long
+    // after DONE plus that fixed delay and the read's own. The beats go to the memory's LOAD_ADDR, above every
+    // pattern.
+    static task read_after_stream(input int k, output logic [31:0] data, output real issued_cycles,
+                                  output real answered_cycles);
+      real taken [3];
+      real released;
+      real issued;
+      int first;
+      first = beats_accepted[k];
+      for (int i = 0; i < 3; i++) begin
+        stream_queue.push_back({2'(k), 1'b1, random_vector(8, 0, 0)});
+      end
+      released = -1.0;
+      for (int i = 0; i < 3; i++) begin
+        wait (beats_accepted[k] > first + i);
+        taken[i] = beat_taken_ns[k];
+        if (i > 0 && released < 0.0 && taken[i] - taken[i - 1] > 1.5 * core_period_ns) begin
+          released = taken[i];
+        end
+      end
+      if (released < 0.0) begin
+        fail($sformatf("bench: the stream took three beats for memory %0d in a row, so context %0d had stopped before them",
+                       k, k));
+        released = taken[2];
+      end
+      if (released + real'(UNDERRUN_FINAL_CYCLES) * core_period_ns > $realtime) begin
+        #(released + real'(UNDERRUN_FINAL_CYCLES) * core_period_ns - $realtime);
+      end
+      issued = $realtime;
+      port_read(k, PORT_STATUS, data);
+      issued_cycles = (issued - released) / core_period_ns;
+      answered_cycles = ($realtime - released) / core_period_ns;
+    endtask
+
+    // One pattern of the given length, its UNDERRUN read after DONE and judged once its last word has left. A
+    // pattern of STREAM_LENGTH words or more is long enough to be running when the lanes show it, and is read
+    // through the stream; a shorter one is read after polls of CTX_STATUS. A pattern with a gap is played without
+    // skips, because at SKIP_INTERVAL 2 the gap clock needs fewer words than the context sends.
+    localparam int STREAM_LENGTH = 37;
+
+    static task pattern_after_done(input int k, input int start, input int length, input int starve_at,
+                                   inout real latest_cycles, inout real stream_first, inout real stream_last);
       logic [31:0] data;
       real latest;
+      real issued;
       context_t ctx;
       ctx = make_context(start, start + length - 1, 0, 0, 1, 1);
       note($sformatf("port %0d plays %0d to %0d", k, ctx.start, ctx.finish));
+      if (starve_at > 0) begin
+        port_write(k, SKIP_INTERVAL, 32'd0);
+      end
       reg_write(context_base(k) + 16'(CTX_START), 32'(ctx.start));
       reg_write(context_base(k) + 16'(CTX_END), 32'(ctx.finish));
       void'(pattern_add(k, ctx, 1'b0));
       start_context(k);
-      if (starve_at_ns > 0) begin
+      if (length < STREAM_LENGTH) begin
+        read_after_done(k, data, latest);
+        if (latest > latest_cycles) begin
+          latest_cycles = latest;
+        end
+      end else begin
         wait_running(k);
-        #(starve_at_ns * 1ns);
-        starve(k, 3000, 600, slow_ps);
+        fork
+          begin
+            if (starve_at > 0) begin
+              wait_core(starve_at);
+              starve(k);
+            end
+          end
+          read_after_stream(k, data, issued, latest);
+        join
+        wait_status(k, RUNNING | DONE, DONE);
+        if (issued < stream_first) begin
+          stream_first = issued;
+        end
+        if (latest > stream_last) begin
+          stream_last = latest;
+        end
       end
-      read_after_done(k, data, latest);
       wait_patterns(k);
-      if (latest > latest_cycles) begin
-        latest_cycles = latest;
-      end
       if (data[STATUS_UNDERRUN] !== flag[k].value_now() || !flag[k].certain_now()) begin
         fail($sformatf("port %0d PORT_STATUS reads %08h %0d core cycles after DONE of a %0d-word pattern, the lanes show UNDERRUN %0d",
                        k, data, UNDERRUN_FINAL_CYCLES, length, flag[k].value_now()));
       end
-      if (flag[k].value_now() != (starve_at_ns > 0)) begin
+      if (flag[k].value_now() != (starve_at > 0)) begin
         fail($sformatf("bench: port %0d's %0d-word pattern shows UNDERRUN %0d, the test expects %0d", k, length,
-                       flag[k].value_now(), starve_at_ns > 0));
+                       flag[k].value_now(), starve_at > 0));
       end
-      flag_expect(k, starve_at_ns > 0, "in electrical idle after the pattern");
+      flag_expect(k, starve_at > 0, "in electrical idle after the pattern");
+      if (starve_at > 0) begin
+        port_write(k, SKIP_INTERVAL, 32'd2);
+      end
     endtask
 
     // PORT_STATUS read back to back from a stop of the port clock to its return, where every read issued after
@@ -2291,6 +2398,33 @@ module squilla_tb;
       after_port_reset(k);
     endtask
 
+    // rst_n with a PORT_STATUS read of a port waiting across the release, the earliest read of the flag that the
+    // AXI slave can pass on after the reset
+    static task status_across_release(input int k, input int cycles);
+      logic [31:0] data;
+      logic [1:0] response;
+      real issued;
+      reset_assert();
+      fork
+        begin
+          issued = $realtime;
+          axi_read(port_base(k) + 16'(PORT_STATUS), data, response, 1'b1);
+          if (response == OKAY) begin
+            status_read(k, issued, $realtime, data[STATUS_UNDERRUN], SYNC_CYCLES * core_period_ns);
+          end
+        end
+        begin
+          repeat (cycles) @(negedge core_clk);
+          rst_n = 1'b1;
+          note("rst_n released");
+        end
+      join
+      if (response != OKAY || data[STATUS_UNDERRUN] !== 1'b0) begin
+        fail($sformatf("port %0d PORT_STATUS read waiting across the release of rst_n: response %0d, %08h", k,
+                       response, data));
+      end
+    endtask
+
     // the same pattern on every port, started together
     static task play_all(input context_t ctx);
       for (int k = 0; k < PORTS; k++) begin
@@ -2306,19 +2440,19 @@ module squilla_tb;
     static task gap_in_open_run(input int k, input context_t ctx);
       play(k, ctx, 1'b1);
       wait_running(k);
-      #300ns;
-      starve(k, 5000, 600, 8695);
-      #600ns;
+      wait_core(35);
+      starve(k);
+      wait_core(69);
       flag_expect(k, 1'b1, "in a run after a gap");
     endtask
 
     static task test_underrun(input logic mode);
       context_t long_ctx;
       context_t open_ctx;
-      logic [31:0] data;
-      logic [1:0] response;
       real latest_cycles;
-      int lengths [6];
+      real stream_first;
+      real stream_last;
+      int lengths [9];
 
       long_ctx = make_context(0, 199, 20, 59, 3, 2);
       open_ctx = make_context(0, 255, 8, 15, 2, 0);
@@ -2329,7 +2463,7 @@ module squilla_tb;
       end
 
       // training and electrical idle
-      #2000ns;
+      wait_core(230);
       for (int k = 0; k < PORTS; k++) begin
         flag_expect(k, 1'b0, "after training and electrical idle");
       end
@@ -2354,12 +2488,12 @@ module squilla_tb;
           flag_expect(k, 1'b0, "in the run that follows");
         end
         if (round < PORTS) begin
-          starve(round, 5000, 600, 8695);
+          starve(round);
         end
         for (int k = 0; k < PORTS; k++) begin
           finish_pattern(k);
         end
-        #1000ns;
+        wait_core(115);
         for (int k = 0; k < PORTS; k++) begin
           flag_expect(k, k == round, $sformatf("after round %0d", round));
         end
@@ -2376,49 +2510,37 @@ module squilla_tb;
       gap_in_open_run(3, open_ctx);
       gap_in_open_run(0, open_ctx);
 
-      // rst_n with a PORT_STATUS read waiting across the release
-      reset_assert();
-      fork
-        begin
-          real issued;
-          issued = $realtime;
-          axi_read(port_base(3) + 16'(PORT_STATUS), data, response, 1'b1);
-          status_read(3, issued, $realtime, data[STATUS_UNDERRUN], SYNC_CYCLES * core_period_ns);
-        end
-        begin
-          repeat (8) @(negedge core_clk);
-          rst_n = 1'b1;
-          note("rst_n released");
-        end
-      join
-      if (response != OKAY || data[STATUS_UNDERRUN]) begin
-        fail($sformatf("PORT_STATUS read waiting across the release of rst_n: response %0d, %08h", response, data));
-      end
+      status_across_release(3, 8);
       for (int k = 0; k < PORTS; k++) begin
         wait_trained(k);
         wait_status(k, LINK_UP, LINK_UP);
         flag_expect(k, 1'b0, "after rst_n");
       end
 
-      // at the slowest port clock and the smallest skip interval, where the last word leaves latest after DONE
-      // a block of 128b/130b ends with the last word in each of its four units
-      lengths = '{1, 2, 3, 4, 5, 40};
+      // At 100 MHz and the smallest skip interval the last word leaves latest after DONE. A block of 128b/130b
+      // ends with the last word in each of its four units, in short patterns and in those read through the stream.
+      lengths = '{1, 2, 3, 4, 5, 37, 38, 39, 40};
       latest_cycles = 0.0;
+      stream_first = 1.0e9;
+      stream_last = 0.0;
       for (int k = 0; k < PORTS; k++) begin
-        set_clock(k, 10000, 0);
+        set_clock(k, 0.0);
         setup_port(k, mode, 1'b1, 1, 2, 79, 79, 3 * k, 79);
         load_tables(k, 8, 1'b0);
         load_memory(k, 0, 256, 8, 10, 20);
+        reg_write(context_base(k) + 16'(LOAD_ADDR), 32'd300);
         write_context(k, make_context(0, 0, 0, 0, 1, 1));
-        for (int i = 0; i < 6; i++) begin
-          pattern_after_done(k, 8 * i, lengths[i], 0, 10000, latest_cycles);
+        for (int i = 0; i < 9; i++) begin
+          pattern_after_done(k, 8 * i, lengths[i], 0, latest_cycles, stream_first, stream_last);
         end
-        pattern_after_done(k, 0, 200, 800, 10000, latest_cycles);
-        pattern_after_done(k, 40 + k, 3 + k, 0, 10000, latest_cycles);
-        pattern_after_done(k, 20, 120, 400, 10000, latest_cycles);
+        pattern_after_done(k, 0, 200, 92, latest_cycles, stream_first, stream_last);
+        pattern_after_done(k, 40 + k, 3 + k, 0, latest_cycles, stream_first, stream_last);
+        pattern_after_done(k, 20, 120, 46, latest_cycles, stream_first, stream_last);
       end
       note($sformatf("UNDERRUN read between %0d and %0.1f core cycles after DONE", UNDERRUN_FINAL_CYCLES,
                      latest_cycles));
+      note($sformatf("UNDERRUN read through the stream issued %0.1f core cycles or more after the held beat was taken, and answered %0.1f or less after it",
+                     stream_first, stream_last));
     endtask
 
     static task finish_bench();
@@ -2437,6 +2559,13 @@ module squilla_tb;
       $finish;
     endtask
 
+    // Every port clock runs at the core rate unless a run sets its own, and then within the port range.
+    // 8b/10b at the core rate: workload, restart, resets, handshake, review, conflicts, testmode, underrun.
+    // 8b/10b at 100 MHz: restart (port 2), mode128 (port 1), handshake (port 0), conflicts (port 3), reinit
+    // (port 1), underrun after its rounds.
+    // 128b/130b at the core rate: mode128 (port 0), restart (ports 0 and 3), idle, review (port 3), conflicts
+    // (port 2), underrun128.
+    // 128b/130b at 100 MHz: restart (port 2), underrun128 after its rounds.
     static task run(input string name);
       case (name)
       "workload": begin
@@ -2444,18 +2573,18 @@ module squilla_tb;
         test_workload();
       end
       "mode128": begin
-        set_clock(0, 8695, 0);
-        set_clock(1, 10000, 2300);
-        set_clock(2, 9300, 4100);
-        set_clock(3, 8800, 6700);
+        set_clock(0, 1.0, 0.0);
+        set_clock(1, 0.0, 0.26);
+        set_clock(2, 0.5, 0.47);
+        set_clock(3, 0.9, 0.77);
         bring_up();
         test_mode128();
       end
       "restart": begin
-        set_clock(0, 8695, 0);
-        set_clock(1, 9100, 1700);
-        set_clock(2, 10000, 3100);
-        set_clock(3, 8695, 5300);
+        set_clock(0, 1.0, 0.0);
+        set_clock(1, 0.7, 0.2);
+        set_clock(2, 0.0, 0.36);
+        set_clock(3, 1.0, 0.61);
         bring_up();
         test_restart();
       end
@@ -2468,7 +2597,7 @@ module squilla_tb;
         test_resets();
       end
       "handshake": begin
-        set_clock(0, 10000, 700);
+        set_clock(0, 0.0, 0.08);
         bring_up();
         test_handshake();
       end
@@ -2482,12 +2611,12 @@ module squilla_tb;
         test_testmode();
       end
       "conflicts": begin
-        set_clock(3, 10000, 2500);
+        set_clock(3, 0.0, 0.29);
         bring_up();
         test_conflicts();
       end
       "reinit": begin
-        set_clock(1, 10000, 3300);
+        set_clock(1, 0.0, 0.38);
         bring_up();
         test_reinit();
       end
@@ -2793,6 +2922,7 @@ module squilla_tb;
     #(DRIVE_DELAY);
     if (vec_tvalid && ready_seen && rst_n) begin
       memory_write(int'(vec_tdest), int'(load_pointer[vec_tdest]), vec_tdata);
+      beat_taken_ns[vec_tdest] = $realtime;
       beats_accepted[vec_tdest]++;
       load_pointer[vec_tdest] = vec_tlast ? load_addr_reg[vec_tdest] : load_pointer[vec_tdest] + 9'd1;
       void'(stream_queue.pop_front());
@@ -2843,13 +2973,21 @@ module squilla_tb;
       stop_release[k] = 1'b0;
       stopped[k] = 1'b0;
       beats_accepted[k] = 0;
+      beat_taken_ns[k] = 0.0;
       armed[k] = 1'b0;
       freeze_watch[k] = 1'b0;
     end
-    init();
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 0.0;
+    end
+    init(period);
     bench::reset_register_model();
     if (self_test() != 0) begin
       fail("reference model self test failed");
+    end
+    if (period <= 0.0) begin
+      fail("no +period_ns for core_clk");
+      bench::finish_bench();
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2869,16 +3007,13 @@ module squilla_tb;
     if (!$value$plusargs("dump_to=%f", dump_to_ns)) begin
       dump_to_ns = 1.0e9;
     end
-    if (!$value$plusargs("period_ns=%f", period)) begin
-      period = 8.695;
-    end
     core_period_ns = period;
     core_high_ps = (int'(period * 1000.0) + 1) / 2;
     core_low_ps = int'(period * 1000.0) - core_high_ps;
     for (int k = 0; k < PORTS; k++) begin
-      bench::set_clock(k, 8695, 1300 * k + 200 * (k % 2));
+      bench::set_clock(k, 1.0, 0.15 * k + 0.02 * (k % 2));
     end
-    watchdog_us = test_name.substr(0, 7) == "underrun" ? 600 : 400;
+    watchdog_cycles = test_name.substr(0, 7) == "underrun" ? UNDERRUN_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     bench_ready = 1'b1;
 
     bench::run(test_name);
@@ -2905,8 +3040,8 @@ module squilla_tb;
 
   initial begin
     wait (bench_ready);
-    #(watchdog_us * 1us);
-    fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+    #(real'(watchdog_cycles) * core_period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
     bench::finish_bench();
   end
 

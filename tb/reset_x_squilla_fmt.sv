@@ -5,9 +5,11 @@ module reset_x_squilla_fmt;
   timeunit 1ns;
   timeprecision 10ps;
 
-  localparam realtime CORE_PERIOD = 8.695ns;
-  localparam realtime PORT_PERIOD [PORTS] = '{10.0ns, 9.3ns, 8.9ns, 9.6ns};
-  localparam realtime PORT_PHASE [PORTS] = '{1.7ns, 3.1ns, 4.4ns, 6.2ns};
+  // each port clock at its place in the port range, 0 for 100 MHz and 1 for the core rate, and its first edge
+  // a fraction of the core period late
+  localparam real SLOWEST_PORT_NS = 10.0;
+  localparam real PORT_POSITION [PORTS] = '{0.0, 0.5, 0.85, 0.3};
+  localparam real PORT_PHASE [PORTS] = '{0.2, 0.36, 0.5, 0.71};
   localparam realtime DRIVE_DELAY = 1ns;
   localparam int RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 400;
@@ -32,6 +34,8 @@ module reset_x_squilla_fmt;
   logic [SCAN_CHAINS-1:0] scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  real   core_period_ns = 0.0;
+  real   port_period_ns [PORTS] = '{default: 0.0};
   bit    checking;
   int    core_cycles;
   int    port_cycles [PORTS];
@@ -86,20 +90,29 @@ module reset_x_squilla_fmt;
     .scan_out(scan_out)
   );
 
-  // clocks, the port clocks apart from core_clk and from each other
+  // clocks from the run's period, the port clocks apart from core_clk and from each other
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $fatal(1, "FAIL reset x squilla_fmt: no +period_ns for core_clk");
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      port_period_ns[port] = SLOWEST_PORT_NS - PORT_POSITION[port] * (SLOWEST_PORT_NS - core_period_ns);
+    end
+    $display("reset x squilla_fmt: core_clk %0.3f ns, port_clk %0.3f, %0.3f, %0.3f, %0.3f ns", core_period_ns,
+             port_period_ns[0], port_period_ns[1], port_period_ns[2], port_period_ns[3]);
     core_clk = 1'b0;
     forever begin
-      #(CORE_PERIOD / 2) core_clk = ~core_clk;
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
     end
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_clock
     initial begin
       port_clk[port] = 1'b0;
-      #(PORT_PHASE[port]);
+      wait (port_period_ns[port] > 0.0);
+      #(PORT_PHASE[port] * core_period_ns);
       forever begin
-        #(PORT_PERIOD[port] / 2) port_clk[port] = ~port_clk[port];
+        #(port_period_ns[port] / 2.0) port_clk[port] = ~port_clk[port];
       end
     end
   end

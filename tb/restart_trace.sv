@@ -11,12 +11,13 @@ module restart_trace (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // a gap of more than this between rising port-clock edges is a stop
-  localparam real GAP_NS = 15.0;
+  // a gap between rising port-clock edges of more than this many times the clock's last period is a stop
+  localparam real GAP_PERIODS = 1.5;
 
   longint core_cycle = 0;
   longint port_edge = 0;
   real    last_edge_ns = -1.0;
+  real    last_period_ns = -1.0;
   longint last_edge_core = 0;
 
   // Nothing here is checked, so the bench passes or fails as it would
@@ -30,9 +31,12 @@ module restart_trace (
   end
 
   always @(posedge port_clk) begin
-    if (last_edge_ns >= 0.0 && $realtime - last_edge_ns > GAP_NS) begin
+    if (last_period_ns > 0.0 && $realtime - last_edge_ns > GAP_PERIODS * last_period_ns) begin
       event_line("port_clk_last_edge", last_edge_ns, last_edge_core, port_edge);
       event_line("port_clk_returns", $realtime, core_cycle, port_edge + 1);
+    end
+    if (last_edge_ns >= 0.0) begin
+      last_period_ns = $realtime - last_edge_ns;
     end
     port_edge = port_edge + 1;
     last_edge_ns = $realtime;

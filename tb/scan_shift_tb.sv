@@ -13,7 +13,9 @@ module scan_shift_tb #(
   timeunit 1ns;
   timeprecision 10ps;
 
-  localparam realtime PERIOD = 40ns;
+  // the specification's shift rate, the same at either speed grade
+  localparam real SHIFT_MHZ = 25.0;
+  localparam realtime PERIOD = 1us / SHIFT_MHZ;
   localparam int RESET_CYCLES = 8;
   localparam int MAX_LENGTH = 1000;
 

@@ -36,6 +36,10 @@ sim_blocks_squilla_fmt = fmt_port=$(abspath $(SIM_OUT))/fmt_port/chains.txt
 sim_tb_scan_shift = tb/scan_shift_tb.sv
 sim_tb_reset_x :=
 
+# core_clk of the grade that ANALYSIS_GRADE selects (analysis.mk), for the
+# runs that take their clocks from +period_ns
+sim_period = +period_ns=$(analysis_period)
+
 # Every master of the netlists, the spare cells and their ties included,
 # must be a module of the files that are read. Sequential cells without a
 # delayed model in tb/cells would race the clock tree, so a netlist that
@@ -82,7 +86,7 @@ scan-shift-$1: scan-chains-$1
 	@$$(call sim-run,$1,scan_shift,$$(sim_netlists_$1),$(SIM_OUT)/$1,+chains=$(SIM_OUT)/$1/chains.txt)
 
 reset-x-$1:
-	@$$(call sim-run,$1,reset_x,$$(sim_netlists_$1),$(SIM_OUT)/$1)
+	@$$(call sim-run,$1,reset_x,$$(sim_netlists_$1),$(SIM_OUT)/$1,$$(sim_period))
 endef
 $(foreach level,fmt_port squilla_fmt,$(eval $(call sim-rules,$(level))))
 
@@ -223,7 +227,7 @@ restart-trace:
 	@mkdir -p $(restart_dir)
 	@printf '%s\n' $(restart_files) > $(restart_dir)/restart.f
 	@timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(restart_dir)/restart.f --top squilla_tb $(SIM_OPTIONS) \
-	  --cache $(restart_dir)/cache +test=restart > $(RESTART_LOG) 2>&1; status=$$?; \
+	  --cache $(restart_dir)/cache +test=restart $(sim_period) > $(RESTART_LOG) 2>&1; status=$$?; \
 	  grep -E '^(FIGURE|BENCH|ERROR)' $(RESTART_LOG); \
 	  test $$status -eq 124 && echo "FAIL restart trace: the simulation ran past $(SIM_TIMEOUT) s"; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RESTART_LOG)

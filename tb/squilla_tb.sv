@@ -76,6 +76,7 @@ module squilla_tb;
   int  stop_class [PORTS];
   int  stop_measure [PORTS];
   bit  stop_release [PORTS];
+  bit  stop_align [PORTS];
   bit  stopped [PORTS];
   real stop_from_ns [PORTS];
   int  reset_count;
@@ -831,6 +832,12 @@ module squilla_tb;
       repeat (cycles) @(negedge core_clk);
       rst_n = 1'b1;
       note("rst_n released");
+    endtask
+
+    // a pause after which the port clock starts again at its phase after a core_clk edge
+    static task align_clock(input int k);
+      stop_align[k] = 1'b1;
+      stop_clock(k, 8, 0);
     endtask
 
     static task hold_clock(input int k);
@@ -2425,6 +2432,57 @@ module squilla_tb;
       end
     endtask
 
+    // One pattern with the gap clock for the given number of core cycles, played with the port clock realigned
+    // to core_clk, so that runs with the same gap repeat each other. UNDERRUN must show whether the lanes sent
+    // an idle unit.
+    static task near_gap_run(input int k, input real cycles, output bit gap);
+      align_clock(k);
+      play(k, make_context(0, 199, 0, 0, 1, 1));
+      wait_running(k);
+      wait_core(23);
+      clock_period(k, int'(GAP_FRACTION * real'(core_ps())));
+      wait_core(cycles);
+      set_clock(k, port_position[k]);
+      finish_pattern(k);
+      gap = flag[k].value_now();
+      flag_expect(k, gap, $sformatf("after %0.2f core cycles of the gap clock at SKIP_INTERVAL %0d", cycles,
+                                    port_skip[k]));
+    endtask
+
+    // With SKIP_INTERVAL 3 the gap clock takes words a little faster than the context sends them, so the FIFO
+    // runs dry slowly, and a skip ordered set finds it empty before a payload unit does. The shortest gap that
+    // leaves an idle unit is found to a quarter cycle by bisection, so that the runs just short of it end the
+    // gap while only skips have found the FIFO empty.
+    static task near_gaps(input int k, input logic mode);
+      real low;
+      real high;
+      real middle;
+      bit gap;
+      setup_port(k, mode, 1'b1, 1, 3, 79, 79, 40, 0);
+      load_tables(k, 8, 1'b0);
+      load_memory(k, 0, 256, 8, 10, 20);
+      low = 0.0;
+      high = 2.0 * real'(GAP_CYCLES);
+      near_gap_run(k, high, gap);
+      if (!gap) begin
+        fail($sformatf("bench: port %0d shows no idle unit after %0.2f core cycles of the gap clock", k, high));
+      end
+      while (high - low > 0.25) begin
+        middle = (low + high) / 2.0;
+        near_gap_run(k, middle, gap);
+        if (gap) begin
+          high = middle;
+        end else begin
+          low = middle;
+        end
+      end
+      for (int i = 1; i <= 4; i++) begin
+        near_gap_run(k, high - 0.25 * real'(i), gap);
+      end
+      note($sformatf("port %0d: the shortest gap clock that leaves an idle unit at SKIP_INTERVAL 3 is %0.2f core cycles",
+                     k, high));
+    endtask
+
     // the same pattern on every port, started together
     static task play_all(input context_t ctx);
       for (int k = 0; k < PORTS; k++) begin
@@ -2516,6 +2574,9 @@ module squilla_tb;
         wait_status(k, LINK_UP, LINK_UP);
         flag_expect(k, 1'b0, "after rst_n");
       end
+
+      // gaps that end while only skips have found the FIFO empty
+      near_gaps(2, mode);
 
       // At 100 MHz and the smallest skip interval the last word leaves latest after DONE. A block of 128b/130b
       // ends with the last word in each of its four units, in short patterns and in those read through the stream.
@@ -2666,6 +2727,11 @@ module squilla_tb;
           end else begin
             wait (stop_release[k]);
             stop_release[k] = 1'b0;
+          end
+          if (stop_align[k]) begin
+            @(posedge core_clk);
+            #(port_phase_ps[k] * 1ps);
+            stop_align[k] = 1'b0;
           end
           case (stop_class[k])
             1: port_reset_known(k, stop_measure[k]);
@@ -2971,6 +3037,7 @@ module squilla_tb;
       stop_class[k] = 0;
       stop_measure[k] = 0;
       stop_release[k] = 1'b0;
+      stop_align[k] = 1'b0;
       stopped[k] = 1'b0;
       beats_accepted[k] = 0;
       beat_taken_ns[k] = 0.0;

@@ -2621,7 +2621,8 @@ module squilla_tb;
     endtask
 
     // Every port clock runs at the core rate unless a run sets its own, and then within the port range.
-    // 8b/10b at the core rate: workload, restart, resets, handshake, review, conflicts, testmode, underrun.
+    // 8b/10b at the core rate: workload, restart, idle, resets, handshake, review, conflicts, testmode, reinit,
+    // underrun.
     // 8b/10b at 100 MHz: restart (port 2), mode128 (port 1), handshake (port 0), conflicts (port 3), reinit
     // (port 1), underrun after its rounds.
     // 128b/130b at the core rate: mode128 (port 0), restart (ports 0 and 3), idle, review (port 3), conflicts

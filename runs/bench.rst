@@ -249,3 +249,184 @@ The run catches none of the seven survivors, so the top's mutant row stays in ``
 * survivors 15 and 106 differ only before the first ``core_clk`` edge of a reset, or in a field that the partition reads only with a request.
 
 Coverage shows one path that no run reaches: ``stream_loader.sv:134``, the write of a beat from the loader's second slot. The interface manual says that in a continuous stream one more beat can be taken after a blocked one, and neither the new sweeps nor the random stream brought the loader to take it. Mutants in that path would survive. The gate-level runs of the sign-off command were not run on this commit, because this build folder holds no netlists.
+
+Both speed grades
+-----------------
+
+Release 2.0 adds the 125 MHz grade, in which ``core_clk`` and every port clock run at 8.000 ns and the port range is 100 MHz up to the core rate. The sign-off command runs the top bench from ``design.json`` at 8.695 ns and from ``designs/squilla_fmt-125.json`` at 8.000 ns, and adds ``+period_ns`` with the first clock's period. Before this change the bench took only ``core_clk`` from ``+period_ns``. Its port clocks and every wait were written for 8.695 ns, so the 125 MHz configuration played its ports at 115 MHz, and the lane rate came to 4.6003 Gb/s against the grade's 5.0.
+
+The bench now takes every clock from the run. A run without ``+period_ns`` fails. Each port clock runs at the core rate unless the run places it in the port range, where 0 is 100 MHz and 1 the core rate, and the bench fails on a place outside that range. Waits, measuring windows and watchdogs are counted in core periods or port-clock edges, and the lane-rate check asks for 40 bits of every lane in every port-clock cycle of the window. The underrun gap is the one exception. For 69 core cycles its port clock runs at 0.575 of the core period (5.000 ns at 8.695 ns and 4.600 ns at 8.000 ns), outside the port range and in simulation only, as *Bench of release 1.2: the underrun flag*, section Both speed grades, describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Coding
+     - ``port_clk0`` to ``port_clk3`` at 8.695 ns (ns)
+     - ``port_clk0`` to ``port_clk3`` at 8.000 ns (ns)
+   * - ``workload``
+     - 8b/10b on every port
+     - all 8.695
+     - all 8.000
+   * - ``mode128``
+     - 128b/130b on ports 0, 2 and 3, 8b/10b on port 1
+     - 8.695, 10.000, 9.348, 8.826
+     - 8.000, 10.000, 9.000, 8.200
+   * - ``restart``
+     - 8b/10b, then 128b/130b, on every port
+     - 8.695, 9.087, 10.000, 8.695
+     - 8.000, 8.600, 10.000, 8.000
+   * - ``idle``
+     - 8b/10b on ports 0 and 2, 128b/130b on ports 1 and 3
+     - all 8.695
+     - all 8.000
+   * - ``resets``
+     - 8b/10b
+     - all 8.695
+     - all 8.000
+   * - ``handshake``
+     - 8b/10b
+     - 10.000 on port 0, 8.695 on the others
+     - 10.000 on port 0, 8.000 on the others
+   * - ``review``
+     - 8b/10b on ports 0 to 2, 128b/130b on port 3
+     - all 8.695
+     - all 8.000
+   * - ``conflicts``
+     - 8b/10b, 128b/130b on port 2
+     - 8.695 on ports 0 to 2, 10.000 on port 3
+     - 8.000 on ports 0 to 2, 10.000 on port 3
+   * - ``testmode``
+     - 8b/10b, no vector traffic
+     - all 8.695
+     - all 8.000
+   * - ``reinit``
+     - 8b/10b
+     - 10.000 on port 1, 8.695 on the others
+     - 10.000 on port 1, 8.000 on the others
+   * - ``underrun``
+     - 8b/10b
+     - 8.695, then 10.000 after the rounds; gaps at 5.000
+     - 8.000, then 10.000 after the rounds; gaps at 4.600
+   * - ``underrun128``
+     - 128b/130b
+     - 8.695, then 10.000 after the rounds; gaps at 5.000
+     - 8.000, then 10.000 after the rounds; gaps at 4.600
+
+So 8b/10b runs at 100 MHz in ``restart`` (port 2), ``mode128`` (port 1), ``handshake`` (port 0), ``conflicts`` (port 3), ``reinit`` (port 1) and ``underrun``, and at the core rate in every run but ``mode128`` and ``underrun128``. 128b/130b runs at 100 MHz in ``restart`` (port 2) and ``underrun128``, and at the core rate in ``mode128`` (port 0), ``restart`` (ports 0 and 3), ``idle``, ``review``, ``conflicts`` and ``underrun128``. The places between the ends (0.5, 0.7 and 0.9 of the range) put ``mode128`` and ``restart`` between 115 and 125 MHz at the faster grade. The same comment stands above the runs in the bench.
+
+Results
+~~~~~~~
+
+Every figure below comes from the sign-off command with ``-j 4`` and the output folder named. The bench runs were made on commit 3eaf06b, and the mutant, coverage and gate-level runs on commit a5b6ad3, whose bench differs from it only in a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before, commit 7c9c80e (``build/so-base115``, ``build/so-base125``)
+     - After, 8.695 ns (``build/so-a115``)
+     - After, 8.000 ns (``build/so-a125``)
+   * - bench items
+     - 19 of 19 at 8.695 ns; 15 of 19 at 8.000 ns
+     - 19 of 19
+     - 19 of 19
+   * - ``lane_gbps``
+     - 4.6003 at both grades
+     - 4.6003
+     - 5.0000
+   * - ``restart_edges_max``
+     - 9 at both grades
+     - 9
+     - 9
+   * - wall time of the twelve runs
+     - 15.8 s and 14.2 s
+     - 18.6 s
+     - 17.0 s
+
+The failing items before the change were the port clocks, which no run applied at 8.000 ns::
+
+   fail clock/port_clk0: period_ns is 8.0; the runs applied 8.695, 9.293, 10.0 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated and wall time at 8.695 ns
+     - Simulated and wall time at 8.000 ns
+   * - ``workload``
+     - 111 us, 0.79 s
+     - 102 us, 0.60 s
+   * - ``mode128``
+     - 189 us, 1.18 s
+     - 174 us, 0.89 s
+   * - ``restart``
+     - 121 us, 1.17 s
+     - 113 us, 0.76 s
+   * - ``idle``
+     - 37 us, 0.29 s
+     - 34 us, 0.25 s
+   * - ``resets``
+     - 219 us, 1.26 s
+     - 201 us, 1.42 s
+   * - ``handshake``
+     - 307 us, 2.60 s
+     - 286 us, 2.62 s
+   * - ``review``
+     - 134 us, 1.06 s
+     - 123 us, 1.16 s
+   * - ``conflicts``
+     - 257 us, 1.01 s
+     - 236 us, 1.54 s
+   * - ``testmode``
+     - 55 us, 0.49 s
+     - 50 us, 0.51 s
+   * - ``reinit``
+     - 331 us, 2.64 s
+     - 305 us, 1.88 s
+   * - ``underrun``
+     - 441 us, 2.47 s
+     - 408 us, 2.11 s
+   * - ``underrun128``
+     - 444 us, 3.66 s
+     - 410 us, 3.27 s
+
+The sign-off command runs four at a time on a machine that other work shares, so the wall times move from run to run. Three bench runs of the same bench gave 14.2 to 20.3 s for the twelve runs at 8.695 ns and 14.6 to 22.1 s at 8.000 ns, within the 40 s that the sign-off command asks for. The underrun runs grew from 337 us to 441 us with the read through the stream and the bisection that the same section describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (``-j 4``)
+     - Result
+   * - ``signoff run signoff/squilla_fmt.toml --only lock,design,bench,mutants,coverage --out build/so-m115``
+     - PARTIAL, mutants open on their pending row: 25 of 30 over all modules (bar 26, 1 set aside), 18 of 20 in control logic (bar 14); lines 1,020 of 1,023 (99.707%), branches 421 of 423 (99.527%)
+   * - ``signoff run signoff/squilla_fmt-125.toml --only lock,design,bench,mutants,coverage --out build/so-m125``
+     - FAIL on mutants alone, with the same figures, because ``signoff/pending`` has no row for ``squilla_fmt-125``
+   * - ``signoff run signoff/squilla_fmt.toml --only gatesim --out build/so-g115``
+     - 24 of 24 items, synthesized and final netlists, each run from three random starts and from all ones
+   * - ``signoff run signoff/squilla_fmt-125.toml --only gatesim --out build/so-g125``
+     - 24 of 24 items
+   * - ``signoff run signoff/fmt_port.toml --only lock,design,bench --out build/so-p115`` and the same with ``signoff/fmt_port-125.toml`` (``build/so-p125``)
+     - 15 of 15 items at each grade, the partition tested where it stands in the top bench
+   * - ``signoff run signoff/fmt_port.toml --only gatesim --out build/so-pg115`` and the same with ``signoff/fmt_port-125.toml`` (``build/so-pg125``)
+     - 22 of 22 items at each grade
+
+::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The survivors are the seven of the release 1.2 run and of the table above, at the lines of the head: ``port_cfg.sv:256`` (port 3's band wake), ``root_gate_ctrl.sv:33`` (port 2's gate hold count), ``stream_loader.sv:106`` (``head_valid``), ``cfg_stage.sv:27`` twice (``u_cfg_stage2.port_write`` and ``u_cfg_stage3.port_req``), ``vec_mem.sv:14`` (memory 0's read enable in writes) and ``port_ctrl.sv:346`` (port 2's drain count). No new test reaches them. ``u_cfg_stage3.port_req`` was also weighed, by reading the RTL and not by a run, against a reset in test mode with ``core_clk`` held, which the interface manual allows because every register clears without a clock. The stale request then reaches the partition on the first edge after the release, but its answer has left the stage by the fourth edge, and the bridge raises a request of its own at the fifth at the earliest (traced in the testmode run), so the bridge never takes it. Coverage leaves out the same three lines and two branches as in release 1.2.
+
+The four-state reset bench takes ``core_clk`` from ``+period_ns`` and places its port clocks at 0, 0.5, 0.85 and 0.3 of the port range. ``make reset-x-squilla_fmt`` on the final netlists passed at both grades with no unknown output bit after reset, at 10.000, 9.348, 8.891 and 9.608 ns for the ports at 8.695 ns (``SIM_OUT=build/sim115``), and at 10.000, 9.000, 8.300 and 9.400 ns at 8.000 ns (``SPEED_GRADE=125 SIM_OUT=build/sim125``). It fails without ``+period_ns``. ``make restart-trace`` passed at both grades with ``restart_edges_max`` 9 and 21 stops traced, the restart trace now taking a stop as a gap of more than 1.5 of the port clock's last period. The scan shift bench states its period as the 25 MHz shift rate, which is the same at both grades, and ``make scan-shift-squilla_fmt`` passed on the final netlists with all 72 chains.
+
+Each new check was seen to fail once. A temporary edit of the workload run, with port 0 at 1.2 of the range and port 1 at 0.9, failed on both::
+
+   ERROR at 0.000 ns: bench: port_clk0 at 1.20 of the port range
+   ERROR at 92050.100 ns: slowest lane drives 4.8780 Gb/s over the window, target 5.0000
+
+A run without ``+period_ns`` fails with ``no +period_ns for core_clk``, the stream check failed in the first version of the read after ``DONE``, and the read across ``rst_n`` in test mode fails on a status bit tied high (``PORT_STATUS read waiting across the release of rst_n: response 0, 00000009``).
+
+Not checked
+~~~~~~~~~~~
+
+The partition bench was not run. The mutant bar stays missed by one mutant at both grades, and the 125 MHz configuration fails rather than stays open until ``signoff/pending`` gains a row for it. The gate-level runs used the netlists of the build folder, the head's layouts, which were built at 115 MHz. Idle power was not measured, and the idle-power runs now need ``+period_ns``, which ``make`` passes from the grade's design description.

@@ -19,7 +19,7 @@ The first of these also checks the bench itself: a test that expects a gap fails
 How a gap is made
 -----------------
 
-At the top a context sends at most one word per core cycle, so a gap is made by running the port clock faster than ``core_clk`` for a while in the middle of a run: 5.0 ns for 600 ns with the port at 115 MHz, and 3.0 ns for 600 ns with the port at 100 MHz and ``SKIP_INTERVAL`` 2, where the port needs far more than the context sends. Both are outside the port clock's range of 100 to 115 MHz and serve only to starve the FIFO. In the partition bench the bench is the top's side of the link, and a gap is made by withholding link words for 60 or 80 core cycles after a given word. The partition bench also paces the link at the port's own rate after a pause of 0 to 10 cycles (one word in 2 cycles at ``SKIP_INTERVAL`` 2, two in 3 at 3, four in 8 in 128b/130b at 2, and 64 in 65 in 128b/130b without skips), so that some runs find the FIFO empty at a skip ordered set or a hold cycle while every vector word is still in time.
+At the top a context sends at most one word per core cycle, so a gap is made by running the port clock faster than ``core_clk`` for a while in the middle of a run. In release 1.2 this clock ran at 5.0 ns for 600 ns with the port at 115 MHz, and at 3.0 ns for 600 ns with the port at 100 MHz and ``SKIP_INTERVAL`` 2. Since the bench takes its clocks from the run (section Both speed grades below), the gap clock runs at 0.575 of the core period for 69 core cycles: 5.000 ns for 600 ns at 8.695 ns, and 4.600 ns for 552 ns at 8.000 ns. It lies outside the port range of either grade, 100 MHz up to the core rate, serves only to starve the FIFO, and is the one place where the top bench leaves that range. At 100 MHz and ``SKIP_INTERVAL`` 2 this clock needs fewer words than the context sends, so the two patterns with a gap in that part of the runs are played without skips. In the partition bench the bench is the top's side of the link, and a gap is made by withholding link words for 60 or 80 core cycles after a given word. The partition bench also paces the link at the port's own rate after a pause of 0 to 10 cycles (one word in 2 cycles at ``SKIP_INTERVAL`` 2, two in 3 at 3, four in 8 in 128b/130b at 2, and 64 in 65 in 128b/130b without skips), so that some runs find the FIFO empty at a skip ordered set or a hold cycle while every vector word is still in time.
 
 Runs
 ----
@@ -61,19 +61,19 @@ Cases and where they are checked
      - round k plays port k-1 clean after its gap and port k with a gap after a clean run, read in the run and after it
      - the same on the single port, read 200 cycles into electrical idle and 10 cycles into the next run
    * - training and electrical idle do not set it
-     - all ports read after training and 2 us of idle
+     - all ports read after training and 230 core cycles of idle
      - read after training and 200 cycles of idle, and after every reset in the earlier runs
    * - skip ordered sets do not set it
-     - runs at ``SKIP_INTERVAL`` 2
+     - runs at ``SKIP_INTERVAL`` 2, and gaps at ``SKIP_INTERVAL`` 3 that end while only skips have found the FIFO empty
      - paced runs at ``SKIP_INTERVAL`` 2 and 3 (8b/10b) and 2 (128b/130b)
    * - hold cycles do not set it
-     - 128b/130b runs (no case with the FIFO empty at a hold)
+     - 128b/130b runs (no case with the FIFO empty at a hold, which the top cannot make in the port range)
      - paced runs of 64 words in 65 cycles, 585 runs
    * - idle units after the ``link_last`` word of the last block do not set it
-     - patterns of 1 to 5 and 40 words at 100 MHz and ``SKIP_INTERVAL`` 2 (the last word in units 0 to 3 of its block)
+     - patterns of 1 to 5 and 37 to 40 words at 100 MHz and ``SKIP_INTERVAL`` 2 (the last word in units 0 to 3 of its block)
      - bursts of 1 to 6 and 60 words at 100 MHz and ``SKIP_INTERVAL`` 2
    * - value final 64 core cycles after ``DONE``, at 100 MHz and ``SKIP_INTERVAL`` 2
-     - the read is issued 64 cycles after the first ``CTX_STATUS`` read with ``DONE`` is answered, and samples the flag 64 to at most 121.1 cycles after ``DONE``
+     - patterns of 37 to 40, 120 and 200 words: the read is issued 64 cycles after a stream beat that the context held until ``DONE``, and samples the flag 82 to 83 cycles after ``DONE``; patterns of 1 to 5 words: the read is issued 64 cycles after the first ``CTX_STATUS`` read with ``DONE`` is answered, and samples the flag 64 to at most 106 cycles after ``DONE``
      - the request rises 64 cycles after the ``link_last`` word reaches the partition
    * - soft reset in mid-run clears it, read in the first cycle after
      - port 1, first read with ``SOFT_RESET_BUSY`` clear
@@ -82,7 +82,7 @@ Cases and where they are checked
      - port 2, stop of 60 core cycles with reads back to back, and four reads after the clock returns
      - the same, and a read in the first cycle after the clock returns
    * - ``rst_n`` in mid-run clears it
-     - ports 0 and 3 with gaps, a read waiting across the release
+     - ports 0 and 3 with gaps, a read waiting across the release, and in test mode a read of each port waiting across the release
      - read in the first cycle after the release
 
 Sign-off runs
@@ -137,7 +137,80 @@ What failed on the way
 
 The first rounds made no gap on ports 0 and 1, because the patterns were started one after the other and ports 0 and 1 had finished before the faster clock came. The contexts of a round are now written first and started together. A section that ran all port clocks at about twice ``core_clk`` with ``SKIP_INTERVAL`` 2, to bring the FIFO near empty at the top, reset every port: the stop detector samples a register that toggles on each port-clock edge, and at twice the core rate it reads the same value every cycle and declares the clock stopped. This is outside the port clock's range, where the specification's argument of one change in 10 ns holds, and the section was removed. The first version of the ``DONE`` poll reported ``DONE`` missing although the polls read it; written as a plain while loop it works, and the cause was not pursued. The partition's ``underrun128`` run passed the 200 us watchdog with the hold sweep, so the underrun runs of the partition bench have 1,500 us and those of the top 600 us.
 
-Not checked
------------
+Not checked in release 1.2
+--------------------------
 
 The top's read after ``DONE`` samples between 64 and 121.1 cycles after ``DONE``, because the bench sees ``DONE`` only through ``CTX_STATUS``. The tight read at 64 cycles is made only in the partition bench. The hold-cycle case rests on one paced run and on the partition bench alone. The gate-level runs were not made, because this build folder holds the patched partition's synthesized netlist but no final layout of it. The crossing from ``u_ctrl.underrun`` into its synchronizer is not listed among the crossings of ``signoff/fmt_port-1.2.toml``, and the crossings check was not run here.
+
+Both speed grades
+-----------------
+
+The top bench now takes every clock from the run, so its underrun runs play at 8.695 ns in ``signoff/squilla_fmt.toml`` and at 8.000 ns in ``signoff/squilla_fmt-125.toml``. Both keep the port clocks at the core rate in their rounds, port resets and near-gaps, and at 100 MHz in the part that reads the flag after ``DONE``. ``underrun`` plays 8b/10b and ``underrun128`` plays 128b/130b throughout. The other runs and the sign-off results at both grades are in *Bench and mutants*, section Both speed grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated at 8.695 ns
+     - Simulated at 8.000 ns
+   * - ``+test=underrun``
+     - 441 us
+     - 408 us
+   * - ``+test=underrun128``
+     - 444 us
+     - 410 us
+
+Read after DONE
+~~~~~~~~~~~~~~~
+
+The bench sees ``DONE`` at the ports through the vector stream. A beat for the memory of a running context is held until the context stops (*Squilla-FMT interface*, section Vector memories and the stream), so of three one-beat bursts sent while the run is under way, the first one taken after a wait is taken a fixed number of core cycles after ``DONE``. The ``PORT_STATUS`` read is issued 64 core cycles after that beat and so samples the flag at least 64 cycles after ``DONE``. The run fails if the three beats are taken in a row, because the context had then stopped before them. This check failed in the first version, which took the third beat as the held one, while the loader had held the second.
+
+A trace of the context's ``DONE`` and of the partition's answer, bound into a build outside the bench, placed the beat 2 core cycles after ``DONE`` and the sample 82 or 83 cycles after it, in all 24 such reads of each run at both grades. The other 16 or 17 cycles are the path of a partition access from the AXI pins to the partition. The interface manual specifies neither the loader's delay nor that path, and no other port of the top shows ``DONE`` or the cycle in which a read samples a partition register, so the read at exactly 64 cycles stays with the partition bench. Patterns of 1 to 5 words end before the lanes show their run and are still read after ``CTX_STATUS`` polls, which sample the flag 64 to at most 106 cycles after ``DONE``.
+
+Gaps that only skips see
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit 7c9c80e passes a flag that skip ordered sets set (``tests/cases/underrun_skip_sets.patch``) in all twelve runs in Verilator, and in the six runs of the release 1.2 fault list in the four-state simulator, although the planted faults above count it among those that the top fails. At the top an empty FIFO was always seen first at a payload unit or not at all.
+
+With ``SKIP_INTERVAL`` 3 the gap clock takes about 1.16 words a core cycle against the context's one, so the FIFO runs dry slowly, and a skip finds it empty one to three port-clock cycles before a payload unit does. Each underrun run therefore bisects on port 2, to a quarter of a core cycle, the shortest gap that leaves an idle unit in a 200-word pattern. Before each pattern the port clock pauses for 8 core cycles in electrical idle and starts again a fixed time after a ``core_clk`` edge, so that each pattern repeats the one before up to the end of its gap. The patterns just short of the shortest gap, and four more a quarter cycle apart below it, must read ``UNDERRUN`` 0 in electrical idle. The shortest gap is 33.69 core cycles in 8b/10b and 28.17 in 128b/130b at both grades, and the fault now fails both runs at both grades at gaps of 32.34, 27.92 and 25.88 core cycles.
+
+Faults that the top cannot see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the flag's synchronizer change nothing that reaches a port of the top. A stage without its reset differs from the design only from the assertion of ``rst_n`` to the next ``core_clk`` edge, which clocks the cleared flag into both stages while every register behind them is held in reset. Both stages resetting to 1 read 1 only in the two ``core_clk`` edges after the partition's core reset ends. The earliest read that the top can make, a ``PORT_STATUS`` read waiting across the release of ``rst_n``, raises the partition's request 6 core edges after the release in test mode, where no synchronizer delays the resets, and 13 edges after the partition's core reset ends in functional mode, and the status is taken two edges later (traced outside the bench at both grades). The testmode run now makes that read on every port. It fails on a status bit stuck at 1, but not on these three faults.
+
+The hold term stuck at 0 sets the flag when a 128b/130b hold cycle finds the FIFO empty. With the port clock at or below the core rate, a context that holds credits sends a word every core cycle and its 16 credits cover the round trip, so the FIFO gains a word at least as often as the port takes one. A hold cycle takes no word, so it finds the FIFO empty only after a payload unit of the same run has done so and set the flag. Only a port clock faster than ``core_clk`` can empty the FIFO exactly at a hold cycle with every word still in time. The gap clock drains the FIFO too fast for that, and a hold is one payload cycle in 65, so a sweep at the top would need hundreds of runs, as the partition bench needed 585 paced runs to meet it once. This fault is left to the partition bench.
+
+Planted faults at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 record keeps four of its 24 faults as patches and names the others by kind. They were planted again in copies of the main line's RTL at commit a5b6ad3, one for each kind that the record names, with the synchronizer copied into a module of its own for its faults, and a second stage bypassed added. Each copy ran the top bench's twelve runs in Verilator at 8.695 ns and at 8.000 ns, in the order underrun, underrun128, workload, resets, conflicts, handshake, testmode, mode128, restart, idle, review and reinit, and stopped at the first failure. The script and the copies were kept in the build folder only. Every fault gave the same result at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - First failure at 8.695 ns and at 8.000 ns
+   * - ``run_slot``, ``want_word`` or ``fifo_empty`` stuck at 0, ``hold`` stuck at 1, set value 0, clear term stuck at 1, bit 3 tied low
+     - ``underrun``, after round 0: ``PORT_STATUS reads 00000000, expected UNDERRUN 1``
+   * - ``run_slot`` stuck at 1
+     - ``underrun``, after training and electrical idle
+   * - ``want_word`` stuck at 1, set on skip ordered sets
+     - ``underrun``, after 32.34 core cycles of the gap clock at ``SKIP_INTERVAL`` 3
+   * - ``fifo_empty`` stuck at 1, clear value 1
+     - ``underrun``, after a full-rate pattern
+   * - set condition inverted, flag reset to 1, synchronizer input inverted, either stage's output inverted, bit 3 tied high, bit 3 inverted
+     - ``underrun``, first read after the soft reset of port 0
+   * - no clear at the run start
+     - ``underrun``, in the run that follows a gap
+   * - set by the idle units after the last word of a 128b/130b block
+     - ``underrun128``, read after ``DONE`` of a 1-word pattern
+   * - ``hold`` stuck at 0, first stage without reset, second stage without reset, both stages resetting to 1, second stage bypassed
+     - none, all twelve runs pass
+
+Of the 25 faults of the record's kinds, 21 fail at both grades, against 20 of 24 in release 1.2. The four that pass are those of the release 1.2 record. The bypassed second stage reads the flag one core cycle sooner, which every read window of the bench allows, so a synchronizer of one stage is not seen at the top either.
+
+Not checked
+~~~~~~~~~~~
+
+The read exactly 64 core cycles after ``DONE``, the hold-cycle fault and the three synchronizer faults are checked only by the partition bench, which was not run here. The faults were rerun in Verilator only, not in the four-state simulator of release 1.2, and ``make underrun-cases`` was not run. A synchronizer of one stage passes the top bench at both grades.

@@ -175,7 +175,7 @@ Sign-off run
          all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
          control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
 
-The lock check was not applicable, because the working copy had no ``../shared/lock``. The bench check runs the top's bench only, and the partition bench's seven runs passed on the unmutated RTL inside the mutant check, twice each. Each takes under 0.05 s of wall time in Verilator. The row ``fmt_port:mutants`` was removed from ``signoff/pending``.
+The lock check was not applicable, because the working copy had no locked limits beside it. The bench check runs the top's bench only, and the partition bench's seven runs passed on the unmutated RTL inside the mutant check, twice each. Each takes under 0.05 s of wall time in Verilator. The row ``fmt_port:mutants`` was removed from ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,19 @@ module fmt_port_tb;
   // many core cycles before the request
   localparam int SYNC_CYCLES = 4;
 
-  // a unit leaves the lanes at most about 20 port-clock cycles after the port takes it
-  localparam real FLAG_LEAD_NS = 300.0;
+  // The port range of either grade runs from 100 MHz up to the core rate. A run may set its own port period
+  // with +port_ns, which is fixed text in the plusargs while +period_ns follows the grade, so the bench refuses
+  // a port period outside this range at the grade that it runs.
+  localparam real PORT_SLOWEST_NS = 10.0;
+
+  // a unit leaves the lanes at most about 20 port-clock cycles after the port takes it, so a run start or a gap
+  // is placed in a window of 30 periods of the slowest port clock
+  localparam real FLAG_LEAD_NS = 30.0 * PORT_SLOWEST_NS;
+
+  // watchdogs and polls in core_clk cycles
+  localparam int WATCHDOG_CYCLES = 23000;
+  localparam int UNDERRUN_WATCHDOG_CYCLES = 230000;
+  localparam int SOFT_RESET_CYCLES = 230;
 
   // inputs change this long after the core_clk edge, as the top's link and request registers would
   localparam time DRIVE_DELAY = 1ns;
@@ -61,6 +72,7 @@ module fmt_port_tb;
   int   core_low_ps;
   int   port_high_ps;
   int   port_low_ps;
+  real  run_port_ns;
   int   port_phase_ps;
   bit   port_running;
   int   port_edges;
@@ -783,6 +795,12 @@ module fmt_port_tb;
     return real'(core_high_ps + core_low_ps) / 1000.0;
   endfunction
 
+  // takes effect from the next edge of the port clock
+  function automatic void set_port_clock(input real ns);
+    port_high_ps = (int'(ns * 1000.0) + 1) / 2;
+    port_low_ps = int'(ns * 1000.0) - port_high_ps;
+  endfunction
+
   function automatic void flag_run_started(input int l);
     lane_runs[l]++;
     if (lane_runs[l] > flag_runs) begin
@@ -1150,7 +1168,7 @@ module fmt_port_tb;
   // rst_n is asynchronous, so it moves away from both edges of core_clk
   task automatic reset_pulse(input int cycles);
     @(posedge core_clk);
-    #(2ns);
+    #(core_period_ns() / 4.0 * 1ns);
     rst_n = 1'b0;
     monitors_on = 1'b1;
     reset_epoch++;
@@ -1163,7 +1181,7 @@ module fmt_port_tb;
     reset_models();
     lanes_expect_reset();
     repeat (cycles) @(posedge core_clk);
-    #(2ns);
+    #(core_period_ns() / 4.0 * 1ns);
     rst_n = 1'b1;
   endtask
 
@@ -1767,8 +1785,7 @@ module fmt_port_tb;
     paced_runs(mode);
 
     note("skips and the 128b/130b block end, read at DONE, port clock at 100 MHz");
-    port_high_ps = 5000;
-    port_low_ps = 5000;
+    set_port_clock(PORT_SLOWEST_NS);
     port_write(SKIP_INTERVAL, 32'd2);
     for (int count = 1; count <= 6; count++) begin
       burst_after_done(count, -1, $sformatf("a burst of %0d words", count));
@@ -1777,8 +1794,7 @@ module fmt_port_tb;
     burst_after_done(60, -1, "a burst of 60 words");
     burst_after_done(60, 58, "a burst of 60 words with a gap before its last word");
     burst_after_done(3, -1, "a burst of 3 words");
-    port_high_ps = (8695 + 1) / 2;
-    port_low_ps = 8695 - port_high_ps;
+    set_port_clock(run_port_ns);
 
     note("SOFT_RESET in a run after a gap");
     gap_in_run(400);
@@ -1789,7 +1805,7 @@ module fmt_port_tb;
     issued = $realtime;
     do begin
       read_status(status);
-    end while (status[SOFT_RESET_BUSY] && $realtime - issued < 2000.0);
+    end while (status[SOFT_RESET_BUSY] && $realtime - issued < SOFT_RESET_CYCLES * core_period_ns());
     flag.reset_window(issued, $realtime, 1'b1);
     if (status[SOFT_RESET_BUSY] || status[UNDERRUN]) begin
       fail($sformatf("PORT_STATUS %04b at the first read after SOFT_RESET_BUSY cleared", status));
@@ -1846,7 +1862,6 @@ module fmt_port_tb;
 
   initial begin
     real period;
-    real port_period;
     bench_ready = 1'b0;
     monitors_on = 1'b0;
     errors = 0;
@@ -1918,22 +1933,29 @@ module fmt_port_tb;
     end
     random_state = 32'h6A09E667 ^ 32'(seed);
     if (!$value$plusargs("period_ns=%f", period)) begin
-      period = 8.695;
+      $display("ERROR: no +period_ns, the period of core_clk");
+      $display("BENCH FAIL");
+      $finish;
     end
-    if (!$value$plusargs("port_ns=%f", port_period)) begin
-      port_period = 8.695;
+    if (!$value$plusargs("port_ns=%f", run_port_ns)) begin
+      run_port_ns = period;
     end
     test_mode = (test_name == "testmode");
     gap_most = 3;
     core_high_ps = (int'(period * 1000.0) + 1) / 2;
     core_low_ps = int'(period * 1000.0) - core_high_ps;
-    port_high_ps = (int'(port_period * 1000.0) + 1) / 2;
-    port_low_ps = int'(port_period * 1000.0) - port_high_ps;
+    set_port_clock(run_port_ns);
     port_phase_ps = 1300 + random_below(5000);
     bench_ready = 1'b1;
 
     core_cycles(3);
-    note($sformatf("test %s, seed %0d, port clock %0.3f ns", test_name, seed, port_period));
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, port clock %0.3f ns", test_name, seed, period,
+                   run_port_ns));
+    if (run_port_ns < period * 0.999 || run_port_ns > PORT_SLOWEST_NS * 1.001) begin
+      fail($sformatf("+port_ns=%0.3f is outside the port range of this grade, %0.3f to %0.3f ns", run_port_ns,
+                     period, PORT_SLOWEST_NS));
+      finish_bench();
+    end
     chip_reset();
     case (test_name)
       "registers": test_registers();
@@ -1952,11 +1974,11 @@ module fmt_port_tb;
   end
 
   initial begin
-    int limit_us;
+    int limit;
     wait (bench_ready);
-    limit_us = (test_name.substr(0, 7) == "underrun") ? 1500 : 200;
-    #(limit_us * 1us);
-    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    limit = (test_name.substr(0, 7) == "underrun") ? UNDERRUN_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    core_cycles(limit);
+    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, limit));
     finish_bench();
   end
 

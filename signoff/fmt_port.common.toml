@@ -27,9 +27,11 @@ files = ["model/squilla_model.sv", "tb/fmt_port_tb.sv"]
 plusargs = [
   "+test=registers +seed=1",
   "+test=traffic +seed=2",
-  "+test=mode128 +seed=3 +port_ns=9.9",
+  "+test=mode128 +seed=3 +port_ns=10",
   "+test=stop +seed=4",
   "+test=stop128 +seed=5",
+  "+test=stop +seed=10 +port_ns=10",
+  "+test=stop128 +seed=11 +port_ns=10",
   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
   "+test=testmode +seed=7",
   "+test=underrun +seed=8",

@@ -1403,23 +1403,66 @@ module fmt_port_tb;
     wait_drained();
   endtask
 
+  // every lane's first training word after a restart, against the limit
+  task automatic restart_edges_check(input string what);
+    int edges;
+    restart_watch = 1'b0;
+    edges = 0;
+    for (int l = 0; l < LANES_PER_PORT; l++) begin
+      if (restart_edge[l] < 0 || restart_edge[l] > RESTART_EDGES) begin
+        fail($sformatf("%s, lane %0d: first training word at edge %0d of the restarted port clock, limit %0d", what,
+                       l, restart_edge[l], RESTART_EDGES));
+      end
+      edges = (restart_edge[l] > edges) ? restart_edge[l] : edges;
+    end
+    note($sformatf("%s: first training word %0d edges after the restart, deskew %0d to %0d", what, edges, 0, 79));
+  endtask
+
+  // The stop and stop128 runs are made at both ends of the port range, at the core rate and with +port_ns=10
+  // (100 MHz), so the stop detector is seen not to trip on a running clock and to call a stop in time at both.
   task automatic test_stop(input logic mode);
     logic [31:0] data;
     logic [3:0] status;
     logic [39:0] value;
-    int edges;
+    bit stopped_seen;
+    int reads;
 
     setup_port(mode, 1'b1, 2, 6, 79, 0, 41, 17);
     load_tables(8);
 
-    note("a pause of 8 core cycles in a run");
+    // 2,000 core cycles hold many beats of the port clock against core_clk at any rate of the range
+    note("a running port clock is never called stopped");
+    up_fell = 1'b0;
+    stopped_seen = 1'b0;
+    reads = 0;
+    fork
+      send_burst(600, 8, 0);
+      begin
+        real from;
+        from = $realtime;
+        while ($realtime - from < 2000.0 * core_period_ns()) begin
+          read_status(status);
+          stopped_seen |= status[CLOCK_STOPPED];
+          reads++;
+        end
+      end
+    join
+    wait_drained();
+    if (stopped_seen || up_fell) begin
+      fail($sformatf("the stop detector tripped on a running port clock of %0.3f ns: CLOCK_STOPPED %0d, link_up fell %0d",
+                     real'(port_high_ps + port_low_ps) / 1000.0, stopped_seen, up_fell));
+    end
+    note($sformatf("%0d reads of PORT_STATUS with the port clock running, CLOCK_STOPPED never set", reads));
+
+    // a pause at the specification's longest, measured from the falling edge that stops the clock
+    note("a pause of 12 core cycles in a run");
     up_fell = 1'b0;
     fork
       send_burst(120, 8, 0);
       begin
         core_cycles(60);
         stop_port_clock();
-        core_cycles(8);
+        core_cycles(12);
         restart_port_clock(1'b0);
       end
     join
@@ -1457,16 +1500,7 @@ module fmt_port_tb;
     restart_port_clock(1'b1);
     wait_link_up();
     wait_trained();
-    restart_watch = 1'b0;
-    edges = 0;
-    for (int l = 0; l < LANES_PER_PORT; l++) begin
-      if (restart_edge[l] < 0 || restart_edge[l] > RESTART_EDGES) begin
-        fail($sformatf("lane %0d: first training word at edge %0d of the restarted port clock, limit %0d", l,
-                       restart_edge[l], RESTART_EDGES));
-      end
-      edges = (restart_edge[l] > edges) ? restart_edge[l] : edges;
-    end
-    note($sformatf("first training word %0d edges after the restart, deskew %0d to %0d", edges, 0, 79));
+    restart_edges_check("a stop of 48 core cycles");
     read_status(status);
     if (status !== 4'b0000) begin
       fail($sformatf("PORT_STATUS %04b after the restart, expected 0000", status));
@@ -1476,6 +1510,28 @@ module fmt_port_tb;
     entry_check(3, 63);
     entry_check(1, 3);
     send_burst(50, 8, 30);
+    wait_drained();
+
+    // the shortest stop that the specification bounds, from the falling edge that stops the clock
+    note("a stop of 32 core cycles");
+    up_fell = 1'b0;
+    stop_port_clock();
+    core_cycles(4);
+    lanes_expect_reset();
+    staging_model = '0;
+    core_cycles(28);
+    restart_port_clock(1'b1);
+    wait_link_up();
+    wait_trained();
+    if (!up_fell) begin
+      fail("link_up did not fall at a stop of 32 core cycles");
+    end
+    restart_edges_check("a stop of 32 core cycles");
+    read_status(status);
+    if (status !== 4'b0000) begin
+      fail($sformatf("PORT_STATUS %04b after the restart, expected 0000", status));
+    end
+    send_burst(50, 8, 0);
     wait_drained();
 
     note("SOFT_RESET with the port clock stopped");
@@ -1957,6 +2013,11 @@ module fmt_port_tb;
       finish_bench();
     end
     chip_reset();
+
+    // Port rate and coding of the sign-off runs, at either grade. At 100 MHz (+port_ns=10): mode128 in
+    // 128b/130b and then 8b/10b, stop (8b/10b) and stop128 (128b/130b) of seeds 10 and 11, and the reads after
+    // DONE of underrun (8b/10b) and underrun128 (128b/130b). At the core rate: registers, traffic, resets and
+    // testmode in 8b/10b, stop and stop128 of seeds 4 and 5, and the rest of underrun and underrun128.
     case (test_name)
       "registers": test_registers();
       "traffic": test_traffic();

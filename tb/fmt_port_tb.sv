@@ -40,6 +40,9 @@ module fmt_port_tb;
   localparam int UNDERRUN_WATCHDOG_CYCLES = 230000;
   localparam int SOFT_RESET_CYCLES = 230;
 
+  // words of a drain run, enough to empty a full FIFO at one word in 65 cycles
+  localparam int DRAIN_WORDS = 1300;
+
   // inputs change this long after the core_clk edge, as the top's link and request registers would
   localparam time DRIVE_DELAY = 1ns;
 
@@ -178,6 +181,7 @@ module fmt_port_tb;
   int           burst_first;
   int           blocks_checked;
   int           sets_checked;
+  string        read_context;
 
   // rst_n is passed on by a process of its own, as in the top's bench, where the simulator folded rst_n and
   // test_mode of the reset bypass muxes into a constant at time 0
@@ -532,7 +536,8 @@ module fmt_port_tb;
       return;
     end
     if (kind == REG_STATUS && !err) begin
-      flag.read_seen(issued - SYNC_CYCLES * core_period_ns(), $realtime, data[UNDERRUN], "PORT_STATUS");
+      flag.read_seen(issued - SYNC_CYCLES * core_period_ns(), $realtime, data[UNDERRUN],
+                     {"PORT_STATUS", read_context});
     end
     if (err !== refused) begin
       fail($sformatf("read of local %03h: cfg_err %b, expected %b", address, err, refused));
@@ -1793,6 +1798,63 @@ module fmt_port_tb;
     port_write(SKIP_INTERVAL, 32'd0);
   endtask
 
+  // A supply of 63 words in every 65 cycles, in 128b/130b without skips, drains the FIFO by one word in each
+  // period of the hold cadence. The FIFO is lowest just before a hold, so in the phase of the supply that leaves
+  // out the two words before a hold, the FIFO is first empty in that hold cycle alone, a whole hold period
+  // before the first gap. PORT_STATUS is read back to back through each run and every read is judged against
+  // the lanes, so a flag set in that hold cycle is read as 1 while the lanes show no gap. A run ends at its
+  // first gap.
+  // The hold cadence runs only while the port's gate is open, so its phase at the start of a run would follow
+  // the runs before it. Each run therefore starts after a SOFT_RESET, which restarts the cadence, and the sweep
+  // of the supply's phase meets every phase of the holds.
+  task automatic drain_sweep();
+    logic [3:0] status;
+    int gaps;
+    int most;
+    bit draining;
+    port_write(SKIP_INTERVAL, 32'd0);
+    most = gap_most;
+    for (int phase = 0; phase < 65; phase++) begin
+      gap_most = most;
+      soft_reset();
+      gap_most = 0;
+      gaps = flag.gaps;
+      read_context = $sformatf(" in the drain run of phase %0d", phase);
+      pace_period = 65;
+      pace_group = 63;
+      pace_phase = phase;
+      pace_delay = 0;
+      draining = 1'b1;
+      fork
+        begin
+          send_burst(DRAIN_WORDS, 8, 0);
+          draining = 1'b0;
+        end
+        begin
+          while (draining && flag.gaps == gaps) begin
+            read_status(status);
+          end
+          if (to_send.size() > 1) begin
+            to_send.delete();
+            to_send.push_back({1'b1, random_vector(8, 15, 15)});
+          end
+        end
+      join
+      pace_period = 0;
+      wait_drained();
+      read_status(status);
+      read_context = "";
+      if (flag.gaps == gaps) begin
+        fail($sformatf("bench: the drain run of phase %0d ended without a gap", phase));
+      end
+      if (status[UNDERRUN] !== flag.value_now() || !flag.certain_now()) begin
+        fail($sformatf("PORT_STATUS %04b after the drain run of phase %0d, the lanes show UNDERRUN %0d", status,
+                       phase, flag.value_now()));
+      end
+    end
+    gap_most = most;
+  endtask
+
   task automatic test_underrun(input logic mode);
     logic [3:0] status;
     real issued;
@@ -1839,6 +1901,10 @@ module fmt_port_tb;
 
     note("paced supply");
     paced_runs(mode);
+    if (mode == MODE_128B130B) begin
+      note("a supply that drains the FIFO into a hold cycle");
+      drain_sweep();
+    end
 
     note("skips and the 128b/130b block end, read at DONE, port clock at 100 MHz");
     set_port_clock(PORT_SLOWEST_NS);
@@ -1929,6 +1995,7 @@ module fmt_port_tb;
     skips_checked = 0;
     blocks_checked = 0;
     sets_checked = 0;
+    read_context = "";
     rst_n = 1'b0;
     reset_pin = 1'b0;
     test_mode = 1'b0;

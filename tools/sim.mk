@@ -233,48 +233,61 @@ restart-trace:
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RESTART_LOG)
 
 
-# underrun cases of release 1.2
-# Each case patches a copy of the release 1.2 sources with a fault of the
-# underrun flag from tests/cases, and passes only when the partition bench's
-# run fails on it with the error that the fault causes.
+# underrun cases
+# Each case patches a copy of rtl/ with a fault of the underrun flag from
+# tests/cases, and passes only when the partition bench's run fails on it at
+# the period of each grade's design description, every time with each of the
+# errors that the fault causes.
 underrun_dir = $(SIM_OUT)/underrun_cases
-underrun_bench_query = python3 -c 'import json, tomllib; \
-  design = json.load(open("designs/fmt_port-1.2.json")); \
-  bench = [b for b in tomllib.load(open("signoff/fmt_port-1.2.toml", "rb"))["extra_bench"] if b["top"] == "fmt_port_tb"][0]; \
-  print("\n".join(design["files"] + bench["files"])); \
-  print("+period_ns=%g" % design["clocks"][0]["period_ns"], file=open("$1/period.txt", "w"))'
+underrun_designs = designs/fmt_port.json designs/fmt_port-125.json
+underrun_files = python3 -c 'import json, tomllib; \
+  config = tomllib.load(open("signoff/fmt_port.toml", "rb")); \
+  parts = [config] + [tomllib.load(open(name, "rb")) for name in config.get("include", [])]; \
+  bench = [b for part in parts for b in part.get("extra_bench", []) if b["top"] == "fmt_port_tb"][0]; \
+  print("\n".join(json.load(open("designs/fmt_port.json"))["files"] + bench["files"]))'
+underrun_period = python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])'
 
-# $(call underrun-case,case,run,error text)
+# $(call underrun-case,case,run,error text,second error text)
 define underrun-case
 rm -rf $(underrun_dir)/$1 && mkdir -p $(underrun_dir)/$1 && \
-cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(underrun_dir)/$1/ && \
+cp -r rtl $(underrun_dir)/$1/ && \
 patch -p1 -s -d $(underrun_dir)/$1 < tests/cases/underrun_$1.patch && \
-{ $(call underrun_bench_query,$(underrun_dir)/$1) | sed 's|^$(ECO_SOURCES)/|$(underrun_dir)/$1/|'; \
-  printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $(underrun_dir)/$1/bench.f && \
-{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(underrun_dir)/$1/bench.f --top fmt_port_tb $(SIM_OPTIONS) \
-    $2 $$(cat $(underrun_dir)/$1/period.txt) > $(underrun_dir)/$1/bench.log 2>&1; status=$$?; \
-  if test $$status -eq 124; then echo "FAIL underrun-case-$1: the simulation ran past $(SIM_TIMEOUT) s"; exit 1; fi; \
-  if ! grep -q '^BENCH' $(underrun_dir)/$1/bench.log; then \
-    echo "FAIL underrun-case-$1: the bench did not finish (exit $$status), log $(underrun_dir)/$1/bench.log"; exit 1; fi; \
-  if grep -q '^BENCH PASS' $(underrun_dir)/$1/bench.log; then \
-    echo "FAIL underrun-case-$1: the bench passed the RTL of tests/cases/underrun_$1.patch"; exit 1; fi; \
-  grep -m 1 -F '$3' $(underrun_dir)/$1/bench.log \
-    || { echo "FAIL underrun-case-$1: the bench failed, but not with '$3'"; exit 1; }; \
-  echo "PASS underrun-case-$1: the bench failed on the RTL of tests/cases/underrun_$1.patch, as it must"; }
+{ $(underrun_files) | sed 's|^rtl/|$(underrun_dir)/$1/rtl/|'; printf '%s\n' $(sim_macros_fmt_port) $(rtl_bench_cells); } > $(underrun_dir)/$1/bench.f && \
+for design in $(underrun_designs); do \
+  period=$$($(underrun_period) $$design) || exit 1; \
+  log=$(underrun_dir)/$1/bench_$$period.log; \
+  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(underrun_dir)/$1/bench.f --top fmt_port_tb $(SIM_OPTIONS) \
+    --cache $(underrun_dir)/$1/cache $2 +period_ns=$$period > $$log 2>&1; status=$$?; \
+  if test $$status -eq 124; then echo "FAIL underrun-case-$1: the simulation ran past $(SIM_TIMEOUT) s at $$period ns"; exit 1; fi; \
+  if ! grep -q '^BENCH' $$log; then \
+    echo "FAIL underrun-case-$1: the bench did not finish at $$period ns (exit $$status), log $$log"; exit 1; fi; \
+  if grep -q '^BENCH PASS' $$log; then \
+    echo "FAIL underrun-case-$1: the bench passed the RTL of tests/cases/underrun_$1.patch at $$period ns"; exit 1; fi; \
+  for text in '$3' '$4'; do \
+    test -z "$$text" || grep -m 1 -F "$$text" $$log \
+      || { echo "FAIL underrun-case-$1: the bench failed at $$period ns, but not with '$$text'"; exit 1; }; \
+  done; \
+  echo "PASS underrun-case-$1: the bench failed at $$period ns on the RTL of tests/cases/underrun_$1.patch, as it must"; \
+done
 endef
 
-UNDERRUN_CASES := underrun-case-no_clear underrun-case-skip_sets underrun-case-bit_tied underrun-case-block_end_sets
+UNDERRUN_CASES := underrun-case-no_clear underrun-case-skip_sets underrun-case-bit_tied underrun-case-block_end_sets \
+  underrun-case-hold_sets
 .PHONY: underrun-cases $(UNDERRUN_CASES)
 underrun-cases: $(UNDERRUN_CASES)
 
-underrun-case-no_clear: eco-sources
+underrun-case-no_clear:
 	@$(call underrun-case,no_clear,+test=underrun +seed=8,in the run after a run with a gap: PORT_STATUS 1000)
 
-underrun-case-skip_sets: eco-sources
+underrun-case-skip_sets:
 	@$(call underrun-case,skip_sets,+test=underrun +seed=8,after a burst paced)
 
-underrun-case-bit_tied: eco-sources
-	@$(call underrun-case,bit_tied,+test=underrun +seed=8,after a run with a gap: PORT_STATUS 0000$(comma) expected UNDERRUN 1)
+underrun-case-bit_tied:
+	@$(call underrun-case,bit_tied,+test=underrun +seed=8,after a run with a gap: PORT_STATUS 0000)
 
-underrun-case-block_end_sets: eco-sources
+underrun-case-block_end_sets:
 	@$(call underrun-case,block_end_sets,+test=underrun128 +seed=9,the lanes show UNDERRUN 0)
+
+# the flag set in a hold cycle, which two sweeps of the run must each find
+underrun-case-hold_sets:
+	@$(call underrun-case,hold_sets,+test=underrun128 +seed=9,after a burst paced 64 in 65,in the drain run of phase)

@@ -5,8 +5,6 @@ module reset_x_fmt_port;
   timeunit 1ns;
   timeprecision 10ps;
 
-  localparam realtime CORE_PERIOD = 8.695ns;
-  localparam realtime PORT_PERIOD = 9.3ns;
   localparam realtime PORT_PHASE = 3.1ns;
   localparam realtime DRIVE_DELAY = 1ns;
   localparam int RESET_CYCLES = 8;
@@ -27,6 +25,10 @@ module reset_x_fmt_port;
   logic [PORT_SCAN_CHAINS-1:0] scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // core_clk at the 115 MHz grade unless the run gives +period_ns, and the port clock at 107.5 MHz, inside
+  // the port range of either grade, unless the run gives +port_ns
+  real   core_ns = 8.695;
+  real   port_ns = 9.3;
   bit    checking;
   int    core_cycles;
   int    port_cycles;
@@ -64,9 +66,11 @@ module reset_x_fmt_port;
 
   // clocks
   initial begin
+    void'($value$plusargs("period_ns=%f", core_ns));
+    void'($value$plusargs("port_ns=%f", port_ns));
     core_clk = 1'b0;
     forever begin
-      #(CORE_PERIOD / 2) core_clk = ~core_clk;
+      #(core_ns / 2.0 * 1ns) core_clk = ~core_clk;
     end
   end
 
@@ -74,7 +78,7 @@ module reset_x_fmt_port;
     port_clk = 1'b0;
     #(PORT_PHASE);
     forever begin
-      #(PORT_PERIOD / 2) port_clk = ~port_clk;
+      #(port_ns / 2.0 * 1ns) port_clk = ~port_clk;
     end
   end
 
@@ -149,6 +153,7 @@ module reset_x_fmt_port;
   end
 
   function automatic void finish_check();
+    $display("reset x fmt_port: core_clk %0.3f ns, port clock %0.3f ns", core_ns, port_ns);
     $display("reset x fmt_port: %0d output bits unknown before reset", unknown_at_start);
     $display("reset x fmt_port: %0d core_clk and %0d port_clk cycles checked, %0d unknown output bits",
              core_cycles, port_cycles, unknowns);

@@ -244,7 +244,30 @@ Each partition's ``core_clk`` band watches a register that toggles on every edge
    * - 32 or more
      - restart, first training word within 12 port-clock edges
 
-A running port clock changes the toggle register at least once in 10 ns (1.15 ``core_clk`` cycles), and the synchronizer adds up to one cycle of capture uncertainty. A stop of 12 cycles therefore shows at most about 14.2 cycles without a change, which is below the 16 of the detector. A clean restart needs the reset to have been asserted and released before the first returning edge. That takes up to 3 cycles for the last change to pass the synchronizer, 16 to detect, 8 of reset and about 2 for the release to reach the port domain, 29 cycles in all. The restart limit is given from a stop of 32 cycles, and the restart run tests exactly that length. A clock that returns while the port reset is held restarts the port later than 12 edges.
+A running port clock changes the toggle register at least once in 10 ns (1.15 ``core_clk`` cycles at 115 MHz and 1.25 at 125 MHz), and the synchronizer adds up to one cycle of capture uncertainty. A stop of 12 cycles therefore shows at most 14.15 cycles without a change at 115 MHz and 14.25 at 125 MHz, which is below the 16 of the detector. A clean restart needs the reset to have been asserted and released before the first returning edge. That takes up to 3 cycles for the last change to pass the synchronizer, 16 to detect, 8 of reset and about 2 for the release to reach the port domain, 29 cycles in all. The restart limit is given from a stop of 32 cycles, and the restart run tests exactly that length. A clock that returns while the port reset is held restarts the port later than 12 edges.
+
+Port-rate range of the detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector samples the toggle register once per ``core_clk`` cycle, so it sees a change only in a cycle that holds an odd number of port-clock edges. Let r be the port rate divided by the core rate. Below the core rate every edge is a change, and changes are at most 1/r cycles apart. Between the core rate and twice it, a cycle holds one or two edges and only those with one show a change, which happens once in every 1/(2 - r) cycles. The quiet time therefore grows without bound as r nears 2, and the detector calls a running clock stopped once it reaches 16 cycles. With the cycle of capture uncertainty, a running clock is never called stopped while its changes are less than 15 cycles apart, which holds for 1/15 < r < 2 - 1/15. The pause of 12 cycles in the table adds to the spacing, and 12 + 1/r + 1 < 16 needs r > 1/3. A stopped clock is called at most 19 cycles after its last edge at any rate (3 cycles through the synchronizer and 16 without a change), so the restart bound does not depend on the port rate.
+
+The detector thus meets the table of stop lengths for port rates above one third of the core rate and below 29/15 (1.93) times it. Both grades' port ranges lie inside, with a factor of 1.93 to spare at the core rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Port range
+     - Port rates with a correct detector
+   * - 115 MHz
+     - 8.695 ns
+     - 100 to 115 MHz, r = 0.87 to 1
+     - 38.3 to 222.3 MHz
+   * - 125 MHz
+     - 8.000 ns
+     - 100 to 125 MHz, r = 0.80 to 1
+     - 41.7 to 241.7 MHz
 
 Restart budget
 ~~~~~~~~~~~~~~

@@ -133,25 +133,47 @@ The gate and drain margins are not measured by a check of their own, only throug
 Partition bench
 ---------------
 
-``tb/fmt_port_tb.sv`` drives ``fmt_port`` at its own ports as the top would, and checks it against *Squilla-FMT interface* with the reference model (``model/squilla_model.sv``). It was written from the interface manual and the specification, with the RTL read only for its port list, and it does not reach inside the design. It is the ``[[extra_bench]]`` of ``signoff/fmt_port.toml``, so the sign-off command's mutant and coverage checks run it beside the top's bench. ``make rtl-bench`` runs the same seven runs in the four-state simulator.
+``tb/fmt_port_tb.sv`` drives ``fmt_port`` at its own ports as the top would, and checks it against *Squilla-FMT interface* with the reference model (``model/squilla_model.sv``). It was written from the interface manual and the specification, with the RTL read only for its port list, and it does not reach inside the design. It is the ``[[extra_bench]]`` of the partition's configurations at both grades (``signoff/fmt_port.toml`` and ``signoff/fmt_port-125.toml``, through their common part), so the sign-off command's mutant and coverage checks run it beside the top's bench. ``make rtl-bench`` is meant to run the same runs in the four-state simulator. The core rate below is the grade's ``core_clk`` (8.695 ns or 8.000 ns), and 100 MHz is ``+port_ns=10`` at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Stimulus
+     - Coding
+     - Port clock
    * - ``registers``
      - reset values, lane configuration registers with random strobes and low address bits, deskew above 79, ten refused addresses, table entries on every lane, the staging register, ``SOFT_RESET`` keeping registers and tables and clearing the staging register
+     - 8b/10b
+     - core rate
    * - ``traffic``
      - 8b/10b training and runs, scrambled and plain, skips every 3rd and 5th unit, deskews from 0 to 79 UI on every lane, requests during a run, ``TRAIN_COUNT`` of 0
+     - 8b/10b
+     - core rate
    * - ``mode128``
-     - 128b/130b training and runs with skips every 4th block and with none, deskews from 5 to 79 UI, port clock at 9.9 ns, then back to 8b/10b
-   * - ``stop``, ``stop128``
-     - a pause of 8 core cycles in a run, a stop of 48 cycles with refused and accepted requests during it, the restart bound at 79 UI, ``SOFT_RESET`` with the port clock stopped, one run in each coding
+     - 128b/130b training and runs with skips every 4th block and with none, deskews from 5 to 79 UI, then back to 8b/10b
+     - both
+     - 100 MHz
+   * - ``stop`` and ``stop128``, seeds 4 and 5
+     - 2,000 core cycles of a running port clock with ``PORT_STATUS`` polled, a pause of 12 core cycles in a run, a stop of 48 cycles with refused and accepted requests during it, a stop of 32 cycles, the restart bound at 79 UI after both stops, ``SOFT_RESET`` with the port clock stopped
+     - one run in each
+     - core rate
+   * - ``stop`` and ``stop128``, seeds 10 and 11
+     - the same
+     - one run in each
+     - 100 MHz
    * - ``resets``
      - ``rst_n`` at random points of requests and of runs, four times, from a random initial state
+     - 8b/10b
+     - core rate
    * - ``testmode``
      - registers, link and training with ``test_mode`` high, with the port clock held through ``rst_n`` in electrical idle and in training
+     - 8b/10b
+     - core rate
+   * - ``underrun``, ``underrun128``
+     - the underrun flag, as *Bench of release 1.2: the underrun flag* gives it, with the drain runs of ``underrun128`` added
+     - one run in each
+     - core rate, and 100 MHz for the reads after ``DONE``
 
 Every run checks the following, and each check ends the run with a failure:
 
@@ -161,7 +183,7 @@ Every run checks the following, and each check ends the run with a failure:
 * the outputs cleared 0.5 ns after ``rst_n`` asserts,
 * every serializer word, read back into the lane's own stream with the deskew written, against the model's training ordered sets, idle, data words with scrambler and disparity, skip cadence and word order, and bits 39 to 32 low in 128b/130b.
 
-The restart runs give the first training word 7 port-clock edges after a stop of 48 core cycles in 8b/10b and 9 in 128b/130b, at 79 UI, against a limit of 12. Vector traffic in test mode is not checked, because the manual opens every clock gate there, the FIFO entries' write gates included.
+The restart runs give the first training word 7 port-clock edges after a stop of 48 or 32 core cycles in 8b/10b and 9 in 128b/130b, at 79 UI, against a limit of 12, at both port rates and both grades. Vector traffic in test mode is not checked, because the manual opens every clock gate there, the FIFO entries' write gates included.
 
 Sign-off run
 ~~~~~~~~~~~~
@@ -204,6 +226,118 @@ The surviving mutants are 4, 8, 16 and 25 over all modules and 98, 107 and 108 i
 Two bench faults were found on the way. The first mutant run caught survivors 4 and 25 in the ``resets`` run through a bench error, a write answered in the cycle before ``rst_n`` that the register model took after the reset had cleared it. The model now drops such a request, and both survive again. The four-state simulator showed that comparisons with unknown bits passed silently, so outputs are compared with ``!==`` and checked for unknown bits, and that an assertion of the encoder fails on port-clock edges before ``rst_n`` is first asserted, so the bench holds ``rst_n`` low from time zero.
 
 Not checked by the partition bench: a port reset that meets a request, table writes during a run, stops of 13 to 31 core cycles, the spacing of the 16 credits after ``link_up`` (only their number), and any latency.
+
+Both speed grades
+~~~~~~~~~~~~~~~~~
+
+The bench takes ``core_clk`` from ``+period_ns``, which the sign-off command adds from each grade's design description (8.695 ns in ``designs/fmt_port.json``, 8.000 ns in ``designs/fmt_port-125.json``), and fails a run without it. The port clock follows the same period unless the run gives ``+port_ns``. That text is the same at both grades, so the bench fails a run whose port period lies outside 100 MHz to the core rate of the grade it runs at (``+port_ns=8.5`` at 8.695 ns and ``+port_ns=10.5`` at 8.000 ns were seen to fail). The 100 MHz stretch of the underrun runs is set from the bottom of that range and then returns to the run's own port period, where it had returned to 8.695 ns. Watchdogs, polls and time-outs count ``core_clk`` cycles, ``rst_n`` moves a quarter period off the clock edges, and the flag's windows are 30 periods of a 100 MHz port clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port clock
+     - 8b/10b
+     - 128b/130b
+   * - core rate (115 or 125 MHz)
+     - ``registers``, ``traffic``, ``stop`` (seed 4), ``resets``, ``testmode``, ``underrun``
+     - ``stop128`` (seed 5), ``underrun128``
+   * - 100 MHz
+     - ``stop`` (seed 10), the end of ``mode128``, the reads after ``DONE`` of ``underrun``
+     - ``mode128``, ``stop128`` (seed 11), the reads after ``DONE`` of ``underrun128``
+
+The stop runs hold the stop detector to the specification at both ends of each grade's port range. The running clock must never set ``CLOCK_STOPPED`` or drop ``link_up``, a pause of 12 core cycles must not restart the port, and a stop of 32 core cycles must. The port-rate range in which the detector is correct is derived in the specification (section "Port-rate range of the detector"). As a probe of that derivation, a small testbench outside the repository counted the detector's trips on the RTL over 20,000 core cycles at three phases and both grades. It saw no trip from 1/3 to 1.9375 times the core rate, one trip at 1/16 and 1/15 while the first port edge after the reset was pending, and hundreds at 1/17, 1.94 and 2.06 times it. At exactly twice the core rate the sampled register never changes, so the clock is called stopped once and stays so. RTL sampling has no capture uncertainty, so these are the ideal limits, one cycle beyond the derived ones.
+
+Each new check was seen to fail once on a changed copy of the RTL in the four-state simulator. ``CLOCK_STOPPED`` tied high in the status word fails the running-clock poll (``the stop detector tripped on a running port clock of 10.000 ns``). A detector that waits 24 cycles fails the stop of 32 cycles in ``stop128`` at the core rate (first training word at edge 13), and one that waits 1 cycle fails every 100 MHz run at its first reset, while the core-rate runs of ``traffic`` pass it.
+
+Sign-off ran at both grades on commit 937ce2c, with ``-j 4``, in build folder ``/var/cache/squilla/s6/hB``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``fmt_port`` (8.695 ns)
+     - ``fmt_port-125`` (8.000 ns)
+   * - ``--only lock,design,bench``
+     - PASS, bench 15 of 15 items, 33 s (``so-b115``)
+     - FAIL, bench 14 of 15 items, 35 s (``so-b125``)
+   * - mutants over all modules (bar 26), with ``--only lock,design,bench,mutants,coverage``
+     - 26 of 30, 3 proved equivalent (``so-b115-mut``, 392 s)
+     - 26 of 30, 3 proved equivalent (``so-b125-mut``, 412 s)
+   * - mutants in control logic (bar 14)
+     - 17 of 20, 1 set aside
+     - 17 of 20, 1 set aside
+   * - lines and branches
+     - 100% (653 of 653), 100% (275 of 275)
+     - 100% (653 of 653), 100% (275 of 275)
+
+The survivors at both grades are 4, 8, 16 and 25 over all modules and 98, 107 and 108 in control logic, those of the table above. The only failure is the bench check at 125 MHz::
+
+   fail clock/port_clk: period_ns is 8.0; the runs applied 8.695, 8.8, 8.838, 10.0 ns
+
+It comes from the top's bench, which the bench check runs through the partition and which still sets port clocks of its own at 8.695 ns. The partition bench is not run by the bench check, and passes all eleven runs at both grades inside the mutant check. Its runs cost, as the mutant check's unmutated runs measured them in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated at 8.695 ns
+     - Wall time
+     - Simulated at 8.000 ns
+     - Wall time
+   * - ``registers``
+     - 27 us
+     - 0.02 s
+     - 25 us
+     - 0.04 s
+   * - ``traffic``
+     - 21 us
+     - 0.03 s
+     - 19 us
+     - 0.02 s
+   * - ``mode128`` at 100 MHz
+     - 19 us
+     - 0.03 s
+     - 18 us
+     - 0.04 s
+   * - ``stop``, ``stop128`` at the core rate
+     - 36 us each
+     - 0.03 s, 0.05 s
+     - 33 us each
+     - 0.06 s, 0.05 s
+   * - ``stop``, ``stop128`` at 100 MHz
+     - 36 us each
+     - 0.07 s each
+     - 34 us each
+     - 0.05 s each
+   * - ``resets``
+     - 36 us
+     - 0.08 s
+     - 33 us
+     - 0.07 s
+   * - ``testmode``
+     - 9 us
+     - 0.01 s
+     - 8 us
+     - 0.01 s
+   * - ``underrun``
+     - 86 us
+     - 0.08 s
+     - 80 us
+     - 0.14 s
+   * - ``underrun128``
+     - 1,248 us
+     - 1.08 s
+     - 1,148 us
+     - 1.20 s
+   * - all eleven
+     - 1.6 ms
+     - 1.5 s
+     - 1.5 ms
+     - 1.7 s
+
+The sign-off command counts the partition bench in its coverage and mutant checks, and its gate-level check was not run here. The partition bench was therefore run on the head's synthesized netlist (``build/fmt_port/synth.v``) and final netlist (``6_final.v``) in the four-state simulator, with the kit's cell models and the delayed flop models of ``tb/cells``, from unknown, all-ones and three random start states of the partition. All eleven runs passed at both grades on both netlists, 220 runs in all. Run four at a time, ``underrun128`` took 140 to 180 s on the final netlist, and on the synthesized one 4 to 6 s from the unknown state and 350 to 390 s from the others. The other runs took 0.3 to 23 s each.
+
+Not run or not passing here: ``make rtl-bench`` fails at the head before it simulates, because its query looks for ``[[extra_bench]]`` in ``signoff/fmt_port.toml``, which now takes it from the common part (``KeyError: 'extra_bench'``). The four-state runs above were made with a list of their own instead. The bench check of ``fmt_port-125`` waits on the top's bench. Stops of 13 to 31 core cycles are still unchecked, and the detection time is bounded only by the restart of a 32-cycle stop, which a detector of 24 cycles passes in 8b/10b.
 
 The reinit run
 --------------

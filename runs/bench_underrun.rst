@@ -68,7 +68,7 @@ Cases and where they are checked
      - paced runs at ``SKIP_INTERVAL`` 2 and 3 (8b/10b) and 2 (128b/130b)
    * - hold cycles do not set it
      - 128b/130b runs (no case with the FIFO empty at a hold, which the top cannot make in the port range)
-     - paced runs of 64 words in 65 cycles, 585 runs
+     - paced runs of 64 words in 65 cycles, 585 runs, and on the main line 65 drain runs of ``underrun128``
    * - idle units after the ``link_last`` word of the last block do not set it
      - patterns of 1 to 5 and 37 to 40 words at 100 MHz and ``SKIP_INTERVAL`` 2 (the last word in units 0 to 3 of its block)
      - bursts of 1 to 6 and 60 words at 100 MHz and ``SKIP_INTERVAL`` 2
@@ -140,10 +140,10 @@ The first rounds made no gap on ports 0 and 1, because the patterns were started
 Not checked in release 1.2
 --------------------------
 
-The top's read after ``DONE`` samples between 64 and 121.1 cycles after ``DONE``, because the bench sees ``DONE`` only through ``CTX_STATUS``. The tight read at 64 cycles is made only in the partition bench. The hold-cycle case rests on one paced run and on the partition bench alone. The gate-level runs were not made, because this build folder holds the patched partition's synthesized netlist but no final layout of it. The crossing from ``u_ctrl.underrun`` into its synchronizer is not listed among the crossings of ``signoff/fmt_port-1.2.toml``, and the crossings check was not run here.
+The top's read after ``DONE`` samples between 64 and 121.1 cycles after ``DONE``, because the bench sees ``DONE`` only through ``CTX_STATUS``. The tight read at 64 cycles is made only in the partition bench. The hold-cycle case rests on the partition bench alone, and in release 1.2 on one paced run. The gate-level runs were not made, because this build folder holds the patched partition's synthesized netlist but no final layout of it. The crossing from ``u_ctrl.underrun`` into its synchronizer is not listed among the crossings of ``signoff/fmt_port-1.2.toml``, and the crossings check was not run here.
 
-Both speed grades
------------------
+Top bench at both speed grades
+------------------------------
 
 The top bench now takes every clock from the run, so its underrun runs play at 8.695 ns in ``signoff/squilla_fmt.toml`` and at 8.000 ns in ``signoff/squilla_fmt-125.toml``. Both keep the port clocks at the core rate in their rounds, port resets and near-gaps, and at 100 MHz in the part that reads the flag after ``DONE``. ``underrun`` plays 8b/10b and ``underrun128`` plays 128b/130b throughout. The other runs and the sign-off results at both grades are in *Bench and mutants*, section Both speed grades.
 
@@ -181,8 +181,8 @@ Three faults of the flag's synchronizer change nothing that reaches a port of th
 
 The hold term stuck at 0 sets the flag when a 128b/130b hold cycle finds the FIFO empty. With the port clock at or below the core rate, a context that holds credits sends a word every core cycle and its 16 credits cover the round trip, so the FIFO gains a word at least as often as the port takes one. A hold cycle takes no word, so it finds the FIFO empty only after a payload unit of the same run has done so and set the flag. Only a port clock faster than ``core_clk`` can empty the FIFO exactly at a hold cycle with every word still in time. The gap clock drains the FIFO too fast for that, and a hold is one payload cycle in 65, so a sweep at the top would need hundreds of runs, as the partition bench needed 585 paced runs to meet it once. This fault is left to the partition bench.
 
-Planted faults at both grades
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Planted faults in the top bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release 1.2 record keeps four of its 24 faults as patches and names the others by kind. They were planted again in copies of the main line's RTL at commit a5b6ad3, one for each kind that the record names, with the synchronizer copied into a module of its own for its faults, and a second stage bypassed added. Each copy ran the top bench's twelve runs in Verilator at 8.695 ns and at 8.000 ns, in the order underrun, underrun128, workload, resets, conflicts, handshake, testmode, mode128, restart, idle, review and reinit, and stopped at the first failure. The script and the copies were kept in the build folder only. Every fault gave the same result at both grades.
 
@@ -210,7 +210,54 @@ The release 1.2 record keeps four of its 24 faults as patches and names the othe
 
 Of the 25 faults of the record's kinds, 21 fail at both grades, against 20 of 24 in release 1.2. The four that pass are those of the release 1.2 record. The bypassed second stage reads the flag one core cycle sooner, which every read window of the bench allows, so a synchronizer of one stage is not seen at the top either.
 
-Not checked
-~~~~~~~~~~~
+Partition bench on the main line at both grades
+-----------------------------------------------
 
-The read exactly 64 core cycles after ``DONE``, the hold-cycle fault and the three synchronizer faults are checked only by the partition bench, which was not run here. The faults were rerun in Verilator only, not in the four-state simulator of release 1.2, and ``make underrun-cases`` was not run. A synchronizer of one stage passes the top bench at both grades.
+The flag is now part of ``rtl/``, ``model/`` and ``tb/``, and the partition bench runs at both speed grades (*Bench and mutants*, section "Both speed grades"). Its underrun runs keep the port clock at the core rate, 8.695 ns or 8.000 ns, except for the reads after ``DONE``, which are made at 100 MHz in both codings at both grades. The read is still raised exactly 64 core cycles after the ``link_last`` word reaches the partition.
+
+A second stimulus for the hold cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``underrun128`` gains 65 drain runs. Each starts after a ``SOFT_RESET``, which starts the hold cadence again, since the cadence runs only while the port's gate is open and would otherwise meet the next supply in a phase left by the earlier runs. The supply is 63 words in every 65 cycles, in 128b/130b without skips, with its phase swept over all 65 cycles, so the FIFO loses one word per hold period. The FIFO is lowest just before a hold, so in the phase that leaves out the two words before a hold, it is first empty in that hold cycle alone, a whole hold period before the first gap. ``PORT_STATUS`` is read back to back through each run and every read is judged against the lanes, so a flag set in the hold cycle is read as 1 while the lanes show no gap. A run ends at its first gap, which each must show. A first version without the ``SOFT_RESET`` missed the fault: the hold met the empty FIFO in two phases, but each time with a gap in the next cycle.
+
+With the hold term dropped from the set condition, the run fails in both sweeps at both grades::
+
+   ERROR at 393861.762 ns: PORT_STATUS 1000 after a burst paced 64 in 65 from cycle 20 after a pause of 7, the lanes show UNDERRUN 0
+   ERROR at 1250588.807 ns: PORT_STATUS in the drain run of phase 35 read UNDERRUN 1 between 1075662.8 and 1075758.4 ns, where it can only be 0
+
+At 8.000 ns the same paced run and the same drain phase fail. Both stimuli still find the fault in one run each, because each needs the FIFO empty in exactly the hold cycle.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make underrun-cases`` now applies each patch of ``tests/cases/underrun_*.patch`` to a copy of ``rtl/`` and runs the partition bench in the four-state simulator at the first clock's period of each grade's design description (8.695 ns and 8.000 ns). A case passes only when the run fails at both, each time with every error that the case names. The patches applied to the main line's RTL without change. A fifth case, ``hold_sets``, drops the hold term, and must fail with the error of the paced run and with that of a drain run. All five cases pass in 20 s, and a harmless patch and a case with a text the bench never prints were seen to fail the target.
+
+Planted faults in the partition bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copies of release 1.2's planted faults were not kept, so the 24 faults were planted again from the list above, one at a time, in copies of ``rtl/``: each of the four terms of the set condition stuck at 0 and at 1 and the condition inverted, the clear at the run start stuck at 0 and at 1 and its value inverted, the set value inverted, the flag without reset and reset to 1, the synchronizer's input inverted, each stage without reset, each stage's output inverted, both stages reset to 1, and status bit 3 stuck at 0 and at 1 and inverted. The synchronizer's faults went into a copy of its module. Each copy ran the partition bench's eleven runs in the four-state simulator at 8.695 ns and at 8.000 ns, in the order of the configuration and stopping at the first failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First failing run
+     - Faults, the same at both grades
+   * - ``registers``
+     - 9: run term stuck at 1 and the condition inverted (the flag set outside a run), flag without reset (``x000``) or reset to 1, synchronizer input inverted, either stage's output inverted, bit 3 stuck at 1 or inverted
+   * - ``stop`` (seed 4)
+     - 2: FIFO-empty term stuck at 1, clear value inverted, each seen by a judged read
+   * - ``underrun``
+     - 11: run, payload and FIFO-empty terms stuck at 0, payload term stuck at 1, hold term stuck at 1, clear stuck at 0 and at 1, set value inverted, first stage without reset, both stages reset to 1, bit 3 stuck at 0
+   * - ``underrun128``
+     - 1: hold term stuck at 0
+   * - none
+     - 1: second stage without reset
+
+So 23 of 24 fail at both grades, as in release 1.2, and the miss is the same: the second stage differs from the design only in the two core cycles after ``rst_n`` is released, before any request can be answered.
+
+Not checked at the head
+-----------------------
+
+The read exactly 64 core cycles after ``DONE``, the hold-cycle fault and the three synchronizer faults are checked only by the partition bench. The faults were rerun in Verilator only, not in the four-state simulator of release 1.2, and ``make underrun-cases`` was not run. A synchronizer of one stage passes the top bench at both grades.
+
+The planted faults were run in the four-state simulator, not in Verilator, and only through the partition bench. Neither sign-off draw holds a mutant of the flag's logic at either grade, so the mutant figures still say nothing about it.

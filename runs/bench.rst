@@ -384,8 +384,8 @@ The run catches none of the seven survivors, so the top's mutant row stays in ``
 
 Coverage shows one path that no run reaches: ``stream_loader.sv:134``, the write of a beat from the loader's second slot. The interface manual says that in a continuous stream one more beat can be taken after a blocked one, and neither the new sweeps nor the random stream brought the loader to take it. Mutants in that path would survive. The gate-level runs of the sign-off command were not run on this commit, because this build folder holds no netlists.
 
-Both speed grades
------------------
+Top bench at both speed grades
+------------------------------
 
 Release 2.0 adds the 125 MHz grade, in which ``core_clk`` and every port clock run at 8.000 ns and the port range is 100 MHz up to the core rate. The sign-off command runs the top bench from ``design.json`` at 8.695 ns and from ``designs/squilla_fmt-125.json`` at 8.000 ns, and adds ``+period_ns`` with the first clock's period. Before this change the bench took only ``core_clk`` from ``+period_ns``. Its port clocks and every wait were written for 8.695 ns, so the 125 MHz configuration played its ports at 115 MHz, and the lane rate came to 4.6003 Gb/s against the grade's 5.0.
 

@@ -94,6 +94,11 @@ $(foreach level,fmt_port squilla_fmt,$(eval $(call sim-rules,$(level))))
 scan-shift: scan-shift-fmt_port scan-shift-squilla_fmt
 reset-x: reset-x-fmt_port reset-x-squilla_fmt
 
+# the four-state reset runs at the 125 MHz grade's period
+.PHONY: reset-x-125
+reset-x-125:
+	@$(MAKE) --no-print-directory reset-x ANALYSIS_GRADE=125
+
 # partition testbench on the RTL
 # Every run of the partition's extra bench in its sign-off configuration, in
 # four states, with the period of the first clock added as sign-off adds it.

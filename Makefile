@@ -671,9 +671,9 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 # period, so they run at both grades. Every step runs, and the target fails
 # at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt timing-125 scan-shift reset-x clock-reports outlines \
+SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt timing-125 scan-shift reset-x reset-x-125 clock-reports outlines \
   spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 handoff-check sim-cases measure-cases \
-  analysis-cases handoff-cases antenna-strict-cases spare-cases layout-digests layout-digests-case
+  analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases layout-digests layout-digests-case
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
 # it with its verdict and wall time in folder/steps.txt

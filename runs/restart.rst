@@ -1,7 +1,7 @@
 Restart record
 ==============
 
-This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 9e5bf87, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62820, skips 1516, blocks 5380, errors 0, ``restart_edges_max`` 9).
+This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit fa27133, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62800, skips 1504, blocks 5588, errors 0, ``restart_edges_max`` 9).
 
 ``core_clk`` runs at 8.695 ns. The port clocks run at 8.695, 9.1, 10.0 and 8.695 ns for ports 0 to 3, and every lane has a deskew of 79 UI.
 
@@ -18,35 +18,35 @@ The first stop of the run, of ``port_clk0`` for 32 cycles, while the other three
      - ``core_clk`` edges after the last port edge
      - Port-clock edge, the returning one counted 1
    * - last rising edge of ``port_clk0`` before the stop
-     - 52301.425
+     - 52249.255
      - 0
      -
    * - stop detector sets ``CLOCK_STOPPED``
-     - 52462.282
+     - 52410.112
      - 19
      -
    * - port reset asserted, ``link_up`` falls
-     - 52462.282
+     - 52410.112
      - 19
      -
    * - port reset released, clock still stopped
-     - 52531.842
+     - 52479.672
      - 27
      -
    * - first rising edge of the returning clock
-     - 52588.360
+     - 52536.190
      - 33
      - 1
    * - port domain leaves reset
-     - 52597.055
+     - 52544.885
      - 34
      - 2
    * - ``CLOCK_STOPPED`` clears
-     - 52610.097
+     - 52557.927
      - 36
      - 3
    * - ``link_up`` rises
-     - 52636.182
+     - 52584.012
      - 39
      - 6
    * - first training word on all four lanes (8b/10b, DESKEW 79)
@@ -72,7 +72,7 @@ Edges of the returning clock are counted from the first one, counted 1. A restar
      - Port domain out of reset (edge)
      - ``link_up`` (edge)
      - First training word (edges)
-   * - 0, 1, 2, 3 (8)
+   * - 0, 1, 2, 3 (7)
      - 32
      - 286.9 to 288.2
      - restart
@@ -83,6 +83,16 @@ Edges of the returning clock are counted from the first one, counted 1. A restar
      - 5 to 6
      - 7 (8b/10b)
    * - 1 (1)
+     - 32
+     - 287.3
+     - restart
+     - 19
+     - 8
+     - 7
+     - 2
+     - 6
+     - 7 (8b/10b)
+   * - 1 (1)
      - 400
      - 3487.1
      - restart
@@ -90,7 +100,7 @@ Edges of the returning clock are counted from the first one, counted 1. A restar
      - 8
      - 374
      - 2
-     - 6
+     - 5
      - 7 (8b/10b)
    * - 2 (1)
      - 8
@@ -132,7 +142,7 @@ Edges of the returning clock are counted from the first one, counted 1. A restar
      - 2
      - 5
      - 7 (8b/10b)
-   * - 0, 1, 2, 3 (8)
+   * - 0, 1, 2, 3 (7)
      - 32
      - 286.9 to 288.2
      - restart
@@ -140,7 +150,17 @@ Edges of the returning clock are counted from the first one, counted 1. A restar
      - 8
      - 6
      - 2
-     - 5 to 6
+     - 6
+     - 9 (128b/130b)
+   * - 2 (1)
+     - 32
+     - 288.2
+     - restart
+     - 19
+     - 8
+     - 7
+     - 2
+     - 6
      - 9 (128b/130b)
 
 Chip reset
@@ -168,15 +188,15 @@ The bench holds ``rst_n`` low for 8 ``core_clk`` edges and releases it between t
      - 2
      -
    * - port 2 domain leaves reset
-     - 84.100
-     - 2
-     - 2
-   * - port 3 domain leaves reset
-     - 84.555
+     - 84.130
      - 2
      - 2
    * - port 1 domain leaves reset
-     - 84.600
+     - 84.522
+     - 2
+     - 2
+   * - port 3 domain leaves reset
+     - 84.559
      - 2
      - 2
    * - port 0 domain leaves reset
@@ -229,32 +249,32 @@ SOFT_RESET
      - 12
      - 2
      - 5
-   * - 26333.808
+   * - 26281.638
      - 2
      - 12
      - 2
      - 5
-   * - 38089.448
+   * - 38037.278
      - 3
      - 12
      - 2
      - 5
-   * - 90242.058
+   * - 89476.898
      - 0
      - 12
      - 2
      - 5
-   * - 92381.028
+   * - 91615.868
      - 1
      - 12
      - 2
      - 5
-   * - 94537.388
+   * - 93789.618
      - 2
      - 12
      - 2
      - 5
-   * - 96658.968
+   * - 95911.198
      - 3
      - 12
      - 2

@@ -303,7 +303,7 @@ The plan of release 1.2, the underrun flag as a metal-only change (*Squilla-FMT 
      - medium
      - The measure takes the change's list of used spares, checks those as connected by the change, and holds every other spare to the rules of release 1.1. Its cases still fail.
      - ``make spares`` and ``make spare-cases`` on the 1.2 layout
-     - closed, 11 used spares checked against the spare map (E1)
+     - closed, 11 used spares checked against the spare map (E1); the head has no change, and the map's reading left with release 1.2's machinery
    * - DR-36
      - A leaf with seven sinks that takes both synchronizer stages reaches nine against the fanout limit of 8. Stages on different leaves put skew on a path without logic against a hold margin of +0.083 ns, and the leaves with room are often behind a FIFO entry's clock gate, which clocks only on a write. Reset and scan enable loads were not counted.
      - low

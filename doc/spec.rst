@@ -656,9 +656,9 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - 183
      - 3,111, 46,485 um2
 
-With the spares, and with the repairs that their places changed, the final layouts read 52.67% (run P5) and 53.02% (run T8, outside the partitions), within the band. The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
+With the spares, and with the repairs that their places changed, the final layouts read 52.67% (run P5) and 53.02% (run T8, outside the partitions), within the band, and 52.28% (run P6) and 52.93% (run T9) at the head. The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
 
-On a layout with a metal-only change the measure reads the change's spare map. It holds each spare that the map names to the map, every pin on the net that the map gives, no input left on a tie that the map does not name and every output loaded, and holds every other spare to the rules above.
+Release 1.2's metal-only change connected 11 spares, and its measure read the change's spare map for them. The head has no such change, so every spare is held to the rules above, and a later change brings its own map and the measure's reading of it.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~

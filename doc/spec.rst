@@ -746,10 +746,20 @@ The routing usage of a window is read from the global route that the final layou
      - 64.0%
      - 49%
      - 91%
+   * - ``fmt_port``, run P6
+     - 804.80, 978.78 to 854.80, 1,028.78
+     - 70.9%
+     - not read
+     - not read
+   * - ``squilla_fmt``, run T9
+     - 1,804.80, 1,728.78 to 1,854.80, 1,761.48
+     - 66.7%, of which 7.0% spare cells
+     - 32%
+     - 56%
 
 In the partition the densest window lies in the middle strip, at the router's tightest area of run P4. The window where the ``core_clk`` band meets the middle strip reads 71.9% on P4 by this measure and 73.7% on P5. Windows over 70% use 20 to 40% of their tracks, with their fullest gcell at 41 to 70%, which is within the range of the windows at 50 to 70% (11 to 39%, fullest gcell 21 to 80%). At the top the densest windows lie in the contexts' rows under the memories, where the read buses run. The gcells of the top's windows over 60% are at 69 to 91% in their fullest direction, and the global route needed five extra rounds (T7) and six (T8) to clear its overflow.
 
-Each level's bound is the density of its densest window that has routed, rounded up to a whole percent, plus one point. That is 80% for ``fmt_port`` (78.7%) and 66% for ``squilla_fmt`` (64.6%). A larger step would rest on no routed layout, and at the top the gcells of the densest windows leave little room. A layout that exceeds its bound has a window denser than any that has routed, and the global route in that window must be read before the layout is accepted.
+Each level's bound is the density of its densest window that has routed, rounded up to a whole percent, plus one point. That is 80% for ``fmt_port`` (78.7%) and 66% for ``squilla_fmt`` (64.6%). A larger step would rest on no routed layout, and at the top the gcells of the densest windows leave little room. A layout that exceeds its bound has a window denser than any that has routed, and the global route in that window must be read before the layout is accepted. The head's top T9 exceeds it, in a window that the core's north edge cuts to 32.7 um beside the ``core_clk`` pin, where the contexts' clock gates, the first buffers of the trees, the scan input buffers and spare group 35 stand. Its global route uses 32% of the tracks with the fullest gcell at 56%, below the windows that set the bound, and T9 routed without overflow or violation. The check stays failing and is listed open until a layout meets it.
 
 Scan
 ----

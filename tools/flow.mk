@@ -25,8 +25,10 @@ endef
 # sign-off and the floorplan check get DEF
 PNR_EXE := /usr/local/bin/laypnr
 # The tree builder spends skew on data paths unless a limit bounds it. 0.3 ns
-# is half the specification's skew within a domain.
-PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+# is half the specification's skew within a domain. A clock pin that a
+# level's hook gives a latency before the tree (the top's vector memories)
+# is built that much off the tree's latency, and the latency is then removed.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_as_skew
 PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
 # the layouts of the recorded runs were made with 8 threads
 PNR_THREADS := 8

@@ -33,10 +33,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
 
 # speed grade
-# The flow builds each level at the 115 MHz grade of its functional
-# constraints unless SPEED_GRADE=125, which reads the grade's file ahead of
-# them: the flow then takes a copy of both in the level's build folder.
-SPEED_GRADE ?= 115
+# Release 2.0 builds each level at the 125 MHz grade: the flow reads the
+# grade's file ahead of the level's functional constraints, from a copy of
+# both in the level's build folder, and the 115 MHz grade is signed off on
+# the same layouts. SPEED_GRADE=115 builds from the functional constraints
+# alone, as the layouts of release 1.2 and earlier were built.
+SPEED_GRADE ?= 125
 grade_sdc := $(if $(filter 125,$(SPEED_GRADE)),constraints/grade_125.sdc)
 $(if $(filter-out 115 125,$(SPEED_GRADE)),$(error SPEED_GRADE is 115 or 125, not $(SPEED_GRADE)))
 $(foreach level,$(LEVELS),$(eval sdc_$(level) := $(if $(grade_sdc),$(BUILD)/$(level)/grade.sdc,constraints/$(level).sdc)))
@@ -106,11 +108,12 @@ named_files = $(filter-out /%,$(patsubst $(CURDIR)/%,%,$(abspath $(subst $(comma
   $(foreach name,$2,$(patsubst $(name)=%,%,$(filter $(name)=%,$(call settings,$1))))))))
 
 # The scripts that no setting names, such as procedures that hooks source,
-# count for the floorplan, from which everything is redone. The settings,
-# the level's and the tools', count for every stage, since most of them
-# steer one stage alone.
-stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$1_shift.sdc \
-  $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*))) \
+# count for every stage, since a stage whose input database comes out the
+# same would not be redone otherwise. The settings, the level's and the
+# tools', count for every stage too, since most of them steer one stage
+# alone.
+stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$1_shift.sdc) \
+  $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*)) \
   $(call named_files,$1,$(hooks_$2))
 
 # $(call pnr-stage,level,stage,previous,product,flow targets,other inputs)

@@ -71,6 +71,7 @@ export CAP_MARGIN = 20
 # hold margin covers the step from the flow's estimate to sign-off's
 # extraction at the fast corner.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_DIR)/memory_clocks.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05

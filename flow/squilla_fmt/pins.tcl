@@ -63,3 +63,36 @@ place_edge [concat [ports rst_n] [ports test_mode] [ports scan_en] [ports cfg_cl
 # root gates beside the core_clk pin
 source [file join [file dirname [info script]] .. common root_gates.tcl]
 place_root_gates {core_clk}
+
+# The contexts' clock gates, the divider and the first buffers of their
+# trees stand beside the core_clk pin, among the scan input buffers and the
+# input diodes of the pins round it, in rows that the core's north edge
+# cuts. Timing-driven placement drew the AXI4-Lite read registers and their
+# logic in among them, and the pin's windows read 66.7% of their free area
+# on the head's layout T9 against the top's bound of 66%, and still 67.1%
+# on a 125 MHz build with spare group 35 moved out of them. A partial blockage over the rows
+# under the root cells holds placement there to 45%, so that the tree's
+# first buffers and the pins' cells have room. It is no obstacle: the
+# windows count it as free area. The root cells' own row stays out of it,
+# since fixed cells may not stand under a blockage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set root_x0 [$core xMax]
+set root_x1 [$core xMin]
+set root_y0 [$core yMax]
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
+    set root_x0 [expr { min($root_x0, [[$inst getBBox] xMin]) }]
+    set root_x1 [expr { max($root_x1, [[$inst getBBox] xMax]) }]
+    set root_y0 [expr { min($root_y0, [[$inst getBBox] yMin]) }]
+  }
+}
+if { $root_x0 >= $root_x1 } {
+  utl::error FLW 965 "no clock root cell stands beside the core_clk pin"
+}
+set root_region [list [expr { $root_x0 / double($dbu) - 50 }] [expr { [$core yMax] / double($dbu) - 40 }] \
+  [expr { $root_x1 / double($dbu) + 50 }] [expr { $root_y0 / double($dbu) }]]
+create_blockage -region $root_region -max_density 45
+utl::info FLW 966 "placement held to 45% over [format {%.2f %.2f %.2f %.2f} {*}$root_region] beside the core_clk pin"

@@ -52,7 +52,7 @@ The checks on commit 1828c93:
 
    * - Check
      - Result
-   * - equivalence of the synthesized top with the RTL (``make eqcheck-squilla_fmt``)
+   * - equivalence of the synthesized top with the RTL (``make equivalence-squilla_fmt``)
      - equivalent
    * - early checks on the synthesized top (``make early-squilla_fmt``)
      - constrained 19 of 19, exceptions 3 of 3, sdc 24 of 24, SIGNOFF PARTIAL

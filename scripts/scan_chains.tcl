@@ -1,5 +1,6 @@
 # CHAIN_DATABASE=6_final.odb CHAIN_REPORT=chains.txt [CHAIN_MEMBERS=members.txt]
-#   [CHAIN_BLOCKS="fmt_port=chains.txt ..."] laypnr -exit -no_init SCRIPT
+#   [CHAIN_BLOCKS="fmt_port=chains.txt ..."], run as a script of the place and route
+#   tool (tools/README.rst), which reads the database
 # Each line of the report is a chain, its length in flops and 1 where the path
 # from scan_in to scan_out inverts. A partition's chains count with the
 # lengths of its own report.

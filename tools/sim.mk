@@ -219,8 +219,8 @@ sim-cases: scan-chains-broken scan-shift-broken reset-x-broken model-flop-broken
 # restart trace
 # The bench's restart run on the RTL, with tb/restart_trace.sv and
 # tb/reset_trace.sv bound into the design to print the reset and clock-stop
-# events, for runs/restart.rst.
-restart_dir = $(SIM_OUT)/restart
+# events, for runs/restart.rst, in a folder of its grade (ANALYSIS_GRADE).
+restart_dir = $(SIM_OUT)/restart$(grade_folder)
 RESTART_LOG = $(restart_dir)/restart.log
 restart_bench = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 restart_files = $(rtl_squilla_fmt) -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

@@ -36,12 +36,12 @@ $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
 # Release 2.0 builds each level at the 125 MHz grade: the flow reads the
 # grade's file ahead of the level's functional constraints, from a copy of
 # both in the level's build folder, and the 115 MHz grade is signed off on
-# the same layouts. SPEED_GRADE=115 builds from the functional constraints
-# alone, as the layouts of release 1.2 and earlier were built.
+# the same layouts. SPEED_GRADE=115 builds at the 115 MHz grade, at which
+# the layouts of release 1.2 and earlier were built.
 SPEED_GRADE ?= 125
-grade_sdc := $(if $(filter 125,$(SPEED_GRADE)),constraints/grade_125.sdc)
 $(if $(filter-out 115 125,$(SPEED_GRADE)),$(error SPEED_GRADE is 115 or 125, not $(SPEED_GRADE)))
-$(foreach level,$(LEVELS),$(eval sdc_$(level) := $(if $(grade_sdc),$(BUILD)/$(level)/grade.sdc,constraints/$(level).sdc)))
+grade_sdc := constraints/grade_$(SPEED_GRADE).sdc
+$(foreach level,$(LEVELS),$(eval sdc_$(level) := $(BUILD)/$(level)/grade.sdc))
 
 $(BUILD)/%/grade.sdc: $(grade_sdc) constraints/%.sdc
 	@mkdir -p $(@D)
@@ -85,7 +85,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(BUILD)/$1/reports) \
   OBJECTS_DIR=$(abspath $(BUILD)/$1/objects) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
-  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) $(if $(grade_sdc),SDC_FILE=$(abspath $(sdc_$1))) \
+  NUM_CORES=$(PNR_THREADS) $(PNR_ARGS) SDC_FILE=$(abspath $(sdc_$1)) \
   $(if $(blackboxes_$1),PORT_RESULTS=$(abspath $(BUILD)/fmt_port)) $2
 
 # settings that name a stage's own scripts
@@ -279,6 +279,12 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+# Each grade's constraints are the grade's file read ahead of the level's:
+# the functional ones differ in periods and uncertainty, and the shift ones,
+# at 25 MHz on every root, are the same at both grades.
+HANDOFF_GRADES := 115 125
+handoff_period_115 := 8.695
+handoff_period_125 := 8.000
 HANDOFF_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Sign-off reads one extraction at every corner and scales its capacitance
@@ -300,7 +306,8 @@ handoff_sram_corner_fast := fast_1p32V_m55C
 handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc
 
 handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst _spares.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),_$(mode)_$(grade).sdc)))
 
 # pin groups of the outline tables
 handoff_pin_groups_fmt_port := core_clk port_clk rst_n test_mode scan_en 'link_*' 'cfg_*' 'scan_in*' 'scan_out*' \
@@ -313,11 +320,12 @@ $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$1/$1_func.sdc: constraints/$1.sdc
+$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_func_$(grade).sdc): $(HANDOFF)/$1/$1_func_%.sdc: \
+  constraints/grade_%.sdc constraints/$1.sdc
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cat $$^ > $$@
 
-$(HANDOFF)/$1/$1_shift.sdc: constraints/$1_shift.sdc
+$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$1_shift.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -372,15 +380,17 @@ handoff_cell_liberty = $(handoff_kit_liberty) \
 # The partition is read in the top's netlist under the top's constraints,
 # and the top in a chip netlist of two copies, clocked at its clock pins.
 handoff_user_fmt_port = USER_NETLIST=$(HANDOFF)/squilla_fmt/squilla_fmt.v USER_TOP=squilla_fmt \
-  USER_SDC=constraints/squilla_fmt.sdc CELL_LEFS="$(call handoff_kit_lefs,squilla_fmt)" \
+  USER_SDC=$(HANDOFF)/squilla_fmt/squilla_fmt_func_$3.sdc CELL_LEFS="$(call handoff_kit_lefs,squilla_fmt)" \
   CELL_LIBERTY="$(call handoff_kit_liberty,squilla_fmt,$2)"
 handoff_user_squilla_fmt = USER_NETLIST=$(HANDOFF_CHECK_OUT)/squilla_fmt/squilla_fmt_chip.v USER_TOP=squilla_fmt_chip \
   CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
   CELL_LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cell_corner_$2).lib"
 
-# $(call handoff-views,level,corner,liberty,lef,log)
+# $(call handoff-views,level,corner,liberty,lef,log,grade)
+# The views are read at each grade: the partition under the top's
+# functional constraints of the grade, the top clocked at the grade's period.
 handoff-views = CHECK=views BLOCK=$1 CORNER=$2 BLOCK_LIBERTY=$3 BLOCK_LEF=$4 PORTS=$(HANDOFF_CHECK_OUT)/$1/$1.ports \
-  PERIOD=8.695 $(handoff_user_$1) $(handoff_timer) > $5 2>&1
+  PERIOD=$(handoff_period_$6) $(call handoff_user_$1,,$2,$6) $(handoff_timer) > $5 2>&1
 # $(call handoff-constraints,level,sdc,log)
 handoff-constraints = CHECK=constraints NETLIST=$(HANDOFF)/$1/$1.v TOP=$1 SDC=$2 \
   CELL_LEFS="$(call handoff_cell_lefs,$1)" CELL_LIBERTY="$(call handoff_cell_liberty,$1,slow)" $(handoff_timer) > $3 2>&1
@@ -410,12 +420,13 @@ define handoff-check-level
 handoff-check-$1: handoff $(FINAL_$1)/6_final.def
 	@$$(call handoff-ports,$1)
 	@failed=0; \
-	$(foreach corner,$(HANDOFF_CORNERS),echo "views $1 $(corner)"; \
-	  $$(call handoff-views,$1,$(corner),$(HANDOFF)/$1/$1_$(corner).lib,$(HANDOFF)/$1/$1.lef,$(HANDOFF_CHECK_OUT)/$1/views_$(corner).log); \
-	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/views_$(corner).log);) \
-	$(foreach mode,$(HANDOFF_MODES),echo "constraints $1 $(mode)"; \
-	  $$(call handoff-constraints,$1,$(HANDOFF)/$1/$1_$(mode).sdc,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode).log); \
-	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode).log);) \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),echo "views $1 $(corner) at $(grade) MHz"; \
+	  $$(call handoff-views,$1,$(corner),$(HANDOFF)/$1/$1_$(corner).lib,$(HANDOFF)/$1/$1.lef,\
+	    $(HANDOFF_CHECK_OUT)/$1/views_$(corner)_$(grade).log,$(grade)); \
+	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/views_$(corner)_$(grade).log);)) \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),echo "constraints $1 $(mode) at $(grade) MHz"; \
+	  $$(call handoff-constraints,$1,$(HANDOFF)/$1/$1_$(mode)_$(grade).sdc,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode)_$(grade).log); \
+	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/constraints_$(mode)_$(grade).log);)) \
 	$(foreach corner,$(HANDOFF_CORNERS),echo "parasitics $1 $(corner)"; \
 	  $$(call handoff-parasitics,$1,$(corner),$(HANDOFF)/$1/$1_$(corner).spef,$(HANDOFF_CHECK_OUT)/$1/parasitics_$(corner).log); \
 	  $$(call handoff-show,$(HANDOFF_CHECK_OUT)/$1/parasitics_$(corner).log);) \
@@ -455,12 +466,12 @@ handoff-case-liberty-pin: handoff
 	@awk -v pin=link_up -f tests/cases/liberty_rename_pin.awk $(HANDOFF)/fmt_port/fmt_port_slow.lib \
 	  > $(handoff_case_dir)/fmt_port_slow.lib
 	@$(call handoff-views,fmt_port,slow,$(handoff_case_dir)/fmt_port_slow.lib,$(HANDOFF)/fmt_port/fmt_port.lef,\
-	  $(handoff_case_dir)/liberty_pin.log); \
+	  $(handoff_case_dir)/liberty_pin.log,125); \
 	  $(call handoff-expect,$(handoff_case_dir)/liberty_pin.log,'^FAIL  every port of the netlist is in the Liberty',Liberty pin renamed)
 
 handoff-case-sdc-port: handoff
 	@mkdir -p $(handoff_case_dir)
-	@cat $(HANDOFF)/squilla_fmt/squilla_fmt_func.sdc tests/cases/handoff_missing_port.sdc > $(handoff_case_dir)/missing_port.sdc
+	@cat $(HANDOFF)/squilla_fmt/squilla_fmt_func_125.sdc tests/cases/handoff_missing_port.sdc > $(handoff_case_dir)/missing_port.sdc
 	@$(call handoff-constraints,squilla_fmt,$(handoff_case_dir)/missing_port.sdc,$(handoff_case_dir)/sdc_port.log); \
 	  $(call handoff-expect,$(handoff_case_dir)/sdc_port.log,'^FAIL  missing_port.sdc matches every object',SDC naming a missing port)
 
@@ -573,11 +584,14 @@ antenna-strict-case-cut: antenna-strict-case-wire
 # from, so it is written only from a checkout whose RTL and bench are
 # committed.
 .PHONY: restart-record
+# The record of each grade comes from a run at its period: runs/restart.rst
+# at 115 MHz, and runs/restart_125.rst with ANALYSIS_GRADE=125.
+RESTART_RECORD = runs/restart$(subst -,_,$(grade_folder)).rst
 restart-record: restart-trace
-	@test -z "$$(git status --porcelain -- rtl tb model design.json)" \
+	@test -z "$$(git status --porcelain -- rtl tb model design.json designs)" \
 	  || { echo "FAIL  the RTL or the bench differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
-	python3 scripts/restart_events.py $(RESTART_LOG) $$(git rev-parse --short HEAD) > $(BUILD)/restart.rst
-	mv $(BUILD)/restart.rst runs/restart.rst
+	python3 scripts/restart_events.py $(RESTART_LOG) $$(git rev-parse --short HEAD) $(analysis_period) > $(BUILD)/restart.rst
+	mv $(BUILD)/restart.rst $(RESTART_RECORD)
 
 # CI
 # Each step runs on its own, so that one failure still lets the others
@@ -666,17 +680,22 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 	fi
 
 # sign-off
-# make signoff builds both levels and runs the sign-off command on each at
-# the 115 MHz grade, the partition first, then the timing checks of the
-# 125 MHz grade on the same layouts, and the project's own checks on the
-# final layouts, netlists and hand-off views, each seen to fail on a bad
-# input by the *-cases targets. Flat timing and idle power depend on the
-# period, so they run at both grades. Every step runs, and the target fails
-# at the end if any step failed.
+# make signoff builds both levels and runs the sign-off command with all four
+# configurations on the same layouts, each grade's partition ahead of the
+# top that reads its report, and then the project's own checks on the final
+# layouts, netlists and hand-off views, each seen to fail on a bad input by
+# the *-cases targets. The checks whose figures depend on the period run at
+# both grades: flat timing, idle power, the four-state reset runs and the
+# hand-off read-back of each grade's constraints. The others run once, since
+# both grades share the layouts, netlists and views they read: scan shift
+# (25 MHz on every root at both grades), the clock reports (skew and
+# insertion in ns), outlines, spares, strict antennas and the layout digests.
+# Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_STEPS := signoff-fmt_port signoff-squilla_fmt timing-125 scan-shift reset-x reset-x-125 clock-reports outlines \
-  spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 handoff-check sim-cases measure-cases \
-  analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases layout-digests layout-digests-case
+SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port signoff-squilla_fmt-125 signoff-squilla_fmt scan-shift reset-x \
+  reset-x-125 clock-reports outlines spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 \
+  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases \
+  layout-digests layout-digests-case
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
 # it with its verdict and wall time in folder/steps.txt
@@ -701,17 +720,7 @@ signoff: final abstract
 SIGNOFF_FLAGS ?=
 # cores of each sign-off run
 SIGNOFF_CORES ?= 12
-signoff-%: $(BUILD)/%/6_final.def
+# a configuration NAME-125 signs off the layout of level NAME
+signoff_layout = $(BUILD)/$(patsubst %-125,%,$1)/6_final.def
+signoff-%: $$(call signoff_layout,$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# 125 MHz timing
-# Both grades read the same layouts, so the 125 MHz configurations are
-# timed on the final folders of the build. Each run writes to its own
-# folder build/signoff/NAME. The partition runs first, because the top's
-# configuration reads its report.
-.PHONY: timing-125
-timing-125: $(BUILD)/fmt_port/6_final.def $(BUILD)/squilla_fmt/6_final.def
-	@failed=0; \
-	signoff run signoff/fmt_port-125.toml -j $(SIGNOFF_CORES) --only timing || failed=1; \
-	signoff run signoff/squilla_fmt-125.toml -j $(SIGNOFF_CORES) --only timing || failed=1; \
-	exit $$failed

@@ -1,9 +1,15 @@
 """Writes runs/restart.rst from a log of the bench's restart run with the
 trace modules tb/restart_trace.sv and tb/reset_trace.sv bound in.
 
-usage: restart_events.py LOG COMMIT > runs/restart.rst
+usage: restart_events.py LOG COMMIT PERIOD_NS > runs/restart.rst
+
+PERIOD_NS is the core period of the run. The port clocks of the bench's
+restart test stand at fixed places in the port range (1.0, 0.7, 0.0 and 1.0
+for ports 0 to 3, where 0 is 100 MHz and 1 the core rate), from which their
+periods follow as the bench computes them.
 """
 
+import math
 import re
 import sys
 
@@ -11,6 +17,10 @@ TRACE = re.compile(r"^TRACE ([\d.]+) \S*?(u_port(\d)|u_reset_trace)\S* core (\d+
 NOTE = re.compile(r"^NOTE at ([\d.]+) ns: (.*)$")
 STOP = re.compile(r"^port_clk(\d) stops for (\d+) core cycles$")
 TRAINING = re.compile(r"^port (\d) lane \d: first training word (\d+) port-clock edges after the restart \((\S+),")
+# the restart test's places of the port clocks in the port range, and the
+# slowest port clock (100 MHz), as the bench gives them
+PORT_PLACES = (1.0, 0.7, 0.0, 1.0)
+SLOWEST_PORT_PS = 10000
 SOFT = re.compile(r"^SOFT_RESET of port (\d)$")
 
 
@@ -205,7 +215,7 @@ def soft_resets(ports, notes):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
     ports, top, notes, result = read(sys.argv[1])
     commit = sys.argv[2]
@@ -228,7 +238,10 @@ def main():
           f"the design for the run. They only print, and the bench passed as it does without them "
           f"(BENCH PASS, {words}, ``restart_edges_max`` {figure}).")
     print()
-    print("``core_clk`` runs at 8.695 ns. The port clocks run at 8.695, 9.1, 10.0 and 8.695 ns for ports 0 to 3, "
+    core_ps = round(float(sys.argv[3]) * 1000)
+    ports_ps = [math.floor(SLOWEST_PORT_PS - place * (SLOWEST_PORT_PS - core_ps) + 0.5) for place in PORT_PLACES]
+    print(f"``core_clk`` runs at {core_ps / 1000:.3f} ns. The port clocks run at "
+          f"{', '.join(f'{ps / 1000:.3f}' for ps in ports_ps[:-1])} and {ports_ps[-1] / 1000:.3f} ns for ports 0 to 3, "
           "and every lane has a deskew of 79 UI.")
     print()
     print("One restart")

@@ -186,15 +186,15 @@ $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $
 # flow's own estimates. trial-125 builds both levels with the 125 MHz
 # constraints in a folder of their own, the top on that partition's views,
 # and reads them at placement, after the tree and routed.
-# final-classes-125 reads the final layouts, with the flow's extraction, at
-# the 125 MHz grade.
+# final-classes-115 and final-classes-125 read the final layouts, with the
+# flow's extraction, at each grade.
 PATH_CLASS_STAGES ?= 3_place 4_cts
 TRIAL_125 := $(BUILD)/g125
 CLASS_SDC_fmt_port ?=
 CLASS_SDC_squilla_fmt ?=
 CLASS_TAG ?=
 
-.PHONY: path-classes-% trial-125 final-classes-125
+.PHONY: path-classes-% trial-125 final-classes-115 final-classes-125
 path-classes-%: $(BUILD)/%/4_cts.odb
 	$(foreach stage,$(PATH_CLASS_STAGES),$(call orfs,$*,RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
 	  RUN_LOG_NAME_STEM=classes_$(stage)$(CLASS_TAG) CLASS_STAGE=$(stage) \
@@ -202,9 +202,9 @@ path-classes-%: $(BUILD)/%/4_cts.odb
 	  || { tail -20 $(BUILD)/$*/classes_$(stage)$(CLASS_TAG).txt; exit 1; };) true
 	@$(foreach stage,$(PATH_CLASS_STAGES),echo "$* $(stage)$(CLASS_TAG)"; grep '^CLASS' $(BUILD)/$*/classes_$(stage)$(CLASS_TAG).txt;)
 
-final-classes-125: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
-	$(MAKE) --no-print-directory PATH_CLASS_STAGES=6_final CLASS_TAG=_125 \
-	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_125.sdc constraints/$(level).sdc") \
+final-classes-115 final-classes-125: final-classes-%: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+	$(MAKE) --no-print-directory PATH_CLASS_STAGES=6_final CLASS_TAG=_$* \
+	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_$*.sdc constraints/$(level).sdc") \
 	  $(addprefix path-classes-,$(LEVELS))
 
 trial-125:

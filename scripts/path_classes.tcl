@@ -37,6 +37,22 @@ proc kit_flops { clock } {
   return $flops
 }
 
+# The registers of a clock less those of another: all_registers -clock
+# core_clk also lists the registers of cfg_clk, which is divided from it.
+proc kit_flops_only { clock other } {
+  set others {}
+  foreach cell [kit_flops $other] {
+    dict set others [get_full_name $cell] 1
+  }
+  set flops {}
+  foreach cell [kit_flops $clock] {
+    if { ![dict exists $others [get_full_name $cell]] } {
+      lappend flops $cell
+    }
+  }
+  return $flops
+}
+
 proc data_pins { cells } {
   set pins {}
   foreach cell $cells {
@@ -96,14 +112,15 @@ if { $level == "fmt_port" } {
   class core_to_port max slow -from [kit_flops core_clk] -to [data_pins [kit_flops port_clk]]
   class port_to_core max slow -from [kit_flops port_clk] -to [data_pins [kit_flops core_clk]]
 } else {
-  class core_clk_top max slow -from [kit_flops core_clk] -to [data_pins [kit_flops core_clk]]
+  set core_flops [kit_flops_only core_clk cfg_clk]
+  class core_clk_top max slow -from $core_flops -to [data_pins $core_flops]
   class cfg_clk max slow -from [kit_flops cfg_clk] -to [data_pins [kit_flops cfg_clk]]
-  class cfg_to_core max slow -from [kit_flops cfg_clk] -to [data_pins [kit_flops core_clk]]
-  class core_to_cfg max slow -from [kit_flops core_clk] -to [data_pins [kit_flops cfg_clk]]
-  class memory_to_top max slow -from [macros *u_mem*] -to [data_pins [kit_flops core_clk]]
+  class cfg_to_core max slow -from [kit_flops cfg_clk] -to [data_pins $core_flops]
+  class core_to_cfg max slow -from $core_flops -to [data_pins [kit_flops cfg_clk]]
+  class memory_to_top max slow -from [macros *u_mem*] -to [data_pins $core_flops]
   class into_memories max slow -to [macros *u_mem*]
-  class top_to_partition max slow -from [kit_flops core_clk] -to [macros u_port*]
-  class partition_to_top max slow -from [macros u_port*] -to [data_pins [kit_flops core_clk]]
+  class top_to_partition max slow -from $core_flops -to [macros u_port*]
+  class partition_to_top max slow -from [macros u_port*] -to [data_pins $core_flops]
   class axi_inputs max slow -from [ports s_axi_* input]
   class axi_outputs max slow -to [ports s_axi_* output]
   class vector_inputs max slow -from [ports vec_* input]

@@ -75,7 +75,7 @@ Findings on the architecture
      - low
      - No early clock. The macros are clocked with their capture registers and count in the skew.
      - top sign-off, slack setup/func at the slow corner, and ``scripts/clock_report.tcl``
-     - closed, ``core_clk`` skew 0.26 ns with the memories' clock pins (run T5)
+     - closed, ``core_clk`` skew 0.26 ns with the memories' clock pins (run T5). Release 2.0 builds the memories' clock pins 0.2 ns ahead of the tree, because at 125 MHz the tree had clocked them 0.26 ns after their capture registers (trial G1); skew 0.372 ns with the memories as its earliest sinks, read +0.567 ns at 125 MHz (T10, S22)
    * - DR-11
      - The table stack had 30 um channels, narrower than the 40 um that has already failed global route in this kit, and about 330 signals must pass the stack.
      - low
@@ -331,18 +331,18 @@ The plan of the 125 MHz speed grade (*Squilla-FMT specification*, section "Speed
      - high
      - ``fmt_port-125`` and ``squilla_fmt-125`` name design descriptions of their own with every clock at 8.000 ns, and the top's 125 MHz configuration reads the partition's 125 MHz report.
      - the sign-off command's design and bench checks and the lane-rate goal of ``squilla_fmt-125``, and the idle-power measure at both grades
-     - closed, both configurations pass lock, design and bench in ``make ci``
+     - closed, both configurations pass lock, design and bench in ``make ci``, and in their whole sign-offs on P7 and T10 (S20, S22) the benches ran every clock at 8.000 ns, the lane rate read 5.0 Gb/s and power 49.98 and 247.24 mW
    * - DR-38
      - At the top only a port clock faster than ``core_clk`` can make the gap that sets ``UNDERRUN``, above either grade's port range. A rule that keeps every port rate in range forbids the underrun runs, and after the benches are locked they cannot be mended.
      - medium
      - The gap is the one stated exception: during it the port clock runs at 0.575 of the core period, outside the port range and in simulation only, as the bench says.
      - the ``underrun`` and ``underrun128`` runs passing at 8.695 ns and at 8.000 ns
-     - closed, both runs pass at both grades at both levels
+     - closed, both runs pass at both grades at both levels, also in S20 to S23
    * - DR-39
      - Utilization is 53.02% at the top and 52.67% in the partition, and the partitions fill the top's width, so a partition can grow only in height. The top's locked die area allows about 64 um of that and the partition's 71 um, so a partition grown by 64 to 71 um passes its own goal and fails the top's.
      - medium
      - The 125 MHz grade keeps the 1.1 outline, and area that closure needs beyond 54% utilization is removed at its cause in the RTL or in placement and repair.
      - ``make outlines`` and the die-area goals at both grades, and the 125 MHz trial's utilization
-     - closed for the trial, 52.25% and 52.94% on the layouts built at 125 MHz (run G1)
+     - closed, 52.22% and 52.87% on the layouts of release 2.0 (P7, T10) with the 1.1 outline, and both die-area goals met at both grades (S20 to S23)
 
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

@@ -3,9 +3,42 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-This manual describes release 1.2, which is built and checked from its own commit (c42d89c). Release 1.2 adds the status field ``UNDERRUN`` to each port (*Squilla-FMT interface*, section "Underrun flag") as a metal-only change on the partition layout P5, made with its spare cells (run E1). The top's layout is T8 as it was, and its four partition instances take the changed partition, so the block's outline, pins, supply, clock pins and port budgets are those of release 1.1, and its GDS differs from 1.1 only on Metal1 to Metal4 and Via1 to Via3 inside the partitions. A 125 MHz speed grade with the same outline, pins and supply is in preparation (*Squilla-FMT specification*, section "Speed grades") and is not yet released. The hand-off views of release 1.2 are built from the changed partition and T8, and the figures of this manual that are not named otherwise stand for both releases, since the change moves no cell and no timing figure of the block's ports.
+This manual describes release 2.0, which adds a 125 MHz speed grade to the 115 MHz grade of earlier releases. Release 2.0 is one new layout of each level, built with the 125 MHz constraints: P7 (partition) and T10 (top), with the outline, pins, partition footprint, supply straps and channels of release 1.1, so the block drops into the place of release 1.2 without a change at the chip. The same GDS, netlists and views serve both grades, and only the constraints differ. The main line's RTL takes release 1.2's status field ``UNDERRUN`` (*Squilla-FMT interface*, section "Underrun flag") as synthesized logic, so release 2.0 has every spare cell unused. Releases 1.2, 1.1 and 1.0 are built from their own commits (c42d89c, 30ca393, 93a0812), and their manual is this one at those commits.
 
-Every figure names the run that produced it. Layouts P5 (partition) and T8 (top) are the final layouts, with spare cells at both levels and an antenna diode at each input pin of the top. S10 and S11 are the whole sign-off runs on them, made by ``make signoff`` at commit d0dacf3, and their records are in ``runs/``. Figures from ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make handoff-check``, ``make scan-shift`` and ``make idle-power`` were read on P5 and T8 in the same ``make signoff``. The reset and restart cycle counts come from the restart record ``runs/restart.rst``. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+Every figure names the run that produced it. S20 to S23 are the sign-off runs on P7 and T10, one for each configuration: ``fmt_port-125`` (S20) and ``fmt_port`` (S21), ``squilla_fmt-125`` (S22) and ``squilla_fmt`` (S23). Their records, and the figures of ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make flat-timing-125``, ``make idle-power``, ``make idle-power-125``, ``make scan-shift``, ``make handoff-check`` and ``make partition-budgets`` on the same layouts, are in ``runs/p7_t10_release.rst``. The reset and restart cycle counts come from the restart records of each grade, ``runs/restart.rst`` (115 MHz) and ``runs/restart_125.rst`` (125 MHz). Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``core_clk``
+     - 8.695 ns
+     - 8.000 ns
+   * - ``cfg_clk``, divided by two on the block
+     - 17.39 ns (57.5 MHz)
+     - 16.000 ns (62.5 MHz)
+   * - ``port_clk0`` to ``port_clk3``, each from its own serializers
+     - 100 to 115 MHz
+     - 100 to 125 MHz
+   * - port rates at which the stop detector is correct
+     - 38.3 to 222.3 MHz
+     - 41.7 to 241.7 MHz
+   * - lane rate
+     - 4.6 Gb/s (4.6003 in S23)
+     - 5.0 Gb/s (5.0000 in S22)
+   * - constraints of the hand-off, ``func`` and ``shift``
+     - ``squilla_fmt_func_115.sdc``, ``squilla_fmt_shift_115.sdc``
+     - ``squilla_fmt_func_125.sdc``, ``squilla_fmt_shift_125.sdc``
+   * - sign-off of the block (the partition's run)
+     - S23 (S21)
+     - S22 (S20)
+
+The chip times the block with the constraints of the grade at which it runs its clocks. The two functional files differ only in the periods and the setup uncertainty (3% of each period, 0.261 and 0.240 ns, twice that on ``cfg_clk``), since each is the grade's file (``constraints/grade_115.sdc`` or ``constraints/grade_125.sdc``) read ahead of the block's own constraints. The shift files are the same at both grades, 25 MHz on every root. The port budgets in nanoseconds, hold uncertainty and every physical view are the same at both grades, and so are the reset and restart sequences in cycles but for one edge (Chip reset). A port clock must stay inside its grade's range, for which the block is timed. The stop detector meets its table of stop lengths (Reset and clock stop) over the wider range given above (*Squilla-FMT specification*, section "Port-rate range of the detector").
 
 Two blocks on the chip
 ----------------------
@@ -15,7 +48,7 @@ Both blocks are the same GDS and use the same views. They share no signal, so th
 Outline and pins
 ----------------
 
-The figures of this section are those of layout T8 with partition P5, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``) in ``make signoff`` at commit d0dacf3. The strap pitch was read from the same LEF.
+The figures of this section are those of layout T10 with partition P7, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``), and they equal those of releases 1.1 and 1.2. The strap pitch was read from the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +60,15 @@ The figures of this section are those of layout T8 with partition P5, from the t
    * - ``squilla_fmt``
      - 3,608.64 x 1,765.26
      - 3,599.04 x 1,757.70, at (4.80, 3.78)
-     - T8
+     - T10
    * - ``fmt_port``
      - 879.84 x 1,338.12
      - 870.24 x 1,330.56, at (4.80, 3.78)
-     - P5
+     - P7
 
 The block's die is 2.044:1, width over height (``make outlines``). Partition k is placed in R0 at (14.40 + k x 900.00, 22.68) um, so the channels between partitions are 20.16 um wide. The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
 
-.. list-table:: Pins of ``squilla_fmt`` (T8)
+.. list-table:: Pins of ``squilla_fmt`` (T10)
    :header-rows: 1
 
    * - Pins
@@ -125,34 +158,41 @@ The specification's static IR-drop limit of 3% per rail is the block's own, from
 
    * - Figure
      - Limit
-     - Measured
+     - 125 MHz
+     - 115 MHz
      - Run
    * - static IR drop in a partition
      - 2%
-     - 0.23% (2.72 mV)
-     - S10
+     - 0.224% (2.69 mV)
+     - 0.206% (2.48 mV)
+     - S20, S21
    * - static IR drop in the top's grid
      - 1%
-     - 0.08% (1.01 mV)
-     - S11
+     - 0.084% (1.01 mV)
+     - 0.077% (0.93 mV)
+     - S22, S23
    * - standard-cell power, sustained traffic on all 16 lanes, typical corner
      -
-     - 126.91 mW
-     - ``make idle-power`` on P5 and T8, over the workload run's 8 us window
+     - 134.90 mW
+     - 124.14 mW
+     - ``make idle-power-125``, ``make idle-power``, over the workload run's measured window
    * - standard-cell power in idle, all clocks running
      - 15% of full load
-     - 6.75 mW (5.3%)
-     - ``make idle-power`` on P5 and T8
+     - 7.10 mW (5.3%)
+     - 6.53 mW (5.3%)
+     - ``make idle-power-125``, ``make idle-power``
    * - power of one partition over the workload window, tables included
      -
-     - 46.60 mW
-     - S10
+     - 49.98 mW
+     - 45.99 mW
+     - S20, S21
    * - power of the block over the workload window, memories and partitions included
      -
-     - 230.29 mW
-     - S11
+     - 247.24 mW
+     - 227.49 mW
+     - S22, S23
 
-Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them. The top's figure counts each partition at the 46.60 mW of S10. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``). That case was not measured. Sign-off and the idle script each take the 8 us window of sustained traffic that the bench prints in its own run (91,755 to 99,755 ns in sign-off's run, 96,693.8 to 104,693.8 ns in the idle script's run). The 230.29 mW of S11 is the figure to size the chip's grid with. Both figures leave out glitch power, because their activity comes from runs without cell delays.
+Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them, and at each grade's own power. The top's figure counts each partition at the power of the partition's run of the same grade. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``) at release 1.1's power. That case was not measured. Sign-off takes the window of sustained traffic that the bench prints in its own run (84,421 to 91,781 ns at 125 MHz, 91,755 to 99,754 ns at 115 MHz), and the idle script the window of its own run. The 247.24 mW of S22 is the figure to size the chip's grid with at 125 MHz, and 227.49 mW at 115 MHz. All figures leave out glitch power, because their activity comes from runs without cell delays.
 
 Clocks
 ------
@@ -165,17 +205,17 @@ Clocks
      - ``shift``
      - Source and relation
    * - ``core_clk``
-     - 115 MHz (8.695 ns)
+     - 115 MHz (8.695 ns) or 125 MHz (8.000 ns), by grade
      - 25 MHz (40 ns)
      - chip clock pin, shared with the AXI4-Lite master and the pattern DMA
    * - ``port_clk0`` to ``port_clk3``
-     - 100 to 115 MHz, timed at 8.695 ns
+     - 100 to 115 MHz or 100 to 125 MHz, by grade, timed at the core period
      - 25 MHz (40 ns)
      - transmit PLL of the port's serializers, asynchronous to ``core_clk`` and to each other
 
-``cfg_clk`` (57.5 MHz) is made inside the block by dividing ``core_clk`` by two, and the chip does not provide it. The AXI4-Lite master runs on ``core_clk`` and follows ``cfg_clk_phase`` as described in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each port clock may stop and restart at any time, without notice to the block and without a reset (see Reset and clock stop).
+``cfg_clk`` (57.5 or 62.5 MHz) is made inside the block by dividing ``core_clk`` by two, and the chip does not provide it. The AXI4-Lite master runs on ``core_clk`` and follows ``cfg_clk_phase`` as described in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each port clock may stop and restart at any time, without notice to the block and without a reset (see Reset and clock stop).
 
-The block's clock insertion is inside the timing arcs of its Liberty views, which time every port against the clock edge at the block pin. The chip therefore balances the block's clock pins against its own registers, and not the block's sinks. The insertion from the block pin to the block's registers is given below, with the spread of each domain's sinks (skew) and the spread of the registers that launch or capture the block's ports.
+The block's clock insertion is inside the timing arcs of its Liberty views, which time every port against the clock edge at the block pin. The chip therefore balances the block's clock pins against its own registers, and not the block's sinks. The insertion from the block pin to the block's registers and memories is given below with the spread of each domain's sinks (skew). The figures are in nanoseconds and the same at both grades, since the layout is one.
 
 .. list-table::
    :header-rows: 1
@@ -183,35 +223,30 @@ The block's clock insertion is inside the timing arcs of its Liberty views, whic
    * - Clock, from its block pin
      - Sinks at slow (ns)
      - Sinks at fast (ns)
-     - Port registers, mean and spread at slow (ns)
      - Run
-   * - ``core_clk`` to the top's sinks (memories included)
-     - 1.583 to 1.858
-     - 0.597 to 0.699
-     - 1.669, 0.057
-     - ``make clock-reports``, S11
+   * - ``core_clk`` to the top's sinks, memories included
+     - 1.507 to 1.879
+     - 0.559 to 0.705
+     - ``make clock-reports`` on T10
    * - ``core_clk`` to the partitions' sinks
-     - 1.689 to 1.779
-     - 0.666 to 0.689
-     -
-     - ``make clock-reports``
+     - 1.634 to 1.747
+     - 0.620 to 0.680
+     - ``make clock-reports`` on T10 with P7
    * - ``cfg_clk``, from ``core_clk``
-     - 2.119 to 2.237
-     - 0.777 to 0.832
-     - 2.093, 0.075
-     - ``make clock-reports``, S11
+     - 2.177 to 2.270
+     - 0.788 to 0.831
+     - ``make clock-reports`` on T10
    * - ``port_clk<k>``, partition k's sinks
-     - 1.167 to 1.402
-     - 0.462 to 0.547
-     - 1.274 + 0.017, 0.028
-     - ``make clock-reports``, S10
+     - 0.920 to 1.184
+     - 0.362 to 0.478
+     - ``make clock-reports`` on T10 with P7
 
-``port_clk<k>`` reaches partition k's pin 0.017 ns after the block pin at the slow corner, and the partition's port registers lie 1.274 ns after its pin on average (S10). ``core_clk`` reaches the partitions' pins 0.594 to 0.633 ns after the block pin at the slow corner. The specification's limits are 0.6 ns of skew in a domain, 0.8 ns for ``core_clk`` across top and partitions (0.195 ns measured), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
+The four vector memories are the earliest sinks of ``core_clk`` at the top: their clock pins are built 0.2 ns ahead of the tree, which gives their read into the capture registers the time that the macro's access takes at 125 MHz (*Squilla-FMT specification*, section "Memory read paths"). ``port_clk<k>`` reaches partition k's pin 0.017 ns after the block pin at the slow corner, and ``core_clk`` reaches the partitions' pins 0.628 to 0.686 ns after it. The specification's limits are 0.6 ns of skew in a domain (0.372 ns measured at the top's ``core_clk``, memories included, 0.265 ns at a partition's ``port_clk``), 0.8 ns for ``core_clk`` across top and partitions (0.245 ns), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
 
 Port budgets
 ------------
 
-The input delay is the part of the period that the chip uses before the block's pin, and the output delay the part it uses after it. The block's constraints count them from the mean arrival of the clock at the block's port registers, as the sign-off command does, so the chip sees them against the clock at the block pin plus that arrival (table above). These are the specification's budgets.
+The input delay is the part of the period that the chip uses before the block's pin, and the output delay the part it uses after it. The block's constraints count them from the mean arrival of the clock at the block's port registers, as the sign-off command does, so the chip sees them against the clock at the block pin plus that arrival, which lies within the range of the domain's sinks in the table above. These are the specification's budgets.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +290,7 @@ The input delay is the part of the period that the chip uses before the block's 
 
 The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. In ``shift`` every root runs at 40 ns, AXI4-Lite runs on ``core_clk``, and every functional port keeps its budget of 3.9 ns (3.5 ns on the serializers) against ``core_clk`` or its port clock. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget. ``rst_n`` asserts asynchronously and its path is bounded by one period in each mode.
 
-The block meets these budgets at the slow, typical and fast corners in both modes (S11). The worst setup slack is +0.888 ns, on the output ``scan_out[29]`` from ``u_port1/scan_out[5]`` in ``func`` at the slow corner, and the worst hold slack is +0.076 ns, on the input ``scan_in[17]`` to ``u_port0/scan_in[9]`` at the fast corner. The worst output hold slack is +0.151 ns, on ``s_axi_rresp[1]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing`` on P5 and T8) reads setup +1.047 ns, hold +0.074 ns, recovery +2.549 ns and removal +0.232 ns over both modes at the slow and fast corners, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S10 reads an output setup slack of +2.311 ns (``ser_mask[24]``) and an input hold slack of +0.088 ns (``link_data[2]``, fast corner).
+The block meets these budgets at the slow, typical and fast corners in both modes at both grades (S22, S23). The worst setup slack is +0.354 ns at 125 MHz and +1.028 ns at 115 MHz, on the output ``scan_out[47]`` from ``u_port2/scan_out[7]`` in ``func`` at the slow corner, and the worst hold slack is +0.074 ns at both grades, on the input ``scan_in[65]`` to ``u_port3/scan_in[9]`` at the fast corner. The worst output hold slack is +0.156 ns, on ``s_axi_bresp[0]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing flat-timing-125`` on P7 and T10) reads setup +0.567 ns at 125 MHz and +1.241 ns at 115 MHz (a vector memory into its capture register), hold +0.077 ns in ``func`` and +0.073 ns in ``shift``, recovery +2.812 and +3.486 ns and removal +0.235 ns, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S20 and S21 read an output setup slack of +1.679 ns and +2.353 ns (``ser_data[146]``).
 
 Reset and clock stop
 --------------------
@@ -263,7 +298,7 @@ Reset and clock stop
 Chip reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart record, with ``rst_n`` held for exactly 8 cycles. That record was made on the RTL of commit 9e5bf87, which holds the register stage on the partitions' requests.
+``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns at 115 MHz, 64 ns at 125 MHz) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart records of both grades, with ``rst_n`` held for exactly 8 cycles, made on the RTL of release 2.0 with the port clocks at 8.695, 9.087, 10.000 and 8.695 ns, and at 8.000, 8.600, 10.000 and 8.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +319,7 @@ Chip reset
      - 5
      -
    * - ``LINK_UP`` of every context is set
-     - 6
+     - 6, and 7 for the port at 100 MHz at the 125 MHz grade
      - 5
 
 The AXI4-Lite slave holds its ready and valid outputs low until the ``cfg_clk`` domain has left reset, and ``vec_tready`` stays low until the ``core_clk`` domain has left reset. Each port sends ``TRAIN_COUNT`` training ordered sets after its release and then goes to electrical idle. A port whose clock is not running stays in reset until its clock runs, without holding up the others. Memory and table contents are undefined after ``rst_n`` and must be loaded again.
@@ -299,14 +334,14 @@ The block sees a stop of a port clock through a detector on ``core_clk`` and res
 
    * - Stop length
      - Outcome
-   * - up to 12 ``core_clk`` cycles (104 ns)
+   * - up to 12 ``core_clk`` cycles (104 ns at 115 MHz, 96 ns at 125 MHz)
      - pause, the port goes on where it stopped
-   * - 13 to 31 cycles (113 to 270 ns)
+   * - 13 to 31 cycles (113 to 270 ns, 104 to 248 ns)
      - pause or restart, first training word not bounded
-   * - 32 cycles (278 ns) or more
+   * - 32 cycles (278 ns, 256 ns) or more
      - restart, first training word within 12 port-clock edges of the first returning edge
 
-A serializer that stops its clock must therefore either restart it within 104 ns or keep it stopped for at least 278 ns. During a stop that restarts the port, the block does the following, with the cycle counts of the restart record (stops of 32 and 400 cycles, both codings, deskew 79 UI on every lane, the other three ports sending):
+A serializer that stops its clock must therefore either restart it within 12 core cycles (104 ns at 115 MHz, 96 ns at 125 MHz) or keep it stopped for at least 32 (278 ns, 256 ns). During a stop that restarts the port, the block does the following, with the cycle counts of the restart records, which are the same at both grades (stops of 32 and 400 cycles, both codings, deskew 79 UI on every lane, the other three ports sending):
 
 .. list-table::
    :header-rows: 1
@@ -350,14 +385,14 @@ Addresses and fields are given in *Squilla-FMT interface*, sections "Register ma
 Scan and test mode
 ------------------
 
-The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P5 and T8), so a full load takes 241 shift cycles, 9.64 us at 25 MHz. The partitions' chains hold 191 to 211 flops.
+The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P7 and T10), so a full load takes 241 shift cycles, 9.64 us at 25 MHz at both grades. The partitions' chains hold 190 to 211 flops.
 
 With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only changes on its base layers. Each partition holds 34 groups and the top 47, so that the block has 183 groups of 17 cells, and every row that holds logic lies within 150 um of a group (123.5 um in the partition and 142.5 um at the top, ``make spares``). A change inside the partition changes all four copies, since they are one layout. The plan and the group's content are given in *Squilla-FMT specification*, section "Spare cells".
+The block carries spare cells for metal-only changes on its base layers. Each partition holds 34 groups and the top 47, so that the block has 183 groups of 17 cells, and every row that holds logic lies within 150 um of a group (126.1 um in the partition and 144.8 um at the top, ``make spares`` on P7 and T10). A change inside the partition changes all four copies, since they are one layout. The plan and the group's content are given in *Squilla-FMT specification*, section "Spare cells".
 
 .. list-table::
    :header-rows: 1
@@ -375,12 +410,12 @@ The block carries spare cells for metal-only changes on its base layers. Each pa
      - ``spare_<group>_tielo_<k>`` on net ``spare_<group>_lo_<k>``, ``spare_<group>_tiehi_0`` on net ``spare_<group>_hi_0``
      - at most eight loads each, all of them spare inputs of the group
 
-A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and whether a change uses it, and ``make handoff-check`` reads it back against the hand-off netlist, the final DEF and the change's spare map. Release 1.2 uses 11 spares of the partition's groups 26 and 32, listed in its spare map (``flow/fmt_port-1.2/spare_map.tsv``) and in *Squilla-FMT specification*, section "Spare cells of the change". Every copy of the partition carries the change, so 32 groups of each copy and all 47 of the top remain whole, while groups 26 and 32 keep 5 and 8 of their 12 spare gates and flops unused.
+A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and ``make handoff-check`` reads it back against the hand-off netlist and the final DEF. Release 2.0 uses no spare: the underrun flag, which release 1.2 made of 11 spares of the partition's groups 26 and 32, is synthesized logic in release 2.0, so every group of both levels is whole.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner, a LEF wider than its GDS, and a spare list with a retyped or a missing row. Both passed on P5 and T8 in ``make signoff`` at commit d0dacf3.
+``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, grade, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner, a LEF wider than its GDS, and a spare list with a retyped or a missing row. Both passed on P7 and T10.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +434,14 @@ Hand-off views
      - netlist with the fill, decap and antenna cells, which the SPEF names
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the level's own nets. The top's nets end at the partition pins
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints of each mode, as committed in ``constraints/``
+   * - ``LEVEL_func_115.sdc``, ``LEVEL_shift_115.sdc``, ``LEVEL_func_125.sdc``, ``LEVEL_shift_125.sdc``
+     - the level's constraints of each mode at each grade: the grade's file of ``constraints/`` followed by the level's functional constraints, and the level's shift constraints, which are the same at both grades
    * - ``LEVEL_pins.rst``
      - outline and pin table of the LEF, as in Outline and pins
    * - ``LEVEL_spares.csv``
      - the spare cells, as in Spare cells
 
-The chip uses the top's views, ``squilla_fmt.*``, for both instances. The partition's views are needed only to time or simulate the block flat. The partition's LEF and Liberty are those that the top was built and signed off with.
+The chip uses the top's views, ``squilla_fmt.*``, for both instances. The partition's views are needed only to time or simulate the block flat. The partition's LEF and Liberty are those that the top was built and signed off with. Each timing view serves both grades: it holds the layout's delays, checks and minimum periods, and no period of the constraints.
 
 Each timing view was written in a session with its corner alone loaded, from the final layout and the functional constraints without ``set_driving_cell`` and ``set_case_analysis``, so that no driving cell counts into the arcs and both modes can be timed on the same view. The top's views read that corner's hand-off SPEF. The parasitics are one extraction with the kit's rules and the cut-layer resistances that sign-off uses, written once for each corner with the wire capacitance scaled by the SPEF's capacitance unit, 1.12 at slow, 1 at typical and 0.88 at fast, as sign-off scales them.
 
@@ -418,9 +453,9 @@ To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fm
    read_spef squilla_fmt_slow.spef
    read_spef -path u_port0 fmt_port_slow.spef
 
-with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
+with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files of the grade are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
 
-What ``make handoff-check`` reads back, on P5 and T8:
+What ``make handoff-check`` reads back, on P7 and T10:
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +463,10 @@ What ``make handoff-check`` reads back, on P5 and T8:
    * - View
      - Read by
      - Held to
-   * - LEF and Liberty, each corner
-     - the timer (OpenROAD) with a netlist that places the block: the top's netlist for ``fmt_port`` under the top's constraints, and a chip netlist of two ``squilla_fmt`` for the top
+   * - LEF and Liberty, each corner, at each grade
+     - the timer (OpenROAD) with a netlist that places the block: the top's netlist for ``fmt_port`` under the top's functional constraints of the grade, and a chip netlist of two ``squilla_fmt`` for the top, clocked at the grade's period
      - the netlist's ports, names and directions, in both views, the corner's voltage and temperature, VDD and VSS pins, a timing arc at every port that the netlist reads or drives, and setup and hold paths through every copy
-   * - SDC, each mode
+   * - SDC, each mode at each grade
      - the timer, against the level's netlist
      - no warning, so no object that matches nothing
    * - SPEF, each corner
@@ -449,10 +484,12 @@ Every port is timed except the 36 partition inputs and 4 top inputs that the net
 Known limitations
 -----------------
 
-* The design is not signed off. The top's sign-off (S11) is OPEN on its mutant bar alone, with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off (S10) passes. Every timing, electrical, layout, DRC and LVS check passes at both levels.
-* The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well. The release run was not made.
-* Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes carry 107 input nets that would read over 200 without them, so they must stay. The top's LEF gives every input pin the diode's 2.0154 um2 as its diffusion area (``ANTENNADIFFAREA``), but the cumulative ratio that it gives for the block's part of the net (``ANTENNAMAXAREACAR``) is counted without the diode and reaches 5,193.9 on ``scan_in[50]``, so the chip's router must hold these pins to the limit with a diode.
+* The design is not signed off. The top's sign-off is OPEN on its mutant bar alone at both grades (S22, S23), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S20, S21). Every timing, electrical, layout, DRC and LVS check passes at both levels and both grades.
+* The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well.
+* The top's thinnest margins at 125 MHz are the scan outputs in ``func`` (+0.354 ns, S22) and the vector memories' read (+0.567 ns between registers, a macro access time of 6.78 ns of the 8.000 ns period). A port clock faster than 125 MHz is outside the 125 MHz grade.
+* Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes must stay, since without them 107 input nets of release 1.1's top read over 200. The top's LEF gives every input pin the diode's 2.0154 um2 as its diffusion area (``ANTENNADIFFAREA``), but the cumulative ratio that it gives for the block's part of the net (``ANTENNAMAXAREACAR``) is counted without the diode, so the chip's router must hold these pins to the limit with a diode.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
-* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P5 and T8.
-* The restart record traces the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check, which gives the 12-edge figure (9 in S10 and S11) and no event times.
+* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P7 and T10.
+* The restart records trace the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check at each grade, which gives the 12-edge figure (9 in S20 to S23) and no event times.
+* Stops of 13 to 31 core cycles are not tested for a bound on the first training word, and a stop detector that waited 24 cycles instead of 16 would pass the 8b/10b runs of the benches; only the 128b/130b stop run at the core rate catches it.

@@ -381,7 +381,7 @@ Logic between registers is kept to about 20 gate levels. At the slow corner a ga
 Memory read paths
 ~~~~~~~~~~~~~~~~~
 
-A 512x64 read has 6.4 to 6.7 ns of clock-to-output at the slow corner, so its data is captured by a register within 50 um of the macro pins. At 6.48 ns, or 6.80 ns with 5% OCV, with 0.34 ns of setup and 0.261 ns of uncertainty, the capture leaves 8.695 - 6.80 - 0.34 - 0.261 = 1.29 ns, about 1.2 ns after the short wire. At 125 MHz it leaves 8.000 - 6.80 - 0.34 - 0.240 = 0.62 ns, which is the top's tightest path at that grade. The macros are clocked with their capture registers and get no early clock, and their clock pins count in the skew. A 64x64 read takes about 5.3 ns, which leaves about 2.5 ns after OCV, setup and uncertainty for the wire through the channel to the capture register. These figures come from the macros' slow Liberty and are estimates until the layout is extracted.
+A 512x64 read has 6.4 to 6.7 ns of clock-to-output at the slow corner, so its data is captured by a register within 50 um of the macro pins. At 6.48 ns, or 6.80 ns with 5% OCV, with 0.34 ns of setup and 0.261 ns of uncertainty, the capture leaves 8.695 - 6.80 - 0.34 - 0.261 = 1.29 ns, about 1.2 ns after the short wire. At 125 MHz it leaves 8.000 - 6.80 - 0.34 - 0.240 = 0.62 ns, which is the top's tightest path at that grade. Up to release 1.2 the macros were clocked with their capture registers and got no early clock. The tree reached them later than their capture registers, which stand behind the contexts' clock gates, by 0.26 ns in trial G1 at 125 MHz, and that came off the read path (+0.327 ns routed). The layouts of release 2.0 therefore build the four vector memories' clock pins 0.2 ns ahead of the tree (``flow/squilla_fmt/memory_clocks.tcl``). The paths into the memories, with 1.377 ns in G1, give up the same time and hold into the memories gains it. The pins still count in the skew of ``core_clk``, whose limit is 0.6 ns, and are now its earliest sinks. Placing the capture registers closer to the macro pins was not taken, since the path from pin to register is one buffer of 0.13 ns. A 64x64 read takes about 5.3 ns, which leaves about 2.5 ns after OCV, setup and uncertainty for the wire through the channel to the capture register. These figures come from the macros' slow Liberty and are estimates until the layout is extracted.
 
 Timing targets
 --------------
@@ -445,12 +445,12 @@ The block has two speed grades on one layout of each level. The 125 MHz grade se
      - 4.6 Gb/s
      - 5.0 Gb/s
 
-Everything else is the same at both grades: the interface budgets in nanoseconds, hold uncertainty, the shift rate, skew, insertion, recovery and removal, the idle-power ratio, utilization, channels, static drop and the restart bound in port-clock edges. The functional constraints of each level take every clock's period and setup uncertainty from one grade period, 8.695 ns unless ``constraints/grade_125.sdc`` is read first and sets 8.000 ns, so the grades differ in nothing else. Each level is signed off at both grades on the same GDS, netlists and views, by ``fmt_port`` and ``squilla_fmt`` at 115 MHz and by ``fmt_port-125`` and ``squilla_fmt-125`` at 125 MHz, whose design descriptions give every clock 8.000 ns so that the bench, the lane rate and power are measured at that grade's clocks.
+Everything else is the same at both grades: the interface budgets in nanoseconds, hold uncertainty, the shift rate, skew, insertion, recovery and removal, the idle-power ratio, utilization, channels, static drop and the restart bound in port-clock edges. The functional constraints of each level take every clock's period and setup uncertainty from one grade period, which ``constraints/grade_115.sdc`` (8.695 ns, also the default) or ``constraints/grade_125.sdc`` (8.000 ns) sets when read first, so the grades differ in nothing else. From release 2.0 each level is built with the 125 MHz constraints (layouts P7 and T10), and the 115 MHz grade is signed off on the same layouts. Each level is signed off at both grades on the same GDS, netlists and views, by ``fmt_port`` and ``squilla_fmt`` at 115 MHz and by ``fmt_port-125`` and ``squilla_fmt-125`` at 125 MHz, whose design descriptions give every clock 8.000 ns so that the bench, the lane rate and power are measured at that grade's clocks.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partition is signed off alone against budgets at its own ports. Its link and configuration ports count from the mean clock arrival at its registers, which is also the top's, because the top feeds ``core_clk`` to each partition pin early by the partition's own insertion. Its serializer outputs count from the port clock at its pin, and ``rst_n`` is bounded from the pin alone. The budgets come from the top's arrivals at the partition pins on the final top layout (run T9, ``make partition-budgets``, slow corner with the flow's extraction), worst over the four partitions.
+The partition is signed off alone against budgets at its own ports. Its link and configuration ports count from the mean clock arrival at its registers, which is also the top's, because the top feeds ``core_clk`` to each partition pin early by the partition's own insertion. Its serializer outputs count from the port clock at its pin, and ``rst_n`` is bounded from the pin alone. The budgets come from the top's arrivals at the partition pins on the final top layout (run T10 of release 2.0, ``make partition-budgets``, slow corner with the flow's extraction), worst over the four partitions. Run T9 of the main line at 115 MHz read 1.46 ns, 1.38 ns, 0.04 and 0.18 ns, and 2.06 ns.
 
 .. list-table::
    :header-rows: 1
@@ -461,27 +461,27 @@ The partition is signed off alone against budgets at its own ports. Its link and
      - Left inside the partition at 115 MHz
      - At 125 MHz
    * - link and configuration inputs
-     - arrive 1.46 ns after the mean arrival
+     - arrive 1.38 ns after the mean arrival
      - input delay 3.9 ns
      - 8.695 - 0.261 - 3.9 = 4.53 ns
      - 8.000 - 0.240 - 3.9 = 3.86 ns
    * - link and configuration outputs
-     - required 1.38 ns before the next edge
+     - required 1.06 ns before the next edge
      - output delay 3.9 ns
      - 4.53 ns
      - 3.86 ns
    * - serializer data and masks
-     - 3.5 ns at the block pin, 0.04 ns of port clock to the partition pin, 0.18 ns from the partition pin to the block pin
+     - 3.5 ns at the block pin, 0.02 ns of port clock to the partition pin, 0.18 ns from the partition pin to the block pin
      - output delay 4.0 ns from the clock at the partition pin
      - 8.695 - 0.261 - 4.0 = 4.43 ns
      - 8.000 - 0.240 - 4.0 = 3.76 ns
    * - ``rst_n``
-     - 2.06 ns from the block pin
+     - 1.30 ns from the block pin
      - 3.0 ns
      - 5.7 ns of one period left to the top
      - 5.0 ns left to the top
 
-The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.72 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. On the 115 MHz layout P6 the partition meets its ports at 125 MHz with +2.03 ns on the link and configuration inputs (``make final-classes-125``) and +1.61 ns on the serializer outputs (run S18).
+The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.70 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. The partition P7, built at 125 MHz, meets its ports at 125 MHz with +2.31 ns on the link and configuration inputs (``make final-classes-125``) and +1.68 ns on the serializer outputs (sign-off, run S20).
 
 Idle power
 ----------
@@ -644,11 +644,11 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - Groups
      - Spare cells
    * - ``fmt_port``
-     - a grid of 6 columns (145.0 um) by 7 rows (190.1 um) over the core, without the 8 points on the table pairs, every row within 124 um of a point (123.5 um from the legalized groups of run P5)
+     - a grid of 6 columns (145.0 um) by 7 rows (190.1 um) over the core, without the 8 points on the table pairs, every row within 124 um of a point (123.5 um from the legalized groups of run P5, 126.1 um on P7)
      - 34
      - 578, 8,637 um2, 0.75% of the core
    * - ``squilla_fmt``
-     - 13 points (276.8 um apart) on the output buffers' rows under the partitions, 16 (224.9 um) on the rows between the partitions and the memories, 13 on the rows over the memories, and one in each of the 5 gaps beside the memories, every row within about 140 um of a point (142.5 um from the legalized groups of run T8)
+     - 13 points (276.8 um apart) on the output buffers' rows under the partitions, 16 (224.9 um) on the rows between the partitions and the memories, 13 on the rows over the memories, and one in each of the 5 gaps beside the memories, every row within about 140 um of a point (142.5 um from the legalized groups of run T8, 144.8 um on T10, where group 35 stands below the clock roots' rows)
      - 47
      - 799, 11,939 um2, 0.74% of the core outside the partitions
    * - block
@@ -656,9 +656,9 @@ Every row that holds logic lies within 150 um of a group centre, so that a chang
      - 183
      - 3,111, 46,485 um2
 
-With the spares, and with the repairs that their places changed, the final layouts read 52.67% (run P5) and 53.02% (run T8, outside the partitions), within the band, and 52.28% (run P6) and 52.93% (run T9) at the head. The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
+With the spares, and with the repairs that their places changed, the final layouts read 52.67% (run P5) and 53.02% (run T8, outside the partitions), within the band, 52.28% (run P6) and 52.93% (run T9) on the main line at 115 MHz, and 52.22% (run P7) and 52.87% (run T10) in release 2.0, built at 125 MHz. The spare measure, ``scripts/check_spares.tcl`` (``make spares``), reads each final layout. It holds the number of groups to the plan and every group to its content, masters and ties, and checks that gates and ties are dont_touch and the flops are not, that every spare is placed, that no tie drives more than eight loads or anything but its group's spare inputs, and that every spare output is open. For the distance it samples each row that holds a logic cell every 5 um at mid-height outside the macros and partitions, and takes the straight-line distance to the nearest group centre, the centre of the group's cells.
 
-Release 1.2's metal-only change connected 11 spares, and its measure read the change's spare map for them. The head has no such change, so every spare is held to the rules above, and a later change brings its own map and the measure's reading of it.
+Release 1.2's metal-only change connected 11 spares, and its measure read the change's spare map for them. Release 2.0 has no such change, so every spare is held to the rules above, and a later change brings its own map and the measure's reading of it.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -756,10 +756,20 @@ The routing usage of a window is read from the global route that the final layou
      - 66.7%, of which 7.0% spare cells
      - 32%
      - 56%
+   * - ``fmt_port``, run P7 (release 2.0)
+     - 29.80, 1,003.78 to 79.80, 1,053.78
+     - 75.4%, of which 4.1% spare cells
+     - 31%
+     - 60%
+   * - ``squilla_fmt``, run T10 (release 2.0)
+     - 2,404.80, 1,478.78 to 2,454.80, 1,528.78
+     - 60.4%
+     - 37%
+     - 74%
 
 In the partition the densest window lies in the middle strip, at the router's tightest area of run P4. The window where the ``core_clk`` band meets the middle strip reads 71.9% on P4 by this measure and 73.7% on P5. Windows over 70% use 20 to 40% of their tracks, with their fullest gcell at 41 to 70%, which is within the range of the windows at 50 to 70% (11 to 39%, fullest gcell 21 to 80%). At the top the densest windows lie in the contexts' rows under the memories, where the read buses run. The gcells of the top's windows over 60% are at 69 to 91% in their fullest direction, and the global route needed five extra rounds (T7) and six (T8) to clear its overflow.
 
-Each level's bound is the density of its densest window that has routed, rounded up to a whole percent, plus one point. That is 80% for ``fmt_port`` (78.7%) and 66% for ``squilla_fmt`` (64.6%). A larger step would rest on no routed layout, and at the top the gcells of the densest windows leave little room. A layout that exceeds its bound has a window denser than any that has routed, and the global route in that window must be read before the layout is accepted. The head's top T9 exceeds it, in a window that the core's north edge cuts to 32.7 um beside the ``core_clk`` pin, where the contexts' clock gates, the first buffers of the trees, the scan input buffers and spare group 35 stand. Its global route uses 32% of the tracks with the fullest gcell at 56%, below the windows that set the bound, and T9 routed without overflow or violation. The check stays failing and is listed open until a layout meets it.
+Each level's bound is the density of its densest window that has routed, rounded up to a whole percent, plus one point. That is 80% for ``fmt_port`` (78.7%) and 66% for ``squilla_fmt`` (64.6%). A larger step would rest on no routed layout, and at the top the gcells of the densest windows leave little room. A layout that exceeds its bound has a window denser than any that has routed, and the global route in that window must be read before the layout is accepted. The main line's top T9 at 115 MHz exceeded it, in a window that the core's north edge cuts to 32.7 um beside the ``core_clk`` pin, where the contexts' clock gates, the first buffers of the trees, the scan input buffers and spare group 35 stand. Its global route used 32% of the tracks with the fullest gcell at 56%, below the windows that set the bound, and T9 routed without overflow or violation. The layouts of release 2.0 meet both bounds. At the top the cause was mended where it lay: the contexts' clock gates and the divider stay in the edge row beside the pin, and a partial placement blockage of 45% over the 36 um of rows under them (``flow/squilla_fmt/pins.tcl``) keeps the timing-driven placer from drawing the AXI4-Lite read registers and their logic in among the trees' first buffers, the scan input buffers and the input diodes. The blockage is not an obstacle to the measure, which counts its area as free. Legalization kept those rows almost clear, so the pin's windows read about 11% on T10, and spare group 35, whose centre falls there, was set down in the rows below it, 144.8 um from the farthest logic row that it serves. On T10 the densest window lies again in the contexts' rows under the memories.
 
 Scan
 ----
@@ -851,7 +861,7 @@ The RTL is frozen at commit 5d8781a, the RTL of the layouts P2 and T5 and of the
 
 The freeze was reopened once, for the register stage on each partition's requests and answers at the top (commit 1828c93). Run S4 passed the top's setup by only +0.041 ns, on the path from ``u_port3/cfg_ack`` over about 2 mm of top wire to the register bridge, and only with the flow's 12% aim on late data. The stage cuts that wire at a register beside each partition. It changes no function, because the request handshake leaves the latency free, and adds two ``cfg_clk`` cycles to each partition access at the AXI ports. The RTL is frozen again at that commit.
 
-It was reopened a second time for release 1.2's underrun flag (commit eecba0e), which release 1.2 made as a metal-only change and the main line takes into its RTL, model and benches. The 125 MHz trial (run G1) met every path class at both levels without an RTL change.
+It was reopened a second time for release 1.2's underrun flag (commit eecba0e), which release 1.2 made as a metal-only change and the main line takes into its RTL, model and benches. The 125 MHz trial (run G1) met every path class at both levels without an RTL change, and so did the layouts of release 2.0 (P7 and T10), so release 2.0 carries the RTL of the main line unchanged. The ``lfsr23`` advance written as a parity of a fixed set of the present state's bits for each next-state bit, which G1 named as a candidate, was not needed: the partition's worst setup at 125 MHz is +1.33 ns (run S20).
 
 The outlines join the limits with the freeze.
 

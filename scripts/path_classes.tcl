@@ -88,6 +88,17 @@ proc class { name delay corner args } {
   puts [format "CLASS %-28s %-5s %-5s %9.3f  %s -> %s" $name $delay $corner [get_property $path slack] $start $end]
   report_checks {*}$args -path_delay $delay -corner $corner -group_path_count 1 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 3
+  # the same class's hold at the fast corner, without its detail
+  if { $delay == "max" && $name != "worst_setup" } {
+    set holds [find_timing_paths {*}$args -path_delay min -corner fast -group_path_count 1 -sort_by_slack]
+    if { [llength $holds] == 0 } {
+      puts [format "CLASS %-28s %-5s %-5s %9s  (no path)" $name min fast -]
+    } else {
+      set hold [lindex $holds 0]
+      puts [format "CLASS %-28s %-5s %-5s %9.3f  %s -> %s" $name min fast [get_property $hold slack] \
+        [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
+    }
+  }
 }
 
 set recovery_checks {}

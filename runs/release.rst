@@ -1,6 +1,50 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.0
+-----------
+
+``make signoff`` ran once from a clean clone of commit 2ab65b6, with an empty build folder and an empty home folder, on this machine, without ``--record``, so that each configuration's ``record`` check held its figures to the rows of ``runs/signoff.csv`` that S20 to S23 wrote. It built both levels from the RTL to GDS with the 125 MHz constraints (P7 and T10), ran the sign-off command with 12 cores on ``fmt_port-125`` (run S24), ``fmt_port`` (S25), ``squilla_fmt-125`` (S26) and ``squilla_fmt`` (S27), one at a time, and then the project's checks and their failing cases. It took 106 minutes of wall time (6,377 s) and passed 24 of 24 steps. The CI run of the same commit (``.ci/run`` from a clean clone with an empty home folder) shared the machine for its first 20 minutes and passed 14 of 14 steps in 1,184 s.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fmt_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN squilla_fmt (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+Steps, with their verdict and wall time:
+
+::
+
+   PASS signoff-fmt_port-125 825 s
+   PASS signoff-fmt_port 735 s
+   PASS signoff-squilla_fmt-125 1108 s
+   PASS signoff-squilla_fmt 1082 s
+   PASS scan-shift 27 s
+   PASS reset-x 4 s
+   PASS reset-x-125 6 s
+   PASS clock-reports 40 s
+   PASS outlines 2 s
+   PASS spares 2 s
+   PASS antenna-strict 1142 s
+   PASS flat-timing 31 s
+   PASS flat-timing-125 23 s
+   PASS idle-power 239 s
+   PASS idle-power-125 211 s
+   PASS handoff-check 180 s
+   PASS sim-cases 9 s
+   PASS measure-cases 62 s
+   PASS analysis-cases 423 s
+   PASS handoff-cases 60 s
+   PASS antenna-strict-cases 5 s
+   PASS spare-cases 4 s
+   PASS underrun-cases 17 s
+   PASS layout-digests 8 s
+   PASS layout-digests-case 6 s
+
+The rebuilt final DEFs equal the digests of P7 and T10 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are P7 and T10. All four record checks passed, and every figure of the reports of S24 to S27 equals that of S20 to S23 except the RTL simulators' run times. The project's checks gave the figures of ``runs/p7_t10_release.rst`` again (flat timing +1.241 and +0.567 ns, hold +0.073 ns, idle 5.3% at both grades, densest windows 75.4% and 60.4%). ``signoff run --release`` was not run, because neither top configuration is signed off.
+
 Release 1.2
 -----------
 

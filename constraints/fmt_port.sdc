@@ -53,13 +53,18 @@ set_output_delay -clock port_clk -min 0.0 $serializer
 
 # scan ports
 # a chain's clock is chosen at stitching, so each scan port is timed against
-# both roots. the other root's path falls under the crossing bounds.
+# both roots. the other root's path falls under the crossing bounds. the top
+# takes the stream's 3.9 ns at its own scan pins and adds up to 1.8 ns of
+# wire between them and a partition, so a chain input reaches this pin up to
+# 5.73 ns after the mean register arrival of its root, and a chain output
+# must leave it 5.07 ns before the next edge (the top's arrivals on T10,
+# make partition-budgets). the same times stand at both grades.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 foreach root [list $core $port] {
-  set_input_delay {*}$root -add_delay -max 3.9 $scan_inputs
+  set_input_delay {*}$root -add_delay -max 5.8 $scan_inputs
   set_input_delay {*}$root -add_delay -min 0.0 $scan_inputs
-  set_output_delay {*}$root -add_delay -max 3.9 $scan_outputs
+  set_output_delay {*}$root -add_delay -max 5.1 $scan_outputs
   set_output_delay {*}$root -add_delay -min 0.0 $scan_outputs
 }
 

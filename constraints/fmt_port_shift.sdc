@@ -24,13 +24,14 @@ set port [at_mean_arrival port_clk]
 
 # scan ports
 # a chain's clock is chosen at stitching, so each scan port is timed against
-# both roots. the other root's path falls under the crossing bounds.
+# both roots. the other root's path falls under the crossing bounds. the
+# budgets are those of functional mode, from the top's arrivals on T10.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 foreach root [list $core $port] {
-  set_input_delay {*}$root -add_delay -max 3.9 $scan_inputs
+  set_input_delay {*}$root -add_delay -max 5.8 $scan_inputs
   set_input_delay {*}$root -add_delay -min 0.0 $scan_inputs
-  set_output_delay {*}$root -add_delay -max 3.9 $scan_outputs
+  set_output_delay {*}$root -add_delay -max 5.1 $scan_outputs
   set_output_delay {*}$root -add_delay -min 0.0 $scan_outputs
 }
 

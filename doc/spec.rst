@@ -450,7 +450,7 @@ Everything else is the same at both grades: the interface budgets in nanoseconds
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partition is signed off alone against budgets at its own ports. Its link and configuration ports count from the mean clock arrival at its registers, which is also the top's, because the top feeds ``core_clk`` to each partition pin early by the partition's own insertion. Its serializer outputs count from the port clock at its pin, and ``rst_n`` is bounded from the pin alone. The budgets come from the top's arrivals at the partition pins on the final top layout (run T10 of release 2.0, ``make partition-budgets``, slow corner with the flow's extraction), worst over the four partitions. Run T9 of the main line at 115 MHz read 1.46 ns, 1.38 ns, 0.04 and 0.18 ns, and 2.06 ns.
+The partition is signed off alone against budgets at its own ports. Its link and configuration ports count from the mean clock arrival at its registers, which is also the top's, because the top feeds ``core_clk`` to each partition pin early by the partition's own insertion. Its serializer outputs count from the port clock at its pin, and ``rst_n`` is bounded from the pin alone. The budgets come from the top's arrivals at the partition pins on the final top layout (run T10 of release 2.0, ``make partition-budgets``, slow corner with the flow's extraction), worst over the four partitions. Run T9 of the main line at 115 MHz read 1.46 ns, 1.38 ns, 0.04 and 0.18 ns, and 2.06 ns. The scan budgets were added in release 2.1 from the same T10 arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +475,23 @@ The partition is signed off alone against budgets at its own ports. Its link and
      - output delay 4.0 ns from the clock at the partition pin
      - 8.695 - 0.261 - 4.0 = 4.43 ns
      - 8.000 - 0.240 - 4.0 = 3.76 ns
+   * - scan inputs
+     - arrive 5.73 ns after the mean arrival of the chain's root
+     - input delay 5.8 ns
+     - 8.695 - 0.261 - 5.8 = 2.63 ns
+     - 8.000 - 0.240 - 5.8 = 1.96 ns
+   * - scan outputs
+     - required 5.07 ns before the next edge of the chain's root
+     - output delay 5.1 ns
+     - 8.695 - 0.261 - 5.1 = 3.33 ns
+     - 8.000 - 0.240 - 5.1 = 2.66 ns
    * - ``rst_n``
      - 1.30 ns from the block pin
      - 3.0 ns
      - 5.7 ns of one period left to the top
      - 5.0 ns left to the top
+
+The scan ports carry the stream's 3.9 ns at the block pins, and the top adds up to 1.8 ns of wire between a block pin and a partition pin, so their partition budgets are tighter than the stream's. Each chain counts from its own root, ``port_clk<k>`` for the partition's chains 0 to 11 and ``core_clk`` for the rest, in both modes. Timed against 3.9 ns, the partition showed +1.79 ns at its chain ends (run S20) while the top kept +0.354 ns on ``scan_out[47]`` from ``u_port2/scan_out[7]`` (run S22), so a slower port tree or a smaller chain-end driver could have passed the partition and failed the top.
 
 The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.70 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. The partition P7, built at 125 MHz, meets its ports at 125 MHz with +2.31 ns on the link and configuration inputs (``make final-classes-125``) and +1.68 ns on the serializer outputs (sign-off, run S20).
 

@@ -71,10 +71,42 @@ foreach port {0 1 2 3} {
     lappend output_delays [expr { [get_property $block_pin arrival_max] - [get_property $pin arrival_max] }]
   }
 
+  # scan ports: each chain counts from the mean arrival of its own root at
+  # the top, port_clk for partition chains 0 to 11 and core_clk for the rest
+  set scan_inputs {}
+  set scan_outputs {}
+  foreach pin [get_pins $partition/scan_*] {
+    set name [get_property $pin lib_pin_name]
+    if { ![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] } {
+      continue
+    }
+    set root core_clk
+    if { $chain < 12 } {
+      set root port_clk$port
+    }
+    set root_mean [mean_clock_arrival $root slow]
+    set root_period [get_property [get_clocks $root] period]
+    set arrival [get_property $pin arrival_max]
+    if { $arrival == "INF" || $arrival == "-INF" } {
+      error "no arrival at [get_full_name $pin]"
+    }
+    if { $direction == "in" } {
+      lappend scan_inputs [expr { $arrival - $root_mean }]
+    } else {
+      set slack [get_property $pin slack_max]
+      if { $slack == "INF" } {
+        error "no required time at [get_full_name $pin]"
+      }
+      lappend scan_outputs [expr { $root_mean + $root_period - ($arrival + $slack) }]
+    }
+  }
+
   set reset [get_property [get_pins $partition/rst_n] arrival_max]
   puts [format "BUDGET %s link inputs %.3f ns after the mean (%d pins), outputs %.3f ns before the next edge (%d pins)" \
     $partition [worst $inputs] [llength $inputs] [worst $outputs] [llength $outputs]]
   puts [format "BUDGET %s serializer: port clock to the partition pin %.3f ns, partition pin to block pin %.3f ns (%d pins)" \
     $partition $clock_delay [worst $output_delays] [llength $output_delays]]
+  puts [format "BUDGET %s scan inputs %.3f ns after the mean (%d pins), outputs %.3f ns before the next edge (%d pins)" \
+    $partition [worst $scan_inputs] [llength $scan_inputs] [worst $scan_outputs] [llength $scan_outputs]]
   puts [format "BUDGET %s rst_n from the block pin %.3f ns" $partition $reset]
 }

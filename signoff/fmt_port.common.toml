@@ -108,15 +108,15 @@ driver = "sg13g2_buf_4"
 name = "test_mode"
 driver = "sg13g2_buf_4"
 
-# scan chains, every root at the shift rate
+# scan chains, from the top's arrivals on T10 (the specification's partition budgets)
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 3.9]
+input_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 3.9]
+output_ns = [0.0, 5.1]
 load_ff = 10
 
 # credit link and configuration requests, registered at both ends on core_clk

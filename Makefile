@@ -685,17 +685,18 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 # top that reads its report, and then the project's own checks on the final
 # layouts, netlists and hand-off views, each seen to fail on a bad input by
 # the *-cases targets. The checks whose figures depend on the period run at
-# both grades: flat timing, idle power, the four-state reset runs and the
-# hand-off read-back of each grade's constraints. The others run once, since
-# both grades share the layouts, netlists and views they read: scan shift
-# (25 MHz on every root at both grades), the clock reports (skew and
-# insertion in ns), outlines, spares, strict antennas and the layout digests.
+# both grades: flat timing, idle power and its breakdown, the four-state
+# reset runs and the hand-off read-back of each grade's constraints. The
+# others run once, since both grades share the layouts, netlists and views
+# they read: scan shift (25 MHz on every root at both grades), the clock
+# reports (skew and insertion in ns), outlines, spares, strict antennas and
+# the layout digests.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port signoff-squilla_fmt-125 signoff-squilla_fmt scan-shift reset-x \
   reset-x-125 clock-reports outlines spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 \
-  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases \
-  layout-digests layout-digests-case
+  power-breakdown power-breakdown-125 handoff-check sim-cases measure-cases analysis-cases handoff-cases \
+  antenna-strict-cases spare-cases underrun-cases layout-digests layout-digests-case
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
 # it with its verdict and wall time in folder/steps.txt

@@ -1,15 +1,5 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-proc judge { ok text } {
-  incr ::judged
-  if { $ok } {
-    puts "$text  PASS"
-  } else {
-    puts "$text  FAIL"
-    incr ::misses
-  }
-}
-
 set misses 0
 set judged 0
 set label "idle power"
@@ -20,80 +10,7 @@ if { ![string is double -strict $from_ns] || ![string is double -strict $to_ns] 
   give_up "the window '[setting WINDOW]' is not two times in ns"
 }
 read_flat_design
-
-# dump window
-# The dump must cover the bench's measured window exactly, or the activity
-# of a cut or shifted file would pass for that of the run.
-set channel [open $dump r]
-set header ""
-set first ""
-while { [gets $channel line] >= 0 } {
-  if { [regexp {^#(\d+)} $line -> first] } {
-    break
-  }
-  if { [string length $header] < 4096 } {
-    append header " $line"
-  }
-}
-set size [file size $dump]
-seek $channel [expr { max(0, $size - 4096) }]
-set tail [read $channel]
-close $channel
-set units {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6}
-if { ![regexp {\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end} $header -> scale unit] || ![dict exists $units $unit] } {
-  give_up "the dump has no timescale"
-}
-set last ""
-foreach line [split $tail "\n"] {
-  regexp {^#(\d+)$} $line -> last
-}
-if { $first == "" || $last == "" } {
-  give_up "the dump has no time steps"
-}
-set step [expr { $scale * [dict get $units $unit] }]
-set first_ns [expr { $first * $step }]
-set last_ns [expr { $last * $step }]
-judge [expr { abs($first_ns - $from_ns) < 0.01 && abs($last_ns - $to_ns) < 0.01 }] \
-  [format "dump from %.3f to %.3f ns, window %.3f to %.3f ns" $first_ns $last_ns $from_ns $to_ns]
-
-# activity
-if { [catch { read_vcd -scope [setting SCOPE] $dump } message] } {
-  give_up "the dump cannot be read: $message"
-}
-with_output_to_variable annotation { report_activity_annotation }
-set total 0
-set annotated ""
-foreach line [split $annotation "\n"] {
-  if { [regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count] } {
-    incr total $count
-    if { $source == "vcd" } {
-      set annotated $count
-    }
-  }
-}
-if { $annotated == "" || $total == 0 } {
-  give_up "the activity annotation report cannot be read"
-}
-judge [expr { $annotated >= 0.95 * $total }] \
-  [format "activity from the dump on %d of %d pins (%.1f%%)" $annotated $total [expr { 100.0 * $annotated / $total }]]
-
-# Every clock that enters at a port must run at its constrained rate in
-# the dump, within 1%, since power scales with it.
-foreach clock [all_clocks] {
-  foreach source [$clock sources] {
-    if { ![$source is_top_level_port] } {
-      continue
-    }
-    set density [lindex [get_property $source activity] 0]
-    if { ![string is double -strict $density] } {
-      give_up "the activity of [get_full_name $source] cannot be read"
-    }
-    set rate_mhz [expr { $density / 2.0 / 1e6 }]
-    set constrained_mhz [expr { 1.0 / [$clock period] / 1e6 }]
-    judge [expr { abs($rate_mhz / $constrained_mhz - 1.0) <= 0.01 }] \
-      [format "%s runs at %.2f MHz in the dump, %.2f MHz constrained" [get_full_name $source] $rate_mhz $constrained_mhz]
-  }
-}
+read_activity $dump $from_ns $to_ns
 
 # power
 report_power -digits 4

@@ -156,9 +156,38 @@ idle-power: activity-workload activity-idle
 	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); exit $$status
 
 # both measures at the 125 MHz grade, with their own output folders
-.PHONY: flat-timing-125 idle-power-125
-flat-timing-125 idle-power-125: %-125:
+.PHONY: flat-timing-125 idle-power-125 power-breakdown-125
+flat-timing-125 idle-power-125 power-breakdown-125: %-125:
 	@$(MAKE) --no-print-directory $* ANALYSIS_GRADE=125
+
+# power breakdown
+# The breakdown reads the dumps and windows that the idle-power measure
+# leaves, with the same netlists, parasitics and constraints, and runs the
+# bench only where a dump is missing or older than the netlists. Typical
+# extraction is read at both corners, so the fast corner differs from the
+# typical one in its Liberty alone.
+POWER_CORNER ?= typ
+$(if $(filter-out typ fast,$(POWER_CORNER)),$(error POWER_CORNER is typ or fast, not $(POWER_CORNER)))
+breakdown_stem = $(power_dir)/breakdown$(if $(filter idle,$1),-idle)$(if $(filter fast,$(POWER_CORNER)),-fast)
+
+$(power_dir)/workload.vcd $(power_dir)/idle.vcd: $(power_dir)/%.vcd: $$(ANALYSIS_NETLIST_fmt_port) $$(ANALYSIS_NETLIST_squilla_fmt)
+	@$(MAKE) --no-print-directory activity-$*
+
+# $(call breakdown-session,run,activity,window,output stem) leaves the exit status in $$status
+breakdown-session = RUN=$1 ACTIVITY=$2 WINDOW="$$(cat $3)" SCOPE=$(bench_top)/dut RESULT=$4 CORNER=$(POWER_CORNER) \
+  PERIOD=$(analysis_period) $(call flat-inputs,typ,$(sdc_func)) \
+  CELL_LIBERTY="$(call cell_liberty,$(POWER_CORNER))" MACRO_LIBERTY="$(call macro_liberty,$(POWER_CORNER))" \
+  timeout 60m $(POWER_TIMER) scripts/power_breakdown.tcl > $4.log 2>&1; status=$$?; \
+  grep -v $(pnr_messages) $4.log; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS  power breakdown' $4.log; then \
+    echo "FAIL  power breakdown, $1 run: the log holds no verdict"; status=1; \
+  fi
+
+.PHONY: power-breakdown
+power-breakdown: $$(analysis_inputs) $(power_dir)/workload.vcd $(power_dir)/idle.vcd
+	@$(call breakdown-session,workload,$(power_dir)/workload.vcd,$(power_dir)/workload.window,$(call breakdown_stem,workload)); \
+	  exit $$status
+	@$(call breakdown-session,idle,$(power_dir)/idle.vcd,$(power_dir)/idle.window,$(call breakdown_stem,idle)); exit $$status
 
 # checks seen to fail
 # Each case gives a check a bad input and passes only when the check fails
@@ -173,7 +202,7 @@ expect-miss = if [ $$status -eq $1 ] && grep -q $3 $2; then \
   fi
 
 ANALYSIS_CASES := flat-timing-case-hold flat-timing-case-chain flat-timing-case-spef flat-timing-case-grade \
-  idle-power-case-dump idle-power-case-limit
+  idle-power-case-dump idle-power-case-limit power-breakdown-case-dump
 .PHONY: analysis-cases $(ANALYSIS_CASES)
 analysis-cases: $(ANALYSIS_CASES)
 
@@ -215,3 +244,9 @@ idle-power-case-limit: activity-workload
 	@$(call power-session,full,$(power_dir)/workload.vcd,$(power_dir)/workload.window,\
 	  FULL_LOAD=$(power_dir)/workload.power LIMIT=$(IDLE_LIMIT)); \
 	  $(call expect-miss,1,$(power_dir)/full.power.log,'^idle .* limit .*FAIL$$',idle power with the full-load activity)
+
+power-breakdown-case-dump: $$(analysis_inputs) $(power_dir)/idle.vcd
+	@mkdir -p $(case_dir)
+	@awk -f tests/cases/cut_dump.awk $(power_dir)/idle.vcd $(power_dir)/idle.vcd > $(case_dir)/breakdown_cut.vcd
+	@$(call breakdown-session,idle,$(case_dir)/breakdown_cut.vcd,$(power_dir)/idle.window,$(case_dir)/breakdown_cut); \
+	  $(call expect-miss,1,$(case_dir)/breakdown_cut.log,'^dump from .*FAIL$$',power breakdown from a dump cut short)

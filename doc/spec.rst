@@ -135,6 +135,67 @@ The port's wake requests are synchronized on the ungated port clock. The drain c
 
 The registers on the ungated clocks form the always-on group. It holds the root gate controls, the clock-stop detector and the ``link_wake`` receiver of each partition, and at the top the partition request bridge, the request stage of each partition, and the ``link_up`` and ``link_credit`` receivers with the credit counter of each context. The credit counters are always on because the 16 credits after ``link_up`` rises arrive while the context is idle.
 
+Register gates
+~~~~~~~~~~~~~~
+
+Registers that hold their value for many cycles and load from one condition stand behind register gates, the same ``clock_gate`` wrapper placed inside the unit, after the root gate of their group or on the ungated clock. A register gate's enable is the only load term of its registers, so they load on every edge that the gate passes and hold otherwise, and an enable that sticks open changes a value that the testbench reads back. Each enable is also asserted while the registers' own reset is, so the registers clear behind a closed gate as they do behind an open one. The test enable is ``scan_en``, not ``test_mode``: the gate opens for shift, and in ``test_mode`` with ``scan_en`` low it follows its enable, so registers written in test mode keep their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock
+     - Enable
+   * - ``port_cfg`` (partition)
+     - request fields ``cross_write``, ``cross_addr``, ``cross_data``, ``cross_strb`` (53 flops)
+     - ``core_clk`` band
+     - a request of the top is held
+   * - ``port_cfg`` (partition)
+     - answer data ``cfg_rdata`` (32)
+     - ``core_clk`` band
+     - the answer is given (the edge that raises ``cfg_ack``)
+   * - ``port_cfg`` (partition)
+     - table entry staging (32)
+     - ``core_clk`` band
+     - a write of the staging register
+   * - ``port_cfg`` (partition)
+     - read data ``cross_rdata`` (32)
+     - port domain
+     - a register access or a completed table access
+   * - ``port_ctrl`` (partition)
+     - table write data (40)
+     - port domain
+     - a table request is pending
+   * - ``port_ctrl`` (partition)
+     - training set count (8)
+     - port domain
+     - the last slot of a training set
+   * - ``encoder`` (partition, each lane)
+     - 128b/130b block and gearbox registers (93)
+     - port domain
+     - the port's coding is 128b/130b
+   * - ``cfg_stage`` (top, each partition)
+     - request address, write data and strobes (48)
+     - ``core_clk``, ungated
+     - the bridge's request to that partition is high
+   * - ``cfg_stage`` (top, each partition)
+     - read data (32)
+     - ``core_clk``, ungated
+     - the partition's acknowledge is high
+   * - ``seq_context`` (top, each context)
+     - inner loop counter with its zero flag (17)
+     - context group
+     - the start of a run, a loop taken or a pass ended
+   * - ``seq_context`` (top, each context)
+     - pass counter with its last-pass flag (17)
+     - context group
+     - the start of a run or a pass ended
+
+The coding changes only while the port domain is held in reset, which clears the encoder, so in 8b/10b the block and gearbox registers keep their reset values behind a closed gate, the values that they would otherwise load. Their saving is therefore that of 8b/10b traffic, and in 128b/130b they clock in every cycle as before. This gate is the one exception to the rule above: held open in 8b/10b, its registers load their reset values again, and only power changes.
+
+The lane settings (coding, scrambling, training count, skip interval and deskew delays) stay on the port domain's clock with a load term. Behind register gates of their own, a mutant of the write decode survived the top testbench, which writes the settings of every port but does not show a stray write of one (see *Squilla-FMT design review*, release 2.1).
+
 Modes
 -----
 

@@ -6,6 +6,7 @@ module encoder
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
   input  logic        mode,
   input  logic        scramble,
 
@@ -222,6 +223,10 @@ module encoder
   end
 
   // block formation
+  // The coding changes only while the port domain is held in reset, so in
+  // 8b/10b the block and gearbox registers keep their reset values behind a
+  // closed gate, which are the values they would load.
+  logic        block_clk;
   logic [31:0] block_bytes;
   logic [1:0]  block_sync;
   logic [3:0]  block_drive;
@@ -233,7 +238,14 @@ module encoder
   assign block_unit = (mode == MODE_128B130B) && unit_valid;
   assign block_live = block_unit && (unit_kind != KIND_IDLE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(~rst_n | (mode == MODE_128B130B)),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_bytes <= '0;
       block_sync <= '0;
@@ -269,7 +281,7 @@ module encoder
   assign spread_drive = 32'(chunk_drive) << held_count;
 
   // held_count is in bit pairs, and a hold cycle always empties the buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_data <= '0;
       held_drive <= '0;

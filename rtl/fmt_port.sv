@@ -24,9 +24,9 @@ module fmt_port
   output logic [LANES_PER_PORT*LANE_BITS-1:0] ser_data,
   output logic [LANES_PER_PORT*LANE_BITS-1:0] ser_mask,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                scan_en,
   input  logic                                test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PORT_SCAN_CHAINS-1:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORT_SCAN_CHAINS-1:0]         scan_out
@@ -237,6 +237,7 @@ module fmt_port
   port_cfg u_cfg (
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .core_clk(core_clk),
     .core_rst_n(core_on_rst_n),
     .band_clk(core_band_clk),
@@ -295,6 +296,7 @@ module fmt_port
     .clk(port_gated_clk),
     .rst_n(port_domain_rst_n),
     .table_rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .mode(coding),
     .train_count(train_count),
     .skip_interval(skip_interval),
@@ -365,6 +367,7 @@ module fmt_port
     encoder u_encoder (
       .clk(port_gated_clk),
       .rst_n(port_domain_rst_n),
+      .scan_en(scan_en),
       .mode(coding),
       .scramble(scramble),
       .in_valid(os_valid),

@@ -3,6 +3,7 @@ module port_cfg
 (
   input  logic                        rst_n,
   input  logic                        test_mode,
+  input  logic                        scan_en,
 
   input  logic                        core_clk,
   input  logic                        core_rst_n,
@@ -112,6 +113,11 @@ module port_cfg
   logic [31:0] status_word;
   logic        underrun_seen;
   logic [1:0]  cfg_state;
+  logic        answer;
+  logic [31:0] answer_data;
+  logic        answer_clk;
+  logic        request_clk;
+  logic        staging_clk;
   logic [31:0] staging;
 
   logic        cross_req;
@@ -121,6 +127,8 @@ module port_cfg
   logic [1:0]  cross_strb;
   logic        cross_ack;
   logic        cross_ack_seen;
+  logic        cross_answer;
+  logic        read_clk;
   logic [31:0] cross_rdata;
 
   logic        request_seen;
@@ -330,35 +338,45 @@ module port_cfg
     end
   end
 
+  // answer of the request in hand
+  always_comb begin
+    answer = 1'b0;
+    answer_data = '0;
+    case (cfg_state)
+      CFG_CROSS: begin
+        answer = ~port_ready | cross_ack_seen;
+        if (port_ready) begin
+          answer_data = cross_rdata;
+        end
+      end
+      CFG_ANSWER: begin
+      end
+      default: begin
+        answer = request & (~access_port | ~port_ready);
+        if (!access_port & answer_status) begin
+          answer_data = status_word;
+        end
+      end
+    endcase
+  end
+
   // top request, core half
   always_ff @(posedge band_clk or negedge band_rst_n) begin
     if (!band_rst_n) begin
       cfg_state <= CFG_IDLE;
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
-      cfg_rdata <= '0;
       soft_start <= 1'b0;
       cross_req <= 1'b0;
-      cross_write <= 1'b0;
-      cross_addr <= '0;
-      cross_data <= '0;
-      cross_strb <= '0;
     end else begin
       soft_start <= 1'b0;
       case (cfg_state)
         CFG_CROSS: begin
-          if (!port_ready) begin
+          if (answer) begin
             cross_req <= 1'b0;
             cfg_state <= CFG_ANSWER;
             cfg_ack <= 1'b1;
-            cfg_err <= 1'b1;
-            cfg_rdata <= '0;
-          end else if (cross_ack_seen) begin
-            cross_req <= 1'b0;
-            cfg_state <= CFG_ANSWER;
-            cfg_ack <= 1'b1;
-            cfg_err <= 1'b0;
-            cfg_rdata <= cross_rdata;
+            cfg_err <= ~port_ready;
           end
         end
         CFG_ANSWER: begin
@@ -368,38 +386,72 @@ module port_cfg
           end
         end
         default: begin
-          // the request fields follow the top while idle
-          cross_write <= cfg_write;
-          cross_addr <= word_addr;
-          cross_data <= {cfg_wdata[7:0], hit_table ? staging : cfg_wdata};
-          cross_strb <= cfg_strb[1:0];
-          if (request) begin
-            if (!access_port) begin
-              cfg_state <= CFG_ANSWER;
-              cfg_ack <= 1'b1;
-              cfg_err <= answer_error;
-              cfg_rdata <= answer_status ? status_word : 32'd0;
-              soft_start <= soft_request;
-            end else if (!port_ready) begin
-              cfg_state <= CFG_ANSWER;
-              cfg_ack <= 1'b1;
-              cfg_err <= 1'b1;
-              cfg_rdata <= '0;
-            end else if (!cross_ack_seen) begin
-              cfg_state <= CFG_CROSS;
-              cross_req <= 1'b1;
-            end
+          if (answer) begin
+            cfg_state <= CFG_ANSWER;
+            cfg_ack <= 1'b1;
+            cfg_err <= access_port | answer_error;
+            soft_start <= ~access_port & soft_request;
+          end else if (request & ~cross_ack_seen) begin
+            cfg_state <= CFG_CROSS;
+            cross_req <= 1'b1;
           end
         end
       endcase
     end
   end
 
+  // answer data, loaded only on the edge that raises cfg_ack
+  clock_gate u_answer_gate (
+    .clk(band_clk),
+    .enable(~band_rst_n | answer),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge band_rst_n) begin
+    if (!band_rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= answer_data;
+    end
+  end
+
+  // request fields
+  // They load on every edge while the request is held, which gives them the
+  // fields of the top from the edge that raises cross_req.
+  clock_gate u_request_gate (
+    .clk(band_clk),
+    .enable(~band_rst_n | request),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge band_rst_n) begin
+    if (!band_rst_n) begin
+      cross_write <= 1'b0;
+      cross_addr <= '0;
+      cross_data <= '0;
+      cross_strb <= '0;
+    end else begin
+      cross_write <= cfg_write;
+      cross_addr <= word_addr;
+      cross_data <= {cfg_wdata[7:0], hit_table ? staging : cfg_wdata};
+      cross_strb <= cfg_strb[1:0];
+    end
+  end
+
   // entry staging
-  always_ff @(posedge band_clk or negedge link_rst_n) begin
+  clock_gate u_staging_gate (
+    .clk(band_clk),
+    .enable(~link_rst_n | ((cfg_state == CFG_IDLE) & request & staging_load)),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       staging <= '0;
-    end else if ((cfg_state == CFG_IDLE) & request & staging_load) begin
+    end else begin
       staging <= cfg_wdata;
     end
   end
@@ -442,26 +494,41 @@ module port_cfg
     endcase
   end
 
+  assign cross_answer = reg_access | (tbl_req & tbl_done);
+
   always_ff @(posedge port_gated_clk or negedge port_domain_rst_n) begin
     if (!port_domain_rst_n) begin
       tbl_req <= 1'b0;
       cross_ack <= 1'b0;
-      cross_rdata <= '0;
     end else begin
       if (request_new & cross_addr[9]) begin
         tbl_req <= 1'b1;
       end else if (tbl_done) begin
         tbl_req <= 1'b0;
       end
-      if (reg_access) begin
+      if (cross_answer) begin
         cross_ack <= 1'b1;
-        cross_rdata <= reg_rdata;
-      end else if (tbl_req & tbl_done) begin
-        cross_ack <= 1'b1;
-        cross_rdata <= cross_addr[0] ? {24'd0, tbl_rdata[39:32]} : tbl_rdata[31:0];
       end else if (!request_seen) begin
         cross_ack <= 1'b0;
       end
+    end
+  end
+
+  // read data, loaded with cross_ack
+  clock_gate u_read_gate (
+    .clk(port_gated_clk),
+    .enable(~port_domain_rst_n | cross_answer),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge port_domain_rst_n) begin
+    if (!port_domain_rst_n) begin
+      cross_rdata <= '0;
+    end else if (reg_access) begin
+      cross_rdata <= reg_rdata;
+    end else begin
+      cross_rdata <= cross_addr[0] ? {24'd0, tbl_rdata[39:32]} : tbl_rdata[31:0];
     end
   end
 

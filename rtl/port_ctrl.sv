@@ -4,6 +4,7 @@ module port_ctrl
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           table_rst_n,
+  input  logic                           scan_en,
 
   input  logic                           mode,
   input  logic [7:0]                     train_count,
@@ -50,6 +51,7 @@ module port_ctrl
   logic [1:0]  state_next;
   logic [1:0]  index;
   logic [7:0]  train_sets;
+  logic        train_sets_clk;
   logic [11:0] unit_number;
   logic [11:0] unit_number_next;
   logic        skip_due;
@@ -79,6 +81,7 @@ module port_ctrl
   logic                      tbl_access;
   logic [1:0]                tbl_pipe;
   logic [LANES_PER_PORT-1:0] read_pending;
+  logic                      table_wdata_clk;
 
   logic                      s1_valid;
   logic [1:0]                s1_kind;
@@ -162,7 +165,6 @@ module port_ctrl
     if (!rst_n) begin
       state <= STATE_TRAIN;
       index <= 2'd0;
-      train_sets <= 8'd1;
       block_skip <= 1'b0;
       block_data <= 1'b0;
       run_ending <= 1'b0;
@@ -170,9 +172,6 @@ module port_ctrl
       state <= state_next;
       if (train_slot | (mode == MODE_128B130B)) begin
         index <= index + 2'd1;
-      end
-      if (train_slot & (index == 2'd3)) begin
-        train_sets <= train_sets + 8'd1;
       end
       if (block_start) begin
         block_skip <= skip_slot;
@@ -185,6 +184,22 @@ module port_ctrl
       end else if (last_pop) begin
         run_ending <= 1'b1;
       end
+    end
+  end
+
+  // training set count, clocked only at the end of each set
+  clock_gate u_train_gate (
+    .clk(clk),
+    .enable(~rst_n | (~hold & train_slot & (index == 2'd3))),
+    .test_enable(scan_en),
+    .gated_clk(train_sets_clk)
+  );
+
+  always_ff @(posedge train_sets_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_sets <= 8'd1;
+    end else begin
+      train_sets <= train_sets + 8'd1;
     end
   end
 
@@ -264,12 +279,19 @@ module port_ctrl
     end
   end
 
-  // write data loads as soon as a write is requested, which keeps
-  // fifo_empty off the enable of these 40 registers
-  always_ff @(posedge clk or negedge table_rst_n) begin
+  // Write data loads on every edge of a table request, read or write, so
+  // the gate's enable is a register and fifo_empty stays off its path.
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(~table_rst_n | tbl_req),
+    .test_enable(scan_en),
+    .gated_clk(table_wdata_clk)
+  );
+
+  always_ff @(posedge table_wdata_clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       table_wdata <= '0;
-    end else if (tbl_req & tbl_write & ~tbl_taken) begin
+    end else begin
       table_wdata <= tbl_wdata;
     end
   end

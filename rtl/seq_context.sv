@@ -5,6 +5,7 @@ module seq_context
   input  logic                     rst_n,
   input  logic                     gated_clk,
   input  logic                     gated_rst_n,
+  input  logic                     scan_en,
 
   input  logic [VEC_ADDR_BITS-1:0] ctx_start,
   input  logic [VEC_ADDR_BITS-1:0] ctx_end,
@@ -76,6 +77,10 @@ module seq_context
   logic                     word_last;
   logic [15:0]              loop_reload;
   logic                     reload_zero;
+  logic                     loop_load;
+  logic                     pass_load;
+  logic                     loop_clk;
+  logic                     pass_clk;
 
   // link inputs and credits stay on the ungated clock, so no credit is lost while the gate opens
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,36 +188,68 @@ module seq_context
     end
   end
 
-  // address, inner loop and pass counters
+  // address
   always_ff @(posedge gated_clk or negedge gated_rst_n) begin
     if (!gated_rst_n) begin
       address <= '0;
-      loop_left <= 16'd0;
-      loop_zero <= 1'b0;
-      passes_left <= 16'd0;
-      last_pass <= 1'b0;
     end else begin
       if (begin_run) begin
         address <= ctx_start;
-        loop_left <= loop_reload;
-        loop_zero <= reload_zero;
-        passes_left <= repeat_count - 16'd1;
-        last_pass <= repeat_count == 16'd1;
       end else if (issue) begin
         if (take_loop) begin
           address <= loop_start;
-          loop_left <= loop_left - 16'd1;
-          loop_zero <= loop_left == 16'd1;
         end else if (pass_end) begin
           address <= ctx_start;
-          loop_left <= loop_reload;
-          loop_zero <= reload_zero;
-          passes_left <= passes_left - 16'd1;
-          last_pass <= (repeat_count != 16'd0) & (passes_left == 16'd1);
         end else begin
           address <= address + 1'b1;
         end
       end
+    end
+  end
+
+  // inner loop and pass counters
+  // Each is clocked only on the words that move it, and its gate's enable
+  // is its only load term.
+  assign loop_load = begin_run | (issue & (take_loop | pass_end));
+  assign pass_load = begin_run | (issue & pass_end);
+
+  clock_gate u_loop_gate (
+    .clk(gated_clk),
+    .enable(~gated_rst_n | loop_load),
+    .test_enable(scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge gated_rst_n) begin
+    if (!gated_rst_n) begin
+      loop_left <= 16'd0;
+      loop_zero <= 1'b0;
+    end else if (take_loop & ~begin_run) begin
+      loop_left <= loop_left - 16'd1;
+      loop_zero <= loop_left == 16'd1;
+    end else begin
+      loop_left <= loop_reload;
+      loop_zero <= reload_zero;
+    end
+  end
+
+  clock_gate u_pass_gate (
+    .clk(gated_clk),
+    .enable(~gated_rst_n | pass_load),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge gated_rst_n) begin
+    if (!gated_rst_n) begin
+      passes_left <= 16'd0;
+      last_pass <= 1'b0;
+    end else if (begin_run) begin
+      passes_left <= repeat_count - 16'd1;
+      last_pass <= repeat_count == 16'd1;
+    end else begin
+      passes_left <= passes_left - 16'd1;
+      last_pass <= (repeat_count != 16'd0) & (passes_left == 16'd1);
     end
   end
 

@@ -344,6 +344,7 @@ module squilla_fmt
       .rst_n(command_rst_n),
       .gated_clk(context_clk),
       .gated_rst_n(context_rst_n),
+      .scan_en(scan_en),
       .ctx_start(ctx_start[k]),
       .ctx_end(ctx_end[k]),
       .loop_start(loop_start[k]),
@@ -390,6 +391,7 @@ module squilla_fmt
   cfg_stage u_cfg_stage0 (
     .clk(core_clk),
     .rst_n(command_rst_n),
+    .scan_en(scan_en),
     .bridge_req(bridge_req[0]),
     .bridge_write(bridge_write),
     .bridge_addr(bridge_addr),
@@ -437,6 +439,7 @@ module squilla_fmt
   cfg_stage u_cfg_stage1 (
     .clk(core_clk),
     .rst_n(command_rst_n),
+    .scan_en(scan_en),
     .bridge_req(bridge_req[1]),
     .bridge_write(bridge_write),
     .bridge_addr(bridge_addr),
@@ -484,6 +487,7 @@ module squilla_fmt
   cfg_stage u_cfg_stage2 (
     .clk(core_clk),
     .rst_n(command_rst_n),
+    .scan_en(scan_en),
     .bridge_req(bridge_req[2]),
     .bridge_write(bridge_write),
     .bridge_addr(bridge_addr),
@@ -531,6 +535,7 @@ module squilla_fmt
   cfg_stage u_cfg_stage3 (
     .clk(core_clk),
     .rst_n(command_rst_n),
+    .scan_en(scan_en),
     .bridge_req(bridge_req[3]),
     .bridge_write(bridge_write),
     .bridge_addr(bridge_addr),

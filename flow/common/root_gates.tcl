@@ -1,6 +1,6 @@
-# Each clock gate that a clock port drives directly is placed in the edge
-# row beside that port's pin and set FIRM, so that its tree starts at the
-# pin and the placers leave it there.
+# Each of the level's own root gates that a clock port drives directly is
+# placed in the edge row beside that port's pin and set FIRM, so that its
+# tree starts at the pin and the placers leave it there.
 proc place_root_gates { clocks } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -31,7 +31,9 @@ proc place_root_gates { clocks } {
     set roots {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      # a unit's own gates stay with their registers, as the placers put them
+      if { [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"
+           && [regexp {^[^.]+\.u_cell$} [$inst getName]] } {
         lappend roots $inst
       }
     }

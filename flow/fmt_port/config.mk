@@ -49,8 +49,11 @@ export TIE_SEPARATION = 5
 
 # placement
 # Grown by 18%, the cells take about 44% of the rows outside the tables, so
-# 0.56 spreads them with room for the tree.
-export PLACE_DENSITY = 0.56
+# 0.53 spreads them with room for the tree. At 0.56 the timing-driven
+# placement packed each lane's 128b/130b scrambler cone, and the repairs that
+# followed took one 50 um window to 80.6% (limit 80%) once the
+# encoder's block registers stood behind their own gate.
+export PLACE_DENSITY = 0.53
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

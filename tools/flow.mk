@@ -28,7 +28,11 @@ PNR_EXE := /usr/local/bin/laypnr
 # is half the specification's skew within a domain. A clock pin that a
 # level's hook gives a latency before the tree (the top's vector memories)
 # is built that much off the tree's latency, and the latency is then removed.
-PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_as_skew
+# From release 2.1 the leaves aim at 140 ps at the registers instead of the
+# libraries' 84 ps and drive clusters of up to 32 sinks over 100 um, which
+# takes out tree cells and wire. Register clock pins draw the same energy at
+# either slew, and the sign-off limit at the typical corner is 150 ps.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_as_skew -max_slew 0.14 -sink_clustering_size 32 -sink_clustering_max_diameter 100
 PNR_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
 # the layouts of the recorded runs were made with 8 threads
 PNR_THREADS := 8

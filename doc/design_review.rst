@@ -345,4 +345,50 @@ The plan of the 125 MHz speed grade (*Squilla-FMT specification*, section "Speed
      - ``make outlines`` and the die-area goals at both grades, and the 125 MHz trial's utilization
      - closed, 52.22% and 52.87% on the layouts of release 2.0 (P7, T10) with the 1.1 outline, and both die-area goals met at both grades (S20 to S23)
 
+Findings on release 2.1
+-----------------------
+
+The plan of release 2.1, full-load power recovery with the benches locked, was checked against the requirements, the sign-off command and the locked benches before any RTL changed. Its register gates are described in *Squilla-FMT specification*, section "Register gates".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-40
+     - A gate copied from the FIFO entries has ``test_mode`` on its test enable and its registers no hold term, so in ``test_mode`` with ``scan_en`` low they load on every edge. The top bench's test-mode run writes each port's deskew, skip interval and context registers and reads them back, and registers gated in that way would read back wrong.
+     - high
+     - Every register gate takes ``scan_en`` as its test enable, so it opens in shift and follows its enable in test mode with ``scan_en`` low.
+     - the locked top bench's test-mode run on the changed RTL and on the final netlists, and scan shift through every chain
+     - closed, both benches pass on the RTL at both grades and in the gate-level runs of sign-off on P8 and T11, and ``make scan-shift`` passes all 72 chains on P8 and T11
+   * - DR-41
+     - ``fmt_port`` meets its mutant bar with no margin and the top misses by one. A gate in front of registers that keep a hold term, or a hold on registers that no output reads, changes only power when its enable sticks open.
+     - high
+     - Each gate is its registers' only load term. Both levels' mutant checks run on each RTL change before any layout, the draw is taken as it falls, and a change with a survivor in its new logic is withdrawn and listed.
+     - the sign-off command's mutant check at both levels and both grades on each step of the change (``runs/bench.rst``, section "Release 2.1 register gates")
+     - closed, ``fmt_port`` 26 of 30 and the top 25 of 30 as before. The lane settings' gates were withdrawn with their survivor (the write decode). The encoder's block gate is the one gate whose registers load their reset values when it sticks open in 8b/10b, and the top's new survivor is a reset of one of its registers, kept with a reason in the pending row
+   * - DR-42
+     - The partition timed its scan ports against the stream's 3.9 ns and showed +1.790 ns at its chain ends while the top kept +0.354 ns on ``scan_out[47]``, so partition work could spend the top's margin and still pass the partition.
+     - high
+     - The partition's scan ports are budgeted from the top's arrivals on T10 (*Squilla-FMT specification*, section "Partition budgets"), and tree and sizing changes are judged by the path classes of both levels.
+     - the path classes at both grades on P8 and T11, flat timing at both grades and the sign-off of both top configurations
+     - closed, the partition's scan inputs now end its setup and hold (+0.297 and +0.063 ns in S28), and the top's worst output keeps +0.614 ns (S30). On T11 the top's scan arrivals at two partitions lie up to 0.30 ns beyond the budgets from T10, which the top's timing and flat timing cover (``runs/p8_t11_release.rst``)
+   * - DR-43
+     - The integration manual would give typical-corner power over a window that plays 8b/10b, while switching power at the kit's 1.32 V corner is about 1.21 times higher.
+     - medium
+     - The integration manual gives full-load and idle power of each grade at the typical and the 1.32 V corners and names the window's coding. The 10% target and the idle ratio stay at the typical corner.
+     - ``make power-breakdown`` and ``make power-breakdown-125`` at both corners on P8 and T11
+     - closed, *Squilla-FMT integration*, section "Supply"
+   * - DR-44
+     - The registers that hold through a pattern come to about 1,200 flops and 4 mW at their clock pins, so clock gating alone cannot carry the 10%.
+     - medium
+     - The breakdown sizes each item before the first layout, and a target that three attempts miss is listed.
+     - run B1 on P7 and T10 and run B2 on P8 and T11, side by side in ``runs/p8_t11_release.rst``
+     - closed, B1 counted 6,821 held flops clocked in every cycle (36.6 mW at their clock pins), and the gates, the trees and the denser clusters took the block's standard cells from 134.90 to 113.62 mW at 125 MHz
+
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

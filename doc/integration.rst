@@ -3,9 +3,9 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-This manual describes release 2.0, which adds a 125 MHz speed grade to the 115 MHz grade of earlier releases. Release 2.0 is one new layout of each level, built with the 125 MHz constraints: P7 (partition) and T10 (top), with the outline, pins, partition footprint, supply straps and channels of release 1.1, so the block drops into the place of release 1.2 without a change at the chip. The same GDS, netlists and views serve both grades, and only the constraints differ. The main line's RTL takes release 1.2's status field ``UNDERRUN`` (*Squilla-FMT interface*, section "Underrun flag") as synthesized logic, so release 2.0 has every spare cell unused. Releases 1.2, 1.1 and 1.0 are built from their own commits (c42d89c, 30ca393, 93a0812), and their manual is this one at those commits.
+This manual describes release 2.1, which recovers standard-cell power at full load on new layouts of both levels: P8 (partition) and T11 (top), built with the 125 MHz constraints, with the outline, pins, partition footprint, supply straps and channels of release 1.1, so the block drops into the place of release 2.0 without a change at the chip. Registers that hold through a pattern stand behind register gates of their own (*Squilla-FMT specification*, section "Register gates"), and the clock trees are built for energy. The function, the ports, the registers and every timing budget at the chip are those of release 2.0. The same GDS, netlists and views serve both speed grades, and only the constraints differ. Releases 2.0, 1.2, 1.1 and 1.0 are built from their own commits (2ab65b6, c42d89c, 30ca393, 93a0812), and their manual is this one at those commits.
 
-Every figure names the run that produced it. S20 to S23 are the sign-off runs on P7 and T10, one for each configuration: ``fmt_port-125`` (S20) and ``fmt_port`` (S21), ``squilla_fmt-125`` (S22) and ``squilla_fmt`` (S23). Their records, and the figures of ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make flat-timing-125``, ``make idle-power``, ``make idle-power-125``, ``make scan-shift``, ``make handoff-check`` and ``make partition-budgets`` on the same layouts, are in ``runs/p7_t10_release.rst``. The reset and restart cycle counts come from the restart records of each grade, ``runs/restart.rst`` (115 MHz) and ``runs/restart_125.rst`` (125 MHz). Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
+Every figure names the run that produced it. S28 to S31 are the sign-off runs on P8 and T11, one for each configuration: ``fmt_port-125`` (S28) and ``fmt_port`` (S29), ``squilla_fmt-125`` (S30) and ``squilla_fmt`` (S31). Their records, and the figures of ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make flat-timing-125``, ``make idle-power``, ``make idle-power-125``, ``make power-breakdown``, ``make power-breakdown-125``, ``make scan-shift``, ``make handoff-check`` and ``make partition-budgets`` on the same layouts, are in ``runs/p8_t11_release.rst`` (run B2 is the breakdown). The reset and restart cycle counts come from the restart records of each grade, ``runs/restart.rst`` (115 MHz) and ``runs/restart_125.rst`` (125 MHz), taken again on the RTL of release 2.1 (commit 0823f38), where every traced event falls in the same cycle as on release 2.0. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
 Speed grades
 ------------
@@ -29,14 +29,14 @@ Speed grades
      - 38.3 to 222.3 MHz
      - 41.7 to 241.7 MHz
    * - lane rate
-     - 4.6 Gb/s (4.6003 in S23)
-     - 5.0 Gb/s (5.0000 in S22)
+     - 4.6 Gb/s (4.6003 in S31)
+     - 5.0 Gb/s (5.0000 in S30)
    * - constraints of the hand-off, ``func`` and ``shift``
      - ``squilla_fmt_func_115.sdc``, ``squilla_fmt_shift_115.sdc``
      - ``squilla_fmt_func_125.sdc``, ``squilla_fmt_shift_125.sdc``
    * - sign-off of the block (the partition's run)
-     - S23 (S21)
-     - S22 (S20)
+     - S31 (S29)
+     - S30 (S28)
 
 The chip times the block with the constraints of the grade at which it runs its clocks. The two functional files differ only in the periods and the setup uncertainty (3% of each period, 0.261 and 0.240 ns, twice that on ``cfg_clk``), since each is the grade's file (``constraints/grade_115.sdc`` or ``constraints/grade_125.sdc``) read ahead of the block's own constraints. The shift files are the same at both grades, 25 MHz on every root. The port budgets in nanoseconds, hold uncertainty and every physical view are the same at both grades, and so are the reset and restart sequences in cycles but for one edge (Chip reset). A port clock must stay inside its grade's range, for which the block is timed. The stop detector meets its table of stop lengths (Reset and clock stop) over the wider range given above (*Squilla-FMT specification*, section "Port-rate range of the detector").
 
@@ -48,7 +48,7 @@ Both blocks are the same GDS and use the same views. They share no signal, so th
 Outline and pins
 ----------------
 
-The figures of this section are those of layout T10 with partition P7, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``), and they equal those of releases 1.1 and 1.2. The strap pitch was read from the same LEF.
+The figures of this section are those of layout T11 with partition P8, from the tables that ``make handoff`` writes beside the LEF (``build/handoff/LEVEL/LEVEL_pins.rst``), and they equal those of releases 1.1, 1.2 and 2.0. The strap pitch was read from the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -60,15 +60,15 @@ The figures of this section are those of layout T10 with partition P7, from the 
    * - ``squilla_fmt``
      - 3,608.64 x 1,765.26
      - 3,599.04 x 1,757.70, at (4.80, 3.78)
-     - T10
+     - T11
    * - ``fmt_port``
      - 879.84 x 1,338.12
      - 870.24 x 1,330.56, at (4.80, 3.78)
-     - P7
+     - P8
 
 The block's die is 2.044:1, width over height (``make outlines``). Partition k is placed in R0 at (14.40 + k x 900.00, 22.68) um, so the channels between partitions are 20.16 um wide. The origin is the lower left corner of the die, and the block is delivered in R0. Every signal pin is a Metal4 pin of 0.2 x 0.72 um on the die edge. Positions are pin centres along the edge, from the west or south corner.
 
-.. list-table:: Pins of ``squilla_fmt`` (T10)
+.. list-table:: Pins of ``squilla_fmt`` (T11)
    :header-rows: 1
 
    * - Pins
@@ -163,36 +163,74 @@ The specification's static IR-drop limit of 3% per rail is the block's own, from
      - Run
    * - static IR drop in a partition
      - 2%
-     - 0.224% (2.69 mV)
-     - 0.206% (2.48 mV)
-     - S20, S21
+     - 0.228% (2.74 mV)
+     - 0.210% (2.52 mV)
+     - S28, S29
    * - static IR drop in the top's grid
      - 1%
+     - 0.092% (1.10 mV)
      - 0.084% (1.01 mV)
-     - 0.077% (0.93 mV)
-     - S22, S23
-   * - standard-cell power, sustained traffic on all 16 lanes, typical corner
-     -
-     - 134.90 mW
-     - 124.14 mW
-     - ``make idle-power-125``, ``make idle-power``, over the workload run's measured window
-   * - standard-cell power in idle, all clocks running
-     - 15% of full load
-     - 7.10 mW (5.3%)
-     - 6.53 mW (5.3%)
-     - ``make idle-power-125``, ``make idle-power``
+     - S30, S31
    * - power of one partition over the workload window, tables included
      -
-     - 49.98 mW
-     - 45.99 mW
-     - S20, S21
+     - 45.45 mW
+     - 41.82 mW
+     - S28, S29
    * - power of the block over the workload window, memories and partitions included
      -
-     - 247.24 mW
-     - 227.49 mW
-     - S22, S23
+     - 226.04 mW
+     - 207.99 mW
+     - S30, S31
 
-Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them, and at each grade's own power. The top's figure counts each partition at the power of the partition's run of the same grade. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``) at release 1.1's power. That case was not measured. Sign-off takes the window of sustained traffic that the bench prints in its own run (84,421 to 91,781 ns at 125 MHz, 91,755 to 99,754 ns at 115 MHz), and the idle script the window of its own run. The 247.24 mW of S22 is the figure to size the chip's grid with at 125 MHz, and 227.49 mW at 115 MHz. All figures leave out glitch power, because their activity comes from runs without cell delays.
+Both IR figures were read with every TopMetal2 strap fed along its length, which is how the chip's grid must join them, and at each grade's own power. The top's figure counts each partition at the power of the partition's run of the same grade. A block fed only at the east and west ends of its straps would drop about 0.45% in the top grid, by the estimate in the top's power grid script (``flow/squilla_fmt/pdn.tcl``) at release 1.1's power. That case was not measured. Sign-off takes the window of sustained traffic that the bench prints in its own run (84,421 to 91,781 ns at 125 MHz, 91,755 to 99,754 ns at 115 MHz). The 226.04 mW of S30 is the figure to size the chip's grid with at 125 MHz, and 207.99 mW at 115 MHz.
+
+The chip's thermal budget takes the power of the block at full load and in idle at the typical corner and at the kit's 1.32 V corner. Full load is the testbench's ``workload`` run, sustained traffic on all 16 lanes in 8b/10b with scrambling, over its measured window of 920 ``core_clk`` cycles. In 128b/130b the encoders' block and gearbox registers clock in every cycle, which adds about 2 mW per partition at 125 MHz by the clock-pin power of their 372 flops (run B1), so a chip that runs 128b/130b should add about 8 mW per block to the full-load figures. This is an estimate: no bench run measures power over 128b/130b traffic. Idle is the ``idle`` run, every clock running and no pattern playing. The figures below come from ``make power-breakdown-125`` and ``make power-breakdown`` on the final netlists with the typical extraction (run B2), at the typical corner and with ``POWER_CORNER=fast``, which reads the kit's 1.32 V Liberty of the cells (-40 C) and memories (-55 C).
+
+.. list-table:: Power per block and per partition, mW
+   :header-rows: 1
+
+   * - Run
+     - 125 MHz, typical
+     - 125 MHz, 1.32 V
+     - 115 MHz, typical
+     - 115 MHz, 1.32 V
+   * - full load, block, standard cells
+     - 113.62
+     - 140.32
+     - 104.55
+     - 129.12
+   * - full load, block, memories
+     - 111.21
+     - 136.03
+     - 102.33
+     - 125.17
+   * - full load, block, total
+     - 224.83
+     - 276.36
+     - 206.88
+     - 254.30
+   * - full load, one partition, standard cells and tables
+     - 25.95 and 19.33
+     - 32.04 and 23.30
+     - 23.88 and 17.79
+     - 29.49 and 21.45
+   * - idle, block, standard cells
+     - 5.54 (4.9% of full load)
+     - 6.89
+     - 5.10 (4.9%)
+     - 6.34
+   * - idle, block, total
+     - 5.72
+     - 7.14
+     - 5.26
+     - 6.57
+   * - idle, one partition, standard cells
+     - 0.72
+     - 0.89
+     - 0.66
+     - 0.82
+
+The idle ratio is the specification's limit of 15% at the typical corner (``make idle-power-125``, ``make idle-power``). The 1.32 V Liberty is characterized cold, so its leakage, about 0.02 mW per block at 25 C, is not a hot figure. Sign-off's block power (S30) is 0.5% above the breakdown's 224.83 mW because it counts each partition at the partition's own run and takes its activity from its own bench run. All figures leave out glitch power, because their activity comes from runs without cell delays.
 
 Clocks
 ------
@@ -225,23 +263,23 @@ The block's clock insertion is inside the timing arcs of its Liberty views, whic
      - Sinks at fast (ns)
      - Run
    * - ``core_clk`` to the top's sinks, memories included
-     - 1.507 to 1.879
-     - 0.559 to 0.705
-     - ``make clock-reports`` on T10
+     - 1.731 to 2.036
+     - 0.666 to 0.799
+     - ``make clock-reports`` on T11
    * - ``core_clk`` to the partitions' sinks
-     - 1.634 to 1.747
-     - 0.620 to 0.680
-     - ``make clock-reports`` on T10 with P7
+     - 1.823 to 1.981
+     - 0.702 to 0.777
+     - ``make clock-reports`` on T11 with P8
    * - ``cfg_clk``, from ``core_clk``
-     - 2.177 to 2.270
-     - 0.788 to 0.831
-     - ``make clock-reports`` on T10
+     - 2.326 to 2.412
+     - 0.840 to 0.912
+     - ``make clock-reports`` on T11
    * - ``port_clk<k>``, partition k's sinks
-     - 0.920 to 1.184
-     - 0.362 to 0.478
-     - ``make clock-reports`` on T10 with P7
+     - 1.102 to 1.379
+     - 0.426 to 0.528
+     - ``make clock-reports`` on T11 with P8
 
-The four vector memories are the earliest sinks of ``core_clk`` at the top: their clock pins are built 0.2 ns ahead of the tree, which gives their read into the capture registers the time that the macro's access takes at 125 MHz (*Squilla-FMT specification*, section "Memory read paths"). ``port_clk<k>`` reaches partition k's pin 0.017 ns after the block pin at the slow corner, and ``core_clk`` reaches the partitions' pins 0.628 to 0.686 ns after it. The specification's limits are 0.6 ns of skew in a domain (0.372 ns measured at the top's ``core_clk``, memories included, 0.265 ns at a partition's ``port_clk``), 0.8 ns for ``core_clk`` across top and partitions (0.245 ns), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate.
+The four vector memories are the earliest sinks of ``core_clk`` at the top: their clock pins are built 0.2 ns ahead of the tree, which gives their read into the capture registers the time that the macro's access takes at 125 MHz (*Squilla-FMT specification*, section "Memory read paths"). ``port_clk<k>`` reaches partition k's pin 0.018 ns after the block pin at the slow corner, and ``core_clk`` reaches the partitions' pins 0.841 to 0.929 ns after it. The specification's limits are 0.6 ns of skew in a domain (0.305 ns measured at the top's ``core_clk``, memories included, 0.277 ns at a partition's ``port_clk``), 0.8 ns for ``core_clk`` across top and partitions (0.251 ns), and an insertion of 3.0 ns to top sinks and 5.1 ns to partition sinks. Every clock tree starts at a root gate beside its pin, so a stopped or idle domain draws no clock power behind the gate. The register gates of release 2.1 sit inside the trees, by their registers, and are balanced with the rest of their tree.
 
 Port budgets
 ------------
@@ -290,7 +328,7 @@ The input delay is the part of the period that the chip uses before the block's 
 
 The ``cfg_clk`` edge of the AXI4-Lite budget is the ``core_clk`` edge that ends a cycle with ``cfg_clk_phase`` high. In ``shift`` every root runs at 40 ns, AXI4-Lite runs on ``core_clk``, and every functional port keeps its budget of 3.9 ns (3.5 ns on the serializers) against ``core_clk`` or its port clock. Every output is driven by a register, so no output changes before its clock edge. ``rst_n``, ``test_mode`` and ``scan_en`` are static in ``func`` and carry no budget. ``rst_n`` asserts asynchronously and its path is bounded by one period in each mode.
 
-The block meets these budgets at the slow, typical and fast corners in both modes at both grades (S22, S23). The worst setup slack is +0.354 ns at 125 MHz and +1.028 ns at 115 MHz, on the output ``scan_out[47]`` from ``u_port2/scan_out[7]`` in ``func`` at the slow corner, and the worst hold slack is +0.074 ns at both grades, on the input ``scan_in[65]`` to ``u_port3/scan_in[9]`` at the fast corner. The worst output hold slack is +0.156 ns, on ``s_axi_bresp[0]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing flat-timing-125`` on P7 and T10) reads setup +0.567 ns at 125 MHz and +1.241 ns at 115 MHz (a vector memory into its capture register), hold +0.077 ns in ``func`` and +0.073 ns in ``shift``, recovery +2.812 and +3.486 ns and removal +0.235 ns, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S20 and S21 read an output setup slack of +1.679 ns and +2.353 ns (``ser_data[146]``).
+The block meets these budgets at the slow, typical and fast corners in both modes at both grades (S30, S31). The worst setup slack is +0.579 ns at 125 MHz and +1.253 ns at 115 MHz, between registers (a vector memory's read into its capture register), and the worst output setup slack +0.614 ns and +1.288 ns, on ``scan_out[28]`` from ``u_port1/scan_out[4]`` in ``func`` at the slow corner. The worst hold slack is +0.083 ns at both grades, on the input ``scan_in[64]`` to ``u_port3/scan_in[8]`` at the fast corner, and the worst output hold slack +0.147 ns, on ``s_axi_rdata[4]``. These figures time the partitions by their Liberty views and are estimates for paths that enter a partition. Flat timing with both levels' netlists and sign-off's extraction (``make flat-timing flat-timing-125`` on P8 and T11) reads setup +0.579 ns at 125 MHz and +1.253 ns at 115 MHz, hold +0.084 ns in ``func`` and +0.083 ns in ``shift``, recovery +2.124 and +2.798 ns and removal +0.219 ns, and none of its 288 paths from scan inputs and to scan outputs joins two root clocks. At the partition's own ports S28 and S29 read an output setup slack of +1.164 ns and +1.838 ns (``scan_out[2]``). The partition's scan ports are budgeted from the top's arrivals on T10 (*Squilla-FMT specification*, section "Partition budgets"), which does not change the block's budgets at the chip.
 
 Reset and clock stop
 --------------------
@@ -298,7 +336,7 @@ Reset and clock stop
 Chip reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns at 115 MHz, 64 ns at 125 MHz) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart records of both grades, with ``rst_n`` held for exactly 8 cycles, made on the RTL of release 2.0 with the port clocks at 8.695, 9.087, 10.000 and 8.695 ns, and at 8.000, 8.600, 10.000 and 8.000 ns.
+``rst_n`` is asserted asynchronously and must stay low for at least 8 ``core_clk`` cycles (69.6 ns at 115 MHz, 64 ns at 125 MHz) with ``core_clk`` running. Every register clears as the reset asserts, so the length only covers the reset tree and the opening of the root gates. The release may be asynchronous to every clock, because each domain releases ``rst_n`` through its own two-stage synchronizer. The domains then leave reset in the order below, counted in edges after the release. The figures are those of the restart records of both grades, with ``rst_n`` held for exactly 8 cycles, made on the RTL of release 2.1 with the port clocks at 8.695, 9.087, 10.000 and 8.695 ns, and at 8.000, 8.600, 10.000 and 8.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -385,14 +423,14 @@ Addresses and fields are given in *Squilla-FMT interface*, sections "Register ma
 Scan and test mode
 ------------------
 
-The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P7 and T10), so a full load takes 241 shift cycles, 9.64 us at 25 MHz at both grades. The partitions' chains hold 190 to 211 flops.
+The block has 72 scan chains, 8 at the top and 16 in each partition, on ``scan_in[71:0]`` and ``scan_out[71:0]``, numbered as given in *Squilla-FMT interface*, section "Ports of squilla_fmt". Each chain lies in one clock domain. The chains of partition k are clocked by ``core_clk`` or by ``port_clk<k>``, and those of the top by ``core_clk`` or by ``cfg_clk``, which comes from ``core_clk`` in test mode. Every root shifts at 25 MHz (40 ns), with 3.9 ns of input and output budget on the chain ports. The longest chain holds 241 flops, at the top (``make scan-shift`` on P8 and T11), so a full load takes 241 shift cycles, 9.64 us at 25 MHz at both grades. The partitions' chains hold 190 to 211 flops.
 
-With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
+With ``test_mode`` high every root gate is open, ``cfg_clk`` is taken from ``core_clk``, and every asynchronous reset follows ``rst_n`` directly. ``rst_n`` must therefore be held high during shift. ``scan_en`` selects shift. The register gates of release 2.1 take ``scan_en`` and not ``test_mode`` as their test enable: they open in shift, so every flop shifts at each edge, and with ``test_mode`` high and ``scan_en`` low they follow their enables as in functional use, so registers written in test mode keep their values between writes. A capture cycle after shift therefore loads a gated register only where its enable is high. In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only changes on its base layers. Each partition holds 34 groups and the top 47, so that the block has 183 groups of 17 cells, and every row that holds logic lies within 150 um of a group (126.1 um in the partition and 144.8 um at the top, ``make spares`` on P7 and T10). A change inside the partition changes all four copies, since they are one layout. The plan and the group's content are given in *Squilla-FMT specification*, section "Spare cells".
+The block carries spare cells for metal-only changes on its base layers. Each partition holds 34 groups and the top 47, so that the block has 183 groups of 17 cells, and every row that holds logic lies within 150 um of a group (125.1 um in the partition and 144.8 um at the top, ``make spares`` on P8 and T11). A change inside the partition changes all four copies, since they are one layout. The plan and the group's content are given in *Squilla-FMT specification*, section "Spare cells".
 
 .. list-table::
    :header-rows: 1
@@ -410,12 +448,12 @@ The block carries spare cells for metal-only changes on its base layers. Each pa
      - ``spare_<group>_tielo_<k>`` on net ``spare_<group>_lo_<k>``, ``spare_<group>_tiehi_0`` on net ``spare_<group>_hi_0``
      - at most eight loads each, all of them spare inputs of the group
 
-A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and ``make handoff-check`` reads it back against the hand-off netlist and the final DEF. Release 2.0 uses no spare: the underrun flag, which release 1.2 made of 11 spares of the partition's groups 26 and 32, is synthesized logic in release 2.0, so every group of both levels is whole.
+A change cuts a spare input's wire from its tie and joins the input to its new net, and joins the spare's output to the load that it drives. A spare flop belongs to no clock tree and no scan chain. A change that uses one joins ``CLK`` to a leaf of its domain's tree and ``RESET_B`` to that domain's synchronized reset, and leaves ``SCE`` low unless it also restitches a chain. Spare gates and ties are marked dont_touch in the delivered databases, the flops are not. ``make handoff`` writes ``LEVEL_spares.csv`` for each level, with each spare's instance, group, type, origin in um and orientation, and ``make handoff-check`` reads it back against the hand-off netlist and the final DEF. Release 2.0 uses no spare: the underrun flag, which release 1.2 made of 11 spares of the partition's groups 26 and 32, is synthesized logic since release 2.0, so every group of both levels is whole.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, grade, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner, a LEF wider than its GDS, and a spare list with a retyped or a missing row. Both passed on P7 and T10.
+``make handoff`` builds the views of both levels from the final databases into ``build/handoff/LEVEL/``, with ``build/handoff/manifest.csv``, which lists each file with its level, kind, corner, mode, grade, size and SHA-256 sum. None of them is kept in the repository, and the Makefile builds them from a checkout. ``make handoff-check`` reads each view back, and ``make handoff-cases`` shows that the read-back fails on a Liberty view with a renamed pin, an SDC that names a missing port, a SPEF without its clock nets, a SPEF of another corner, a LEF wider than its GDS, and a spare list with a retyped or a missing row. Both passed on P8 and T11.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +493,7 @@ To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fm
 
 with ``read_spef -path`` once for each of ``u_port0`` to ``u_port3``. The SDC files of the grade are then read against the netlist as they are. A simulation of the netlists needs the kit's cell and SRAM models, with ``FUNCTIONAL`` defined.
 
-What ``make handoff-check`` reads back, on P7 and T10:
+What ``make handoff-check`` reads back, on P8 and T11:
 
 .. list-table::
    :header-rows: 1
@@ -484,12 +522,13 @@ Every port is timed except the 36 partition inputs and 4 top inputs that the net
 Known limitations
 -----------------
 
-* The design is not signed off. The top's sign-off is OPEN on its mutant bar alone at both grades (S22, S23), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S20, S21). Every timing, electrical, layout, DRC and LVS check passes at both levels and both grades.
+* The design is not signed off. The top's sign-off is OPEN on its mutant bar alone at both grades (S30, S31), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S28, S29). Every timing, electrical, layout, DRC and LVS check passes at both levels and both grades.
 * The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well.
-* The top's thinnest margins at 125 MHz are the scan outputs in ``func`` (+0.354 ns, S22) and the vector memories' read (+0.567 ns between registers, a macro access time of 6.78 ns of the 8.000 ns period). A port clock faster than 125 MHz is outside the 125 MHz grade.
+* The top's thinnest margins at 125 MHz are the vector memories' read (+0.579 ns between registers, a macro access time of 6.78 ns of the 8.000 ns period) and the scan outputs in ``func`` (+0.614 ns, S30). The partition's are its scan inputs (+0.297 ns setup and +0.063 ns hold, S28), whose budget the top's arrivals on T10 set. On T11 the top's scan arrivals at two partitions lie up to 0.30 ns beyond those budgets, which the top's own timing and flat timing cover, but which a partition signed off alone against the budgets would not see. A port clock faster than 125 MHz is outside the 125 MHz grade.
+* The full-load figures are those of 8b/10b traffic. In 128b/130b the encoders' block and gearbox registers clock in every cycle, about 8 mW more per block by estimate (Supply).
 * Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes must stay, since without them 107 input nets of release 1.1's top read over 200. The top's LEF gives every input pin the diode's 2.0154 um2 as its diffusion area (``ANTENNADIFFAREA``), but the cumulative ratio that it gives for the block's part of the net (``ANTENNAMAXAREACAR``) is counted without the diode, so the chip's router must hold these pins to the limit with a diode.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets. A reader without it must replace ``at_mean_arrival CLOCK`` by ``-clock CLOCK`` and add the port registers' mean arrival to the delays.
-* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on P7 and T10.
-* The restart records trace the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check at each grade, which gives the 12-edge figure (9 in S20 to S23) and no event times.
+* The timing views leave out the path exceptions that name ``-to`` or ``-through``, so the arcs of the bounded crossings may be tighter than the constraints allow. The partition's views were written from the flow's own extraction, while the top's views and every hand-off SPEF come from the hand-off extraction with sign-off's rules. Summed over every net of the typical SPEFs, the hand-off extraction read 3.4% more wire capacitance than sign-off's on P2 and 3.0% more on T5, with the wire resistance within 0.5%. That comparison was not repeated on later layouts.
+* The restart records trace the RTL only (see Chip reset). The restart test on the final netlists of both levels is run by the sign-off command's bench check at each grade, which gives the 12-edge figure (9 in S28 to S31) and no event times.
 * Stops of 13 to 31 core cycles are not tested for a bound on the first training word, and a stop detector that waited 24 cycles instead of 16 would pass the 8b/10b runs of the benches; only the 128b/130b stop run at the core rate catches it.

@@ -563,7 +563,14 @@ In idle, all clocks run and no pattern plays. Standard-cell idle power must then
 
 Each FIFO entry also has its own write-enable clock gate. A FIFO holds 16 entries of 65 bits (64 data bits and ``link_last``), 1,040 flops per partition and 4,160 in the block. At about 35 fJ per clocked flop per cycle these alone would cost about 9% of full-load power in idle. With only the port trees gated, 6,700 to 7,400 of the block's 26,000 flops would stay clocked, and idle would come to about 16%.
 
-The four request stages at the top add 336 flops on the ungated ``core_clk``, about 1.4 mW at 35 fJ per flop and cycle.
+The four request stages at the top add 336 flops on the ungated ``core_clk``, about 1.4 mW at 35 fJ per flop and cycle. From release 2.1, 320 of them stand behind register gates and clock only with a request or an answer.
+
+Full-load power
+---------------
+
+From release 2.1 the block's standard cells must draw at most 121.4 mW at full load at 125 MHz and the typical corner, 10% below the 134.90 mW of release 2.0, and the memories no more than in release 2.0 (111.2 mW). Idle power must not exceed that of release 2.0 at either grade (7.10 mW at 125 MHz, 6.53 mW at 115 MHz), and the 15% ratio above holds. Full load at 115 MHz is reported without a limit.
+
+Full load is measured on the final netlists of both levels with their antenna diodes, with the power engine of the sign-off command (the open timer), the typical corner's Liberty and the typical extraction of each level, and the activity of the testbench's ``workload`` run on those netlists over the run's own measured window of 920 ``core_clk`` cycles, which plays 8b/10b on all 16 lanes (``make idle-power-125``, ``make idle-power``). The power breakdown (``make power-breakdown-125``, ``make power-breakdown``) reads the same inputs and splits them by group, by unit and as switching, internal and leakage power, and with ``POWER_CORNER=fast`` gives the same figures at the kit's 1.32 V corner.
 
 Floorplan
 ---------

@@ -564,3 +564,36 @@ Not checked
 ~~~~~~~~~~~
 
 The partition bench was not run. The mutant bar stays missed by one mutant at both grades, and the 125 MHz configuration fails rather than stays open until ``signoff/pending`` gains a row for it. The gate-level runs used the netlists of the build folder, the head's layouts, which were built at 115 MHz. Idle power was not measured, and the idle-power runs now need ``+period_ns``, which ``make`` passes from the grade's design description.
+
+Release 2.1 register gates
+--------------------------
+
+The register gates of release 2.1 (the specification's section "Register gates") changed the RTL with the benches and the model locked. Each step of the change was run through ``make design-fmt_port``, ``design-squilla_fmt``, ``design-fmt_port-125`` and ``design-squilla_fmt-125`` (the sign-off command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks) before any layout of it was built. The draw follows the text of each expression, so each step drew again, and each draw was taken as it fell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``fmt_port``
+     - ``squilla_fmt``
+     - Outcome
+   * - request, answer, staging and read gates, lane settings, table write data, training count, cfg stages, context counters
+     - 26 of 30, 17 of 20
+     - 25 of 30, survivor in new logic: ``u_port3.u_cfg.reg_access`` inverted in ``setting_write``
+     - the lane settings' gates withdrawn
+   * - the same without the lane settings
+     - 26 of 30, 17 of 20
+     - the bar of 26 met at both grades (the command asked for the pending rows to go), with no survivor in new logic; the counts of that run were not kept
+     - kept
+   * - with the encoder's block and gearbox gate and a gate on the 128b/130b scrambler
+     - 26 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - scrambler gate withdrawn for placement density (one 50 um window at 89.2%)
+   * - with the encoder's block and gearbox gate alone (commit of the change)
+     - 26 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - kept
+
+The first step also found that a gated register with an asynchronous reset holds its random start value while its reset is low and its gate is closed, which the benches' runs from random start states show as a register read while ``rst_n`` is low (``request answer not cleared while rst_n is low``). Every gate's enable therefore includes its registers' reset, as the root gates' enables do.
+
+The partition's survivors in the last draw are 4, 8, 20 and 30 over all modules and 99, 107 and 108 in control logic: the core band gate's hold count (two), the FIFO entry gate's test enable at the bypass of the reset synchronizer, ``read_pending`` without its reset, the drain count, the soft reset's quiesce and ``port_toggle`` without its reset. None is in the new logic, and each is of a kind listed in the tables above. The top's survivors are 2, 10, 11, 20 and 23 over all modules and 104, 105 and 109 in control logic. All but 23 are those of release 2.0 at the lines of the new RTL: port 3's band wake, port 2's gate hold count, ``head_valid``, memory 0's read enable in writes, ``u_cfg_stage3.port_req`` without its reset, port 2's drain count and a FIFO entry gate's enable. Survivor 23 is ``block_drive`` of lane 0 of ``u_port0``'s encoder without its reset. The change put that register behind the block gate and left its reset as it was. Read from the RTL and not run: the register's reset value reaches no port in either design, since in 8b/10b the output register takes the 8b/10b word and drive and the gate keeps ``held_drive`` at 0, and in 128b/130b the register loads on the first edge after the release, as it did before the change. It is listed with the top's pending mutant row.

@@ -1,6 +1,52 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.1
+-----------
+
+``make signoff`` ran once from a clean clone of commit 447bd05, with an empty build folder and an empty home folder, on this machine, without ``--record``, so that each configuration's ``record`` check held its figures to the rows of ``runs/signoff.csv`` that S28 to S31 wrote. It built both levels from the RTL to GDS with the 125 MHz constraints (P8 and T11), ran the sign-off command with 12 cores on ``fmt_port-125`` (run S32), ``fmt_port`` (S33), ``squilla_fmt-125`` (S34) and ``squilla_fmt`` (S35), one at a time, and then the project's checks, the power breakdown at both grades and the failing cases. It took 130 minutes of wall time (7,791 s) and passed 27 of 27 steps. The CI run of the same commit (``.ci/run`` from a clean clone with an empty home folder) shared the machine with the first sign-off runs and passed 14 of 14 steps in 1,407 s.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fmt_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN squilla_fmt (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+Steps, with their verdict and wall time:
+
+::
+
+   PASS signoff-fmt_port-125 1013 s
+   PASS signoff-fmt_port 759 s
+   PASS signoff-squilla_fmt-125 1173 s
+   PASS signoff-squilla_fmt 1331 s
+   PASS scan-shift 51 s
+   PASS reset-x 5 s
+   PASS reset-x-125 7 s
+   PASS clock-reports 59 s
+   PASS outlines 3 s
+   PASS spares 3 s
+   PASS antenna-strict 1258 s
+   PASS flat-timing 31 s
+   PASS flat-timing-125 23 s
+   PASS idle-power 259 s
+   PASS idle-power-125 252 s
+   PASS power-breakdown 215 s
+   PASS power-breakdown-125 235 s
+   PASS handoff-check 208 s
+   PASS sim-cases 12 s
+   PASS measure-cases 70 s
+   PASS analysis-cases 571 s
+   PASS handoff-cases 64 s
+   PASS antenna-strict-cases 6 s
+   PASS spare-cases 4 s
+   PASS underrun-cases 28 s
+   PASS layout-digests 8 s
+   PASS layout-digests-case 7 s
+
+The rebuilt final DEFs equal the digests of P8 and T11 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are P8 and T11. All four record checks passed, and every figure of the reports of S32 to S35 equals that of S28 to S31 except the RTL simulators' run times. The project's checks gave the figures of ``runs/p8_t11_release.rst`` again (flat timing +1.253 and +0.579 ns, hold +0.083 ns, full load 113.623 and 104.553 mW and idle 4.9% at both grades, densest windows 76.2% and 61.2%). The sign-off runs took longer than in release 2.0 (1,013 against 825 s for ``fmt_port-125``) with the same cores. ``signoff run --release`` was not run, because neither top configuration is signed off.
+
 Release 2.0
 -----------
 

@@ -1,7 +1,7 @@
 Squilla-FMT interface
 =====================
 
-This manual defines what is seen at the ports and registers of ``squilla_fmt`` and of its port partition ``fmt_port``. It is written so that a testbench can check the block from it alone. The block has four ports (``PORTS`` = 4) of ``LANES_PER_PORT`` = 4 lanes each. Port k is served by partition ``u_port<k>``, and its lanes are numbered 0 to 3 within the port.
+This manual defines what is seen at the ports and registers of ``squilla_fmt`` and of its port partition ``fmt_port``. It is written so that a testbench can check the block from it alone. The derivative ``squilla_fmt_1k`` has the same ports and registers with vector memories of 1,024 words, and differs only where this manual says so. The block has four ports (``PORTS`` = 4) of ``LANES_PER_PORT`` = 4 lanes each. Port k is served by partition ``u_port<k>``, and its lanes are numbered 0 to 3 within the port.
 
 Ports of squilla_fmt
 --------------------
@@ -124,7 +124,7 @@ Register map
    * - 0x0004
      - ``CONFIG``
      - RO
-     - 0x00000944
+     - 0x00000944, 0x00000A44 in ``squilla_fmt_1k``
      - [3:0] lanes per port, [7:4] ports, [11:8] log2 of the vector memory depth
    * - 0x0100 + 0x40k
      - ``CTX_CTRL``
@@ -140,22 +140,22 @@ Register map
      - ``CTX_START``
      - RW
      - 0
-     - [8:0] first address of the sequence
+     - [A:0] first address of the sequence
    * - 0x010C + 0x40k
      - ``CTX_END``
      - RW
      - 0
-     - [8:0] last address of the sequence
+     - [A:0] last address of the sequence
    * - 0x0110 + 0x40k
      - ``LOOP_START``
      - RW
      - 0
-     - [8:0] first address of the inner loop
+     - [A:0] first address of the inner loop
    * - 0x0114 + 0x40k
      - ``LOOP_END``
      - RW
      - 0
-     - [8:0] last address of the inner loop
+     - [A:0] last address of the inner loop
    * - 0x0118 + 0x40k
      - ``LOOP_COUNT``
      - RW
@@ -170,7 +170,7 @@ Register map
      - ``LOAD_ADDR``
      - RW
      - 0
-     - [8:0] write address of the stream into memory k
+     - [A:0] write address of the stream into memory k
    * - 0x1000 + 0x1000k
      - partition k
      - see below
@@ -179,12 +179,14 @@ Register map
 
 Every other address, 0x5000 to 0xFFFF included, is not in the map.
 
+The address fields are [A:0] with A = 8 in ``squilla_fmt`` and A = 9 in ``squilla_fmt_1k``. In ``squilla_fmt`` bit 9 of a write is ignored and reads as 0. Software tells the two tops apart by ``CONFIG[11:8]``, since ``ID`` is the same in both.
+
 Vector memories and the stream
 ------------------------------
 
-Memory k holds 512 words of 64 bits. A word carries one 16-bit lane field for each lane, lane l in bits 16l to 16l+15.
+Memory k holds 512 words of 64 bits in ``squilla_fmt`` and 1,024 in ``squilla_fmt_1k``, the depth that ``CONFIG[11:8]`` gives as its base-2 logarithm. A word carries one 16-bit lane field for each lane, lane l in bits 16l to 16l+15.
 
-The stream writes ``vec_tdata`` into memory ``vec_tdest`` at that port's load pointer, one beat per ``core_clk`` cycle in which ``vec_tvalid`` and ``vec_tready`` are high. The pointer then steps by one, modulo 512. A beat with ``vec_tlast`` high returns the pointer to the value of ``LOAD_ADDR``, so each burst starts at that address. A write to ``LOAD_ADDR`` sets the pointer, and a read returns the pointer.
+The stream writes ``vec_tdata`` into memory ``vec_tdest`` at that port's load pointer, one beat per ``core_clk`` cycle in which ``vec_tvalid`` and ``vec_tready`` are high. The pointer then steps by one, modulo the depth. A beat with ``vec_tlast`` high returns the pointer to the value of ``LOAD_ADDR``, so each burst starts at that address. A write to ``LOAD_ADDR`` sets the pointer, and a read returns the pointer.
 
 ``vec_tready`` is low while the core domain is in reset and while the stream is idle, and rises two cycles after ``vec_tvalid``. The loader holds up to two beats, and a beat is written in the cycle after it is taken. A beat for a memory whose context is running is held until that context stops, and ``vec_tready`` is then low, so the stream stalls behind it. In a continuous stream one more beat, for any memory, can be taken after the blocked one, and it waits behind it. Other beats are written as they come. A burst is the beats from the first after a ``vec_tlast`` beat, or after reset, up to the next ``vec_tlast`` beat for the same ``vec_tdest``.
 
@@ -193,7 +195,7 @@ Sequencer contexts
 
 Context k plays memory k into port k. A write of ``START`` sets ``START_PENDING``. The context starts when the port's link is up and no burst into memory k is in progress. It then clears ``START_PENDING``, ``DONE`` and ``ABORTED`` and sets ``RUNNING``. A ``START`` while ``RUNNING`` is ignored. A ``START`` while a burst into memory k is in progress waits until that burst's ``vec_tlast`` beat has been written, and stream beats for memory k then stall until the context stops.
 
-A running context sends one word each core cycle in which it holds a credit. Its address sequence is defined as follows, with all addresses modulo 512:
+A running context sends one word each core cycle in which it holds a credit. Its address sequence is defined as follows, with all addresses modulo the depth:
 
 1. A pass starts at ``CTX_START`` with the loop counter loaded to the larger of ``LOOP_COUNT`` and 1, less one.
 2. After the word at ``LOOP_END``, if the loop counter is not zero, the next address is ``LOOP_START`` and the counter decrements.

@@ -554,6 +554,8 @@ The partition is signed off alone against budgets at its own ports. Its link and
 
 The scan ports carry the stream's 3.9 ns at the block pins, and the top adds up to 1.8 ns of wire between a block pin and a partition pin, so their partition budgets are tighter than the stream's. Each chain counts from its own root, ``port_clk<k>`` for the partition's chains 0 to 11 and ``core_clk`` for the rest, in both modes. Timed against 3.9 ns, the partition showed +1.79 ns at its chain ends (run S20) while the top kept +0.354 ns on ``scan_out[47]`` from ``u_port2/scan_out[7]`` (run S22), so a slower port tree or a smaller chain-end driver could have passed the partition and failed the top.
 
+The partition was signed off against these budgets, so both tops must meet them at every partition pin. On T11 the top's scan arrivals exceeded the scan budgets (6.104 ns against 5.8 ns at the inputs, 5.238 ns against 5.1 ns at the outputs) although each whole path passed, because the top's repair never saw the budget. From release 2.2 each top's functional constraints therefore carry the top's share of every budget (link, configuration, scan, serializer and ``rst_n``) as maximum delays between the block pins or top registers and the partition pins, so that repair holds them, and ``make partition-budgets`` fails on any arrival beyond its budget, at each top.
+
 The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.70 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. The partition P7, built at 125 MHz, meets its ports at 125 MHz with +2.31 ns on the link and configuration inputs (``make final-classes-125``) and +1.68 ns on the serializer outputs (sign-off, run S20).
 
 Idle power
@@ -901,6 +903,53 @@ When a context sets ``DONE`` it has sent its last word, and at most 16 words, on
 
 The value is therefore stated as final 64 ``core_clk`` cycles after ``DONE`` at both grades, which leaves 15 cycles at 115 MHz and 11 at 125 MHz for the FIFO's own pipeline and for reads that meet the request path. A clock stop of up to 12 cycles, a pause, is outside this bound.
 
+The 1K derivative
+----------------
+
+``squilla_fmt_1k`` is a derivative of the top whose four vector memories hold 1,024 words of 64 bits, for patterns of up to 1,024 words per port in one load. It is built from the same sources as ``squilla_fmt``, with ``VEC_DEPTH`` at 1,024 instead of 512, and it places the same partition, ``fmt_port`` as release 2.1 built it (layout P8), which is not hardened again. Its ports, clocks, speed grades, modes, port budgets and targets are those of ``squilla_fmt``, and its register map differs only in the address fields and in ``CONFIG`` (*Squilla-FMT interface*, section "Register map").
+
+Depth
+~~~~~
+
+``VEC_DEPTH`` is a constant of the package that sizes the top's units, and ``VEC_ADDR_BITS`` is its base-2 logarithm. A configuration selects it when the sources are read: ``squilla_fmt`` is built with 512 and ``squilla_fmt_1k`` with 1,024, and the top module takes the configuration's name. The context address, the loop addresses, the load pointer and ``LOAD_ADDR`` are ``VEC_ADDR_BITS`` wide, so every address wraps modulo ``VEC_DEPTH``. In ``squilla_fmt`` bit 9 of the address fields is ignored on a write and reads as 0, as in release 2.1. ``CONFIG[11:8]`` holds ``VEC_ADDR_BITS``, so ``CONFIG`` reads 0x00000944 in ``squilla_fmt`` and 0x00000A44 in ``squilla_fmt_1k``.
+
+Memory banks
+~~~~~~~~~~~~
+
+Each ``vec_mem`` of the derivative holds two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, ``u_bank0`` for words 0 to 511 and ``u_bank1`` for words 512 to 1,023. Address bit 9 selects the bank and bits 8 to 0 address the word inside it. Only the addressed bank is enabled in a read or a write, so an access costs about what it costs with one macro. A read also loads bit 9 into the bank-select register of the wrapper, on ``core_clk`` like the macros, and a 2:1 multiplexer driven by that register takes the addressed bank's output to the context's capture register in the next cycle. A write leaves the register as it is, because a bank's output holds its last read through a write. The register is reset with the context's ``core_clk`` registers.
+
+A 1,024x64 macro was not taken. It reads in 7.27 to 7.43 ns at the slow corner, 0.86 ns more than the 512x64, and with 5% OCV, 0.34 ns of capture setup and 0.240 ns of uncertainty a one-cycle read misses 8.000 ns by about 0.3 ns before any clock lead. The 2,048x64 reads in 9.0 ns, more than either period.
+
+The multiplexer stands where a buffer of about 0.13 ns stood between the macro pins and the capture register, and the select register launches at the read's edge, a full cycle ahead of the data. From the +0.579 ns that the read kept at 125 MHz on T11 the read through the multiplexer should keep about +0.43 ns at 125 MHz and about +1.1 ns at 115 MHz. It is reported as a path class of its own.
+
+Outline
+~~~~~~~
+
+Utilization counts the macros, so the core outside the partitions must hold the top's cells and all eight banks at 52%. On T11 the top's cells took about 254,000 um2 and its four memories 600,410 um2. The derivative adds four banks (600,410 um2) and 256 multiplexer bits, so the core outside the partitions needs about (256,000 + 1,200,820) / 0.52 = 2.80 mm2, against 1.62 mm2 on T11. With the partitions' 4.71 mm2 the core is about 7.51 mm2. At the width of T11 the die would be about 2,094 um tall (1.72:1), under the ratio's floor, so the die grows in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``squilla_fmt``
+     - ``squilla_fmt_1k``
+   * - vector macros
+     - 4, 600,410 um2
+     - 8, 1,200,820 um2
+   * - core outside the partitions at 52%
+     - 1.62 mm2
+     - 2.80 mm2
+   * - die
+     - 3,608.64 x 1,765.26 um, 2.04:1, 6.37 mm2
+     - about 3,790 x 2,000 um, 1.9:1, about 7.6 mm2
+
+The partition row keeps its order, its 20.16 um channels and its place against the south edge, centred in the wider die with about 90 um of top rows at each end. The south-edge pins keep their positions relative to the row, and the north-edge pins keep their order, each group over its partition as on T11. The exact core, with whole rows and sites, is set in the derivative's floorplan script.
+
+Placement of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port k's two banks stand over partition k as two rows that face each other across a row channel. The north bank, ``u_bank0``, stands in R0 with its pins on its south edge, and the south bank, ``u_bank1``, in MX with its pins on its north edge at the same x. R0 and MX are the only pair of orientations in which every ``A_DOUT[i]`` and ``A_CLK`` of the two banks share an x, since a bank mirrored about the y axis reverses its bit order. The channel holds only the capture register, the multiplexer and the bank-select register, within about 50 um of both pin rows. The rest of the context (address and loop counters, credit count, link registers) and the cfg stage stand south of the south bank, over the partition, where their paths keep more than 5 ns. The contexts' rows are already the top's densest windows on T11 (61.2%), and a channel between two macro pin edges that also held the counters would have to take about half its free rows. The link runs south over the south bank on Metal5 and TopMetal1 or in the 115.52 um gaps between the bank columns. The AXI slave, register file, stream loader and divider stand along the north edge. The memories' 0.2 ns clock lead holds for all eight banks. The top's power grid, spare groups and blockages are derived again for the new core, and the targets of utilization, aspect ratio, windowed density, skew, insertion, IR drop and idle power are those of ``squilla_fmt``.
+
 Targets and where they are measured
 -----------------------------------
 
@@ -917,6 +966,8 @@ Targets and where they are measured
      - sign-off at each level
    * - 4.6 Gb/s per lane, 5.0 Gb/s at the 125 MHz grade
      - sign-off goal of the top at each grade, from the ``lane_gbps`` figure of ``+test=workload``
+   * - arrivals at the partition pins within the partition budgets, at each top
+     - ``scripts/partition_budgets.tcl`` on each top's final layout (``make partition-budgets``)
    * - skew (macro clock pins included), insertion delay and clock slew
      - ``scripts/clock_report.tcl`` on the final layouts, insertion to partition sinks from the pins of ``squilla_fmt`` (``make clock-reports``)
    * - utilization, channel width, the die's aspect ratio and placement density in 50 um windows

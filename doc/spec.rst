@@ -916,7 +916,7 @@ Depth
 Memory banks
 ~~~~~~~~~~~~
 
-Each ``vec_mem`` of the derivative holds two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, ``u_bank0`` for words 0 to 511 and ``u_bank1`` for words 512 to 1,023. Address bit 9 selects the bank and bits 8 to 0 address the word inside it. Only the addressed bank is enabled in a read or a write, so an access costs about what it costs with one macro. A read also loads bit 9 into the bank-select register of the wrapper, on ``core_clk`` like the macros, and a 2:1 multiplexer driven by that register takes the addressed bank's output to the context's capture register in the next cycle. A write leaves the register as it is, because a bank's output holds its last read through a write. The register is reset with the context's ``core_clk`` registers.
+Each ``vec_mem`` of the derivative holds two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, the lower bank ``u_sram`` for words 0 to 511, which is the only macro of ``squilla_fmt``'s wrapper, and the upper bank ``g_upper.u_sram`` for words 512 to 1,023. Address bit 9 selects the bank and bits 8 to 0 address the word inside it. Only the addressed bank is enabled in a read or a write, so an access costs about what it costs with one macro. A read also loads bit 9 into the bank-select register of the wrapper, on ``core_clk`` like the macros, and a 2:1 multiplexer driven by that register takes the addressed bank's output to the context's capture register in the next cycle. A write leaves the register as it is, because a bank's output holds its last read through a write. The register is reset with the context's ``core_clk`` registers.
 
 A 1,024x64 macro was not taken. It reads in 7.27 to 7.43 ns at the slow corner, 0.86 ns more than the 512x64, and with 5% OCV, 0.34 ns of capture setup and 0.240 ns of uncertainty a one-cycle read misses 8.000 ns by about 0.3 ns before any clock lead. The 2,048x64 reads in 9.0 ns, more than either period.
 
@@ -948,7 +948,7 @@ The partition row keeps its order, its 20.16 um channels and its place against t
 Placement of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port k's two banks stand over partition k as two rows that face each other across a row channel. The north bank, ``u_bank0``, stands in R0 with its pins on its south edge, and the south bank, ``u_bank1``, in MX with its pins on its north edge at the same x. R0 and MX are the only pair of orientations in which every ``A_DOUT[i]`` and ``A_CLK`` of the two banks share an x, since a bank mirrored about the y axis reverses its bit order. The channel holds only the capture register, the multiplexer and the bank-select register, within about 50 um of both pin rows. The rest of the context (address and loop counters, credit count, link registers) and the cfg stage stand south of the south bank, over the partition, where their paths keep more than 5 ns. The contexts' rows are already the top's densest windows on T11 (61.2%), and a channel between two macro pin edges that also held the counters would have to take about half its free rows. The link runs south over the south bank on Metal5 and TopMetal1 or in the 115.52 um gaps between the bank columns. The AXI slave, register file, stream loader and divider stand along the north edge. The memories' 0.2 ns clock lead holds for all eight banks. The top's power grid, spare groups and blockages are derived again for the new core, and the targets of utilization, aspect ratio, windowed density, skew, insertion, IR drop and idle power are those of ``squilla_fmt``.
+Port k's two banks stand over partition k as two rows that face each other across a row channel. The north bank, the lower one, stands in R0 with its pins on its south edge, and the south bank, the upper one, in MX with its pins on its north edge at the same x. R0 and MX are the only pair of orientations in which every ``A_DOUT[i]`` and ``A_CLK`` of the two banks share an x, since a bank mirrored about the y axis reverses its bit order. The channel holds only the capture register, the multiplexer and the bank-select register, within about 50 um of both pin rows. The rest of the context (address and loop counters, credit count, link registers) and the cfg stage stand south of the south bank, over the partition, where their paths keep more than 5 ns. The contexts' rows are already the top's densest windows on T11 (61.2%), and a channel between two macro pin edges that also held the counters would have to take about half its free rows. The link runs south over the south bank on Metal5 and TopMetal1 or in the 115.52 um gaps between the bank columns. The AXI slave, register file, stream loader and divider stand along the north edge. The memories' 0.2 ns clock lead holds for all eight banks. The top's power grid, spare groups and blockages are derived again for the new core, and the targets of utilization, aspect ratio, windowed density, skew, insertion, IR drop and idle power are those of ``squilla_fmt``.
 
 Targets and where they are measured
 -----------------------------------

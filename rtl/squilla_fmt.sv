@@ -1,4 +1,9 @@
+// the 1K derivative is the same top with vector memories of 1,024 words
+`ifdef SQUILLA_FMT_1K
+module squilla_fmt_1k
+`else
 module squilla_fmt
+`endif
   import squilla_pkg::*;
 (
   input  logic                                core_clk,
@@ -376,6 +381,7 @@ module squilla_fmt
     // the macro runs on the ungated clock because the stream writes it between runs
     vec_mem u_mem (
       .clk(core_clk),
+      .rst_n(command_rst_n),
       .enable(mem_enable),
       .write(mem_write),
       .addr(mem_addr),

@@ -6,8 +6,12 @@ package squilla_pkg;
   localparam int LANE_BITS = 40;
 
   // memories
+`ifdef SQUILLA_FMT_1K
+  localparam int VEC_DEPTH = 1024;
+`else
   localparam int VEC_DEPTH = 512;
-  localparam int VEC_ADDR_BITS = 9;
+`endif
+  localparam int VEC_ADDR_BITS = $clog2(VEC_DEPTH);
   localparam int TABLE_DEPTH = 64;
   localparam int TABLE_ADDR_BITS = 6;
 

@@ -1,6 +1,9 @@
 include = ["signoff/squilla_fmt-125.limits.toml", "signoff/squilla_fmt.common.toml"]
 design = "designs/squilla_fmt-125.json"
 
+[vars]
+level = "squilla_fmt"
+
 # the partition's views, and its sign-off report at this grade
 [[macro]]
 name = "fmt_port"

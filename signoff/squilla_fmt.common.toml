@@ -3,9 +3,9 @@
 layout = "6_final"
 
 [files]
-synth = "build/squilla_fmt/synth.v"
-def = "build/squilla_fmt/$layout.def"
-gds = "build/squilla_fmt/6_final.gds"
+synth = "build/$level/synth.v"
+def = "build/$level/$layout.def"
+gds = "build/$level/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

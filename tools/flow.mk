@@ -71,6 +71,43 @@ eqcheck-%: $$(ci_database_$$*)
 	sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' tools/eqcheck/$*.yaml > $(call equiv_dir,$*)/job.yaml
 	cd $(call equiv_dir,$*) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
+# equivalence with a release
+# The 512-word top's netlist is proved against the RTL of release 2.1, read
+# from the repository's history, so that the sources that it shares with the
+# derivative cannot have changed its function. EQUIV_RELEASE_PATCH changes
+# the release's copy, for the case that must fail.
+EQUIV_RELEASE ?= 447bd05
+EQUIV_RELEASE_PATCH ?=
+release_equiv_dir = $(realpath $(BUILD))/squilla_fmt/equiv-release
+
+.PHONY: equivalence-release equivalence-release-case
+equivalence-release: $(BUILD)/squilla_fmt/synth.v
+	rm -rf $(release_equiv_dir)
+	mkdir -p $(release_equiv_dir)/in $(release_equiv_dir)/release/rtl
+	for file in $(rtl_squilla_fmt); do git show $(EQUIV_RELEASE):$$file > $(release_equiv_dir)/release/$$file || exit 1; done
+	$(if $(EQUIV_RELEASE_PATCH),patch -s -d $(release_equiv_dir)/release -p1 < $(EQUIV_RELEASE_PATCH))
+	$(SYNTHESIS) ref --hierarchical --top squilla_fmt \
+	  $(foreach lib,$(stdcell_lib) $(macro_libs_squilla_fmt),--lib $(lib)) \
+	  $(foreach module,$(blackboxes_squilla_fmt),--blackbox $(module)) \
+	  --findings $(release_equiv_dir)/in/ref.found \
+	  -o $(release_equiv_dir)/in/ref.v $(addprefix $(release_equiv_dir)/release/,$(rtl_squilla_fmt)) \
+	  > $(release_equiv_dir)/ref.log 2>&1 || { tail -20 $(release_equiv_dir)/ref.log; exit 1; }
+	cp -r $(BUILD)/squilla_fmt/stages $(release_equiv_dir)/in/stages
+	cp $< $(release_equiv_dir)/in/net.v
+	sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' tools/eqcheck/squilla_fmt.yaml > $(release_equiv_dir)/job.yaml
+	cd $(release_equiv_dir) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "release $(EQUIV_RELEASE)$(if $(EQUIV_RELEASE_PATCH), with $(EQUIV_RELEASE_PATCH)), netlist $$(sha256sum < $(abspath $<) | cut -c1-12), exit $$status"; exit $$status
+
+# CONFIG of the release's copy read as 0xA44 must not prove equal
+equivalence-release-case: $(BUILD)/squilla_fmt/synth.v
+	@if $(MAKE) --no-print-directory equivalence-release EQUIV_RELEASE_PATCH=tests/cases/equiv_release_config.patch \
+	  > $(BUILD)/squilla_fmt/equiv-release-case.log 2>&1; then \
+	  echo "FAIL  equivalence with the release passed on a changed CONFIG"; exit 1; \
+	else \
+	  grep -h "Verdict" $(realpath $(BUILD))/squilla_fmt/equiv-release/run.log | cut -c1-160; \
+	  echo "PASS  equivalence with the release fails on a changed CONFIG"; \
+	fi
+
 # tools that the flow calls, for CI to check before it starts
 .PHONY: check-tools
 check-tools:

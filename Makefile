@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
 LEVELS := fmt_port squilla_fmt
+# the tops, which place the partition
+TOPS = $(filter-out fmt_port,$(LEVELS))
 STAGES := synth floorplan globalplace place cts route final abstract
 
 .PHONY: all
@@ -31,6 +33,11 @@ rtl_$1 := $$(call json,$1,files)
 macro_libs_$1 := $$(wildcard $$(foreach macro,$$(call json,$1,macros),$(PLATFORM_DIR)/lib/$$(macro)_slow_1p08V_125C.lib))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
+
+# constraints of each level, which the derivative shares with squilla_fmt
+sdc_stem_fmt_port := fmt_port
+sdc_stem_squilla_fmt := squilla_fmt
+sdc_stem_squilla_fmt_1k := squilla_fmt
 
 # speed grade
 # Release 2.0 builds each level at the 125 MHz grade: the flow reads the
@@ -176,7 +183,7 @@ $(foreach level,$(LEVELS),$(eval views_$(level) := $(call views,$(level))))
 views_needed_squilla_fmt := $(views_fmt_port)
 layouts_needed_squilla_fmt := $(BUILD)/fmt_port/6_final.gds
 $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(level).sdc)))
+$(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(sdc_stem_$(level)).sdc)))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
@@ -204,7 +211,7 @@ path-classes-%: $(BUILD)/%/4_cts.odb
 
 final-classes-115 final-classes-125: final-classes-%: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 	$(MAKE) --no-print-directory PATH_CLASS_STAGES=6_final CLASS_TAG=_$* \
-	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_$*.sdc constraints/$(level).sdc") \
+	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_$*.sdc constraints/$(sdc_stem_$(level)).sdc") \
 	  $(addprefix path-classes-,$(LEVELS))
 
 trial-125:
@@ -303,7 +310,7 @@ handoff_sram_corner_fast := fast_1p32V_m55C
 # Timing views are written from the functional constraints without drivers
 # and case analysis: the driving cell would count into every arc, and the
 # user times both modes on the same views.
-handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$1.sdc
+handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$(sdc_stem_$1).sdc
 
 handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -314,6 +321,7 @@ handoff_pin_groups_fmt_port := core_clk port_clk rst_n test_mode scan_en 'link_*
   'ser_data*' 'ser_mask*'
 handoff_pin_groups_squilla_fmt := core_clk 'port_clk*' rst_n test_mode scan_en 's_axi_*' 'vec_*' cfg_clk_phase \
   'scan_in*' 'scan_out*' 'ser0_*' 'ser1_*' 'ser2_*' 'ser3_*'
+handoff_pin_groups_squilla_fmt_1k := $(handoff_pin_groups_squilla_fmt)
 
 define handoff-level
 $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
@@ -321,11 +329,11 @@ $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
 	cp $$< $$@
 
 $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_func_$(grade).sdc): $(HANDOFF)/$1/$1_func_%.sdc: \
-  constraints/grade_%.sdc constraints/$1.sdc
+  constraints/grade_%.sdc constraints/$(sdc_stem_$1).sdc
 	@mkdir -p $$(@D)
 	cat $$^ > $$@
 
-$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$1_shift.sdc
+$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$(sdc_stem_$1)_shift.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -382,9 +390,12 @@ handoff_cell_liberty = $(handoff_kit_liberty) \
 handoff_user_fmt_port = USER_NETLIST=$(HANDOFF)/squilla_fmt/squilla_fmt.v USER_TOP=squilla_fmt \
   USER_SDC=$(HANDOFF)/squilla_fmt/squilla_fmt_func_$3.sdc CELL_LEFS="$(call handoff_kit_lefs,squilla_fmt)" \
   CELL_LIBERTY="$(call handoff_kit_liberty,squilla_fmt,$2)"
-handoff_user_squilla_fmt = USER_NETLIST=$(HANDOFF_CHECK_OUT)/squilla_fmt/squilla_fmt_chip.v USER_TOP=squilla_fmt_chip \
+define handoff-user-top
+handoff_user_$1 = USER_NETLIST=$(HANDOFF_CHECK_OUT)/$1/$1_chip.v USER_TOP=$1_chip \
   CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
-  CELL_LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cell_corner_$2).lib"
+  CELL_LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$(handoff_cell_corner_$$2).lib"
+endef
+$(foreach top,$(TOPS),$(eval $(call handoff-user-top,$(top))))
 
 # $(call handoff-views,level,corner,liberty,lef,log,grade)
 # The views are read at each grade: the partition under the top's
@@ -693,10 +704,20 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 # the layout digests.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port signoff-squilla_fmt-125 signoff-squilla_fmt scan-shift reset-x \
-  reset-x-125 clock-reports outlines spares antenna-strict flat-timing flat-timing-125 idle-power idle-power-125 \
-  power-breakdown power-breakdown-125 handoff-check sim-cases measure-cases analysis-cases handoff-cases \
-  antenna-strict-cases spare-cases underrun-cases layout-digests layout-digests-case
+SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),signoff-$(top)-125 signoff-$(top)) \
+  scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
+  $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) partition-budgets \
+  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases \
+  layout-digests layout-digests-case equivalence-release equivalence-release-case
+
+# the checks that read one top, run for each
+ANALYSIS_STEPS := flat-timing flat-timing-125 idle-power idle-power-125 power-breakdown power-breakdown-125
+define analysis-top
+.PHONY: $(addprefix $1-,$(ANALYSIS_STEPS))
+$(addprefix $1-,$(ANALYSIS_STEPS)): $1-%:
+	@$$(MAKE) --no-print-directory $$* ANALYSIS_TOP=$1
+endef
+$(foreach top,$(TOPS),$(eval $(call analysis-top,$(top))))
 
 # $(call timed-steps,steps,folder) runs each step in its own make and lists
 # it with its verdict and wall time in folder/steps.txt

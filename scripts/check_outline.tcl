@@ -36,12 +36,12 @@ proc overlap { low0 high0 low1 high1 } {
 set utilization_target 52.0
 set utilization_band 2.0
 set channel_max 25.0
-set aspect_limits { squilla_fmt {1.8 2.2} }
+set aspect_limits { squilla_fmt {1.8 2.2} squilla_fmt_1k {1.8 2.2} }
 
 # windowed density, with each level's bound from its global route
 set window_size 50.0
 set window_step 25.0
-set density_limits { fmt_port 80.0 squilla_fmt 66.0 }
+set density_limits { fmt_port 80.0 squilla_fmt 66.0 squilla_fmt_1k 66.0 }
 
 # A window less than half free is left out, because its figure rests on a
 # few rows beside a macro that hold the ties and buffers of its pins, such

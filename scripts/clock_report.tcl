@@ -36,6 +36,7 @@ proc readable { path } {
 set limits {
   fmt_port { skew 0.6 }
   squilla_fmt { skew 0.6 insertion 3.0 partition_insertion 5.1 }
+  squilla_fmt_1k { skew 0.6 insertion 3.0 partition_insertion 5.1 }
 }
 set cross_limits { core_clk 0.8 }
 

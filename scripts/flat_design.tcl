@@ -19,6 +19,12 @@ proc input_files { name } {
   return [setting $name]
 }
 
+# the top is squilla_fmt unless TOP names the derivative
+set top squilla_fmt
+if { [info exists ::env(TOP)] && $::env(TOP) != "" } {
+  set top $::env(TOP)
+}
+
 # Reads both final netlists as one design, each partition instance with its
 # own parasitics, and the constraint files of a mode with the tree propagated.
 proc read_flat_design {} {
@@ -28,7 +34,7 @@ proc read_flat_design {} {
   }
   read_verilog [input_files PORT_NETLIST]
   read_verilog [input_files TOP_NETLIST]
-  if { [catch { link_design squilla_fmt } message] } {
+  if { [catch { link_design $::top } message] } {
     give_up "the netlists do not link: $message"
   }
 

@@ -300,7 +300,7 @@ proc unit_of_name { name top } {
 
 set unnamed {}
 foreach name $names {
-  set module [expr { $level($name) == "top" ? "squilla_fmt" : "fmt_port" }]
+  set module [expr { $level($name) == "top" ? $::top : "fmt_port" }]
   set unit($name) [unit_of_name $local($name) $module]
   if { $unit($name) == "" && [lsearch -exact {root entry tree} $kind($name)] >= 0 } {
     set unit($name) "clock tree"
@@ -600,7 +600,7 @@ puts [format "standard cells %.3f mW, memories %.3f mW, block %.3f mW" \
   [expr { $block_cells * 1e3 }] [expr { $block_memories * 1e3 }] [expr { $block_total * 1e3 }]]
 
 # report
-set scope_title [dict create block "block (squilla_fmt with its partitions)" top "top without its partitions" \
+set scope_title [dict create block "block ($top with its partitions)" top "top without its partitions" \
   partitions "partitions u_port0 to u_port3, summed"]
 foreach partition $partitions {
   dict set scope_title $partition "partition $partition"

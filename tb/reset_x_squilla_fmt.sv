@@ -2,6 +2,12 @@ module reset_x_squilla_fmt;
 
   import squilla_pkg::*;
 
+`ifdef SQUILLA_FMT_1K
+  localparam string TOP_NAME = "squilla_fmt_1k";
+`else
+  localparam string TOP_NAME = "squilla_fmt";
+`endif
+
   timeunit 1ns;
   timeprecision 10ps;
 
@@ -46,7 +52,11 @@ module reset_x_squilla_fmt;
   string first_unknown;
 
   // functional mode, every bus idle
+`ifdef SQUILLA_FMT_1K
+  squilla_fmt_1k u_dut (
+`else
   squilla_fmt u_dut (
+`endif
     .core_clk(core_clk),
     .rst_n(rst_n),
     .port_clk0(port_clk[0]),
@@ -93,12 +103,12 @@ module reset_x_squilla_fmt;
   // clocks from the run's period, the port clocks apart from core_clk and from each other
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      $fatal(1, "FAIL reset x squilla_fmt: no +period_ns for core_clk");
+      $fatal(1, "FAIL reset x %s: no +period_ns for core_clk", TOP_NAME);
     end
     for (int port = 0; port < PORTS; port++) begin
       port_period_ns[port] = SLOWEST_PORT_NS - PORT_POSITION[port] * (SLOWEST_PORT_NS - core_period_ns);
     end
-    $display("reset x squilla_fmt: core_clk %0.3f ns, port_clk %0.3f, %0.3f, %0.3f, %0.3f ns", core_period_ns,
+    $display("reset x %s: core_clk %0.3f ns, port_clk %0.3f, %0.3f, %0.3f, %0.3f ns", TOP_NAME, core_period_ns,
              port_period_ns[0], port_period_ns[1], port_period_ns[2], port_period_ns[3]);
     core_clk = 1'b0;
     forever begin
@@ -208,16 +218,16 @@ module reset_x_squilla_fmt;
   end
 
   function automatic void finish_check();
-    $display("reset x squilla_fmt: %0d output bits unknown before reset", unknown_at_start);
-    $display("reset x squilla_fmt: %0d core_clk cycles and %0d, %0d, %0d, %0d port_clk cycles checked, %0d unknown output bits",
+    $display("reset x %s: %0d output bits unknown before reset", TOP_NAME, unknown_at_start);
+    $display("reset x %s: %0d core_clk cycles and %0d, %0d, %0d, %0d port_clk cycles checked, %0d unknown output bits", TOP_NAME,
              core_cycles, port_cycles[0], port_cycles[1], port_cycles[2], port_cycles[3], unknowns);
-    $display("reset x squilla_fmt: %0d, %0d, %0d, %0d port_clk cycles with the mask set, cfg_clk_phase high in %0d core_clk cycles",
+    $display("reset x %s: %0d, %0d, %0d, %0d port_clk cycles with the mask set, cfg_clk_phase high in %0d core_clk cycles", TOP_NAME,
              driven_cycles[0], driven_cycles[1], driven_cycles[2], driven_cycles[3], phase_highs);
     if (unknowns == 0) begin
-      $display("PASS reset x squilla_fmt");
+      $display("PASS reset x %s", TOP_NAME);
     end else begin
       $display("first unknown: %s", first_unknown);
-      $error("FAIL reset x squilla_fmt");
+      $error("FAIL reset x %s", TOP_NAME);
     end
     $finish;
   endfunction

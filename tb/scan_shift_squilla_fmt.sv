@@ -2,6 +2,12 @@ module scan_shift_squilla_fmt;
 
   import squilla_pkg::*;
 
+`ifdef SQUILLA_FMT_1K
+  localparam string TOP_NAME = "squilla_fmt_1k";
+`else
+  localparam string TOP_NAME = "squilla_fmt";
+`endif
+
   timeunit 1ns;
   timeprecision 10ps;
 
@@ -33,7 +39,7 @@ module scan_shift_squilla_fmt;
 
   scan_shift_tb #(
     .CHAINS(SCAN_CHAINS),
-    .LEVEL("squilla_fmt")
+    .LEVEL(TOP_NAME)
   ) u_shift (
     .shift_clk(shift_clk),
     .rst_n(rst_n),
@@ -42,7 +48,11 @@ module scan_shift_squilla_fmt;
   );
 
   // every root on the shift clock, functional inputs idle
+`ifdef SQUILLA_FMT_1K
+  squilla_fmt_1k u_dut (
+`else
   squilla_fmt u_dut (
+`endif
     .core_clk(shift_clk),
     .rst_n(rst_n),
     .port_clk0(shift_clk),

@@ -1,6 +1,10 @@
 # flat timing and idle power of the final layouts
 
-ANALYSIS_OUT ?= $(BUILD)/analysis
+# ANALYSIS_TOP selects the top, squilla_fmt or the derivative squilla_fmt_1k,
+# each with the same partition and an output folder of its own
+ANALYSIS_TOP ?= squilla_fmt
+$(if $(filter-out $(TOPS),$(ANALYSIS_TOP)),$(error ANALYSIS_TOP is one of $(TOPS), not $(ANALYSIS_TOP)))
+ANALYSIS_OUT ?= $(BUILD)/analysis$(if $(filter-out squilla_fmt,$(ANALYSIS_TOP)),-$(ANALYSIS_TOP))
 ANALYSIS_THREADS ?= 4
 ANALYSIS_PNR = $(PNR_EXE) -exit -no_init -threads $(ANALYSIS_THREADS)
 
@@ -8,10 +12,11 @@ ANALYSIS_PNR = $(PNR_EXE) -exit -no_init -threads $(ANALYSIS_THREADS)
 # each final layout with its antenna diodes by the extraction rules of the
 # Makefile, and each can be overridden on its own.
 ANALYSIS_NETLIST_fmt_port ?= $(call extracted,fmt_port)/netlist.v
-ANALYSIS_NETLIST_squilla_fmt ?= $(call extracted,squilla_fmt)/netlist.v
+$(foreach top,$(TOPS),$(eval ANALYSIS_NETLIST_$(top) ?= $$(call extracted,$(top))/netlist.v))
+analysis_top_netlist = $(ANALYSIS_NETLIST_$(ANALYSIS_TOP))
 corner_spef = $(or $(SPEF_$1_$2),$(call extracted_spef,$1,$2))
-analysis_inputs = $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt) \
-  $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(call corner_spef,$(level),$(corner))))
+analysis_inputs = $(ANALYSIS_NETLIST_fmt_port) $(analysis_top_netlist) \
+  $(foreach level,fmt_port $(ANALYSIS_TOP),$(foreach corner,slow typ fast,$(call corner_spef,$(level),$(corner))))
 
 # corners
 cell_corner_slow := slow_1p08V_125C
@@ -20,13 +25,13 @@ cell_corner_fast := fast_1p32V_m40C
 sram_corner_slow := slow_1p08V_125C
 sram_corner_typ := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
-analysis_macros = $(filter-out $(LEVELS),$(sort $(call json,fmt_port,macros) $(call json,squilla_fmt,macros)))
+analysis_macros = $(filter-out $(LEVELS),$(sort $(call json,fmt_port,macros) $(call json,$(ANALYSIS_TOP),macros)))
 cell_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(cell_corner_$1).lib
 macro_liberty = $(foreach macro,$(analysis_macros),$(PLATFORM_DIR)/lib/$(macro)_$(sram_corner_$1).lib)
 
 # $(call flat-inputs,corner,sdc,partition spef)
-flat-inputs = TOP_NETLIST=$(ANALYSIS_NETLIST_squilla_fmt) PORT_NETLIST=$(ANALYSIS_NETLIST_fmt_port) \
-  TOP_SPEF=$(call corner_spef,squilla_fmt,$1) PORT_SPEF=$(or $3,$(call corner_spef,fmt_port,$1)) \
+flat-inputs = TOP=$(ANALYSIS_TOP) TOP_NETLIST=$(analysis_top_netlist) PORT_NETLIST=$(ANALYSIS_NETLIST_fmt_port) \
+  TOP_SPEF=$(call corner_spef,$(ANALYSIS_TOP),$1) PORT_SPEF=$(or $3,$(call corner_spef,fmt_port,$1)) \
   CELL_LIBERTY="$(call cell_liberty,$1)" MACRO_LIBERTY="$(call macro_liberty,$1)" SDC="$2"
 
 # the router's own messages, left out of what a session shows
@@ -40,8 +45,8 @@ pnr_messages := -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' -e '^Annota
 # so its flat timing runs at 115 MHz alone.
 ANALYSIS_GRADE ?= 115
 $(if $(filter-out 115 125,$(ANALYSIS_GRADE)),$(error ANALYSIS_GRADE is 115 or 125, not $(ANALYSIS_GRADE)))
-analysis_design_115 := design.json
-analysis_design_125 := designs/squilla_fmt-125.json
+analysis_design_115 := $(design_$(ANALYSIS_TOP))
+analysis_design_125 := designs/$(ANALYSIS_TOP)-125.json
 analysis_design := $(analysis_design_$(ANALYSIS_GRADE))
 analysis_period := $(shell python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
   $(analysis_design))
@@ -100,6 +105,8 @@ power_dir = $(ANALYSIS_OUT)/power$(grade_folder)
 kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the top's bench and package
 bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(analysis_design))
+bench_defines = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join("-D" + name for name in design.get("defines", []) + design["bench"].get("defines", [])))' $(analysis_design))
 bench_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))' \
   $(analysis_design))
@@ -114,19 +121,19 @@ cell_models = $(wildcard tb/cells/*.v) \
 sequential_cells = sed -En 's/^ *(sg13g2_(s?df|dl[hl])[a-z0-9_]*) .*/\1/p' $1 | sort -u
 
 # $(call simulate,run) with the run's own file list and build folder
-simulate = timeout 30m $(SIMULATOR) sim -f $(power_dir)/$1.f --top $(bench_top) --seed 1 -nospecify -DFUNCTIONAL \
+simulate = timeout 30m $(SIMULATOR) sim -f $(power_dir)/$1.f --top $(bench_top) --seed 1 -nospecify -DFUNCTIONAL $(bench_defines) \
   --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --cache $(power_dir)/$1.cache +test=$1 +period_ns=$(analysis_period)
 
 .PHONY: activity-idle activity-workload
 activity-idle activity-workload: activity-%: $$(analysis_inputs)
 	@mkdir -p $(power_dir)
-	@for netlist in $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt); do \
+	@for netlist in $(ANALYSIS_NETLIST_fmt_port) $(analysis_top_netlist); do \
 	  test -r $$netlist || { echo "FAIL  the $* run: $$netlist cannot be read"; exit 1; }; \
 	done
-	@for cell in $$($(call sequential_cells,$(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt))); do \
+	@for cell in $$($(call sequential_cells,$(ANALYSIS_NETLIST_fmt_port) $(analysis_top_netlist))); do \
 	  test -r tb/cells/$$cell.v || { echo "FAIL  the $* run: $$cell has no model in tb/cells and would race the clock tree"; exit 1; }; \
 	done
-	@printf '%s\n' $(cell_models) $(ANALYSIS_NETLIST_fmt_port) $(ANALYSIS_NETLIST_squilla_fmt) $(bench_files) > $(power_dir)/$*.f
+	@printf '%s\n' $(cell_models) $(ANALYSIS_NETLIST_fmt_port) $(analysis_top_netlist) $(bench_files) > $(power_dir)/$*.f
 	$(call simulate,$*) > $(power_dir)/$*.bench.log 2>&1 || { tail -20 $(power_dir)/$*.bench.log; exit 1; }
 	@grep -q '^BENCH PASS' $(power_dir)/$*.bench.log || { echo "FAIL  the $* run of the final netlists does not pass the bench"; exit 1; }
 	@sed -n 's/^FIGURE $*_from_ns //p; s/^FIGURE $*_to_ns //p' $(power_dir)/$*.bench.log | tr '\n' ' ' > $(power_dir)/$*.window
@@ -170,7 +177,7 @@ POWER_CORNER ?= typ
 $(if $(filter-out typ fast,$(POWER_CORNER)),$(error POWER_CORNER is typ or fast, not $(POWER_CORNER)))
 breakdown_stem = $(power_dir)/breakdown$(if $(filter idle,$1),-idle)$(if $(filter fast,$(POWER_CORNER)),-fast)
 
-$(power_dir)/workload.vcd $(power_dir)/idle.vcd: $(power_dir)/%.vcd: $$(ANALYSIS_NETLIST_fmt_port) $$(ANALYSIS_NETLIST_squilla_fmt)
+$(power_dir)/workload.vcd $(power_dir)/idle.vcd: $(power_dir)/%.vcd: $$(ANALYSIS_NETLIST_fmt_port) $$(analysis_top_netlist)
 	@$(MAKE) --no-print-directory activity-$*
 
 # $(call breakdown-session,run,activity,window,output stem) leaves the exit status in $$status

@@ -21,25 +21,26 @@ $(HANDOFF_WORK)/$1/extracted.spef: $(FINAL_$1)/6_final.gds scripts/handoff_spef.
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff-sessions,$(level))))
 
-# The top's timing views are written by the stock flow's abstract step, one
+# A top's timing views are written by the stock flow's abstract step, one
 # corner a session, as the partition's are, with the partition's final views.
-handoff_views := $(HANDOFF_WORK)/squilla_fmt/views
+define handoff-top-views
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).lib): \
+  $(HANDOFF)/$1/$1_%.lib: $(HANDOFF)/$1/$1_%.spef $(FINAL_$1)/6_final.gds \
+  constraints/$(sdc_stem_$1).sdc $(call final_views,fmt_port)
+	rm -rf $(HANDOFF_WORK)/$1/views/$$*
+	mkdir -p $(HANDOFF_WORK)/$1/views/$$*/logs $(HANDOFF_WORK)/$1/views/$$*/reports
+	ln -s $(abspath $(FINAL_$1)/6_final.odb) $(HANDOFF_WORK)/$1/views/$$*/6_final.odb
+	ln -s $$(abspath $$<) $(HANDOFF_WORK)/$1/views/$$*/6_final.spef
+	$(call handoff-view-constraints,$1) > $(HANDOFF_WORK)/$1/views/$$*/6_final.sdc
+	$$(call orfs,$1,PORT_RESULTS=$(abspath $(FINAL_fmt_port)) RESULTS_DIR=$(abspath $(HANDOFF_WORK)/$1/views)/$$* \
+	  LOG_DIR=$(abspath $(HANDOFF_WORK)/$1/views)/$$*/logs REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$1/views)/$$*/reports \
+	  CORNERS=$$* do-generate_abstract) > $(HANDOFF_WORK)/$1/views/$$*.log 2>&1 || $$(call handoff-fail,$(HANDOFF_WORK)/$1/views/$$*.log)
+	cp $(HANDOFF_WORK)/$1/views/$$*/$1_$$*.lib $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/squilla_fmt/squilla_fmt_$(corner).lib): \
-  $(HANDOFF)/squilla_fmt/squilla_fmt_%.lib: $(HANDOFF)/squilla_fmt/squilla_fmt_%.spef $(FINAL_squilla_fmt)/6_final.gds \
-  constraints/squilla_fmt.sdc $(call final_views,fmt_port)
-	rm -rf $(handoff_views)/$*
-	mkdir -p $(handoff_views)/$*/logs $(handoff_views)/$*/reports
-	ln -s $(abspath $(FINAL_squilla_fmt)/6_final.odb) $(handoff_views)/$*/6_final.odb
-	ln -s $(abspath $<) $(handoff_views)/$*/6_final.spef
-	$(call handoff-view-constraints,squilla_fmt) > $(handoff_views)/$*/6_final.sdc
-	$(call orfs,squilla_fmt,PORT_RESULTS=$(abspath $(FINAL_fmt_port)) RESULTS_DIR=$(abspath $(handoff_views)/$*) LOG_DIR=$(abspath $(handoff_views)/$*/logs) \
-	  REPORTS_DIR=$(abspath $(handoff_views)/$*/reports) CORNERS=$* do-generate_abstract) \
-	  > $(handoff_views)/$*.log 2>&1 || $(call handoff-fail,$(handoff_views)/$*.log)
-	cp $(handoff_views)/$*/squilla_fmt_$*.lib $@
-
-$(HANDOFF)/squilla_fmt/squilla_fmt.lef: $(HANDOFF)/squilla_fmt/squilla_fmt_slow.lib
-	cp $(handoff_views)/slow/squilla_fmt.lef $@
+$(HANDOFF)/$1/$1.lef: $(HANDOFF)/$1/$1_slow.lib
+	cp $(HANDOFF_WORK)/$1/views/slow/$1.lef $$@
+endef
+$(foreach top,$(TOPS),$(eval $(call handoff-top-views,$(top))))
 
 # spare-cell list of each level
 define handoff-spare-list

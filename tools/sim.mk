@@ -14,11 +14,11 @@ SIM_LIBS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 
 # final layouts, each overridable on its own
 FINAL_fmt_port ?= $(BUILD)/fmt_port
-FINAL_squilla_fmt ?= $(BUILD)/squilla_fmt
 NETLIST_fmt_port ?= $(FINAL_fmt_port)/6_final.v
-NETLIST_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.v
 DATABASE_fmt_port ?= $(FINAL_fmt_port)/6_final.odb
-DATABASE_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.odb
+$(foreach top,$(TOPS),$(eval FINAL_$(top) ?= $(BUILD)/$(top)))
+$(foreach top,$(TOPS),$(eval NETLIST_$(top) ?= $(FINAL_$(top))/6_final.v))
+$(foreach top,$(TOPS),$(eval DATABASE_$(top) ?= $(FINAL_$(top))/6_final.odb))
 
 # The flop models of tb/cells come first, and the kit's cells are read as a
 # library, so that only the cells that the netlist uses and tb/cells lacks
@@ -28,11 +28,20 @@ sim_kit_cells = $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 sim_cells = $(sim_delayed) -v $(sim_kit_cells) -v $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 sim_sram = $(SIM_LIBS)/sg13g2_sram/verilog
 sim_macros_fmt_port = $(sim_sram)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(sim_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-sim_macros_squilla_fmt = $(sim_macros_fmt_port) $(sim_sram)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 sim_netlists_fmt_port = $(NETLIST_fmt_port)
-sim_netlists_squilla_fmt = $(NETLIST_fmt_port) $(NETLIST_squilla_fmt)
 sim_blocks_fmt_port :=
-sim_blocks_squilla_fmt = fmt_port=$(abspath $(SIM_OUT))/fmt_port/chains.txt
+sim_bench_fmt_port := fmt_port
+
+# The tops share their scan and reset benches, and the derivative's define
+# selects its module and memory depth.
+define sim-top
+sim_macros_$1 = $$(sim_macros_fmt_port) $$(sim_sram)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+sim_netlists_$1 = $$(NETLIST_fmt_port) $$(NETLIST_$1)
+sim_blocks_$1 = fmt_port=$$(abspath $$(SIM_OUT))/fmt_port/chains.txt
+sim_bench_$1 := squilla_fmt
+sim_defines_$1 := $$(shell python3 -c 'import json, sys; print(" ".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' $$(design_$1))
+endef
+$(foreach top,$(TOPS),$(eval $(call sim-top,$(top))))
 sim_tb_scan_shift = tb/scan_shift_tb.sv
 sim_tb_reset_x :=
 
@@ -63,8 +72,8 @@ mkdir -p $4 && \
 for netlist in $3; do test -r $$netlist || { echo "FAIL $2 $1: $$netlist cannot be read"; exit 1; }; done && \
 if $(call sim_unmodelled,$3,$(sim_delayed) $(sim_kit_cells) $(sim_macros_$1) $3,$4); then \
   echo "FAIL $2 $1: the netlist holds the masters above, which the simulation does not model"; exit 1; fi && \
-printf '%s\n' rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) tb/$2_$1.sv > $4/$2.f && \
-{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $4/$2.f --top $2_$1 $(SIM_OPTIONS) $5 > $4/$2.log 2>&1; status=$$?; \
+printf '%s\n' rtl/squilla_pkg.sv $(sim_cells) $(sim_macros_$1) $3 $(sim_tb_$2) tb/$2_$(sim_bench_$1).sv > $4/$2.f && \
+{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $4/$2.f --top $2_$(sim_bench_$1) $(SIM_OPTIONS) $(sim_defines_$1) $5 > $4/$2.log 2>&1; status=$$?; \
   grep -E '^(chain |scan shift|reset x|first unknown|PASS|FAIL|ERROR|Error)' $4/$2.log; \
   test $$status -eq 124 && echo "FAIL $2 $1: the simulation ran past $(SIM_TIMEOUT) s"; \
   test $$status -eq 0 && grep -q '^PASS' $4/$2.log; }
@@ -73,7 +82,7 @@ endef
 define sim-rules
 .PHONY: scan-chains-$1 scan-shift-$1 reset-x-$1
 
-scan-chains-$1: $(if $(filter squilla_fmt,$1),scan-chains-fmt_port)
+scan-chains-$1: $(if $(filter $(TOPS),$1),scan-chains-fmt_port)
 	@mkdir -p $(SIM_OUT)/$1
 	@test -r $$(DATABASE_$1) || { echo "FAIL scan chains $1: $$(DATABASE_$1) cannot be read"; exit 1; }
 	@CHAIN_DATABASE=$$(DATABASE_$1) CHAIN_REPORT=$(SIM_OUT)/$1/chains.txt CHAIN_MEMBERS=$(SIM_OUT)/$1/chain_members.txt \
@@ -88,11 +97,11 @@ scan-shift-$1: scan-chains-$1
 reset-x-$1:
 	@$$(call sim-run,$1,reset_x,$$(sim_netlists_$1),$(SIM_OUT)/$1,$$(sim_period))
 endef
-$(foreach level,fmt_port squilla_fmt,$(eval $(call sim-rules,$(level))))
+$(foreach level,fmt_port $(TOPS),$(eval $(call sim-rules,$(level))))
 
 .PHONY: scan-shift reset-x
-scan-shift: scan-shift-fmt_port scan-shift-squilla_fmt
-reset-x: reset-x-fmt_port reset-x-squilla_fmt
+scan-shift: $(addprefix scan-shift-,fmt_port $(TOPS))
+reset-x: $(addprefix reset-x-,fmt_port $(TOPS))
 
 # the four-state reset runs at the 125 MHz grade's period
 .PHONY: reset-x-125

@@ -91,3 +91,56 @@ for {set chain 0} {$chain < 72} {incr chain} {
 set_max_delay $::grade_period -ignore_clock_latency -from [get_ports rst_n]
 # its release is synchronized in every domain, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
+
+# partition budgets
+# Each partition was signed off alone against budgets at its pins, so the top
+# holds its share of each by a maximum delay between its block pins or
+# registers and the partition pins. Flat timing and make partition-budgets
+# time the whole paths instead (::whole_paths). Every bound ignores clock
+# latency: the timer then starts at a register's clock pin, at a block pin
+# with its input delay and that delay's reference at the root's mean, or at a
+# partition output pin, and ends at the bound less a register's setup, a block
+# pin's output delay or the setup of the partition's view, with no
+# uncertainty.
+source constraints/fmt_port_budgets.tcl
+if {![info exists ::whole_paths]} {
+  set partition_inputs [get_pins -filter "direction == input" {u_port*/link_* u_port*/cfg_*}]
+  set partition_outputs [get_pins -filter "direction == output" {u_port*/link_* u_port*/cfg_*}]
+
+  # link and configuration requests reach the partition within the budget of the
+  # mean register arrival
+  set_max_delay $::partition_budget(link_input) -ignore_clock_latency -to $partition_inputs
+  # answers reach the top's registers within the budget less the setup
+  # uncertainty, which the budget was counted with
+  set_max_delay [expr {$::partition_budget(link_output) - $grade_uncertainty}] -ignore_clock_latency -probe \
+    -from $partition_outputs
+
+  # serializer words leave the partition within its budget of the port clock at
+  # its pin, and the top's output delay counts from the block pin
+  set_max_delay $::partition_budget(serializer_output) -ignore_clock_latency -probe \
+    -from [get_pins {u_port*/ser_data* u_port*/ser_mask*}] -to [get_ports {ser*_data* ser*_mask*}]
+
+  # chain outputs reach the block pin within the budget less the setup
+  # uncertainty, which the budget was counted with
+  set_max_delay [expr {$::partition_budget(scan_output) - $grade_uncertainty}] -ignore_clock_latency -probe \
+    -from [get_pins u_port*/scan_out*] -to [get_ports scan_out*]
+
+  # chain inputs count from the block pin's input delay, whose reference stands
+  # at the root's mean, so the bound adds that mean to the budget
+  foreach port {0 1 2 3} {
+    for {set chain 0} {$chain < 16} {incr chain} {
+      set clock [expr {$chain < $port_chains ? "port_clk$port" : "core_clk"}]
+      set scan_input [get_ports scan_in\[[expr {8 + 16 * $port + $chain}]\]]
+      # the chain's budget from its root's mean
+      set_max_delay [expr {$::partition_budget(scan_input) + [root_mean $clock]}] -ignore_clock_latency \
+        -from $scan_input -to [get_pins u_port$port/scan_in\[$chain\]]
+    }
+  }
+
+  # rst_n reaches each partition within the budget of the block pin. The view
+  # carries the partition's own bound on rst_n as a setup arc against port_clk at
+  # the period of the views, which the timer subtracts from a bound at the pin
+  # (4.92 ns at the slow corner on T11), so the bound is that period at both
+  # grades
+  set_max_delay $::partition_view_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_port*/rst_n]
+}

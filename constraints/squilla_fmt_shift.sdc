@@ -68,3 +68,27 @@ foreach port {0 1 2 3} {
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 # the tester changes rst_n only between shift sequences
 set_false_path -hold -from [get_ports rst_n]
+
+# partition budgets
+# The partition's shift constraints keep the functional scan budgets at its
+# pins, so the top holds its share of them here too, as it does in functional
+# mode (constraints/squilla_fmt.sdc), except that the partition takes the
+# 1.2 ns shift uncertainty on its own side of each chain output.
+source constraints/fmt_port_budgets.tcl
+if {![info exists ::whole_paths]} {
+  # chain outputs reach the block pin within the budget
+  set_max_delay $::partition_budget(scan_output) -ignore_clock_latency -probe \
+    -from [get_pins u_port*/scan_out*] -to [get_ports scan_out*]
+
+  # chain inputs count from the block pin's input delay, whose reference stands
+  # at the root's mean, so the bound adds that mean to the budget
+  foreach port {0 1 2 3} {
+    for {set chain 0} {$chain < 16} {incr chain} {
+      set clock [expr {$chain < $port_chains ? "port_clk$port" : "core_clk"}]
+      set scan_input [get_ports scan_in\[[expr {8 + 16 * $port + $chain}]\]]
+      # the chain's budget from its root's mean
+      set_max_delay [expr {$::partition_budget(scan_input) + [root_mean $clock]}] -ignore_clock_latency \
+        -from $scan_input -to [get_pins u_port$port/scan_in\[$chain\]]
+    }
+  }
+}

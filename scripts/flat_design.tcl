@@ -105,8 +105,11 @@ proc read_flat_design {} {
 
   # constraints
   # The SDC sets its port delays at the mean clock arrival of the built tree,
-  # which its helper measures only when told that the tree is built.
+  # which its helper measures only when told that the tree is built. The
+  # partitions' budgets stay out, so that the whole paths through them are
+  # timed.
   set ::clock_tree_built 1
+  set ::whole_paths 1
   foreach file [input_files SDC] {
     if { [catch { read_sdc $file } message] } {
       give_up "the constraints $file cannot be read: $message"

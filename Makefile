@@ -218,13 +218,45 @@ trial-125:
 	$(MAKE) --no-print-directory SPEED_GRADE=125 BUILD=$(TRIAL_125) PATH_CLASS_STAGES="3_place 4_cts 6_final" \
 	  final abstract-fmt_port $(addprefix path-classes-,$(LEVELS))
 
-# the top's arrivals at the partitions' ports, from which the partition's
-# link, configuration, serializer and reset budgets are derived at each grade
-.PHONY: partition-budgets
-partition-budgets: $(BUILD)/squilla_fmt/6_final.gds
-	$(call orfs,squilla_fmt,RUN_SCRIPT=$(abspath scripts/partition_budgets.tcl) RUN_LOG_NAME_STEM=partition_budgets run) \
-	  > $(BUILD)/squilla_fmt/partition_budgets.txt 2>&1 || { tail -20 $(BUILD)/squilla_fmt/partition_budgets.txt; exit 1; }
-	@grep '^BUDGET' $(BUILD)/squilla_fmt/partition_budgets.txt
+# partition budgets
+# Each top holds its share of the partition's budgets in its own constraints.
+# The check reads the top's arrivals at the partition pins from the whole
+# paths at each grade, the budgets from the table that the constraints read,
+# checked against the partition's own constraints, and fails on any arrival
+# beyond its budget. TOP selects the level, squilla_fmt unless given.
+TOP ?= squilla_fmt
+PARTITION_BUDGET_TOPS = $(TOPS)
+BUDGET_GRADES := 115 125
+budget_sdc = $(abspath constraints/grade_$2.sdc constraints/squilla_fmt.sdc $3)
+
+# $(call partition-budget-run,level,grade,log,extra constraints) leaves the exit status in $$status
+partition-budget-run = $(call orfs,$1,RUN_SCRIPT=$(abspath scripts/partition_budgets.tcl) \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $3)) BUDGET_SDC="$(call budget_sdc,$1,$2,$4)" BUDGET_LEVEL=$1 BUDGET_GRADE=$2 \
+  PARTITION_SDC=$(abspath constraints/fmt_port.sdc) run) > $3 2>&1; status=$$?; \
+  grep -e '^BUDGET' -e '^PASS' -e '^FAIL' $3; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS  partition budgets' $3; then echo "FAIL  $3 holds no verdict"; status=1; fi
+
+.PHONY: partition-budgets partition-budgets-case
+partition-budgets: partition-budgets-$(TOP)
+
+partition-budgets-%: $(BUILD)/%/6_final.gds
+	@failed=0; \
+	$(foreach grade,$(BUDGET_GRADES),$(call partition-budget-run,$*,$(grade),$(BUILD)/$*/partition_budgets_$(grade).txt); \
+	  [ $$status -eq 0 ] || failed=1;) \
+	exit $$failed
+
+# The case delays port_clk1 by 1 ns at its block pin, which moves every
+# chain input of partition 1 on that root 1 ns later.
+partition-budgets-case: $(BUILD)/squilla_fmt/6_final.gds
+	@$(call partition-budget-run,squilla_fmt,125,$(BUILD)/squilla_fmt/partition_budgets_case.txt,\
+	  tests/cases/partition_budget_late_port_clock.sdc) >/dev/null; \
+	if [ $$status -ne 0 ] && grep -q '^BUDGET u_port1 scan inputs .* FAIL$$' $(BUILD)/squilla_fmt/partition_budgets_case.txt \
+	    && grep -q '^FAIL  partition budgets of squilla_fmt at 125 MHz: [0-9]* arrivals beyond' \
+	      $(BUILD)/squilla_fmt/partition_budgets_case.txt; then \
+	  echo "PASS  partition budgets with port_clk1 late at the block pin fail as they must"; \
+	else \
+	  echo "FAIL  partition budgets with port_clk1 late at the block pin were not caught (exit $$status)"; exit 1; \
+	fi
 
 # parasitics as sign-off extracts them
 # Flat timing, the clock reports and idle power read each final layout
@@ -706,7 +738,8 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 SIGNOFF_OUT := $(BUILD)/signoff-steps
 SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),signoff-$(top)-125 signoff-$(top)) \
   scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
-  $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) partition-budgets \
+  $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
+  $(addprefix partition-budgets-,$(PARTITION_BUDGET_TOPS)) partition-budgets-case \
   handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases \
   layout-digests layout-digests-case equivalence-release equivalence-release-case
 

@@ -554,7 +554,70 @@ The partition is signed off alone against budgets at its own ports. Its link and
 
 The scan ports carry the stream's 3.9 ns at the block pins, and the top adds up to 1.8 ns of wire between a block pin and a partition pin, so their partition budgets are tighter than the stream's. Each chain counts from its own root, ``port_clk<k>`` for the partition's chains 0 to 11 and ``core_clk`` for the rest, in both modes. Timed against 3.9 ns, the partition showed +1.79 ns at its chain ends (run S20) while the top kept +0.354 ns on ``scan_out[47]`` from ``u_port2/scan_out[7]`` (run S22), so a slower port tree or a smaller chain-end driver could have passed the partition and failed the top.
 
-The partition was signed off against these budgets, so both tops must meet them at every partition pin. On T11 the top's scan arrivals exceeded the scan budgets (6.104 ns against 5.8 ns at the inputs, 5.238 ns against 5.1 ns at the outputs) although each whole path passed, because the top's repair never saw the budget. From release 2.2 each top's functional constraints therefore carry the top's share of every budget (link, configuration, scan, serializer and ``rst_n``) as maximum delays between the block pins or top registers and the partition pins, so that repair holds them, and ``make partition-budgets`` fails on any arrival beyond its budget, at each top.
+The partition was signed off against these budgets, so both tops must meet them at every partition pin. On T11 the top's scan arrivals exceeded the scan budgets (6.104 ns against 5.8 ns at the inputs, 5.207 ns against 5.1 ns at the outputs, at 125 MHz) although each whole path passed, because the top's repair never saw the budget. From release 2.2 the functional constraints that both tops read carry the top's share of every budget as maximum delays between the block pins or top registers and the partition pins, and the shift constraints carry the scan budgets, which the partition's shift constraints keep. The budgets stand in one table (``constraints/fmt_port_budgets.tcl``), which ``make partition-budgets`` checks against the partition's own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Maximum delay in the top's constraints
+     - What the timer counts
+   * - link and configuration inputs
+     - 3.9 ns to the partition pin
+     - from the top register's clock pin, and the view's setup at the pin
+   * - link and configuration outputs
+     - 3.9 ns less the setup uncertainty, from the partition pin
+     - to the top register, with its setup
+   * - serializer data and masks
+     - 4.0 ns from the partition pin
+     - to the block pin, with its 3.5 ns output delay
+   * - scan inputs
+     - 5.8 ns plus the mean arrival of the chain's root, from the block pin
+     - the block pin's input delay from the mean, and the view's setup at the pin
+   * - scan outputs
+     - 5.1 ns less the setup uncertainty, from the partition pin (5.1 ns in ``shift``, where the partition takes the 1.2 ns uncertainty)
+     - to the block pin, with its 3.9 ns output delay
+   * - ``rst_n``
+     - 8.0 ns, the period at which the partition's views are written, from the block pin
+     - less the view's setup arc on ``rst_n`` against ``port_clk`` (4.92 ns at the slow corner on T11)
+
+Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. On T12 at the slow corner the bounds read 0.29 to 0.59 ns looser than the scan budgets, between 0.68 ns tighter and 0.53 ns looser than the link and configuration budgets, and 0.19 to 0.24 ns looser for ``rst_n``. The flow's 0.5 ns setup margin takes up most of that, and ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
+
+Run T12, the top built with these constraints at 125 MHz on P8, meets every budget (``make partition-budgets``, slow corner with the flow's extraction, worst over the four partitions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - T11
+     - T12
+   * - link and configuration inputs, after the mean arrival
+     - 3.9 ns
+     - 1.408 ns
+     - 1.393 ns
+   * - link and configuration outputs, before the next edge at 125 MHz
+     - 3.9 ns
+     - 1.307 ns
+     - 1.376 ns
+   * - serializer, port clock to the partition pin and data back to the block pin
+     - 0.5 ns
+     - 0.205 ns
+     - 0.200 ns
+   * - scan inputs, after the mean arrival of the chain's root
+     - 5.8 ns
+     - 6.104 ns
+     - 5.361 ns
+   * - scan outputs, before the next edge of the chain's root at 125 MHz
+     - 5.1 ns
+     - 5.207 ns
+     - 4.716 ns
+   * - ``rst_n``, from the block pin
+     - 3.0 ns
+     - 2.216 ns
+     - 1.146 ns
+
+At 115 MHz the outputs read 0.021 ns more, the difference of the setup uncertainty (T12: 1.397 and 4.737 ns).
 
 The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.70 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. The partition P7, built at 125 MHz, meets its ports at 125 MHz with +2.31 ns on the link and configuration inputs (``make final-classes-125``) and +1.68 ns on the serializer outputs (sign-off, run S20).
 

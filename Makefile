@@ -355,19 +355,24 @@ handoff_pin_groups_squilla_fmt := core_clk 'port_clk*' rst_n test_mode scan_en '
   'scan_in*' 'scan_out*' 'ser0_*' 'ser1_*' 'ser2_*' 'ser3_*'
 handoff_pin_groups_squilla_fmt_1k := $(handoff_pin_groups_squilla_fmt)
 
+# The top's constraints read the partition budgets from a table of their
+# own, which each hand-off file holds in place of the line that reads it.
+handoff_sourced := constraints/fmt_port_budgets.tcl
+handoff_inline = sed -e '/^source constraints\/fmt_port_budgets.tcl/{r constraints/fmt_port_budgets.tcl' -e 'd;}'
+
 define handoff-level
 $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_func_$(grade).sdc): $(HANDOFF)/$1/$1_func_%.sdc: \
-  constraints/grade_%.sdc constraints/$(sdc_stem_$1).sdc
+  constraints/grade_%.sdc constraints/$(sdc_stem_$1).sdc $(handoff_sourced)
 	@mkdir -p $$(@D)
-	cat $$^ > $$@
+	cat constraints/grade_$$*.sdc constraints/$(sdc_stem_$1).sdc | $(handoff_inline) > $$@
 
-$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$(sdc_stem_$1)_shift.sdc
+$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$(sdc_stem_$1)_shift.sdc $(handoff_sourced)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(handoff_inline) $$< > $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).spef): $(HANDOFF)/$1/$1_%.spef: $(HANDOFF_WORK)/$1/extracted.spef
 	@mkdir -p $$(@D)

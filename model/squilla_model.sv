@@ -1,5 +1,7 @@
 package squilla_model;
 
+  import squilla_pkg::VEC_ADDR_BITS;
+
   localparam logic [15:0] SCRAMBLER16_SEED = 16'hFFFF;
   localparam logic [15:0] SCRAMBLER16_TAPS = 16'h0039;
   localparam logic [22:0] SCRAMBLER23_SEED = 23'h1DBFBC;
@@ -438,22 +440,24 @@ package squilla_model;
     return -1;
   endfunction
 
-  // context address sequence
+  // context address sequence, modulo the configuration's memory depth
+
+  typedef logic [VEC_ADDR_BITS-1:0] vector_address_t;
 
   typedef struct packed {
-    logic [8:0]  start;
-    logic [8:0]  finish;
-    logic [8:0]  loop_start;
-    logic [8:0]  loop_end;
-    logic [15:0] loop_count;
-    logic [15:0] repeats;
+    vector_address_t start;
+    vector_address_t finish;
+    vector_address_t loop_start;
+    vector_address_t loop_end;
+    logic [15:0]     loop_count;
+    logic [15:0]     repeats;
   } context_t;
 
   typedef struct packed {
-    logic [8:0]  address;
-    logic [15:0] loop_left;
-    int          passes;
-    logic        last;
+    vector_address_t address;
+    logic [15:0]     loop_left;
+    int              passes;
+    logic            last;
   } sequence_t;
 
   function automatic logic [15:0] loop_load(input logic [15:0] loop_count);
@@ -478,12 +482,12 @@ package squilla_model;
         next.last = 1'b1;
       end
     end else begin
-      next.address = it.address + 9'd1;
+      next.address = it.address + 1'b1;
     end
     return next;
   endfunction
 
-  function automatic sequence_t sequence_first(input logic [8:0] start, input logic [15:0] loop_count);
+  function automatic sequence_t sequence_first(input vector_address_t start, input logic [15:0] loop_count);
     /* verilator no_inline_task */
     sequence_t it;
     it.address = start;
@@ -502,8 +506,17 @@ package squilla_model;
     decoded_t back;
     logic [19:0] pair;
     int run;
+    context_t wrap;
+    sequence_t step;
     faults = 0;
     init_tables();
+
+    // the last address steps to 0
+    wrap = '{start: '1, finish: '0, loop_start: '0, loop_end: '0, loop_count: 16'd1, repeats: 16'd1};
+    step = sequence_step(wrap, sequence_first(wrap.start, wrap.loop_count));
+    if (step.address != '0 || step.last) faults++;
+    step = sequence_step(wrap, step);
+    if (!step.last) faults++;
 
     // codes from the standard tables
     code = encode_8b10b(K28_5, 1'b1, 1'b0);

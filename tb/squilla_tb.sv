@@ -18,7 +18,11 @@ module squilla_tb;
   localparam logic [15:0] ID_ADDR = 16'h0000;
   localparam logic [15:0] CONFIG_ADDR = 16'h0004;
   localparam logic [31:0] ID_VALUE = 32'h53464D01;
+`ifdef SQUILLA_FMT_1K
+  localparam logic [31:0] CONFIG_VALUE = 32'h00000A44;
+`else
   localparam logic [31:0] CONFIG_VALUE = 32'h00000944;
+`endif
   localparam int CTX_CTRL = 'h00;
   localparam int CTX_STATUS = 'h04;
   localparam int CTX_START = 'h08;
@@ -28,6 +32,9 @@ module squilla_tb;
   localparam int LOOP_COUNT = 'h18;
   localparam int REPEAT = 'h1C;
   localparam int LOAD_ADDR = 'h20;
+
+  // bits [9:0] of an address field are compared in both tops, so bit 9 of squilla_fmt must read 0
+  localparam logic [31:0] ADDRESS_BITS = 32'h3FF;
   localparam int PORT_CTRL = 'h000;
   localparam int SKIP_INTERVAL = 'h004;
   localparam int PORT_STATUS = 'h008;
@@ -161,14 +168,14 @@ module squilla_tb;
   bit         ready_seen;
   int         beats_accepted [PORTS];
   real        beat_taken_ns [PORTS];
-  logic [8:0] load_pointer [PORTS];
-  logic [8:0] load_addr_reg [PORTS];
+  logic [VEC_ADDR_BITS-1:0] load_pointer [PORTS];
+  logic [VEC_ADDR_BITS-1:0] load_addr_reg [PORTS];
 
   // register model of the top
-  logic [8:0]  ctx_start_reg [PORTS];
-  logic [8:0]  ctx_end_reg [PORTS];
-  logic [8:0]  loop_start_reg [PORTS];
-  logic [8:0]  loop_end_reg [PORTS];
+  logic [VEC_ADDR_BITS-1:0] ctx_start_reg [PORTS];
+  logic [VEC_ADDR_BITS-1:0] ctx_end_reg [PORTS];
+  logic [VEC_ADDR_BITS-1:0] loop_start_reg [PORTS];
+  logic [VEC_ADDR_BITS-1:0] loop_end_reg [PORTS];
   logic [15:0] loop_count_reg [PORTS];
   logic [15:0] repeat_reg [PORTS];
   logic [15:0] port_ctrl_reg [PORTS];
@@ -189,7 +196,11 @@ module squilla_tb;
     reset_pin = rst_n;
   end
 
+`ifdef SQUILLA_FMT_1K
+  squilla_fmt_1k dut (
+`else
   squilla_fmt dut (
+`endif
     .core_clk(core_clk),
     .rst_n(reset_pin),
     .port_clk0(port_clk[0]),
@@ -365,13 +376,13 @@ module squilla_tb;
         offset = int'(address[5:2]) * 4;
         case (offset)
           CTX_CTRL: value = '0;
-          CTX_START: begin value = 32'(ctx_start_reg[k]); defined = 32'h1FF; end
-          CTX_END: begin value = 32'(ctx_end_reg[k]); defined = 32'h1FF; end
-          LOOP_START: begin value = 32'(loop_start_reg[k]); defined = 32'h1FF; end
-          LOOP_END: begin value = 32'(loop_end_reg[k]); defined = 32'h1FF; end
+          CTX_START: begin value = 32'(ctx_start_reg[k]); defined = ADDRESS_BITS; end
+          CTX_END: begin value = 32'(ctx_end_reg[k]); defined = ADDRESS_BITS; end
+          LOOP_START: begin value = 32'(loop_start_reg[k]); defined = ADDRESS_BITS; end
+          LOOP_END: begin value = 32'(loop_end_reg[k]); defined = ADDRESS_BITS; end
           LOOP_COUNT: begin value = 32'(loop_count_reg[k]); defined = 32'hFFFF; end
           REPEAT: begin value = 32'(repeat_reg[k]); defined = 32'hFFFF; end
-          LOAD_ADDR: begin value = 32'(load_pointer[k]); defined = 32'h1FF; end
+          LOAD_ADDR: begin value = 32'(load_pointer[k]); defined = ADDRESS_BITS; end
           CTX_STATUS: defined = '0;
           default: begin response = DECERR; value = '0; end
         endcase
@@ -392,14 +403,14 @@ module squilla_tb;
       k = int'((address - 16'h0100) >> 6);
       offset = int'(address[5:2]) * 4;
       case (offset)
-        CTX_START: ctx_start_reg[k] = 9'(merge(32'(ctx_start_reg[k]), data, strobe));
-        CTX_END: ctx_end_reg[k] = 9'(merge(32'(ctx_end_reg[k]), data, strobe));
-        LOOP_START: loop_start_reg[k] = 9'(merge(32'(loop_start_reg[k]), data, strobe));
-        LOOP_END: loop_end_reg[k] = 9'(merge(32'(loop_end_reg[k]), data, strobe));
+        CTX_START: ctx_start_reg[k] = VEC_ADDR_BITS'(merge(32'(ctx_start_reg[k]), data, strobe));
+        CTX_END: ctx_end_reg[k] = VEC_ADDR_BITS'(merge(32'(ctx_end_reg[k]), data, strobe));
+        LOOP_START: loop_start_reg[k] = VEC_ADDR_BITS'(merge(32'(loop_start_reg[k]), data, strobe));
+        LOOP_END: loop_end_reg[k] = VEC_ADDR_BITS'(merge(32'(loop_end_reg[k]), data, strobe));
         LOOP_COUNT: loop_count_reg[k] = 16'(merge(32'(loop_count_reg[k]), data, strobe));
         REPEAT: repeat_reg[k] = 16'(merge(32'(repeat_reg[k]), data, strobe));
         LOAD_ADDR: begin
-          load_addr_reg[k] = 9'(merge(32'(load_addr_reg[k]), data, strobe));
+          load_addr_reg[k] = VEC_ADDR_BITS'(merge(32'(load_addr_reg[k]), data, strobe));
           load_pointer[k] = load_addr_reg[k];
         end
         default: ;
@@ -740,10 +751,10 @@ module squilla_tb;
     static function context_t make_context(input int start, input int finish, input int loop_start,
                                            input int loop_end, input int loop_count, input int repeats);
       context_t ctx;
-      ctx.start = 9'(start);
-      ctx.finish = 9'(finish);
-      ctx.loop_start = 9'(loop_start);
-      ctx.loop_end = 9'(loop_end);
+      ctx.start = VEC_ADDR_BITS'(start);
+      ctx.finish = VEC_ADDR_BITS'(finish);
+      ctx.loop_start = VEC_ADDR_BITS'(loop_start);
+      ctx.loop_end = VEC_ADDR_BITS'(loop_end);
       ctx.loop_count = 16'(loop_count);
       ctx.repeats = 16'(repeats);
       return ctx;
@@ -2991,7 +3002,7 @@ module squilla_tb;
       memory_write(int'(vec_tdest), int'(load_pointer[vec_tdest]), vec_tdata);
       beat_taken_ns[vec_tdest] = $realtime;
       beats_accepted[vec_tdest]++;
-      load_pointer[vec_tdest] = vec_tlast ? load_addr_reg[vec_tdest] : load_pointer[vec_tdest] + 9'd1;
+      load_pointer[vec_tdest] = vec_tlast ? load_addr_reg[vec_tdest] : load_pointer[vec_tdest] + 1'b1;
       void'(stream_queue.pop_front());
     end
     if (stream_queue.size() > 0) begin

@@ -2615,6 +2615,151 @@ module squilla_tb;
                      stream_first, stream_last));
     endtask
 
+    // memory depth
+    // The same register values run on both tops. squilla_fmt drops bit 9 of each address, so there the bank
+    // boundary at 511 to 512 becomes the wrap from 511 to 0.
+
+    // context fields written as given, and the pattern taken from what the registers hold
+    static task write_fields(input int k, input int start, input int finish, input int loop_start,
+                             input int loop_end, input int loop_count, input int repeats, output context_t ctx);
+      reg_write(context_base(k) + 16'(CTX_START), 32'(start));
+      reg_write(context_base(k) + 16'(CTX_END), 32'(finish));
+      reg_write(context_base(k) + 16'(LOOP_START), 32'(loop_start));
+      reg_write(context_base(k) + 16'(LOOP_END), 32'(loop_end));
+      reg_write(context_base(k) + 16'(LOOP_COUNT), 32'(loop_count));
+      reg_write(context_base(k) + 16'(REPEAT), 32'(repeats));
+      for (int offset = CTX_START; offset <= LOOP_END; offset += 4) begin
+        top_check(context_base(k) + 16'(offset));
+      end
+      ctx = make_context(int'(ctx_start_reg[k]), int'(ctx_end_reg[k]), int'(loop_start_reg[k]),
+                         int'(loop_end_reg[k]), loop_count, repeats);
+      note($sformatf("port %0d plays %0d to %0d, loop %0d to %0d x%0d, repeat %0d", k, ctx.start, ctx.finish,
+                     ctx.loop_start, ctx.loop_end, ctx.loop_count, ctx.repeats));
+    endtask
+
+    static task play_fields(input int k, input int start, input int finish, input int loop_start,
+                            input int loop_end, input int loop_count, input int repeats);
+      context_t ctx;
+      write_fields(k, start, finish, loop_start, loop_end, loop_count, repeats, ctx);
+      void'(pattern_add(k, ctx, 1'b0));
+      start_context(k);
+    endtask
+
+    // every address field with bit 9 alone, bits 8 to 0 alone and mixed, then byte 1 cleared by its strobe
+    static task address_fields();
+      logic [31:0] values [5];
+      logic [15:0] address;
+      values = '{32'h0000_0200, 32'h0000_01FF, 32'h0000_0355, 32'hFFFF_FCAA, 32'h0000_03FF};
+      for (int k = 0; k < PORTS; k++) begin
+        for (int offset = CTX_START; offset <= LOAD_ADDR; offset += 4) begin
+          if (offset == LOOP_COUNT || offset == REPEAT) begin
+            continue;
+          end
+          address = context_base(k) + 16'(offset);
+          for (int i = 0; i < 5; i++) begin
+            reg_write(address, values[i]);
+            top_check(address);
+          end
+          reg_write(address, 32'h0, OKAY, 4'h2);
+          top_check(address);
+        end
+      end
+      top_check(CONFIG_ADDR);
+    endtask
+
+    // bursts across 511 to 512 and from 1000 across the wrap, a burst held open across the wrap with its
+    // pointer read, then sequences and loops across both; the last play reads back the words of the other bank
+    // that share the low nine address bits with the wrapped burst's
+    static task depth_sequences();
+      beat_t beat;
+      for (int k = 0; k < PORTS; k++) begin
+        load_tables(k, 4, 1'b0);
+        load_memory(k, 480, 64, 4, 10, 20);
+        load_memory(k, 1000, 40, 4, 10, 20);
+        top_check(context_base(k) + 16'(LOAD_ADDR));
+        reg_write(context_base(k) + 16'(LOAD_ADDR), 32'd1020);
+        for (int i = 0; i < 7; i++) begin
+          beat.dest = 2'(k);
+          beat.last = (i == 6);
+          beat.data = random_vector(4, 10, 20);
+          stream_queue.push_back(beat);
+          if (i == 5) begin
+            stream_drain();
+            top_check(context_base(k) + 16'(LOAD_ADDR));
+          end
+        end
+        stream_drain();
+        top_check(context_base(k) + 16'(LOAD_ADDR));
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < PORTS; k++) begin
+          case (i)
+            0: play_fields(k, 500, 530, 0, 0, 1, 1);
+            1: play_fields(k, 490, 540, 505, 520, 3, 2);
+            2: play_fields(k, 1000, 15, 1020, 3, 3, 1);
+            default: play_fields(k, 480, 543, 0, 0, 1, 1);
+          endcase
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          finish_pattern(k);
+        end
+      end
+    endtask
+
+    // The workload's ports again at full rate, with every read in another bank than the one before: ports 0 and
+    // 2 loop over 511 and 512, and ports 1 and 3 repeat a pass from 1023 to 0.
+    static task bank_workload();
+      context_t ctx [PORTS];
+      real slowest;
+      real rate;
+      for (int k = 0; k < PORTS; k++) begin
+        load_memory(k, 510, 4, 8, 0, 30);
+        load_memory(k, 1022, 4, 8, 0, 30);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        if (k % 2 == 0) begin
+          write_fields(k, 511, 512, 511, 512, 800, 1, ctx[k]);
+        end else begin
+          write_fields(k, 1023, 0, 0, 0, 1, 800, ctx[k]);
+        end
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        void'(pattern_add(k, ctx[k], 1'b0));
+        start_context(k);
+      end
+      while (!(port_running(0) && port_running(1) && port_running(2) && port_running(3))) begin
+        @(posedge core_clk);
+      end
+      wait_core(23);
+      for (int k = 0; k < PORTS; k++) begin
+        window_start(k);
+      end
+      wait_core(460);
+      for (int k = 0; k < PORTS; k++) begin
+        window_stop(k);
+      end
+      slowest = 1.0e9;
+      for (int k = 0; k < PORTS; k++) begin
+        for (int l = 0; l < LANES_PER_PORT; l++) begin
+          rate = lane_rate(k, l);
+          if (rate < slowest) begin
+            slowest = rate;
+          end
+        end
+        if (!port_running(k)) begin
+          fail($sformatf("port %0d left its bank-alternating run inside the measured window", k));
+        end
+      end
+      $display("FIGURE bank_lane_gbps %0.4f", slowest);
+      if (slowest < 0.9999 * real'(LANE_BITS) / core_period_ns) begin
+        fail($sformatf("slowest lane drives %0.4f Gb/s with the bank changing on every read, target %0.4f", slowest,
+                       real'(LANE_BITS) / core_period_ns));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        finish_pattern(k);
+      end
+    endtask
+
     static task finish_bench();
       if (finished) begin
         return;
@@ -2644,6 +2789,7 @@ module squilla_tb;
       "workload": begin
         bring_up();
         test_workload();
+        bank_workload();
       end
       "mode128": begin
         set_clock(0, 1.0, 0.0);
@@ -2687,11 +2833,13 @@ module squilla_tb;
         set_clock(3, 0.0, 0.29);
         bring_up();
         test_conflicts();
+        address_fields();
       end
       "reinit": begin
         set_clock(1, 0.0, 0.38);
         bring_up();
         test_reinit();
+        depth_sequences();
       end
       "underrun": begin
         bring_up();

@@ -745,7 +745,7 @@ SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),sig
   scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
   $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
   $(addprefix partition-budgets-,$(PARTITION_BUDGET_TOPS)) partition-budgets-case \
-  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases \
+  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases bank-cases \
   layout-digests layout-digests-case equivalence-release equivalence-release-case
 
 # the checks that read one top, run for each

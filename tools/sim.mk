@@ -305,3 +305,72 @@ underrun-case-block_end_sets:
 # the flag set in a hold cycle, which two sweeps of the run must each find
 underrun-case-hold_sets:
 	@$(call underrun-case,hold_sets,+test=underrun128 +seed=9,after a burst paced 64 in 65,in the drain run of phase)
+
+
+# bank cases
+# Each case patches a copy of rtl/ with a fault of the memory depth, the
+# banks or the address fields from tests/cases, and passes only when the top
+# bench's run fails on it at the period of each grade's design description
+# of the case's top, built with that description's defines, every time with
+# each of the errors that the fault causes.
+bank_dir = $(SIM_OUT)/bank_cases
+bank_designs_squilla_fmt = design.json designs/squilla_fmt-125.json
+bank_designs_squilla_fmt_1k = designs/squilla_fmt_1k.json designs/squilla_fmt_1k-125.json
+bank_files = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print("\n".join(["+define+" + name for name in design["bench"].get("defines", [])] + design["files"] + design["bench"]["files"]))'
+
+# $(call bank-case,case,top,run,error text,second error text), with
+# $(bank_comma) for a comma in a text
+bank_comma := ,
+define bank-case
+rm -rf $(bank_dir)/$1 && mkdir -p $(bank_dir)/$1 && \
+cp -r rtl $(bank_dir)/$1/ && \
+patch -p1 -s -d $(bank_dir)/$1 < tests/cases/bank_$1.patch && \
+for design in $(bank_designs_$2); do \
+  period=$$($(underrun_period) $$design) || exit 1; \
+  { $(bank_files) $$design | sed 's|^rtl/|$(bank_dir)/$1/rtl/|'; printf '%s\n' $(sim_macros_squilla_fmt) $(rtl_bench_cells); } \
+    > $(bank_dir)/$1/bench_$$period.f || exit 1; \
+  log=$(bank_dir)/$1/bench_$$period.log; \
+  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(bank_dir)/$1/bench_$$period.f --top squilla_tb $(SIM_OPTIONS) \
+    --cache $(bank_dir)/$1/cache $3 +period_ns=$$period > $$log 2>&1; status=$$?; \
+  if test $$status -eq 124; then echo "FAIL bank-case-$1: the simulation ran past $(SIM_TIMEOUT) s at $$period ns"; exit 1; fi; \
+  if ! grep -q '^BENCH' $$log; then \
+    echo "FAIL bank-case-$1: the bench did not finish at $$period ns (exit $$status), log $$log"; exit 1; fi; \
+  if grep -q '^BENCH PASS' $$log; then \
+    echo "FAIL bank-case-$1: the bench passed the RTL of tests/cases/bank_$1.patch at $$period ns"; exit 1; fi; \
+  for text in '$4' '$5'; do \
+    test -z "$$text" || grep -m 1 -F "$$text" $$log \
+      || { echo "FAIL bank-case-$1: the bench failed at $$period ns, but not with '$$text'"; exit 1; }; \
+  done; \
+  echo "PASS bank-case-$1: the bench of $2 failed at $$period ns on the RTL of tests/cases/bank_$1.patch, as it must"; \
+done
+endef
+
+BANK_CASES := bank-case-select_unregistered bank-case-address_wraps_511 bank-case-pointer_wraps_511 \
+  bank-case-write_both_banks bank-case-config_944 bank-case-loop_end_reads_nine_bits bank-case-bit9_kept
+.PHONY: bank-cases $(BANK_CASES)
+bank-cases: $(BANK_CASES)
+
+# port 0's second pattern is the loop over 511 and 512 at full rate
+bank-case-select_unregistered:
+	@$(call bank-case,select_unregistered,squilla_fmt_1k,+test=workload,port 0 lane 0: pattern 1 word)
+
+# port 0's 48th pattern plays 500 to 530 after the bursts across the bank boundary and the wrap
+bank-case-address_wraps_511:
+	@$(call bank-case,address_wraps_511,squilla_fmt_1k,+test=reinit,port 0 lane 0: pattern 47 word)
+
+bank-case-pointer_wraps_511:
+	@$(call bank-case,pointer_wraps_511,squilla_fmt_1k,+test=reinit,port 0 lane 0: pattern 47 word)
+
+bank-case-write_both_banks:
+	@$(call bank-case,write_both_banks,squilla_fmt_1k,+test=reinit,port 0 lane 0: pattern 47 word)
+
+bank-case-config_944:
+	@$(call bank-case,config_944,squilla_fmt_1k,+test=conflicts,CONFIG reads 00000944,read of 0004 returned 00000944$(bank_comma) expected 00000a44)
+
+bank-case-loop_end_reads_nine_bits:
+	@$(call bank-case,loop_end_reads_nine_bits,squilla_fmt_1k,+test=conflicts,read of 0114 returned 00000000$(bank_comma) expected 00000200 (bits 000003ff))
+
+# bit 9 of CTX_START kept and read back in squilla_fmt
+bank-case-bit9_kept:
+	@$(call bank-case,bit9_kept,squilla_fmt,+test=conflicts,read of 0108 returned 00000200$(bank_comma) expected 00000000 (bits 000003ff))

@@ -597,3 +597,125 @@ The register gates of release 2.1 (the specification's section "Register gates")
 The first step also found that a gated register with an asynchronous reset holds its random start value while its reset is low and its gate is closed, which the benches' runs from random start states show as a register read while ``rst_n`` is low (``request answer not cleared while rst_n is low``). Every gate's enable therefore includes its registers' reset, as the root gates' enables do.
 
 The partition's survivors in the last draw are 4, 8, 20 and 30 over all modules and 99, 107 and 108 in control logic: the core band gate's hold count (two), the FIFO entry gate's test enable at the bypass of the reset synchronizer, ``read_pending`` without its reset, the drain count, the soft reset's quiesce and ``port_toggle`` without its reset. None is in the new logic, and each is of a kind listed in the tables above. The top's survivors are 2, 10, 11, 20 and 23 over all modules and 104, 105 and 109 in control logic. All but 23 are those of release 2.0 at the lines of the new RTL: port 3's band wake, port 2's gate hold count, ``head_valid``, memory 0's read enable in writes, ``u_cfg_stage3.port_req`` without its reset, port 2's drain count and a FIFO entry gate's enable. Survivor 23 is ``block_drive`` of lane 0 of ``u_port0``'s encoder without its reset. The change put that register behind the block gate and left its reset as it was. Read from the RTL and not run: the register's reset value reaches no port in either design, since in 8b/10b the output register takes the 8b/10b word and drive and the gate keeps ``held_drive`` at 0, and in 128b/130b the register loads on the first edge after the release, as it did before the change. It is listed with the top's pending mutant row.
+
+The 1K derivative
+-----------------
+
+The model and the top bench take ``VEC_DEPTH`` and ``VEC_ADDR_BITS`` from the package, so the context sequence, the register model and the load pointer wrap at the depth of the configuration that runs them. Under ``SQUILLA_FMT_1K`` the bench instantiates ``squilla_fmt_1k`` and expects ``CONFIG`` to read 0x00000A44, and 0x00000944 otherwise. Every read of an address field compares bits [9:0], so bit 9 of ``squilla_fmt`` must read 0.
+
+The derivative's design descriptions keep the 12 runs of ``squilla_fmt``, which is the bench's limit. The checks of the depth therefore run inside three of those runs, on both tops. ``squilla_fmt`` gets the same register values, where bit 9 is ignored and the bank boundary at 511 to 512 becomes the wrap from 511 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added after the run's own test
+   * - ``workload``
+     - every port again at full rate with the bank changing on every read: a loop over 511 and 512 on ports 0 and 2, passes from 1,023 to 0 on ports 1 and 3, each lane held to the workload's rate over 460 core cycles (``bank_lane_gbps``)
+   * - ``reinit``
+     - bursts from ``LOAD_ADDR`` 480 across 511 to 512 and from 1,000 across the wrap into words 0 to 15, the pointer read with a burst held open from 1,020 across the wrap, then sequences across 511 to 512, a loop from 505 to 520, a sequence from 1,000 to 15 with a loop from 1,020 to 3, and words 480 to 543, which share their low nine bits with the wrapped burst's
+   * - ``conflicts``
+     - each address field of each context written and read back with bit 9 alone, bits 8 to 0, both mixed, bits above 9 set and byte 1 cleared by its strobe, then ``CONFIG``
+
+Results
+~~~~~~~
+
+``signoff run signoff/NAME.toml --only design,bench,coverage,mutants`` on commit 5d4d765, one configuration at a time. The bench time is the command's ``rtl_simulation_s`` for all 12 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - Bench time
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``squilla_fmt``, release 2.1
+     - 12 of 12
+     - 27.9 s
+     - 99.7%
+     - 99.5%
+     - 25 of 30
+     - 17 of 20
+   * - ``squilla_fmt``
+     - 12 of 12
+     - 30.3 s
+     - 99.713% (1,042 of 1,045)
+     - 99.543% (436 of 438)
+     - 25 of 30
+     - 17 of 20
+   * - ``squilla_fmt-125``
+     - 12 of 12
+     - 27.4 s
+     - 99.713%
+     - 99.543%
+     - 25 of 30
+     - 17 of 20
+   * - ``squilla_fmt_1k``
+     - 12 of 12
+     - 28.7 s
+     - 99.715% (1,048 of 1,051)
+     - 99.549% (441 of 443)
+     - 26 of 30
+     - 17 of 20
+   * - ``squilla_fmt_1k-125``
+     - 12 of 12
+     - 26.8 s
+     - 99.715%
+     - 99.549%
+     - 26 of 30
+     - 17 of 20
+
+``bank_lane_gbps`` reads 4.6003 at 115 MHz and 5.0000 at 125 MHz on both tops, equal to ``lane_gbps``. The coverage and mutants of the release 2.1 row are from its record, and its bench time is that of commit ae9a6a0, before these changes. The same three lines stay uncovered on every top: the ``default`` item of the register file's write case and the stream loader's clear of ``skid_valid``.
+
+``squilla_fmt`` drew the same survivors as release 2.1 at both grades, numbered 2, 10, 11, 20 and 23 over all modules and 104, 105 and 109 in control logic (``signoff/pending``). The derivative drew two mutants in the new logic, the bank bit stuck at 0 where it loads the select register and the upper bank's enable inverted, and the bank-alternating part of the ``workload`` run caught both (``port 3 lane 0: pattern 1 word 0`` and ``port 1 lane 0: pattern 1 word 0``). Its survivors are 2, 10, 12 and 23 over all modules and 104, 105 and 110 in control logic, each one of the base top's. No survivor lies in the banks, the select or the widened fields, and the derivative meets the bar of 26.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make bank-cases`` applies each patch of ``tests/cases/bank_*.patch`` to a copy of ``rtl/`` and runs one run of the top bench in the four-state simulator at both grades' periods. Each case passed, that is the bench failed with the error named, at 8.695 ns and at 8.000 ns, in 30 s for all seven on the sources of commit 5d4d765. A harmless patch and a text that the bench never prints both failed the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Top
+     - Run
+     - First error
+   * - bank select taken from address bit 9, not the registered select
+     - ``squilla_fmt_1k``
+     - ``workload``
+     - ``port 0 lane 0: pattern 1 word 0``, unknown data
+   * - context address wraps at 511
+     - ``squilla_fmt_1k``
+     - ``reinit``
+     - ``port 0 lane 0: pattern 47 word 12``, the word after 511
+   * - load pointer wraps at 511
+     - ``squilla_fmt_1k``
+     - ``reinit``
+     - ``port 0 lane 0: pattern 47 word 0``
+   * - a write enables both banks
+     - ``squilla_fmt_1k``
+     - ``reinit``
+     - ``port 0 lane 0: pattern 47 word 0``
+   * - ``CONFIG`` reads 0x944
+     - ``squilla_fmt_1k``
+     - ``conflicts``
+     - ``CONFIG reads 00000944``
+   * - ``LOOP_END`` reads bits 8 to 0
+     - ``squilla_fmt_1k``
+     - ``conflicts``
+     - ``read of 0114 returned 00000000, expected 00000200``
+   * - bit 9 of ``CTX_START`` kept and read back
+     - ``squilla_fmt``
+     - ``conflicts``
+     - ``read of 0108 returned 00000200, expected 00000000``
+
+Pattern 1 of each port in the ``workload`` run is the bank-alternating play, and pattern 47 of port 0 in the ``reinit`` run is the first play from 500 to 530, so each fault fails in the part of the run that checks it. The unregistered select and the 9-bit context address also fail the ``workload`` run. The partition bench (``signoff run signoff/fmt_port.toml --only bench``) passed 15 of 15 items with the added checks.
+
+Not checked
+~~~~~~~~~~~
+
+The design check of ``squilla_fmt_1k`` and ``squilla_fmt_1k-125`` fails, because ``flow/squilla_fmt_1k/config.mk``, which the design description names, is not yet in the tree. A write that moves the bank select is not tested. No capture follows a write before the next read has loaded the select again, so the fault shows at no output. The bench sees the bank change on every read only through the words and the lane rate, since it does not reach inside the design. Gate-level runs of the new checks were not made.

@@ -104,3 +104,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 reason = "rst_n clears every top domain at once and is released through a two-stage reset_sync in each domain"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "chain inputs move only in shift, and in func every first flop of a chain takes its functional input with scan_en low; the maximum delay on each chain input holds the partition's scan budget, which makes the port count as asynchronous"

@@ -9,6 +9,7 @@ define synthesize
 	SYNTH_TOP=$(top_$1) \
 	SYNTH_FILES="$(rtl_$1)" \
 	SYNTH_BLACKBOXES="$(blackboxes_$1)" \
+	SYNTH_DEFINES="$(defines_$1)" \
 	SYNTH_SDC=$(or $(sdc_$1),constraints/$1.sdc) \
 	SYNTH_LIBS="$(stdcell_lib) $(macro_libs_$1)" \
 	SYNTH_OUT=$(BUILD)/$1 \
@@ -60,6 +61,7 @@ eqcheck-%: $$(ci_database_$$*)
 	$(SYNTHESIS) ref --hierarchical --top $(top_$*) \
 	  $(foreach lib,$(stdcell_lib) $(macro_libs_$*),--lib $(lib)) \
 	  $(foreach module,$(blackboxes_$*),--blackbox $(module)) \
+	  $(foreach define,$(defines_$*),-D $(define)) \
 	  $(if $(call equiv_stitched,$*),--remove-port scan_out) \
 	  --findings $(call equiv_dir,$*)/in/ref.found \
 	  -o $(call equiv_dir,$*)/in/ref.v $(rtl_$*) > $(call equiv_dir,$*)/ref.log 2>&1 \

@@ -22,7 +22,12 @@ set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend boxes -blackbox $module
 }
-read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
+# the configuration's defines, such as the derivative's depth
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$boxes {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # the root gates and FIFO entry gates of the RTL serve idle power and stay as

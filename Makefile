@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
-LEVELS := fmt_port squilla_fmt
+LEVELS := fmt_port squilla_fmt squilla_fmt_1k
 # the tops, which place the partition
 TOPS = $(filter-out fmt_port,$(LEVELS))
 STAGES := synth floorplan globalplace place cts route final abstract
@@ -21,7 +21,13 @@ design_fmt_port := designs/fmt_port.json
 design_squilla_fmt := design.json
 blackboxes_squilla_fmt := fmt_port
 
-json = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(design_$1) $2)
+# The 1K derivative is the same top read with its configuration's define. It
+# places the same partition and reads the top's constraints.
+design_squilla_fmt_1k := designs/squilla_fmt_1k.json
+blackboxes_squilla_fmt_1k := fmt_port
+constraints_squilla_fmt_1k := squilla_fmt
+
+json = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], ""); print(" ".join(value) if isinstance(value, list) else value)' $(design_$1) $2)
 
 stdcell_lib := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PLATFORM_DONT_USE := $(shell printf 'include $(PLATFORM_DIR)/config.mk\n$$(info $$(DONT_USE_CELLS))\nprint:;@:\n' | \
@@ -30,14 +36,11 @@ PLATFORM_DONT_USE := $(shell printf 'include $(PLATFORM_DIR)/config.mk\n$$(info 
 define level-variables
 top_$1 := $$(call json,$1,top)
 rtl_$1 := $$(call json,$1,files)
+defines_$1 := $$(call json,$1,defines)
+constraints_$1 ?= $1
 macro_libs_$1 := $$(wildcard $$(foreach macro,$$(call json,$1,macros),$(PLATFORM_DIR)/lib/$$(macro)_slow_1p08V_125C.lib))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level-variables,$(level))))
-
-# constraints of each level, which the derivative shares with squilla_fmt
-sdc_stem_fmt_port := fmt_port
-sdc_stem_squilla_fmt := squilla_fmt
-sdc_stem_squilla_fmt_1k := squilla_fmt
 
 # speed grade
 # Release 2.0 builds each level at the 125 MHz grade: the flow reads the
@@ -50,18 +53,23 @@ $(if $(filter-out 115 125,$(SPEED_GRADE)),$(error SPEED_GRADE is 115 or 125, not
 grade_sdc := constraints/grade_$(SPEED_GRADE).sdc
 $(foreach level,$(LEVELS),$(eval sdc_$(level) := $(BUILD)/$(level)/grade.sdc))
 
-$(BUILD)/%/grade.sdc: $(grade_sdc) constraints/%.sdc
-	@mkdir -p $(@D)
-	cat $^ > $@
+define grade-rule
+$(BUILD)/$1/grade.sdc: $(grade_sdc) constraints/$(constraints_$1).sdc
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade-rule,$(level))))
 
 # spare groups of each level's plan, as the specification gives them
 SPARE_GROUPS_fmt_port := 34
 SPARE_GROUPS_squilla_fmt := 47
+SPARE_GROUPS_squilla_fmt_1k := 71
 
 # The last database of the CI flow at each level: the partition is placed
 # globally, the top is synthesized only.
 ci_database_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.odb
 ci_database_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
+ci_database_squilla_fmt_1k := $(BUILD)/squilla_fmt_1k/synth.v
 
 # layouts that the checks read
 # FINAL_LEVEL moves the final folder of a single level.
@@ -114,13 +122,16 @@ settings = $(or $(settings_$1),$(eval settings_$1 := $(shell $(call orfs,$1,$(ad
 named_files = $(filter-out /%,$(patsubst $(CURDIR)/%,%,$(abspath $(subst $(comma), ,\
   $(foreach name,$2,$(patsubst $(name)=%,%,$(filter $(name)=%,$(call settings,$1))))))))
 
+# The derivative's hooks source the scripts of squilla_fmt that serve both.
+flow_shared_squilla_fmt_1k := flow/squilla_fmt/config.mk flow/squilla_fmt/*.tcl
+
 # The scripts that no setting names, such as procedures that hooks source,
 # count for every stage, since a stage whose input database comes out the
 # same would not be redone otherwise. The settings, the level's and the
 # tools', count for every stage too, since most of them steer one stage
 # alone.
-stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$1_shift.sdc) \
-  $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/*)) \
+stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$(constraints_$1)_shift.sdc) \
+  $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/* $(flow_shared_$1))) \
   $(call named_files,$1,$(hooks_$2))
 
 # $(call pnr-stage,level,stage,previous,product,flow targets,other inputs)
@@ -182,8 +193,10 @@ views = $(addprefix $(BUILD)/$1/$(top_$1),.lef _slow.lib _typ.lib _fast.lib)
 $(foreach level,$(LEVELS),$(eval views_$(level) := $(call views,$(level))))
 views_needed_squilla_fmt := $(views_fmt_port)
 layouts_needed_squilla_fmt := $(BUILD)/fmt_port/6_final.gds
+views_needed_squilla_fmt_1k := $(views_fmt_port)
+layouts_needed_squilla_fmt_1k := $(BUILD)/fmt_port/6_final.gds
 $(foreach level,$(LEVELS),$(eval $(call level-rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(sdc_stem_$(level)).sdc)))
+$(foreach level,$(LEVELS),$(eval $(call abstract-rules,$(level),constraints/$(constraints_$(level)).sdc)))
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(stage))$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
@@ -199,6 +212,7 @@ PATH_CLASS_STAGES ?= 3_place 4_cts
 TRIAL_125 := $(BUILD)/g125
 CLASS_SDC_fmt_port ?=
 CLASS_SDC_squilla_fmt ?=
+CLASS_SDC_squilla_fmt_1k ?=
 CLASS_TAG ?=
 
 .PHONY: path-classes-% trial-125 final-classes-115 final-classes-125
@@ -211,7 +225,7 @@ path-classes-%: $(BUILD)/%/4_cts.odb
 
 final-classes-115 final-classes-125: final-classes-%: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 	$(MAKE) --no-print-directory PATH_CLASS_STAGES=6_final CLASS_TAG=_$* \
-	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_$*.sdc constraints/$(sdc_stem_$(level)).sdc") \
+	  $(foreach level,$(LEVELS),CLASS_SDC_$(level)="constraints/grade_$*.sdc constraints/$(constraints_$(level)).sdc") \
 	  $(addprefix path-classes-,$(LEVELS))
 
 trial-125:
@@ -223,8 +237,8 @@ trial-125:
 # The check reads the top's arrivals at the partition pins from the whole
 # paths at each grade, the budgets from the table that the constraints read,
 # checked against the partition's own constraints, and fails on any arrival
-# beyond its budget. TOP selects the level, squilla_fmt unless given.
-TOP ?= squilla_fmt
+# beyond its budget. TOP selects one top, every top unless given.
+TOP ?=
 PARTITION_BUDGET_TOPS = $(TOPS)
 BUDGET_GRADES := 115 125
 budget_sdc = $(abspath constraints/grade_$2.sdc constraints/squilla_fmt.sdc $3)
@@ -237,7 +251,7 @@ partition-budget-run = $(call orfs,$1,RUN_SCRIPT=$(abspath scripts/partition_bud
   if [ $$status -eq 0 ] && ! grep -q '^PASS  partition budgets' $3; then echo "FAIL  $3 holds no verdict"; status=1; fi
 
 .PHONY: partition-budgets partition-budgets-case
-partition-budgets: partition-budgets-$(TOP)
+partition-budgets: $(addprefix partition-budgets-,$(or $(TOP),$(PARTITION_BUDGET_TOPS)))
 
 partition-budgets-%: $(BUILD)/%/6_final.gds
 	@failed=0; \
@@ -297,8 +311,10 @@ $(foreach level,$(LEVELS),$(eval $(call extract-rules,$(level))))
 # spare group outlined
 picture_lefs_fmt_port := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 picture_lefs_squilla_fmt := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/fmt_port/fmt_port.lef
+picture_lefs_squilla_fmt_1k := $(picture_lefs_squilla_fmt)
 picture_resolution_fmt_port := 2.0
 picture_resolution_squilla_fmt := 3.5
+picture_resolution_squilla_fmt_1k := 3.5
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_LEFS="$(picture_lefs_$*)" LAYOUT_PNG=$@ \
@@ -322,6 +338,8 @@ HANDOFF_MODES := func shift
 # the functional ones differ in periods and uncertainty, and the shift ones,
 # at 25 MHz on every root, are the same at both grades.
 HANDOFF_GRADES := 115 125
+# levels whose views are handed off
+HANDOFF_LEVELS = $(LEVELS)
 handoff_period_115 := 8.695
 handoff_period_125 := 8.000
 HANDOFF_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -342,7 +360,7 @@ handoff_sram_corner_fast := fast_1p32V_m55C
 # Timing views are written from the functional constraints without drivers
 # and case analysis: the driving cell would count into every arc, and the
 # user times both modes on the same views.
-handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$(sdc_stem_$1).sdc
+handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$(constraints_$1).sdc
 
 handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -366,11 +384,11 @@ $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds
 	cp $$< $$@
 
 $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_func_$(grade).sdc): $(HANDOFF)/$1/$1_func_%.sdc: \
-  constraints/grade_%.sdc constraints/$(sdc_stem_$1).sdc $(handoff_sourced)
+  constraints/grade_%.sdc constraints/$(constraints_$1).sdc $(handoff_sourced)
 	@mkdir -p $$(@D)
-	cat constraints/grade_$$*.sdc constraints/$(sdc_stem_$1).sdc | $(handoff_inline) > $$@
+	cat constraints/grade_$$*.sdc constraints/$(constraints_$1).sdc | $(handoff_inline) > $$@
 
-$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$(sdc_stem_$1)_shift.sdc $(handoff_sourced)
+$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$1/$1_shift_$(grade).sdc): constraints/$(constraints_$1)_shift.sdc $(handoff_sourced)
 	@mkdir -p $$(@D)
 	$(handoff_inline) $$< > $$@
 
@@ -393,9 +411,9 @@ $(addprefix $(HANDOFF)/fmt_port/,$(notdir $(views_fmt_port))): $(HANDOFF)/fmt_po
 
 include tools/handoff.mk
 
-$(HANDOFF)/manifest.csv: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py
+$(HANDOFF)/manifest.csv: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(LEVELS) > $(HANDOFF_WORK)/manifest.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LEVELS) > $(HANDOFF_WORK)/manifest.csv
 	mv $(HANDOFF_WORK)/manifest.csv $@
 
 .PHONY: handoff
@@ -489,7 +507,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff-check-level,$(level))))
 
 .PHONY: handoff-check
-handoff-check: $(addprefix handoff-check-,$(LEVELS))
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_LEVELS))
 
 # failing cases
 # Each case hands one check a bad view and passes only when the check ends
@@ -566,6 +584,7 @@ ANTENNA_THREADS := 4
 ANTENNA_TIMEOUT := 3h
 ANTENNA_LAYOUT_fmt_port ?= $(FINAL_fmt_port)/6_final.gds
 ANTENNA_LAYOUT_squilla_fmt ?= $(FINAL_squilla_fmt)/6_final.gds
+ANTENNA_LAYOUT_squilla_fmt_1k ?= $(FINAL_squilla_fmt_1k)/6_final.gds
 
 $(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -669,6 +688,8 @@ early_input_fmt_port := $(BUILD)/fmt_port/3_3_place_gp.def
 early_input_squilla_fmt := $(BUILD)/squilla_fmt/synth.v
 early_input_fmt_port-125 := $(early_input_fmt_port)
 early_input_squilla_fmt-125 := $(early_input_squilla_fmt)
+early_input_squilla_fmt_1k := $(BUILD)/squilla_fmt_1k/synth.v
+early_input_squilla_fmt_1k-125 := $(early_input_squilla_fmt_1k)
 
 early-%: $$(early_input_$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/$*-early

@@ -71,13 +71,12 @@ proc unit_seeds {} {
   return $seeds
 }
 
-# Cell area of each group. Synthesis names registers but leaves most gates
+# Group of each cell. Synthesis names registers but leaves most gates
 # unnamed, so a cell outside the seeds joins the group that most of its
 # neighbours belong to. Nets of more than 32 pins (clocks, resets, enables)
 # cast no votes.
-proc group_areas { seeds } {
+proc group_members { seeds } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set group_of $seeds
   set open {}
   foreach inst [$block getInsts] {
@@ -113,7 +112,13 @@ proc group_areas { seeds } {
   foreach inst $open {
     dict set group_of $inst {}
   }
+  return $group_of
+}
 
+# cell area of each group
+proc group_areas { seeds } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set group_of [group_members $seeds]
   set areas [dict create]
   dict for {inst group} $group_of {
     set master [$inst getMaster]

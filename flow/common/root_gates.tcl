@@ -73,7 +73,8 @@ proc place_root_gates { clocks } {
 # divided tree then comes out level with the undivided one. The register's
 # other loads move behind a buffer, because the register's output is part of
 # the clock path, where hold repair adds nothing, and these loads are clocked
-# about a tree later.
+# about a tree later. A load that is kept from the resizer, such as a chain's
+# port buffer where the register ends a scan chain, moves too and stays kept.
 proc clock_dividers_to_root {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -97,8 +98,12 @@ proc clock_dividers_to_root {} {
     set loads [odb::dbNet_create $block "[$divided getName]_loads"]
     foreach iterm [$divided getITerms] {
       if { [$iterm isInputSignal] && [$iterm getInst] != $mux } {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $loads
+        $load setDoNotTouch $kept
       }
     }
     [$buffer findITerm A] connect $divided

@@ -63,7 +63,7 @@ $(foreach level,$(LEVELS),$(eval $(call grade-rule,$(level))))
 # spare groups of each level's plan, as the specification gives them
 SPARE_GROUPS_fmt_port := 34
 SPARE_GROUPS_squilla_fmt := 47
-SPARE_GROUPS_squilla_fmt_1k := 71
+SPARE_GROUPS_squilla_fmt_1k := 75
 
 # The last database of the CI flow at each level: the partition is placed
 # globally, the top is synthesized only.

@@ -129,6 +129,18 @@ if { $level == "fmt_port" } {
   class cfg_to_core max slow -from [kit_flops cfg_clk] -to [data_pins $core_flops]
   class core_to_cfg max slow -from $core_flops -to [data_pins [kit_flops cfg_clk]]
   class memory_to_top max slow -from [macros *u_mem*] -to [data_pins $core_flops]
+
+  # the derivative's read through the bank multiplexer, from either bank and
+  # from the bank-select register
+  if { $level == "squilla_fmt_1k" } {
+    set bank_selects [get_cells -quiet *u_mem.g_upper.select*]
+    if { [llength $bank_selects] != 4 } {
+      error "[llength $bank_selects] bank-select registers, not 4"
+    }
+    set capture [data_pins [get_cells *u_context.capture_data*]]
+    class bank_mux_read max slow -from [macros *u_mem*] -to $capture
+    class bank_select max slow -from $bank_selects -to $capture
+  }
   class into_memories max slow -to [macros *u_mem*]
   class top_to_partition max slow -from $core_flops -to [macros u_port*]
   class partition_to_top max slow -from [macros u_port*] -to [data_pins $core_flops]

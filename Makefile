@@ -666,11 +666,14 @@ restart-record: restart-trace
 # the early check holds each one's constraints on the same placed partition
 # and synthesized top. The flow through global placement, its floorplan
 # check and its equivalence check run on the partition at the grade that
-# SPEED_GRADE selects.
+# SPEED_GRADE selects. The bench, mutant and coverage runs of six
+# configurations would take about half an hour, so each top runs them at one
+# grade, squilla_fmt at 115 MHz and the derivative at 125 MHz, where its
+# layout is built. Both grades of each top run at make signoff.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := design-fmt_port design-squilla_fmt design-fmt_port-125 design-squilla_fmt-125 macros-fmt_port \
+CI_STEPS := design-fmt_port design-squilla_fmt design-fmt_port-125 design-squilla_fmt_1k-125 macros-fmt_port \
   globalplace-fmt_port equivalence-fmt_port early-fmt_port early-squilla_fmt early-fmt_port-125 early-squilla_fmt-125 \
-  floorplan-check-fmt_port floorplan-cases
+  early-squilla_fmt_1k early-squilla_fmt_1k-125 floorplan-check-fmt_port floorplan-cases
 
 .PHONY: ci
 ci:

@@ -706,6 +706,13 @@ floorplan-check-%: $(BUILD)/%/3_3_place_gp.def
 floorplan-cases: $(BUILD)/fmt_port/3_3_place_gp.def
 	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_moved.sh $(abspath $<)
 
+# and on the placed derivative with an upper bank turned and one moved off
+# its lower bank's bit positions. Both run at make signoff, since CI places
+# only the partition.
+.PHONY: floorplan-bank-cases
+floorplan-bank-cases: $(BUILD)/squilla_fmt_1k/3_3_place_gp.def
+	FLOW_HOME=$(FLOW_HOME) tests/cases/check_floorplan_banks.sh $(abspath $<)
+
 # layout digests
 # runs/layouts.sha256 holds the SHA-256 of each level's final DEF, written
 # from the signed-off layouts by layout-digests-record. A rebuild must give
@@ -770,6 +777,7 @@ SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),sig
   $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
   $(addprefix partition-budgets-,$(PARTITION_BUDGET_TOPS)) partition-budgets-case \
   handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases bank-cases \
+  floorplan-check-squilla_fmt_1k floorplan-bank-cases \
   layout-digests layout-digests-case equivalence-release equivalence-release-case
 
 # the checks that read one top, run for each

@@ -1006,7 +1006,9 @@ Utilization counts the macros, so the core outside the partitions must hold the 
      - 3,608.64 x 1,765.26 um, 2.04:1, 6.37 mm2
      - about 3,790 x 2,000 um, 1.9:1, about 7.6 mm2
 
-The partition row keeps its order, its 20.16 um channels and its place against the south edge, centred in the wider die with about 90 um of top rows at each end. The south-edge pins keep their positions relative to the row, and the north-edge pins keep their order, each group over its partition as on T11. The exact core, with whole rows and sites, is set in the derivative's floorplan script.
+The partition row keeps its order, its 20.16 um channels and its place against the south edge, centred in the wider die with about 90 um of top rows at each end. The south-edge pins keep their positions relative to the row, and the north-edge pins keep their order, each group over its partition as on T11.
+
+The first routed trial (D3) replaced the estimate of the top's cells. They grew to 310,054 um2 with repeaters, rebuffers and 5,042 antenna diodes, against 254,000 um2 on T11, and read 54.0% on an outline of 528 rows. The core outside the partitions is therefore sized as (310,054 + 1,200,819) / 0.52 = 2.906 mm2. With 188 sites (90.24 um) of top rows at each end of the partition row the core is 7,834 sites (3,760.32 um) wide, and 536 rows (2,026.08 um) give 2.909 mm2 outside the partitions. The die is 3,769.92 x 2,033.64 um, 1.854:1 and 7.67 mm2, under the derivative's goal of 7,850,000 um2. Over the partitions' north edge stand 35 rows of contexts and cfg stages, the south bank, a channel of 20 rows (77.04 um between the two pin edges), the north bank and 20 rows of the north units.
 
 Placement of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

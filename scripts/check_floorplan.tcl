@@ -52,7 +52,19 @@ set targets {
     chains 8
     growth 1.18
   }
+  squilla_fmt_1k {
+    max_layer TopMetal1
+    supply_layer TopMetal2
+    north {core_clk rst_n s_axi_* vec_* cfg_clk_phase scan_en test_mode scan_in* scan_out*}
+    south {port_clk* ser*}
+    memories RM_IHPSG13_1P_512x64_c2_bm_bist
+    banks 2
+    partitions fmt_port
+    chains 8
+    growth 1.18
+  }
 }
+set bank_channel_max 100.0
 set utilization_target 52.0
 set utilization_band 2.0
 set table_channel_min 57.0
@@ -598,7 +610,7 @@ proc check_fill { boxes } {
   }
 }
 
-proc check_top_macros { memory partition } {
+proc check_top_macros { memory partition banks } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set ports {}
@@ -623,6 +635,11 @@ proc check_top_macros { memory partition } {
   }
 
   set memories [insts_of $memory]
+  if { $banks > 1 } {
+    report [expr { [llength $memories] == $banks * [llength $ports] }] "[llength $memories] banks of $memory"
+    check_banks $memory $ports
+    return $ports
+  }
   report [expr { [llength $memories] == [llength $ports] }] "[llength $memories] memories of $memory"
   foreach inst $memories {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -637,6 +654,65 @@ proc check_top_macros { memory partition } {
       [format "%s %.2f um off the centre of u_port%d, %.2f um above it" [$inst getName] $offset $k [expr { $y0 - $q1 }]]
   }
   return $ports
+}
+
+# Each port's two banks face each other across a row channel over its
+# partition: the lower bank in R0 with its pins south, the upper one in MX
+# with its pins north, at the same x so that each A_DOUT bit lines up.
+proc pin_x { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    return ""
+  }
+  set box [$iterm getBBox]
+  return [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+}
+
+proc check_banks { memory ports } {
+  set banks [dict create]
+  foreach inst [insts_of $memory] {
+    if { ![regexp {^g_context\\?\[(\d+)\\?\]\.u_mem\.(g_upper\.)?u_sram$} [$inst getName] -> k upper] } {
+      report 0 "[$inst getName] is no bank of a context"
+      continue
+    }
+    dict set banks $k [expr { $upper == "" ? "lower" : "upper" }] $inst
+  }
+  report [expr { [dict size $banks] == [llength $ports] }] "banks of [dict size $banks] contexts"
+  dict for {k pair} $banks {
+    if { ![dict exists $pair lower] || ![dict exists $pair upper] || $k >= [llength $ports] } {
+      report 0 "context $k has no pair of banks over a partition"
+      continue
+    }
+    set lower [dict get $pair lower]
+    set upper [dict get $pair upper]
+    report [expr { [$lower getOrient] == "R0" && [pin_side $lower] == "south" }] \
+      "[$lower getName] [$lower getOrient], pins face [pin_side $lower]"
+    report [expr { [$upper getOrient] == "MX" && [pin_side $upper] == "north" }] \
+      "[$upper getName] [$upper getOrient], pins face [pin_side $upper]"
+    lassign [box_of $lower] x0 y0 x1 y1
+    lassign [box_of $upper] u0 v0 u1 v1
+    set channel [expr { $y0 - $v1 }]
+    report [expr { $channel > 0 && $channel <= $::bank_channel_max }] \
+      [format "channel of context %d %.2f um between the pin edges (at most %.0f)" $k $channel $::bank_channel_max]
+    set offsets {}
+    foreach pin {A_CLK A_DOUT[0] A_DOUT[63]} {
+      set a [pin_x $lower $pin]
+      set b [pin_x $upper $pin]
+      if { $a == "" || $b == "" } {
+        report 0 "context $k: $pin missing on a bank"
+        continue
+      }
+      lappend offsets [expr { abs($a - $b) }]
+    }
+    if { [llength $offsets] > 0 } {
+      set worst [tcl::mathfunc::max {*}$offsets]
+      report [expr { $worst <= 0.5 }] [format "context %d: A_CLK and A_DOUT of both banks %.2f um apart in x" $k $worst]
+    }
+    lassign [lindex $ports $k] p0 q0 p1 q1
+    set offset [expr { ($x0 + $x1) / 2 - ($p0 + $p1) / 2 }]
+    report [expr { abs($offset) <= 1.0 && $v0 > $q1 }] \
+      [format "banks of context %d %.2f um off the centre of u_port%d, %.2f um above it" $k $offset $k [expr { $v0 - $q1 }]]
+  }
 }
 
 proc check_pins { north south } {
@@ -878,7 +954,8 @@ proc check_level {} {
     check_lanes {ser_data ser_mask}
     check_clock_pin port_clk
   } else {
-    set ports [check_top_macros [dict get $target memories] [dict get $target partitions]]
+    set banks [expr { [dict exists $target banks] ? [dict get $target banks] : 1 }]
+    set ports [check_top_macros [dict get $target memories] [dict get $target partitions] $banks]
     check_pins [dict get $target north] [dict get $target south]
     check_top_pins $ports
   }

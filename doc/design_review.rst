@@ -391,4 +391,50 @@ The plan of release 2.1, full-load power recovery with the benches locked, was c
      - run B1 on P7 and T10 and run B2 on P8 and T11, side by side in ``runs/p8_t11_release.rst``
      - closed, B1 counted 6,821 held flops clocked in every cycle (36.6 mW at their clock pins), and the gates, the trees and the denser clusters took the block's standard cells from 134.90 to 113.62 mW at 125 MHz
 
+Findings on release 2.2
+-----------------------
+
+The plan of release 2.2, the derivative ``squilla_fmt_1k`` with 1,024-word vector memories on the reused partition, was checked against the requirements, the kit's memory views and the layouts of release 2.1 before its RTL. The derivative is described in *Squilla-FMT specification*, section "The 1K derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-45
+     - The plan sized the band as the top's cells at 52% plus the eight banks, about 3,609 x 1,940 um, but utilization counts the macros, so the core outside the partitions would have been about 65% full, and at the width of T11 the die would have been 1.72:1.
+     - high
+     - The die grows in both directions with the partition row centred and its channels kept, and the derivative's die-area goal is 7,850,000 um2.
+     - ``make outlines`` and the die-area goal of ``squilla_fmt_1k`` and ``squilla_fmt_1k-125``
+     - @DR45@
+   * - DR-46
+     - The plan mirrored the north bank about Y to face south, which reverses its bit order, so ``A_DOUT[0]`` of the two banks would have stood about 763 um apart.
+     - medium
+     - The north (lower) bank stands in R0 and the south (upper) bank in MX, the only pair whose ``A_DOUT[i]`` and ``A_CLK`` share an x.
+     - the derivative's floorplan check with its failing case (``make floorplan-check-squilla_fmt_1k floorplan-bank-cases``) and the bank-multiplexer read as a path class of its own at both grades
+     - @DR46@
+   * - DR-47
+     - ``CONFIG[11:8]`` would have kept reading 9 in the derivative, so software could neither use nor tell apart the 1,024 words, since ``ID`` is the same.
+     - medium
+     - ``CONFIG`` reads 0x00000A44 in ``squilla_fmt_1k`` and 0x00000944 in ``squilla_fmt``, and each bench checks its own value.
+     - the ``conflicts`` run of both top benches, and the planted fault ``CONFIG`` 0x944 in the derivative (``make bank-cases``)
+     - closed, both benches pass at both grades and the planted fault fails the derivative's bench (``runs/bench.rst``, section "The 1K derivative")
+   * - DR-48
+     - On T11 the top's scan arrivals exceeded the partition's scan budgets (6.104 ns against 5.8 ns at the inputs, 5.238 ns against 5.1 ns at the outputs), because the top's repair never saw the budgets, and the derivative's taller band lengthens those nets.
+     - medium
+     - Both tops hold the top's share of every partition budget as maximum delays in their constraints, and ``make partition-budgets`` fails on any arrival beyond its budget.
+     - ``make partition-budgets`` and its failing case on both tops, and flat timing at both grades
+     - @DR48@
+   * - DR-49
+     - A row channel between two facing pin rows that also held the contexts' counters, credit and link registers would have taken about half its free rows, and two macro pin edges on one channel had overflowed global route in this kit.
+     - medium
+     - The channel holds only the capture register, the bank multiplexer and the bank-select register, and the rest of each context and the cfg stage stand south of the south bank.
+     - the windowed density of ``make outlines`` and the global route of the derivative's trials and final layout
+     - @DR49@
+
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

@@ -31,7 +31,7 @@ proc area_um2 { master } {
 
 # the specification's targets of each level, with the growth of the cells from
 # synthesis to the routed layout that each core is sized with (measured on
-# the partition, run P3)
+# the partition, run P3, and on the derivative's routed trial D3)
 set targets {
   fmt_port {
     max_layer Metal5
@@ -61,7 +61,7 @@ set targets {
     banks 2
     partitions fmt_port
     chains 8
-    growth 1.18
+    growth 1.72
   }
 }
 set bank_channel_max 100.0

@@ -24,3 +24,28 @@ proc root_mean {clock} {
   }
   return $mean
 }
+
+# The timer subtracts the setup of the partition's view from a bound at one
+# of its inputs, and that setup is negative on the chain inputs (-0.3 to
+# -0.6 ns at the slow corner), which would leave the bound that much looser
+# than the budget. view_setup gives the tighter of the two edges, at the slow
+# corner where a session holds several, for the bound to add. It is 0 where
+# the timer reports no setup there, as in synthesis, where the partition is a
+# black box.
+proc view_setup {pin} {
+  set setups {}
+  foreach edge {-rise_to -fall_to} {
+    set report [list report_checks $edge $pin -path_delay max -digits 6]
+    if {[catch {with_output_to_variable text [linsert $report 1 -scene slow]}]
+        && [catch {with_output_to_variable text $report}]} {
+      return 0.0
+    }
+    if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library setup time} $text -> shift]} {
+      lappend setups [expr {-$shift}]
+    }
+  }
+  if {[llength $setups] == 0} {
+    return 0.0
+  }
+  return [tcl::mathfunc::min {*}$setups]
+}

@@ -126,14 +126,16 @@ if {![info exists ::whole_paths]} {
     -from [get_pins u_port*/scan_out*] -to [get_ports scan_out*]
 
   # chain inputs count from the block pin's input delay, whose reference stands
-  # at the root's mean, so the bound adds that mean to the budget
+  # at the root's mean, so the bound adds that mean to the budget, and the
+  # view's setup at the pin, so that the timer checks the budget exactly
   foreach port {0 1 2 3} {
     for {set chain 0} {$chain < 16} {incr chain} {
       set clock [expr {$chain < $port_chains ? "port_clk$port" : "core_clk"}]
       set scan_input [get_ports scan_in\[[expr {8 + 16 * $port + $chain}]\]]
       # the chain's budget from its root's mean
-      set_max_delay [expr {$::partition_budget(scan_input) + [root_mean $clock]}] -ignore_clock_latency \
-        -from $scan_input -to [get_pins u_port$port/scan_in\[$chain\]]
+      set partition_input [get_pins u_port$port/scan_in\[$chain\]]
+      set_max_delay [expr {$::partition_budget(scan_input) + [root_mean $clock] + [view_setup $partition_input]}] \
+        -ignore_clock_latency -from $scan_input -to $partition_input
     }
   }
 

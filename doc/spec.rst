@@ -572,8 +572,8 @@ The partition was signed off against these budgets, so both tops must meet them 
      - 4.0 ns from the partition pin
      - to the block pin, with its 3.5 ns output delay
    * - scan inputs
-     - 5.8 ns plus the mean arrival of the chain's root, from the block pin
-     - the block pin's input delay from the mean, and the view's setup at the pin
+     - 5.8 ns plus the mean arrival of the chain's root and the view's setup at the pin, from the block pin
+     - the block pin's input delay from the mean, and the view's setup at the pin, which the bound cancels
    * - scan outputs
      - 5.1 ns less the setup uncertainty, from the partition pin (5.1 ns in ``shift``, where the partition takes the 1.2 ns uncertainty)
      - to the block pin, with its 3.9 ns output delay
@@ -581,7 +581,7 @@ The partition was signed off against these budgets, so both tops must meet them 
      - 8.0 ns, the period at which the partition's views are written, from the block pin
      - less the view's setup arc on ``rst_n`` against ``port_clk`` (4.92 ns at the slow corner on T11)
 
-Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. On T12 at the slow corner the bounds read 0.29 to 0.59 ns looser than the scan budgets, between 0.68 ns tighter and 0.53 ns looser than the link and configuration budgets, and 0.19 to 0.24 ns looser for ``rst_n``. The flow's 0.5 ns setup margin takes up most of that, and ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
+Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. The view's setup at the chain inputs is negative (-0.29 to -0.59 ns at the slow corner on T12), so each chain input's bound adds the setup that the timer reads at its pin, for the tighter edge at the slow corner, and the flow then times the scan budget itself. Without that term the flow kept +0.400 ns on ``scan_in[46]`` to ``u_port2/scan_in[6]`` of the derivative's layout D6 while the arrival was 0.096 ns beyond the budget, because the repair does not hold its 0.5 ns setup margin at every endpoint. The link and configuration bounds read between 0.68 ns tighter and 0.53 ns looser than their budgets on T12, and 0.19 to 0.24 ns looser for ``rst_n``, well within what those arrivals keep on D6 (2.04 ns on the link and configuration inputs, 1.28 ns on ``rst_n``). ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
 
 Run T12, the top built with these constraints at 125 MHz on P8, meets every budget (``make partition-budgets``, slow corner with the flow's extraction, worst over the four partitions).
 

@@ -129,8 +129,11 @@ flow_shared_squilla_fmt_1k := flow/squilla_fmt/config.mk flow/squilla_fmt/*.tcl
 # count for every stage, since a stage whose input database comes out the
 # same would not be redone otherwise. The settings, the level's and the
 # tools', count for every stage too, since most of them steer one stage
-# alone.
+# alone. A top reads its constraints again after the tree, where its scan
+# budgets take the tree's arrivals, so its constraints count for that stage
+# too. The partition, whose layout the release keeps, is left as it is.
 stage_files = flow/$1/config.mk tools/flow.mk $(if $(filter floorplan,$2),$(sdc_$1) constraints/$(constraints_$1)_shift.sdc) \
+  $(if $(and $(filter cts,$2),$(blackboxes_$1)),$(sdc_$1)) \
   $(filter-out flow/$1/config.mk $(call named_files,$1,$(hooks_all)),$(wildcard flow/$1/* flow/common/* $(flow_shared_$1))) \
   $(call named_files,$1,$(hooks_$2))
 

@@ -92,3 +92,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Chain port paths that miss setup once routed get stronger buffers ahead of
+# the fill cells, and their hold is checked at the fast corner.
+export PRE_FILLCELL_TCL = $(LEVEL_DIR)/chain_ports.tcl

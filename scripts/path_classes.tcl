@@ -4,27 +4,36 @@ set stage $::env(CLASS_STAGE)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# the flow's extraction of a routed layout, else the placement estimate
+proc read_parasitics { stage } {
+  if { [file exists $::env(RESULTS_DIR)/${stage}_slow.spef] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# The constraints' port delays and scan bounds take the tree's mean arrivals
+# and the partition's setup at its pins, so the parasitics are read before
+# them. A load that the constraints set is timed only once they are read
+# again.
 if { [info exists ::env(CLASS_SDC)] } {
   set ::clock_tree_built [expr { ![string match 3_* $stage] }]
+  read_parasitics $stage
   foreach file $::env(CLASS_SDC) {
     read_sdc $file
   }
 } else {
   read_sdc $::env(RESULTS_DIR)/$stage.sdc
 }
-source $::env(LAYER_PARASITICS_FILE)
 if { ![string match 3_* $stage] } {
   set_propagated_clock [all_clocks]
 }
-
-# the flow's extraction of a routed layout, else the placement estimate
-if { [file exists $::env(RESULTS_DIR)/${stage}_slow.spef] } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
-  }
-} else {
-  estimate_parasitics -placement
-}
+read_parasitics $stage
 set level $::env(DESIGN_NAME)
 
 proc kit_flops { clock } {

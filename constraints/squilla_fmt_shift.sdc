@@ -76,21 +76,25 @@ set_false_path -hold -from [get_ports rst_n]
 # 1.2 ns shift uncertainty on its own side of each chain output.
 source constraints/fmt_port_budgets.tcl
 if {![info exists ::whole_paths]} {
-  # chain outputs reach the block pin within the budget
-  set_max_delay $::partition_budget(scan_output) -ignore_clock_latency -probe \
-    -from [get_pins u_port*/scan_out*] -to [get_ports scan_out*]
-
-  # chain inputs count from the block pin's input delay, whose reference stands
-  # at the root's mean, so the bound adds that mean to the budget, and the
-  # view's setup at the pin, so that the timer checks the budget exactly
+  # Chain outputs reach the block pin within the budget. The whole path's
+  # capture clock takes the 5% early derate on the root's latency, which a
+  # bound that ignores latency leaves out, so the bound gives that up as well.
+  # Chain inputs count from the block pin's input delay, whose reference
+  # stands at the root's mean, so the bound adds that mean to the budget, and
+  # the view's setup at the pin, so that the timer checks the budget exactly.
   foreach port {0 1 2 3} {
     for {set chain 0} {$chain < 16} {incr chain} {
       set clock [expr {$chain < $port_chains ? "port_clk$port" : "core_clk"}]
-      set scan_input [get_ports scan_in\[[expr {8 + 16 * $port + $chain}]\]]
-      # the chain's budget from its root's mean
+      set root_arrival [root_mean $clock]
+      set scan_index [expr {8 + 16 * $port + $chain}]
       set partition_input [get_pins u_port$port/scan_in\[$chain\]]
-      set_max_delay [expr {$::partition_budget(scan_input) + [root_mean $clock] + [view_setup $partition_input]}] \
-        -ignore_clock_latency -from $scan_input -to $partition_input
+
+      # the chain's output budget from its root's mean
+      set_max_delay [expr {$::partition_budget(scan_output) - 0.05 * $root_arrival}] \
+        -ignore_clock_latency -probe -from [get_pins u_port$port/scan_out\[$chain\]] -to [get_ports scan_out\[$scan_index\]]
+      # the chain's input budget from its root's mean
+      set_max_delay [expr {$::partition_budget(scan_input) + $root_arrival + [view_setup $partition_input]}] \
+        -ignore_clock_latency -from [get_ports scan_in\[$scan_index\]] -to $partition_input
     }
   }
 }

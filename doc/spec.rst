@@ -575,13 +575,13 @@ The partition was signed off against these budgets, so both tops must meet them 
      - 5.8 ns plus the mean arrival of the chain's root and the view's setup at the pin, from the block pin
      - the block pin's input delay from the mean, and the view's setup at the pin, which the bound cancels
    * - scan outputs
-     - 5.1 ns less the setup uncertainty, from the partition pin (5.1 ns in ``shift``, where the partition takes the 1.2 ns uncertainty)
+     - 5.1 ns less the setup uncertainty and 5% of the mean arrival of the chain's root, from the partition pin (5.1 ns less that 5% in ``shift``, where the partition takes the 1.2 ns uncertainty)
      - to the block pin, with its 3.9 ns output delay
    * - ``rst_n``
      - 8.0 ns, the period at which the partition's views are written, from the block pin
      - less the view's setup arc on ``rst_n`` against ``port_clk`` (4.92 ns at the slow corner on T11)
 
-Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. The view's setup at the chain inputs is negative (-0.29 to -0.59 ns at the slow corner on T12), so each chain input's bound adds the setup that the timer reads at its pin, for the tighter edge at the slow corner, and the flow then times the scan budget itself. Without that term the flow kept +0.400 ns on ``scan_in[46]`` to ``u_port2/scan_in[6]`` of the derivative's layout D6 while the arrival was 0.096 ns beyond the budget, because the repair does not hold its 0.5 ns setup margin at every endpoint. The link and configuration bounds read between 0.68 ns tighter and 0.53 ns looser than their budgets on T12, and 0.19 to 0.24 ns looser for ``rst_n``, well within what those arrivals keep on D6 (2.04 ns on the link and configuration inputs, 1.28 ns on ``rst_n``). ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
+Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. The view's setup at the chain inputs is negative (-0.29 to -0.59 ns at the slow corner on T12), so each chain input's bound adds the setup that the timer reads at its pin, for the tighter edge at the slow corner, and the flow then times the scan budget itself. Without that term the flow kept +0.400 ns on ``scan_in[46]`` to ``u_port2/scan_in[6]`` of the derivative's layout D6 while the arrival was 0.096 ns beyond the budget, because the repair does not hold its 0.5 ns setup margin at every endpoint. The link and configuration bounds read between 0.68 ns tighter and 0.53 ns looser than their budgets on T12, and 0.19 to 0.24 ns looser for ``rst_n``, well within what those arrivals keep on D6 (2.04 ns on the link and configuration inputs, 1.28 ns on ``rst_n``). A bound at a chain output ignores the latency of the capture clock, while the whole path's capture clock takes the 5% early derate on it, so each chain output's bound gives up 5% of its root's mean arrival (0.119 ns on ``core_clk`` at 2.377 ns). Without it the flow kept +0.035 ns on ``u_port0/scan_out[13]`` of the derivative's trial D8, whose arrival was 0.034 ns beyond the budget. With both terms the flow's slack at every chain pin of D8 was never above the budget's own margin. The routed repair took up no chain port miss that extraction showed (``scan_out[32]`` of trial D7 stayed 0.205 ns short behind a ``buf_1``), so after routing each ``buf_1`` or ``buf_2`` on a chain port path that misses setup at the slow corner becomes a ``buf_4``, its nets are routed again, and hold on the chain ports is checked at the fast corner (``flow/squilla_fmt/chain_ports.tcl``). ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
 
 Run T12, the top built with these constraints at 125 MHz on P8, meets every budget (``make partition-budgets``, slow corner with the flow's extraction, worst over the four partitions).
 

@@ -75,14 +75,21 @@ proc place_root_gates { clocks } {
 # the clock path, where hold repair adds nothing, and these loads are clocked
 # about a tree later. A load that is kept from the resizer, such as a chain's
 # port buffer where the register ends a scan chain, moves too and stays kept.
+# With DIVIDER_CLOCK set to port, the register is clocked from the clock
+# port's own net, ahead of the tree's first cell, wherever the tree builder
+# has hung the mux.
 proc clock_dividers_to_root {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set from_port [expr { [info exists ::env(DIVIDER_CLOCK)] && $::env(DIVIDER_CLOCK) == "port" }]
   foreach mux [$block getInsts] {
     if { ![string match {sg13g2_mux2*} [[$mux getMaster] getName]] || [$mux getPlacementStatus] != "FIRM" } {
       continue
     }
     set root [[$mux findITerm A1] getNet]
+    if { $from_port } {
+      set root [clock_port_net $root]
+    }
     set divided [[$mux findITerm A0] getNet]
     foreach divider_iterm [$divided getITerms] {
       if { [$divider_iterm isOutputSignal] } {
@@ -113,4 +120,22 @@ proc clock_dividers_to_root {} {
     $buffer setDoNotTouch 1
   }
   global_connect
+}
+
+# net of the clock port behind a tree's buffers and inverters
+proc clock_port_net { net } {
+  set start [$net getName]
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      utl::error FLW 932 "no clock port behind $start"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }

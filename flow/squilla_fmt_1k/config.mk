@@ -38,3 +38,10 @@ export POST_GLOBAL_PLACE_TCL = $(DERIVATIVE_DIR)/global_place.tcl
 # register run on the ungated core_clk, and the multiplexer takes the
 # place of the buffer on the read path.
 export VECTOR_MEMORIES = 8
+
+# The divider register is clocked from the core_clk pin's net, beside which
+# it stands, and not from the net of its bypass mux. The tree builder hangs
+# that mux where the test path balances, which was the root net on D6
+# (0.42 ns) but a leaf three levels down and 650 um away on D7 (0.88 ns),
+# and all of it adds to the cfg_clk insertion.
+export DIVIDER_CLOCK = port

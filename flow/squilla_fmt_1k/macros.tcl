@@ -180,38 +180,14 @@ foreach box $north_boxes {
   odb::dbBox_create $region {*}$box
 }
 set group [odb::dbGroup_create $region north_units]
-
-# The units on cfg_clk stand over the two middle banks and in the three
-# gaps between the banks, centred on the divider at the core_clk pin. Over
-# the whole band their registers spread across 3.71 mm and the cfg_clk tree
-# took eight levels and 3.06 ns from the pin (D6), against 1.77 mm, four
-# levels and 2.45 ns on squilla_fmt.
-set cfg_left [lindex $edges 2]
-set cfg_right [lindex $edges end-2]
-set cfg_boxes [list [list $cfg_left [lindex $north_boxes 0 1] $cfg_right [lindex $north_boxes 0 3]]]
-foreach {left right} [lrange $edges 2 end-2] {
-  lappend cfg_boxes [list $left $south_bottom $right $north_top]
-}
-set cfg_region [odb::dbRegion_create $block cfg_units]
-$cfg_region setRegionType INCLUSIVE
-foreach box $cfg_boxes {
-  odb::dbBox_create $cfg_region {*}$box
-}
-set cfg_group [odb::dbGroup_create $cfg_region cfg_units]
-
 set count 0
-set cfg_count 0
 dict for {inst unit} $members {
   if { [$inst getPlacementStatus] == "FIRM" || [$inst getGroup] != "NULL" } {
     continue
   }
-  if { [regexp {^(u_axi|u_regs|u_cfg_[a-z_]+)$} $unit] } {
-    $cfg_group addInst $inst
-    incr cfg_count
-  } elseif { [regexp {^(u_loader|u_divider|u_[a-z_]+_(reset|gate|gate_ctrl))$} $unit] } {
+  if { [regexp {^(u_axi|u_regs|u_loader|u_divider|u_[a-z_]+_(reset|gate|gate_ctrl))$} $unit] } {
     $group addInst $inst
     incr count
   }
 }
 utl::info FLW 977 [format "north units: %d cells over the north banks and in the gaps beside them" $count]
-utl::info FLW 978 [format "cfg_clk units: %d cells in x %.2f to %.2f" $cfg_count [um $cfg_left] [um $cfg_right]]

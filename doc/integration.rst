@@ -3,7 +3,7 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-This manual describes release 2.1, which recovers standard-cell power at full load on new layouts of both levels: P8 (partition) and T11 (top), built with the 125 MHz constraints, with the outline, pins, partition footprint, supply straps and channels of release 1.1, so the block drops into the place of release 2.0 without a change at the chip. Registers that hold through a pattern stand behind register gates of their own (*Squilla-FMT specification*, section "Register gates"), and the clock trees are built for energy. The function, the ports, the registers and every timing budget at the chip are those of release 2.0. The same GDS, netlists and views serve both speed grades, and only the constraints differ. Releases 2.0, 1.2, 1.1 and 1.0 are built from their own commits (2ab65b6, c42d89c, 30ca393, 93a0812), and their manual is this one at those commits.
+This manual describes release 2.1, which recovers standard-cell power at full load on new layouts of both levels: P8 (partition) and T11 (top), built with the 125 MHz constraints, with the outline, pins, partition footprint, supply straps and channels of release 1.1, so the block drops into the place of release 2.0 without a change at the chip. Registers that hold through a pattern stand behind register gates of their own (*Squilla-FMT specification*, section "Register gates"), and the clock trees are built for energy. The function, the ports, the registers and every timing budget at the chip are those of release 2.0. The same GDS, netlists and views serve both speed grades, and only the constraints differ. Releases 2.0, 1.2, 1.1 and 1.0 are built from their own commits (2ab65b6, c42d89c, 30ca393, 93a0812), and their manual is this one at those commits. The main line after release 2.1 adds the derivative ``squilla_fmt_1k`` (section The 1K derivative) and holds the partition's budgets in both tops' constraints, which gives ``squilla_fmt`` a new layout, T14, with the outline and pins of T11. Release 2.2, which will ship both tops, has not yet had its release run, and where this manual gives a figure of T14 or of the derivative's layout D10 it names the run.
 
 Every figure names the run that produced it. S28 to S31 are the sign-off runs on P8 and T11, one for each configuration: ``fmt_port-125`` (S28) and ``fmt_port`` (S29), ``squilla_fmt-125`` (S30) and ``squilla_fmt`` (S31). Their records, and the figures of ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make flat-timing-125``, ``make idle-power``, ``make idle-power-125``, ``make power-breakdown``, ``make power-breakdown-125``, ``make scan-shift``, ``make handoff-check`` and ``make partition-budgets`` on the same layouts, are in ``runs/p8_t11_release.rst`` (run B2 is the breakdown). The reset and restart cycle counts come from the restart records of each grade, ``runs/restart.rst`` (115 MHz) and ``runs/restart_125.rst`` (125 MHz), taken again on the RTL of release 2.1 (commit 0823f38), where every traced event falls in the same cycle as on release 2.0. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
@@ -44,6 +44,84 @@ Two blocks on the chip
 ----------------------
 
 Both blocks are the same GDS and use the same views. They share no signal, so the chip times each one alone, and no path runs between them. Each block takes ``core_clk`` from the chip clock pin and its four port clocks from the transmit PLLs of its own 16 serializers. Each needs its own AXI4-Lite master and pattern DMA stream, and its own ``rst_n``, ``test_mode`` and ``scan_en``, which may be driven from shared chip signals. The serializers face the south edge of the block, so each block is placed with its south edge toward its bank of serializers.
+
+The 1K derivative
+-----------------
+
+``squilla_fmt_1k`` is the same block with vector memories of 1,024 words per port, for patterns of up to 1,024 words in one load. It has the ports, clocks, speed grades, modes, port budgets and constraint files of ``squilla_fmt`` and places the same partition, P8. Software tells the two apart by ``CONFIG``, which reads 0x00000A44 in the derivative and 0x00000944 in ``squilla_fmt``, and the address fields ``CTX_START``, ``CTX_END``, ``LOOP_START``, ``LOOP_END`` and ``LOAD_ADDR`` hold ten bits instead of nine (*Squilla-FMT interface*, section "Register map"). Each vector memory is two 512x64 banks behind a multiplexer, so a read costs about what it costs in ``squilla_fmt``, and the read keeps less setup margin at 125 MHz (Known limitations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``squilla_fmt``
+     - ``squilla_fmt_1k``
+   * - words per vector memory
+     - 512
+     - 1,024
+   * - macros
+     - 4 vector memories, 16 symbol tables in the partitions
+     - 8 vector banks, 16 symbol tables in the partitions
+   * - die (um)
+     - 3,608.64 x 1,765.26, 2.044:1
+     - 3,769.92 x 2,033.64, 1.854:1
+   * - core (um)
+     - 3,599.04 x 1,757.70, at (4.80, 3.78)
+     - 3,760.32 x 2,026.08, at (4.80, 3.78)
+   * - partition k, R0
+     - at (14.40 + k x 900.00, 22.68)
+     - at (95.04 + k x 900.00, 22.68)
+   * - layout
+     - T14
+     - D10
+
+Only the addressed bank of a vector memory is enabled in a read or a write, so the derivative draws about the power of ``squilla_fmt``, and its eight banks leak twice what four memories leak. Both were measured as in Supply, on the final netlists of T14 and D10 with the typical extraction (``make squilla_fmt-power-breakdown-125``, ``make squilla_fmt_1k-power-breakdown-125`` and the same at 115 MHz, with ``POWER_CORNER=fast`` for the 1.32 V corner).
+
+.. list-table:: Power per block, mW
+   :header-rows: 1
+
+   * - Run
+     - ``squilla_fmt``, 125 MHz
+     - ``squilla_fmt_1k``, 125 MHz
+     - ``squilla_fmt``, 115 MHz
+     - ``squilla_fmt_1k``, 115 MHz
+   * - full load, standard cells, typical
+     - 114.19
+     - 115.69
+     - 105.08
+     - 106.45
+   * - full load, memories, typical
+     - 111.21
+     - 111.39
+     - 102.33
+     - 102.50
+   * - idle, standard cells and its share of full load, typical
+     - 5.49 (4.8%)
+     - 5.91 (5.1%)
+     - 5.06 (4.8%)
+     - 5.44 (5.1%)
+   * - idle, memories, typical
+     - 0.18
+     - 0.36
+     - 0.17
+     - 0.33
+   * - full load, standard cells, 1.32 V
+     - 141.03
+     - 142.85
+     - 129.77
+     - 131.45
+   * - full load, memories, 1.32 V
+     - 136.03
+     - 136.31
+     - 125.17
+     - 125.43
+   * - idle, standard cells and memories, 1.32 V
+     - 6.82 and 0.26
+     - 7.33 and 0.51
+     - 6.28 and 0.24
+     - 6.75 and 0.47
+
+In the derivative every south-edge pin stands 80.64 um further east than in ``squilla_fmt``, at the same place relative to its partition, and the north-edge pins keep their order over their partitions. ``make handoff`` writes the derivative's pin table beside its LEF (``build/handoff/squilla_fmt_1k/squilla_fmt_1k_pins.rst``), and its views carry the level's name (``squilla_fmt_1k.lef``, ``squilla_fmt_1k_slow.lib`` and so on). The constraint files of the derivative are those of ``squilla_fmt``.
 
 Outline and pins
 ----------------
@@ -523,6 +601,8 @@ Known limitations
 -----------------
 
 * The design is not signed off. The top's sign-off is OPEN on its mutant bar alone at both grades (S30, S31), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S28, S29). Every timing, electrical, layout, DRC and LVS check passes at both levels and both grades.
+* The derivative ``squilla_fmt_1k`` (layout D10) has not had a release run, and its sign-off lists 14 input ports that meet logic with no port buffer, which its next layout must mend (``signoff/pending``). Its thinnest margin at 125 MHz is the read through the bank multiplexer, +0.321 ns between registers (+0.995 ns at 115 MHz), and at both tops the worst setup at 125 MHz is a partition budget held in the constraints (about +0.32 ns, ``runs/t14_d10.rst``).
+* The partition budgets that both tops hold at the chain inputs add the partition view's setup at each pin, which the constraints read from the timer while they are read. A timer that cannot report that setup, or reads the partition as a black box, leaves the bound up to 0.6 ns looser than the budget, and ``make partition-budgets`` is then the check that holds it.
 * The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 25 of 30, so the partition's release run would miss the bar as well.
 * The top's thinnest margins at 125 MHz are the vector memories' read (+0.579 ns between registers, a macro access time of 6.78 ns of the 8.000 ns period) and the scan outputs in ``func`` (+0.614 ns, S30). The partition's are its scan inputs (+0.297 ns setup and +0.063 ns hold, S28), whose budget the top's arrivals on T10 set. On T11 the top's scan arrivals at two partitions lie up to 0.30 ns beyond those budgets, which the top's own timing and flat timing cover, but which a partition signed off alone against the budgets would not see. A port clock faster than 125 MHz is outside the 125 MHz grade.
 * The full-load figures are those of 8b/10b traffic. In 128b/130b the encoders' block and gearbox registers clock in every cycle, about 8 mW more per block by estimate (Supply).

@@ -1,5 +1,5 @@
-D0 to D5: trials and final layout of the 1K derivative
-======================================================
+D0 to D6, C1 and C2: trials of the 1K derivative
+================================================
 
 ``squilla_fmt_1k`` was built with the 125 MHz constraints, the top's functional constraints read with ``constraints/grade_125.sdc``, on the partition P8 (``fmt_port`` of release 2.1, not rebuilt), with 8 threads. Each trial went through placement and the clock tree (``make cts-squilla_fmt_1k``), and was judged there with ``make path-classes-squilla_fmt_1k`` (setup at the slow corner, hold at the fast one, the flow's estimates), ``scripts/check_outline.tcl`` on ``4_cts.odb`` and a count of the cells between the bank pin edges, and then at global route. D5 is the final layout, built from commit 749ac4a. The trials D0 to D4 ran on the working tree ahead of that commit, with the settings named below. The outline of D0 to D3 was 3,769.92 x 2,003.40 um (528 rows), and that of D4 and D5 is 3,769.92 x 2,033.64 um (536 rows).
 
@@ -179,8 +179,8 @@ Not checked
 
 The sign-off command, flat timing, idle power, scan shift, the four-state reset runs, the strict antenna deck and the hand-off views were not run on the derivative. The scan budgets are missed as stated above. The layout's digest is not recorded.
 
-D6 to D8: cfg_clk insertion
----------------------------
+D6, C1 and C2: cfg_clk insertion
+--------------------------------
 
 D6 is D5's flow with the partition budgets held as maximum delays in the top's constraints, built at 125 MHz. Its clock report failed on ``cfg_clk``::
 
@@ -190,15 +190,15 @@ D6 is D5's flow with the partition budgets held as maximum delays in the top's c
 
 The latest sink, ``u_regs.acc_rdata[2]`` at x 1,328 um, lies 250 um from the cfg gate, yet its clock runs through eight levels behind the gate (1.48 to 3.06 ns) and about 2 mm of wire, out to x 2,465 um and back. The north band let the register file and the AXI slave spread along the whole core: the 492 registers behind the gate stood between x 13 and 3,723 um, the AXI slave's at x 0 to 1,100 um although its pins are at x 1,485 to 1,855 um, and the context registers of ports 0 and 3 in the outer gap columns. The tree builder balanced that 3.71 mm span with two single-fanout repeater levels and a weak root (``inv_2``). On ``squilla_fmt`` the same registers span 1.77 mm (x 722 to 2,492 um) and take four levels behind the gate (0.66 ns).
 
-The fix holds the units on ``cfg_clk`` (``u_axi``, ``u_regs`` and the cfg reset and gate control) to the north rows over the two middle banks and to the three gaps between the banks, x 929 to 2,841 um, centred on the divider at the ``core_clk`` pin. The loader and the other north units keep the whole band. With that alone (D7, the flow of 637bfc8) the tree behind the gate has five levels and 0.90 ns. The insertion then fell only to 2.825 ns, because the tree builder had hung the divider's bypass mux on a ``core_clk`` leaf 650 um away, so the divider register, which the flow clocks from that mux's net after the tree, was reached at 0.88 ns against 0.42 ns on D6. D8 (b93fe4c) clocks the divider from the ``core_clk`` pin's net, beside which it stands (``DIVIDER_CLOCK = port``), which reaches it at 0.03 ns and puts ``cfg_clk`` at 1.82 to 1.98 ns, ahead of the ``core_clk`` registers at 2.06 to 2.40 ns. Both paths between the two clocks keep their slack: ``cfg_to_core`` +0.527 ns setup and +0.195 ns hold, ``core_to_cfg`` +1.681 and +0.353 ns.
+The fix holds the units on ``cfg_clk`` (``u_axi``, ``u_regs`` and the cfg reset and gate control) to the north rows over the two middle banks and to the three gaps between the banks, x 929 to 2,841 um, centred on the divider at the ``core_clk`` pin. The loader and the other north units keep the whole band. With that alone (C1, the flow of 637bfc8) the tree behind the gate has five levels and 0.90 ns. The insertion then fell only to 2.825 ns, because the tree builder had hung the divider's bypass mux on a ``core_clk`` leaf 650 um away, so the divider register, which the flow clocks from that mux's net after the tree, was reached at 0.88 ns against 0.42 ns on D6. C2 (b93fe4c) clocks the divider from the ``core_clk`` pin's net, beside which it stands (``DIVIDER_CLOCK = port``), which reaches it at 0.03 ns and puts ``cfg_clk`` at 1.82 to 1.98 ns, ahead of the ``core_clk`` registers at 2.06 to 2.40 ns. Both paths between the two clocks keep their slack: ``cfg_to_core`` +0.527 ns setup and +0.195 ns hold, ``core_to_cfg`` +1.681 and +0.353 ns.
 
-.. list-table:: D6 to D8 at 125 MHz, final layouts (clock, outline and spare checks, path classes with the flow's extraction)
+.. list-table:: D6 to C2 at 125 MHz, final layouts (clock, outline and spare checks, path classes with the flow's extraction)
    :header-rows: 1
 
    * - Figure
      - D6
-     - D7
-     - D8
+     - C1
+     - C2
    * - ``cfg_clk`` insertion, skew at slow (ns)
      - 3.057, 0.119
      - 2.825, 0.096
@@ -248,6 +248,6 @@ The fix holds the units on ``cfg_clk`` (``u_axi``, ``u_regs`` and the cfg reset 
      - 0
      - 0
 
-D8 meets every limit of the clock report, and its outline and spare checks pass (farthest logic row 142.1 um from a group). Every path class is positive at 125 MHz but the scan inputs into the partitions, which D6 missed as well, and at 115 MHz the bank read keeps +0.939 ns. The partition budgets of D8 hold but for the scan inputs of ``u_port1`` (6.017 ns) and ``u_port2`` (5.861 ns), where D6 missed on ``u_port0`` and ``u_port2``. The ``core_clk_top`` setup path now runs from the register file's ``cfg_wdata[25]`` at the centre to ``u_cfg_stage3`` under port 3's south bank, and the worst hold is an AXI4-Lite input (``s_axi_wstrb[3]``), whose registers now stand near their pins. The densest window, in the bank channel over ``u_port1``, read 65.1% on D7 and 63.1% on D8 with the same regions, so it moves by about two points between runs and keeps little margin to 66%. D8 rebuilt from b93fe4c gives the same final DEF, and ``squilla_fmt`` rebuilt from it the same final DEF as before the change.
+C2 meets every limit of the clock report, and its outline and spare checks pass (farthest logic row 142.1 um from a group). Every path class is positive at 125 MHz but the scan inputs into the partitions, which D6 missed as well, and at 115 MHz the bank read keeps +0.939 ns. The partition budgets of C2 hold but for the scan inputs of ``u_port1`` (6.017 ns) and ``u_port2`` (5.861 ns), where D6 missed on ``u_port0`` and ``u_port2``. The ``core_clk_top`` setup path now runs from the register file's ``cfg_wdata[25]`` at the centre to ``u_cfg_stage3`` under port 3's south bank, and the worst hold is an AXI4-Lite input (``s_axi_wstrb[3]``), whose registers now stand near their pins. The densest window, in the bank channel over ``u_port1``, read 65.1% on C1 and 63.1% on C2 with the same regions, so it moves by about two points between runs and keeps little margin to 66%. C2 rebuilt from b93fe4c gives the same final DEF, and ``squilla_fmt`` rebuilt from it the same final DEF as before the change.
 
-Not run on D7 and D8: the sign-off command and flat timing.
+Not run on C1 and C2: the sign-off command and flat timing.

@@ -1,4 +1,5 @@
 name,figure,value
+fmt_port,bench_bank_lane_gbps,4.6003
 fmt_port,bench_idle_from_ns,29152
 fmt_port,bench_idle_to_ns,35151.5
 fmt_port,bench_lane_gbps,4.6003
@@ -18,6 +19,7 @@ fmt_port,setup_slack_ns,0.992145
 fmt_port,synth_cells,19326
 fmt_port,timed_endpoints,20975
 fmt_port,wire_length_um,1.26046e+06
+fmt_port-125,bench_bank_lane_gbps,5
 fmt_port-125,bench_idle_from_ns,26822
 fmt_port-125,bench_idle_to_ns,32342
 fmt_port-125,bench_lane_gbps,5
@@ -37,41 +39,83 @@ fmt_port-125,setup_slack_ns,0.297145
 fmt_port-125,synth_cells,19326
 fmt_port-125,timed_endpoints,20975
 fmt_port-125,wire_length_um,1.26046e+06
+squilla_fmt,bench_bank_lane_gbps,4.6003
 squilla_fmt,bench_idle_from_ns,29152
 squilla_fmt,bench_idle_to_ns,35151.5
 squilla_fmt,bench_lane_gbps,4.6003
 squilla_fmt,bench_restart_edges_max,9
 squilla_fmt,bench_workload_from_ns,91755
 squilla_fmt,bench_workload_to_ns,99754.4
-squilla_fmt,cell_area_um2,253992
+squilla_fmt,cell_area_um2,256299
 squilla_fmt,core_area_um2,6.32603e+06
 squilla_fmt,die_area_um2,6.37019e+06
-squilla_fmt,excepted_endpoints,3964
-squilla_fmt,exceptions,6
-squilla_fmt,hold_slack_ns,0.08265
-squilla_fmt,max_delays_ns,48.695
+squilla_fmt,excepted_endpoints,6268
+squilla_fmt,exceptions,14
+squilla_fmt,hold_slack_ns,0.067144
+squilla_fmt,max_delays_ns,109.064
 squilla_fmt,period_ns,8.695
-squilla_fmt,power_mw,207.987
-squilla_fmt,setup_slack_ns,1.25336
+squilla_fmt,power_mw,208.522
+squilla_fmt,setup_slack_ns,0.321018
 squilla_fmt,synth_cells,6133
-squilla_fmt,timed_endpoints,15711
-squilla_fmt,wire_length_um,1.64872e+06
+squilla_fmt,timed_endpoints,16003
+squilla_fmt,wire_length_um,1.61549e+06
+squilla_fmt-125,bench_bank_lane_gbps,5
 squilla_fmt-125,bench_idle_from_ns,26822
 squilla_fmt-125,bench_idle_to_ns,32342
 squilla_fmt-125,bench_lane_gbps,5
 squilla_fmt-125,bench_restart_edges_max,9
 squilla_fmt-125,bench_workload_from_ns,84421
 squilla_fmt-125,bench_workload_to_ns,91781
-squilla_fmt-125,cell_area_um2,253992
+squilla_fmt-125,cell_area_um2,256299
 squilla_fmt-125,core_area_um2,6.32603e+06
 squilla_fmt-125,die_area_um2,6.37019e+06
-squilla_fmt-125,excepted_endpoints,3964
-squilla_fmt-125,exceptions,6
-squilla_fmt-125,hold_slack_ns,0.08265
-squilla_fmt-125,max_delays_ns,48
+squilla_fmt-125,excepted_endpoints,6268
+squilla_fmt-125,exceptions,14
+squilla_fmt-125,hold_slack_ns,0.067144
+squilla_fmt-125,max_delays_ns,100.432
 squilla_fmt-125,period_ns,8
-squilla_fmt-125,power_mw,226.041
-squilla_fmt-125,setup_slack_ns,0.579361
+squilla_fmt-125,power_mw,226.621
+squilla_fmt-125,setup_slack_ns,0.321018
 squilla_fmt-125,synth_cells,6133
-squilla_fmt-125,timed_endpoints,15711
-squilla_fmt-125,wire_length_um,1.64872e+06
+squilla_fmt-125,timed_endpoints,16003
+squilla_fmt-125,wire_length_um,1.61549e+06
+squilla_fmt_1k,bench_bank_lane_gbps,4.6003
+squilla_fmt_1k,bench_idle_from_ns,29152
+squilla_fmt_1k,bench_idle_to_ns,35151.5
+squilla_fmt_1k,bench_lane_gbps,4.6003
+squilla_fmt_1k,bench_restart_edges_max,9
+squilla_fmt_1k,bench_workload_from_ns,91755
+squilla_fmt_1k,bench_workload_to_ns,99754.4
+squilla_fmt_1k,cell_area_um2,312715
+squilla_fmt_1k,core_area_um2,7.61871e+06
+squilla_fmt_1k,die_area_um2,7.66666e+06
+squilla_fmt_1k,excepted_endpoints,6336
+squilla_fmt_1k,exceptions,14
+squilla_fmt_1k,hold_slack_ns,0.036618
+squilla_fmt_1k,max_delays_ns,109.868
+squilla_fmt_1k,period_ns,8.695
+squilla_fmt_1k,power_mw,209.795
+squilla_fmt_1k,setup_slack_ns,0.322166
+squilla_fmt_1k,synth_cells,6918
+squilla_fmt_1k,timed_endpoints,16805
+squilla_fmt_1k,wire_length_um,3.04661e+06
+squilla_fmt_1k-125,bench_bank_lane_gbps,5
+squilla_fmt_1k-125,bench_idle_from_ns,26822
+squilla_fmt_1k-125,bench_idle_to_ns,32342
+squilla_fmt_1k-125,bench_lane_gbps,5
+squilla_fmt_1k-125,bench_restart_edges_max,9
+squilla_fmt_1k-125,bench_workload_from_ns,84421
+squilla_fmt_1k-125,bench_workload_to_ns,91781
+squilla_fmt_1k-125,cell_area_um2,312715
+squilla_fmt_1k-125,core_area_um2,7.61871e+06
+squilla_fmt_1k-125,die_area_um2,7.66666e+06
+squilla_fmt_1k-125,excepted_endpoints,6336
+squilla_fmt_1k-125,exceptions,14
+squilla_fmt_1k-125,hold_slack_ns,0.036618
+squilla_fmt_1k-125,max_delays_ns,101.236
+squilla_fmt_1k-125,period_ns,8
+squilla_fmt_1k-125,power_mw,228.002
+squilla_fmt_1k-125,setup_slack_ns,0.31828
+squilla_fmt_1k-125,synth_cells,6918
+squilla_fmt_1k-125,timed_endpoints,16805
+squilla_fmt_1k-125,wire_length_um,3.04661e+06

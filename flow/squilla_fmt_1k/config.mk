@@ -45,3 +45,11 @@ export VECTOR_MEMORIES = 8
 # (0.42 ns) but a leaf three levels down and 650 um away on D7 (0.88 ns),
 # and all of it adds to the cfg_clk insertion.
 export DIVIDER_CLOCK = port
+
+# The port buffers stay on their pins through the repairs (port_buffers.tcl,
+# sourced after global placement). The pin nets are let go for the input
+# diodes ahead of global route and held again after them, and the buffers
+# are released for the chain-port step of squilla_fmt once the routed
+# repair is done. Both hooks run squilla_fmt's own scripts.
+export PRE_GLOBAL_ROUTE_TCL = $(DERIVATIVE_DIR)/pre_global_route.tcl
+export PRE_FILLCELL_TCL = $(DERIVATIVE_DIR)/chain_ports.tcl

@@ -1,3 +1,6 @@
+# Port buffers are held from the repairs before anything else moves.
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 source [file join [file dirname [info script]] .. common stitch.tcl]
 
 # The regions have placed their groups by now. They go before legalization,

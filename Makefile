@@ -362,8 +362,10 @@ handoff_sram_corner_fast := fast_1p32V_m55C
 
 # Timing views are written from the functional constraints without drivers
 # and case analysis: the driving cell would count into every arc, and the
-# user times both modes on the same views.
-handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$(constraints_$1).sdc
+# user times both modes on the same views. A top's views time its whole
+# paths through the partitions, as its hand-off constraints do (below).
+handoff-view-constraints = grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/$(constraints_$1).sdc | \
+  $(handoff_inline)
 
 handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _physical.v _pins.rst _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -376,10 +378,17 @@ handoff_pin_groups_squilla_fmt := core_clk 'port_clk*' rst_n test_mode scan_en '
   'scan_in*' 'scan_out*' 'ser0_*' 'ser1_*' 'ser2_*' 'ser3_*'
 handoff_pin_groups_squilla_fmt_1k := $(handoff_pin_groups_squilla_fmt)
 
-# The top's constraints read the partition budgets from a table of their
-# own, which each hand-off file holds in place of the line that reads it.
-handoff_sourced := constraints/fmt_port_budgets.tcl
-handoff_inline = sed -e '/^source constraints\/fmt_port_budgets.tcl/{r constraints/fmt_port_budgets.tcl' -e 'd;}'
+# The top's constraints bound its share of each partition budget at pins
+# inside the block, for its own repairs, and cut the paths at the partitions'
+# inputs there. A user times the block's whole paths through the partitions'
+# views, as flat timing does, so each hand-off file holds the switch that
+# leaves those bounds out (::whole_paths) in place of the line that reads the
+# budget table, and a note that says so. The bounds also name pins that a
+# timer other than the flow's takes as neither start nor end points: the
+# views' unread inputs, and partition outputs, from which only the flow's
+# timer starts a bound (-probe).
+handoff_sourced := constraints/fmt_port_budgets.tcl constraints/handoff_whole_paths.tcl
+handoff_inline = sed -e '/^source constraints\/fmt_port_budgets.tcl/{r constraints/handoff_whole_paths.tcl' -e 'd;}'
 
 define handoff-level
 $(HANDOFF)/$1/$1.gds: $(FINAL_$1)/6_final.gds

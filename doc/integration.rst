@@ -551,7 +551,7 @@ Hand-off views
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the level's own nets. The top's nets end at the partition pins
    * - ``LEVEL_func_115.sdc``, ``LEVEL_shift_115.sdc``, ``LEVEL_func_125.sdc``, ``LEVEL_shift_125.sdc``
-     - the level's constraints of each mode at each grade: the grade's file of ``constraints/`` followed by the level's functional constraints, and the level's shift constraints, which are the same at both grades
+     - the level's constraints of each mode at each grade: the grade's file of ``constraints/`` followed by the level's functional constraints, and the level's shift constraints, which are the same at both grades. In a top's files the partition budgets are left out: the top's own constraints bound its share of each budget at the partition pins for its repairs, and end paths at the partition inputs there, while the hand-off files time the whole paths through the partitions' views, as the top's flat timing does. The top's layout meets every budget (Squilla-FMT specification, section "Partition budgets")
    * - ``LEVEL_pins.rst``
      - outline and pin table of the LEF, as in Outline and pins
    * - ``LEVEL_spares.csv``
@@ -559,7 +559,7 @@ Hand-off views
 
 The chip uses the top's views, ``squilla_fmt.*``, for both instances. The partition's views are needed only to time or simulate the block flat. The partition's LEF and Liberty are those that the top was built and signed off with. Each timing view serves both grades: it holds the layout's delays, checks and minimum periods, and no period of the constraints.
 
-Each timing view was written in a session with its corner alone loaded, from the final layout and the functional constraints without ``set_driving_cell`` and ``set_case_analysis``, so that no driving cell counts into the arcs and both modes can be timed on the same view. The top's views read that corner's hand-off SPEF. The parasitics are one extraction with the kit's rules and the cut-layer resistances that sign-off uses, written once for each corner with the wire capacitance scaled by the SPEF's capacitance unit, 1.12 at slow, 1 at typical and 0.88 at fast, as sign-off scales them.
+Each timing view was written in a session with its corner alone loaded, from the final layout and the functional constraints without ``set_driving_cell`` and ``set_case_analysis`` (a top's without its partition budgets, as its hand-off SDC files), so that no driving cell counts into the arcs and both modes can be timed on the same view. The top's views read that corner's hand-off SPEF. The parasitics are one extraction with the kit's rules and the cut-layer resistances that sign-off uses, written once for each corner with the wire capacitance scaled by the SPEF's capacitance unit, 1.12 at slow, 1 at typical and 0.88 at fast, as sign-off scales them.
 
 To time the block at the chip, read the kit's LEF and Liberty, then ``squilla_fmt.lef`` and ``squilla_fmt_<corner>.lib``, and link the chip netlist. To time it flat, read the kit's views with both levels' netlists in place of the block's views, and annotate each level::
 

@@ -26,7 +26,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff-sessions,$(level))))
 define handoff-top-views
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).lib): \
   $(HANDOFF)/$1/$1_%.lib: $(HANDOFF)/$1/$1_%.spef $(FINAL_$1)/6_final.gds \
-  constraints/$(constraints_$1).sdc $(call final_views,fmt_port)
+  constraints/$(constraints_$1).sdc $(handoff_sourced) $(call final_views,fmt_port)
 	rm -rf $(HANDOFF_WORK)/$1/views/$$*
 	mkdir -p $(HANDOFF_WORK)/$1/views/$$*/logs $(HANDOFF_WORK)/$1/views/$$*/reports
 	ln -s $(abspath $(FINAL_$1)/6_final.odb) $(HANDOFF_WORK)/$1/views/$$*/6_final.odb

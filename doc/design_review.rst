@@ -411,13 +411,13 @@ The plan of release 2.2, the derivative ``squilla_fmt_1k`` with 1,024-word vecto
      - high
      - The die grows in both directions with the partition row centred and its channels kept, and the derivative's die-area goal is 7,850,000 um2.
      - ``make outlines`` and the die-area goal of ``squilla_fmt_1k`` and ``squilla_fmt_1k-125``
-     - closed, D10 is 3,769.92 x 2,033.64 um (1.854:1, 7,666,660 um2) with 52.02% outside the partitions and the partition row, channels and south-edge pins of T11 moved 80.64 um east (``runs/t14_d10.rst``)
+     - closed, D12 (as D10 before it) is 3,769.92 x 2,033.64 um (1.854:1, 7,666,660 um2) with 51.90% outside the partitions (D10 52.02%) and the partition row, channels and south-edge pins of T11 moved 80.64 um east (``runs/d12.rst``, ``runs/t14_d10.rst``)
    * - DR-46
      - The plan mirrored the north bank about Y to face south, which reverses its bit order, so ``A_DOUT[0]`` of the two banks would have stood about 763 um apart.
      - medium
      - The north (lower) bank stands in R0 and the south (upper) bank in MX, the only pair whose ``A_DOUT[i]`` and ``A_CLK`` share an x.
      - the derivative's floorplan check with its failing case (``make floorplan-check-squilla_fmt_1k floorplan-bank-cases``) and the bank-multiplexer read as a path class of its own at both grades
-     - closed, every bank pair of D10 stands R0 over MX with ``A_CLK`` and ``A_DOUT`` at the same x and 77.04 um between the pin edges, the case with a turned and a moved bank fails as it must, and the bank read keeps +0.321 ns at 125 MHz and +0.995 ns at 115 MHz
+     - closed, every bank pair of D12 stands R0 over MX with ``A_CLK`` and ``A_DOUT`` at the same x and 77.04 um between the pin edges, the case with a turned and a moved bank fails as it must, and the bank read keeps +0.299 ns at 125 MHz and +0.973 ns at 115 MHz with the flow's extraction (+0.300 ns at sign-off, S42; D10 +0.321 and +0.995 ns)
    * - DR-47
      - ``CONFIG[11:8]`` would have kept reading 9 in the derivative, so software could neither use nor tell apart the 1,024 words, since ``ID`` is the same.
      - medium
@@ -429,12 +429,12 @@ The plan of release 2.2, the derivative ``squilla_fmt_1k`` with 1,024-word vecto
      - medium
      - Both tops hold the top's share of every partition budget as maximum delays in their constraints, and ``make partition-budgets`` fails on any arrival beyond its budget.
      - ``make partition-budgets`` and its failing case on both tops, and flat timing at both grades
-     - closed, T14 and D10 meet every budget at both grades (scan inputs 5.396 and 5.461 ns, scan outputs 4.700 and 4.803 ns at 115 MHz), the case with ``port_clk1`` late fails as it must, and flat timing passes on both tops at both grades. The bounds at the partition inputs take the view's setup into the bound and the chain outputs give up 5% of the root's mean (``runs/d7_scan_budget.rst``)
+     - closed, T14 and D12 meet every budget at both grades (scan inputs 5.396 and 5.633 ns, scan outputs 4.700 and 4.847 ns at 115 MHz; D10 5.461 and 4.803 ns), the case with ``port_clk1`` late fails as it must, and flat timing passes on both tops at both grades. The bounds at the partition inputs take the view's setup into the bound and the chain outputs give up 5% of the root's mean (``runs/d7_scan_budget.rst``)
    * - DR-49
      - A row channel between two facing pin rows that also held the contexts' counters, credit and link registers would have taken about half its free rows, and two macro pin edges on one channel had overflowed global route in this kit.
      - medium
      - The channel holds only the capture register, the bank multiplexer and the bank-select register, and the rest of each context and the cfg stage stand south of the south bank.
      - the windowed density of ``make outlines`` and the global route of the derivative's trials and final layout
-     - closed, the channels of D5 held the capture, multiplexer and select registers and no register of another unit, with their tie cells, address buffers, repeaters and four spare groups each (``runs/d1k_trials.rst``), and D10 is placed with the same regions; its densest 50 um window reads 62.8% and the router left no violation (``runs/t14_d10.rst``). The channel contents were counted on D5 only
+     - closed, the channels of D5 held the capture, multiplexer and select registers and no register of another unit, with their tie cells, address buffers, repeaters and four spare groups each (``runs/d1k_trials.rst``), and D10 and D12 are placed with the same regions; their densest 50 um windows read 62.8% and 65.5% and the router left no violation (``runs/t14_d10.rst``, ``runs/d12.rst``). The channel contents were counted on D5 only
 
 A later change to the architecture is checked in the same way before it enters the specification, and its findings are added here with their tests.

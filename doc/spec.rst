@@ -583,7 +583,7 @@ The partition was signed off against these budgets, so both tops must meet them 
 
 Every bound ignores clock latency and counts no uncertainty. A bound at a partition input replaces the top's setup check of the whole path at that pin. A bound at a partition output starts at the pin and lets the whole paths run on through it (``-probe``), so their setup and hold checks stay. Flat timing (``make flat-timing``) leaves the budgets out and times the whole paths across the hierarchy, as ``make partition-budgets`` does to measure the arrivals. Because the view's setup at a partition input stays in the check, an input bound differs from its budget by that setup. The view's setup at the chain inputs is negative (-0.29 to -0.59 ns at the slow corner on T12), so each chain input's bound adds the setup that the timer reads at its pin, for the tighter edge at the slow corner, and the flow then times the scan budget itself. Without that term the flow kept +0.400 ns on ``scan_in[46]`` to ``u_port2/scan_in[6]`` of the derivative's layout D6 while the arrival was 0.096 ns beyond the budget, because the repair does not hold its 0.5 ns setup margin at every endpoint. The link and configuration bounds read between 0.68 ns tighter and 0.53 ns looser than their budgets on T12, and 0.19 to 0.24 ns looser for ``rst_n``, well within what those arrivals keep on D6 (2.04 ns on the link and configuration inputs, 1.28 ns on ``rst_n``). A bound at a chain output ignores the latency of the capture clock, while the whole path's capture clock takes the 5% early derate on it, so each chain output's bound gives up 5% of its root's mean arrival (0.119 ns on ``core_clk`` at 2.377 ns). Without it the flow kept +0.035 ns on ``u_port0/scan_out[13]`` of the derivative's trial D8, whose arrival was 0.034 ns beyond the budget. With both terms the flow's slack at every chain pin of D8 was never above the budget's own margin. The routed repair took up no chain port miss that extraction showed (``scan_out[32]`` of trial D7 stayed 0.205 ns short behind a ``buf_1``), so after routing each ``buf_1`` or ``buf_2`` on a chain port path that misses setup at the slow corner becomes a ``buf_4``, its nets are routed again, and hold on the chain ports is checked at the fast corner (``flow/squilla_fmt/chain_ports.tcl``). ``make partition-budgets`` checks the arrivals themselves, at both grades. For ``rst_n`` it holds the top's arrival within 3.0 ns of the block pin, tighter than the rest of the period that the partition leaves.
 
-The final layouts built with these constraints at 125 MHz on P8, T14 (``squilla_fmt``) and D10 (``squilla_fmt_1k``), meet every budget (``make partition-budgets``, slow corner with the flow's extraction, worst over the four partitions). T12 was the first layout of ``squilla_fmt`` with the budgets, before the chain bounds were made exact.
+The final layouts built with these constraints at 125 MHz on P8, T14 (``squilla_fmt``) and D12 (``squilla_fmt_1k``), meet every budget (``make partition-budgets``, slow corner with the flow's extraction, worst over the four partitions). T12 was the first layout of ``squilla_fmt`` with the budgets, before the chain bounds were made exact.
 
 .. list-table::
    :header-rows: 1
@@ -593,45 +593,47 @@ The final layouts built with these constraints at 125 MHz on P8, T14 (``squilla_
      - T11
      - T12
      - T14
-     - D10
+     - D12
    * - link and configuration inputs, after the mean arrival
      - 3.9 ns
      - 1.408 ns
      - 1.393 ns
      - 1.354 ns
-     - 1.733 ns
+     - 1.649 ns
    * - link and configuration outputs, before the next edge at 125 MHz
      - 3.9 ns
      - 1.307 ns
      - 1.376 ns
      - 1.450 ns
-     - 1.399 ns
+     - 1.341 ns
    * - serializer, port clock to the partition pin and data back to the block pin
      - 0.5 ns
      - 0.205 ns
      - 0.200 ns
      - 0.198 ns
-     - 0.197 ns
+     - 0.198 ns
    * - scan inputs, after the mean arrival of the chain's root
      - 5.8 ns
      - 6.104 ns
      - 5.361 ns
      - 5.396 ns
-     - 5.461 ns
+     - 5.633 ns
    * - scan outputs, before the next edge of the chain's root at 125 MHz
      - 5.1 ns
      - 5.207 ns
      - 4.716 ns
      - 4.679 ns
-     - 4.782 ns
+     - 4.826 ns
    * - ``rst_n``, from the block pin
      - 3.0 ns
      - 2.216 ns
      - 1.146 ns
      - 1.343 ns
-     - 1.654 ns
+     - 1.768 ns
 
-At 115 MHz the outputs read about 0.021 ns more, the difference of the setup uncertainty (T14: 1.471 and 4.700 ns, D10: 1.420 and 4.803 ns).
+At 115 MHz the outputs read about 0.021 ns more, the difference of the setup uncertainty (T14: 1.471 and 4.700 ns, D12: 1.362 and 4.847 ns). D10, the derivative's layout before D12, met every budget too (scan inputs 5.461 ns, scan outputs 4.782 ns, ``runs/t14_d10.rst``); D12 holds its input pins' buffers from the repairs (``runs/d12.rst``).
+
+The hand-off constraints of both tops leave these bounds out and time the whole paths through the partitions' views, as flat timing does (*Squilla-FMT integration*, section "Hand-off views").
 
 The top uses less than half of the 3.9 ns on the link and configuration ports, and 3.70 ns of the serializer's 4.0 ns, at either grade, because the layout and so the arrivals are the same at both. The budgets are therefore kept at both grades, and the partition's share shrinks by the change of period and uncertainty, 0.674 ns. The partition P7, built at 125 MHz, meets its ports at 125 MHz with +2.31 ns on the link and configuration inputs (``make final-classes-125``) and +1.68 ns on the serializer outputs (sign-off, run S20).
 
@@ -981,7 +983,7 @@ When a context sets ``DONE`` it has sent its last word, and at most 16 words, on
 The value is therefore stated as final 64 ``core_clk`` cycles after ``DONE`` at both grades, which leaves 15 cycles at 115 MHz and 11 at 125 MHz for the FIFO's own pipeline and for reads that meet the request path. A clock stop of up to 12 cycles, a pause, is outside this bound.
 
 The 1K derivative
-----------------
+-----------------
 
 ``squilla_fmt_1k`` is a derivative of the top whose four vector memories hold 1,024 words of 64 bits, for patterns of up to 1,024 words per port in one load. It is built from the same sources as ``squilla_fmt``, with ``VEC_DEPTH`` at 1,024 instead of 512, and it places the same partition, ``fmt_port`` as release 2.1 built it (layout P8), which is not hardened again. Its ports, clocks, speed grades, modes, port budgets and targets are those of ``squilla_fmt``, and its register map differs only in the address fields and in ``CONFIG`` (*Squilla-FMT interface*, section "Register map").
 
@@ -997,7 +999,7 @@ Each ``vec_mem`` of the derivative holds two ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 
 A 1,024x64 macro was not taken. It reads in 7.27 to 7.43 ns at the slow corner, 0.86 ns more than the 512x64, and with 5% OCV, 0.34 ns of capture setup and 0.240 ns of uncertainty a one-cycle read misses 8.000 ns by about 0.3 ns before any clock lead. The 2,048x64 reads in 9.0 ns, more than either period.
 
-The multiplexer stands where a buffer of about 0.13 ns stood between the macro pins and the capture register, and the select register launches at the read's edge, a full cycle ahead of the data. From the +0.579 ns that the read kept at 125 MHz on T11 the read through the multiplexer should keep about +0.43 ns at 125 MHz and about +1.1 ns at 115 MHz. It is reported as a path class of its own. On the derivative's layout D10 it keeps +0.321 ns at 125 MHz and +0.995 ns at 115 MHz, less than estimated, because the multiplexer stage took a ``buf_1`` and three cells of 0.47 ns between the bank's output and the capture register.
+The multiplexer stands where a buffer of about 0.13 ns stood between the macro pins and the capture register, and the select register launches at the read's edge, a full cycle ahead of the data. From the +0.579 ns that the read kept at 125 MHz on T11 the read through the multiplexer should keep about +0.43 ns at 125 MHz and about +1.1 ns at 115 MHz. It is reported as a path class of its own. On the derivative's layout D10 it kept +0.321 ns at 125 MHz and +0.995 ns at 115 MHz, less than estimated, because the multiplexer stage took a ``buf_1`` and three cells of 0.47 ns between the bank's output and the capture register. On the final layout D12 it keeps +0.300 ns at 125 MHz at sign-off (S42) and +0.974 ns at 115 MHz in flat timing.
 
 Outline
 ~~~~~~~

@@ -86,19 +86,19 @@ squilla_fmt_1k,bench_lane_gbps,4.6003
 squilla_fmt_1k,bench_restart_edges_max,9
 squilla_fmt_1k,bench_workload_from_ns,91755
 squilla_fmt_1k,bench_workload_to_ns,99754.4
-squilla_fmt_1k,cell_area_um2,312715
+squilla_fmt_1k,cell_area_um2,309243
 squilla_fmt_1k,core_area_um2,7.61871e+06
 squilla_fmt_1k,die_area_um2,7.66666e+06
-squilla_fmt_1k,excepted_endpoints,6336
+squilla_fmt_1k,excepted_endpoints,6332
 squilla_fmt_1k,exceptions,14
-squilla_fmt_1k,hold_slack_ns,0.036618
-squilla_fmt_1k,max_delays_ns,109.868
+squilla_fmt_1k,hold_slack_ns,0.021236
+squilla_fmt_1k,max_delays_ns,109.704
 squilla_fmt_1k,period_ns,8.695
-squilla_fmt_1k,power_mw,209.795
-squilla_fmt_1k,setup_slack_ns,0.322166
+squilla_fmt_1k,power_mw,209.81
+squilla_fmt_1k,setup_slack_ns,0.30908
 squilla_fmt_1k,synth_cells,6918
-squilla_fmt_1k,timed_endpoints,16805
-squilla_fmt_1k,wire_length_um,3.04661e+06
+squilla_fmt_1k,timed_endpoints,16803
+squilla_fmt_1k,wire_length_um,3.02082e+06
 squilla_fmt_1k-125,bench_bank_lane_gbps,5
 squilla_fmt_1k-125,bench_idle_from_ns,26822
 squilla_fmt_1k-125,bench_idle_to_ns,32342
@@ -106,16 +106,16 @@ squilla_fmt_1k-125,bench_lane_gbps,5
 squilla_fmt_1k-125,bench_restart_edges_max,9
 squilla_fmt_1k-125,bench_workload_from_ns,84421
 squilla_fmt_1k-125,bench_workload_to_ns,91781
-squilla_fmt_1k-125,cell_area_um2,312715
+squilla_fmt_1k-125,cell_area_um2,309243
 squilla_fmt_1k-125,core_area_um2,7.61871e+06
 squilla_fmt_1k-125,die_area_um2,7.66666e+06
-squilla_fmt_1k-125,excepted_endpoints,6336
+squilla_fmt_1k-125,excepted_endpoints,6332
 squilla_fmt_1k-125,exceptions,14
-squilla_fmt_1k-125,hold_slack_ns,0.036618
-squilla_fmt_1k-125,max_delays_ns,101.236
+squilla_fmt_1k-125,hold_slack_ns,0.021236
+squilla_fmt_1k-125,max_delays_ns,101.072
 squilla_fmt_1k-125,period_ns,8
-squilla_fmt_1k-125,power_mw,228.002
-squilla_fmt_1k-125,setup_slack_ns,0.31828
+squilla_fmt_1k-125,power_mw,228.018
+squilla_fmt_1k-125,setup_slack_ns,0.300337
 squilla_fmt_1k-125,synth_cells,6918
-squilla_fmt_1k-125,timed_endpoints,16805
-squilla_fmt_1k-125,wire_length_um,3.04661e+06
+squilla_fmt_1k-125,timed_endpoints,16803
+squilla_fmt_1k-125,wire_length_um,3.02082e+06

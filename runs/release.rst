@@ -1,6 +1,58 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.2
+-----------
+
+``make signoff`` ran once from a clean clone of commit 2980c81, placed beside the project's own working copy so that each configuration's ``lock`` check compared the locked limits, with an empty build folder and an empty home folder, on this machine, without ``--record``, so that each configuration's ``record`` check held its figures to the rows of ``runs/signoff.csv`` that S36, S38 and S40 to S43 wrote. It built the three levels from the RTL to GDS with the 125 MHz constraints (P8, T14 and D12), ran the sign-off command with 12 cores on ``fmt_port-125`` (run S44), ``fmt_port`` (S45), ``squilla_fmt-125`` (S46), ``squilla_fmt`` (S47), ``squilla_fmt_1k-125`` (S48) and ``squilla_fmt_1k`` (S49), one at a time, and then the project's checks on both tops and their failing cases. It took 181 minutes of wall time (10,846 s) and passed 31 of 31 steps. The CI run of the same commit (``.ci/run`` from a clean clone with an empty home folder, at a lower priority) shared the machine with the first sign-off runs and passed 16 of 16 steps in 1,742 s.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fmt_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN squilla_fmt (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS squilla_fmt_1k-125: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS squilla_fmt_1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+Steps, with their verdict and wall time:
+
+::
+
+   PASS signoff-fmt_port-125 813 s
+   PASS signoff-fmt_port 872 s
+   PASS signoff-squilla_fmt-125 1115 s
+   PASS signoff-squilla_fmt 1055 s
+   PASS signoff-squilla_fmt_1k-125 1699 s
+   PASS signoff-squilla_fmt_1k 1774 s
+   PASS scan-shift 65 s
+   PASS reset-x 9 s
+   PASS reset-x-125 12 s
+   PASS clock-reports 81 s
+   PASS outlines 5 s
+   PASS spares 5 s
+   PASS antenna-strict 1750 s
+   PASS partition-budgets-squilla_fmt 14 s
+   PASS partition-budgets-squilla_fmt_1k 15 s
+   PASS partition-budgets-case 12 s
+   PASS handoff-check 355 s
+   PASS sim-cases 14 s
+   PASS measure-cases 68 s
+   PASS analysis-cases 520 s
+   PASS handoff-cases 73 s
+   PASS antenna-strict-cases 9 s
+   PASS spare-cases 6 s
+   PASS underrun-cases 29 s
+   PASS bank-cases 33 s
+   PASS floorplan-check-squilla_fmt_1k 11 s
+   PASS floorplan-bank-cases 14 s
+   PASS layout-digests 13 s
+   PASS layout-digests-case 11 s
+   PASS equivalence-release 6 s
+   PASS equivalence-release-case 38 s
+
+The rebuilt final DEFs equal the digests of P8, T14 and D12 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are those three. All six record checks passed, and the lock check of every configuration compared the locked limits. A first attempt from a clone in a cache folder, where no locked limits stand beside the project, was stopped after 11 minutes, during its first sign-off run, because its lock check could only read not applicable; the run above is the only complete one. ``signoff run --release`` was not run: ``squilla_fmt`` is not signed off, and the derivative's configurations were not run with the release bars.
+
 Release 2.1
 -----------
 

@@ -80,6 +80,7 @@ module fmt_port
   logic [5:0]                        tbl_entry;
   logic [39:0]                       tbl_wdata;
   logic                              tbl_done;
+  logic                              tbl_refused;
   logic [39:0]                       tbl_rdata;
 
   logic [LANES_PER_PORT-1:0]         table_enable;
@@ -277,6 +278,7 @@ module fmt_port
     .tbl_entry(tbl_entry),
     .tbl_wdata(tbl_wdata),
     .tbl_done(tbl_done),
+    .tbl_refused(tbl_refused),
     .tbl_rdata(tbl_rdata)
   );
 
@@ -310,6 +312,7 @@ module fmt_port
     .tbl_entry(tbl_entry),
     .tbl_wdata(tbl_wdata),
     .tbl_done(tbl_done),
+    .tbl_refused(tbl_refused),
     .tbl_rdata(tbl_rdata),
     .table_enable(table_enable),
     .table_write(table_write),

@@ -52,6 +52,7 @@ module port_cfg
   output logic [5:0]                  tbl_entry,
   output logic [39:0]                 tbl_wdata,
   input  logic                        tbl_done,
+  input  logic                        tbl_refused,
   input  logic [39:0]                 tbl_rdata
 );
 
@@ -130,6 +131,7 @@ module port_cfg
   logic        cross_answer;
   logic        read_clk;
   logic [31:0] cross_rdata;
+  logic        cross_err;
 
   logic        request_seen;
   logic        port_alive;
@@ -345,7 +347,7 @@ module port_cfg
     case (cfg_state)
       CFG_CROSS: begin
         answer = ~port_ready | cross_ack_seen;
-        if (port_ready) begin
+        if (port_ready & ~cross_err) begin
           answer_data = cross_rdata;
         end
       end
@@ -376,7 +378,7 @@ module port_cfg
             cross_req <= 1'b0;
             cfg_state <= CFG_ANSWER;
             cfg_ack <= 1'b1;
-            cfg_err <= ~port_ready;
+            cfg_err <= ~port_ready | cross_err;
           end
         end
         CFG_ANSWER: begin
@@ -525,10 +527,13 @@ module port_cfg
   always_ff @(posedge read_clk or negedge port_domain_rst_n) begin
     if (!port_domain_rst_n) begin
       cross_rdata <= '0;
+      cross_err <= 1'b0;
     end else if (reg_access) begin
       cross_rdata <= reg_rdata;
+      cross_err <= 1'b0;
     end else begin
       cross_rdata <= cross_addr[0] ? {24'd0, tbl_rdata[39:32]} : tbl_rdata[31:0];
+      cross_err <= tbl_refused;
     end
   end
 

@@ -21,6 +21,7 @@ module port_ctrl
   input  logic [5:0]                     tbl_entry,
   input  logic [39:0]                    tbl_wdata,
   output logic                           tbl_done,
+  output logic                           tbl_refused,
   output logic [39:0]                    tbl_rdata,
 
   output logic [LANES_PER_PORT-1:0]      table_enable,
@@ -79,6 +80,8 @@ module port_ctrl
 
   logic                      tbl_taken;
   logic                      tbl_access;
+  logic                      tbl_expire;
+  logic [13:0]               tbl_wait;
   logic [1:0]                tbl_pipe;
   logic [LANES_PER_PORT-1:0] read_pending;
   logic                      table_wdata_clk;
@@ -242,17 +245,38 @@ module port_ctrl
   end
 
   // table request
+  // A request waits for a cycle without a FIFO read. With skips off and a
+  // FIFO that never runs empty no such cycle comes, so a request that has
+  // waited 8,192 cycles is refused, which frees the register path. With
+  // skips on, a free cycle comes within 4,095 cycles.
   assign tbl_access = tbl_req & ~tbl_taken & ~pop;
+  assign tbl_expire = tbl_req & ~tbl_taken & pop & tbl_wait[13];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_wait <= '0;
+    end else if (tbl_req & ~tbl_taken) begin
+      tbl_wait <= tbl_wait + 14'd1;
+    end else begin
+      tbl_wait <= '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_taken <= 1'b0;
       tbl_pipe <= 2'd0;
       tbl_done <= 1'b0;
+      tbl_refused <= 1'b0;
     end else begin
-      tbl_taken <= tbl_access | (tbl_taken & tbl_req);
-      tbl_pipe <= {tbl_pipe[0], tbl_access};
+      tbl_taken <= tbl_access | tbl_expire | (tbl_taken & tbl_req);
+      tbl_pipe <= {tbl_pipe[0], tbl_access | tbl_expire};
       tbl_done <= tbl_pipe[1];
+      if (tbl_expire) begin
+        tbl_refused <= 1'b1;
+      end else if (!tbl_req) begin
+        tbl_refused <= 1'b0;
+      end
     end
   end
 

@@ -191,5 +191,5 @@ reason = "configuration request fields, held from before the request rises until
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.cross_rdata"]
-reason = "read data, held from before the acknowledge rises until the request falls and taken on the synchronized acknowledge"
+from = ["u_cfg.cross_rdata", "u_cfg.cross_err"]
+reason = "read data and the refusal of a table access that found no table cycle, held from before the acknowledge rises until the request falls and taken on the synchronized acknowledge"

@@ -117,7 +117,7 @@ Findings on the soft reset and clock-stop rules
    * - DR-15
      - A port clock that returns while the stop detector's reset is held restarts the port late and misses the limit of 12 edges.
      - medium
-     - The limit holds from a stop of 32 ``core_clk`` cycles, and the restart run tests a stop of exactly that length.
+     - The limit holds from a stop of 32 ``core_clk`` cycles, and the restart run holds the port clock low for 32 cycles beyond its own low phase, a stop of 32 cycles and one port-clock period.
      - ``+test=restart``, a stop of 32 ``core_clk`` cycles, and stops of 20 and 26 cycles that pause or restart without a corrupted word on the other ports
      - closed
 

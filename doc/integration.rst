@@ -26,8 +26,8 @@ Speed grades
      - 100 to 115 MHz
      - 100 to 125 MHz
    * - port rates at which the stop detector is correct
-     - 38.3 to 222.3 MHz
-     - 41.7 to 241.7 MHz
+     - 7.7 to 191.7 MHz
+     - 8.3 to 208.3 MHz
    * - lane rate
      - 4.6 Gb/s (4.6003 in S31)
      - 5.0 Gb/s (5.0000 in S30)
@@ -443,7 +443,7 @@ The AXI4-Lite slave holds its ready and valid outputs low until the ``cfg_clk`` 
 Port clock stop
 ~~~~~~~~~~~~~~~
 
-The block sees a stop of a port clock through a detector on ``core_clk`` and resets that port by itself. The outcome depends on the length of the stop, counted in ``core_clk`` cycles from the last rising edge of the port clock.
+The block sees a stop of a port clock through a detector on ``core_clk`` and resets that port by itself. The outcome depends on the length of the stop, counted in ``core_clk`` cycles from the last rising edge of the port clock before the stop to the first rising edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ The block sees a stop of a port clock through a detector on ``core_clk`` and res
    * - 32 cycles (278 ns, 256 ns) or more
      - restart, first training word within 12 port-clock edges of the first returning edge
 
-A serializer that stops its clock must therefore either restart it within 12 core cycles (104 ns at 115 MHz, 96 ns at 125 MHz) or keep it stopped for at least 32 (278 ns, 256 ns). During a stop that restarts the port, the block does the following, with the cycle counts of the restart records, which are the same at both grades (stops of 32 and 400 cycles, both codings, deskew 79 UI on every lane, the other three ports sending):
+A serializer that stops its clock must therefore either restart it within 12 core cycles (104 ns at 115 MHz, 96 ns at 125 MHz) or keep it stopped for at least 32 (278 ns, 256 ns). During a stop that restarts the port, the block does the following, with the cycle counts of the restart records, which are the same at both grades (stops of 32 and 400 cycles beyond one port-clock period, both codings, deskew 79 UI on every lane, the other three ports sending):
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +477,19 @@ A serializer that stops its clock must therefore either restart it within 12 cor
    * - the first training word is on all four lanes
      - 7 edges in 8b/10b, 9 in 128b/130b, against 12
 
-The specification allows up to 29 cycles for the detection and the reset, against the 27 measured, because the stop detector's synchronizer may take up to two more cycles. A clock that returns while the port reset is still held restarts the port later: a stop of 20 cycles, whose clock came back 6 cycles before the release, gave its first training word after 13 edges. Between the stop and ``link_up``, requests to the port's lane configuration and tables are refused with SLVERR, and its lane configuration, tables, memory and context registers are kept. The other three ports keep sending without a disturbed word, which the bench checks in every cycle.
+The specification allows up to 29 cycles for the detection and the reset, against the 27 measured, because the stop detector's synchronizer may take up to two more cycles. A clock that returns while the port reset is still held restarts the port later: a stop of 21 cycles, whose clock came back 6 cycles before the release, gave its first training word after 13 edges. Between the stop and ``link_up``, requests to the port's lane configuration and tables are refused with SLVERR, and its lane configuration, tables, memory and context registers are kept. The other three ports keep sending without a disturbed word, which the bench checks in every cycle.
 
 Soft reset
 ~~~~~~~~~~
 
-``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. In the restart record the port reset is held for 12 ``core_clk`` cycles, the port domain leaves reset on the 2nd port-clock edge after the release, and ``link_up`` rises 5 ``core_clk`` edges after the release. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
+``SOFT_RESET`` resets one port from software, for a change of coding or deskew or to retrain a link. Software writes 1 to ``SOFT_RESET`` and reads ``PORT_STATUS`` until ``SOFT_RESET_BUSY`` is low. The partition closes the port's root gate before the reset asserts and opens it again with the reset held, so the write may come at any time. Between the closing of the gate and the reset, each lane of a port in training or a run repeats its last word, mask included, for up to 4 port-clock cycles after the word's own (*Squilla-FMT specification*, section "Soft reset"). In the restart record the port reset is held for 12 ``core_clk`` cycles, the port domain leaves reset on the 2nd port-clock edge after the release, and ``link_up`` rises 5 ``core_clk`` edges after the release. If the port clock is stopped, ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset. A context running on the port stops with ``ABORTED``.
 
 Configuration sequence
 ----------------------
 
 1. After ``rst_n``, read ``ID`` (0x53464D01) and ``CONFIG`` (0x00000944) to check the block and its size.
 2. For each port, write ``PORT_CTRL``, ``SKIP_INTERVAL`` and ``DESKEW<l>``, then write ``SOFT_RESET`` and wait for ``SOFT_RESET_BUSY`` to clear. The reset is needed because the lanes use the coding and deskew settings directly, and the port then trains with the new values.
-3. Load the symbol tables. For each entry, write word 0 and then word 1 of the same entry. The entry is written whole with word 1. An entry whose write is answered with SLVERR must be written again from word 0, because a port reset clears the staging register.
+3. Load the symbol tables. For each entry, write word 0 and then word 1 of the same entry. The entry is written whole with word 1. An entry whose write is answered with SLVERR must be written again from word 0, because a port reset clears the staging register. On a running port in 8b/10b with ``SKIP_INTERVAL`` 0 or 1 a table access can be refused when the FIFO never runs empty, so software that changes such a port's tables checks each response and writes a refused entry again after the run.
 4. Load the vector memories by the stream. Write ``LOAD_ADDR`` of port k, send the burst with ``vec_tdest`` = k and mark its last beat with ``vec_tlast``. A memory is loaded only while its context is stopped, because a beat for a running context's memory stalls the whole stream.
 5. Write ``CTX_START``, ``CTX_END``, ``LOOP_START``, ``LOOP_END``, ``LOOP_COUNT`` and ``REPEAT`` of each context, then ``START`` in ``CTX_CTRL``. The context starts once its link is up and no burst into its memory is in progress. ``CTX_STATUS`` shows ``RUNNING``, then ``DONE`` or ``ABORTED``.
 6. ``STOP`` makes the next word the last one. A context with ``REPEAT`` of 0 plays until it is stopped.

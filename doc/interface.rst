@@ -101,7 +101,7 @@ AXI4-Lite slave
 
 Addresses are byte addresses of 32-bit registers, and the two low address bits are ignored. The slave takes one write and one read at a time. It may accept the write address and write data in either order or together, and answers with ``s_axi_bresp``. Where a write and a read are both waiting in the same ``cfg_clk`` cycle, the write is performed first, so a read of the same address returns the written value. A write or read to an address that is not in the map returns DECERR (3); a read then returns 0. A partition access that the partition refuses returns SLVERR (2). Every other access returns OKAY (0).
 
-Top registers honour ``s_axi_wstrb`` for each byte. A partition register receives the strobes with the data, and the symbol table entries are written whole, whatever the strobes.
+Top registers honour ``s_axi_wstrb`` for each byte. A partition register applies the strobes to each byte, and the symbol table entries are written whole, whatever the strobes.
 
 While ``rst_n`` is asserted, and until the ``cfg_clk`` domain has left reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
 
@@ -177,7 +177,7 @@ Register map
      -
      - 4 KB window into ``fmt_port`` of port k, local address = address - 0x1000 - 0x1000k
 
-Every other address, 0x5000 to 0xFFFF included, is not in the map.
+Every other address, 0x5000 to 0xFFFF included, is not in the map. Bits that the register tables do not name read as 0, and writes to them are ignored.
 
 The address fields are [A:0] with A = 8 in ``squilla_fmt`` and A = 9 in ``squilla_fmt_1k``. In ``squilla_fmt`` bit 9 of a write is ignored and reads as 0. Software tells the two tops apart by ``CONFIG[11:8]``, since ``ID`` is the same in both.
 
@@ -188,7 +188,7 @@ Memory k holds 512 words of 64 bits in ``squilla_fmt`` and 1,024 in ``squilla_fm
 
 The stream writes ``vec_tdata`` into memory ``vec_tdest`` at that port's load pointer, one beat per ``core_clk`` cycle in which ``vec_tvalid`` and ``vec_tready`` are high. The pointer then steps by one, modulo the depth. A beat with ``vec_tlast`` high returns the pointer to the value of ``LOAD_ADDR``, so each burst starts at that address. A write to ``LOAD_ADDR`` sets the pointer, and a read returns the pointer.
 
-``vec_tready`` is low while the core domain is in reset and while the stream is idle, and rises two cycles after ``vec_tvalid``. The loader holds up to two beats, and a beat is written in the cycle after it is taken. A beat for a memory whose context is running is held until that context stops, and ``vec_tready`` is then low, so the stream stalls behind it. In a continuous stream one more beat, for any memory, can be taken after the blocked one, and it waits behind it. Other beats are written as they come. A burst is the beats from the first after a ``vec_tlast`` beat, or after reset, up to the next ``vec_tlast`` beat for the same ``vec_tdest``.
+``vec_tready`` is low while the core domain is in reset and while the stream is idle, and rises two cycles after ``vec_tvalid``, or three when the loader has been idle for 8 cycles or more (no beat held, no ``LOAD_ADDR`` write), because its clock gate has then closed. The loader holds up to two beats, and a beat is written in the cycle after it is taken. A beat for a memory whose context is running is held until that context stops, and ``vec_tready`` is then low, so the stream stalls behind it. In a continuous stream one more beat, for any memory, can be taken after the blocked one, and it waits behind it. Other beats are written as they come. A burst is the beats from the first after a ``vec_tlast`` beat, or after reset, up to the next ``vec_tlast`` beat for the same ``vec_tdest``.
 
 Sequencer contexts
 ------------------
@@ -202,7 +202,7 @@ A running context sends one word each core cycle in which it holds a credit. Its
 3. Otherwise, after the word at ``CTX_END``, the pass ends. The next pass starts if ``REPEAT`` is 0 or fewer than ``REPEAT`` passes have been played.
 4. Otherwise the next address is the current one plus one.
 
-The last word of the last pass carries ``link_last``, and the context then clears ``RUNNING`` and sets ``DONE``. A write of ``STOP`` to a running context makes the next word sent the last one, with ``link_last``. If the port's link goes down while the context is running, the context stops at once without a last word, clears ``RUNNING`` and sets ``ABORTED``.
+The last word of the last pass carries ``link_last``, and the context then clears ``RUNNING`` and sets ``DONE``. A write of ``STOP`` to a running context makes the next word sent the last one, with ``link_last``. If the port's link goes down while the context is running, the context stops at once without a last word, clears ``RUNNING`` and sets ``ABORTED``. A port reset sets ``ABORTED`` only on a running context. An idle context keeps ``DONE`` and ``ABORTED``, and a pending ``START`` waits for ``LINK_UP``.
 
 The credit link
 ---------------
@@ -280,7 +280,7 @@ Local addresses within the 4 KB window of port k:
      - ``SKIP_INTERVAL``
      - RW
      - 0x00000127
-     - [11:0] units between skip ordered sets, 0 or 1 sends none
+     - [11:0] skip period in units, idle units included (0 or 1 sends no skips)
    * - 0x008
      - ``PORT_STATUS``
      - RO
@@ -307,16 +307,16 @@ Local addresses within the 4 KB window of port k:
      - none
      - [3:0] control flags, [7:4] drive enables, symbol i in bit i of each
 
-Every other local address is refused with an error. ``PORT_CTRL``, ``SKIP_INTERVAL`` and ``DESKEW`` are lane configuration registers. They are held in the port domain, are reset by ``rst_n`` alone and keep their values through a port reset. ``PORT_STATUS`` and ``SOFT_RESET`` are answered on ``core_clk`` without a port handshake.
+Every other local address is refused with an error. ``PORT_CTRL``, ``SKIP_INTERVAL`` and ``DESKEW`` are lane configuration registers. They are held in the port domain, are reset by ``rst_n`` alone and keep their values through a port reset. ``PORT_STATUS`` and ``SOFT_RESET`` are answered on ``core_clk`` without a port handshake. ``IN_RESET`` is high from the assertion of a port reset until the port domain's release has been synchronized back into ``core_clk`` (the port's link is up again), so it stays high while a port clock that was found stopped is still stopped.
 
-A symbol table entry is written in two steps. A write of word 0 of any entry is held in a staging register of the port and is answered at once. A write of word 1 writes the entry addressed, with word 0 from the staging register, in one table cycle. Software writes word 0 and then word 1 of the same entry. A read of either word reads the entry from the table.
+A symbol table entry is written in two steps. A write of word 0 of any entry is held in a staging register of the port and is answered at once. A write of word 1 writes the entry addressed, with word 0 from the staging register, in one table cycle. Software writes word 0 and then word 1 of the same entry. A read of either word reads the entry from the table. On a running port the read and the write of word 1 wait for a cycle in which the lanes read no entry (section "Requests that meet").
 
-``MODE`` takes effect at the next port reset, so the usual sequence is a write to ``PORT_CTRL`` and then ``SOFT_RESET``, after which the port trains in the new coding. ``SCRAMBLE`` and ``DESKEW`` are used directly by the lanes. Change them only while the port is in electrical idle, because a change during traffic corrupts the words in flight.
+``MODE`` takes effect at the next port reset, so the usual sequence is a write to ``PORT_CTRL`` and then ``SOFT_RESET``, after which the port trains in the new coding. ``SCRAMBLE`` and ``DESKEW`` are used directly by the lanes, and ``SKIP_INTERVAL`` is used directly as well, from the next unit. Change ``SCRAMBLE`` and ``DESKEW`` only while the port is in electrical idle, because a change during traffic corrupts the words in flight.
 
 Requests to a port that is in reset or whose clock is stopped
 ---------------------------------------------------------------
 
-A request to a lane configuration register or to a table entry needs the port clock. It is refused with an error if the port is in reset or its clock is stopped when the request arrives, or if the port reset asserts before the request completes. A table write that is refused after it reached the port leaves the entry holding either the whole old or the whole new entry. ``PORT_STATUS`` and ``SOFT_RESET`` are always answered, and a write of word 0 of an entry is always taken into the staging register.
+A request to a lane configuration register or to a table entry needs the port clock. It is refused with an error if the port is in reset or its clock is stopped when the request arrives, or if the port reset asserts before the request completes. A table write that is refused after it reached the port leaves the entry holding either the whole old or the whole new entry. A table access on a running port can also be refused when the lanes leave it no free cycle (section "Requests that meet"). ``PORT_STATUS`` and ``SOFT_RESET`` are always answered, and a write of word 0 of an entry is always taken into the staging register.
 
 Lane fields and table entries
 -----------------------------
@@ -437,7 +437,7 @@ A block is 130 bits: the sync header H0 H1, then payload bytes 0 to 15, each sen
      - all low
      - frozen
 
-In electrical idle the port may stop its lanes, and the serializer then receives idle bits that belong to no block. The block boundary is therefore not kept across electrical idle: the first driven bit after electrical idle is the H0 of the first block of the run. Within training and a run the block stream is continuous.
+In electrical idle the port may stop its lanes, and the serializer then receives idle bits that belong to no block. The block boundary is therefore not kept across electrical idle, and the first driven bit after electrical idle is the H0 of the first block of the run, at any bit position of a word. Within training and a run the block stream is continuous.
 
 A block is of the kind of its first unit. A data block starts only with a vector word, and an empty FIFO later in the block gives idle units. The port returns to electrical idle after the block that holds the ``link_last`` word, whose later units are idle units.
 
@@ -464,8 +464,8 @@ Requests that meet
      - ignored
    * - AXI write and read waiting in the same cycle
      - the write is performed first
-   * - table write while the lane reads its table
-     - the write takes the next cycle in which the lane reads no entry (a skip ordered set, a 128b/130b hold cycle, an idle unit, training or electrical idle), at the latest the next skip ordered set; the lane reads either the whole old or the whole new entry. With ``SKIP_INTERVAL`` 0 or 1 and a FIFO that never runs empty, the write waits for the end of the run, and the AXI slave waits with it, so software writes the tables of a running port only with skips enabled
+   * - table access (a read of either word, or a write of word 1) while the lanes read their tables
+     - the access takes the next port-clock cycle in which the lanes read no entry (a skip ordered set, a 128b/130b hold cycle, an idle unit, training or electrical idle), and the lanes read either the whole old or the whole new entry. With skips enabled such a cycle comes within one skip period (at most 4,095 port-clock cycles), and in 128b/130b within 65 cycles. An access that finds no such cycle within 8,192 port-clock cycles, which can happen only in 8b/10b with ``SKIP_INTERVAL`` 0 or 1 and a FIFO that never runs empty, is refused with SLVERR. A refused read returns 0, a refused write leaves the whole old entry, and the run is not changed
    * - request to a port in reset or with its clock stopped
      - refused with an error, see above
    * - port reset during a request
@@ -489,7 +489,7 @@ Resets
      - 8 ``core_clk`` cycles
    * - port k reset
      - ``rst_n``, the stop detector, ``SOFT_RESET``
-     - port k lanes, FIFO, link, credits and the staging register; stops context k with ``ABORTED``
+     - port k lanes, FIFO, link, credits and the staging register; stops a running context k with ``ABORTED``
      - lane configuration registers, symbol tables, memory k and context k's registers
      - 8 ``core_clk`` cycles, made by the partition itself
 
@@ -497,7 +497,7 @@ Every register clears as its reset asserts, without a clock. Each domain release
 
 While a reset is asserted, and until it has been released on both sides of each crossing that it clears, no interface accepts a transfer behind it. The AXI slave holds its ready signals low, ``vec_tready`` is low, the partition holds ``link_up`` low and returns no credits, and requests to the port's lane configuration and tables are refused. ``link_up`` rises only after the port domain's release has been synchronized back into ``core_clk``.
 
-Writing 1 to ``SOFT_RESET`` resets port k. If the port clock is running, the partition first closes the port's root gate, then asserts the port reset and opens the gate again with the reset held, so that no register of the tables' access path changes near a clock edge. ``SOFT_RESET_BUSY`` is high until the port has left reset.
+Writing 1 to ``SOFT_RESET`` resets port k. If the port clock is running, the partition first closes the port's root gate, then asserts the port reset and opens the gate again with the reset held, so that no register of the tables' access path changes near a clock edge. From the closing of the gate until the port reset asserts, the output register holds, so each lane of a port in training or a run repeats its last word, mask included, for up to 4 port-clock cycles after the word's own, until the reset clears the register. ``SOFT_RESET_BUSY`` is high until the port has left reset. A write of 1 while ``SOFT_RESET_BUSY`` is high may start the port reset again, and the port leaves reset and trains either way.
 
 Clock stop and restart
 ----------------------
@@ -507,7 +507,7 @@ The partition's core band counts ``core_clk`` cycles in which it sees no toggle 
 .. list-table::
    :header-rows: 1
 
-   * - Stop length, in ``core_clk`` cycles
+   * - Stop length, in ``core_clk`` cycles from the last rising edge of the port clock before the stop to the first rising edge after it
      - Outcome
    * - up to 12
      - pause; the port goes on where it stopped, without a reset

@@ -241,7 +241,7 @@ Resets
 
 Each synchronizer is the two-stage ``reset_sync``, clocked after its root gate, and it drives a buffered tree of up to 2,529 flops in a partition (the port domain). The release is timed as recovery within one cycle at 115 MHz at the slow corner and as removal at the fast corner. This includes the first edges after a port clock comes back through its root gate.
 
-A port reset acts on one port alone. It clears port k's lanes, FIFO, link state, credits and table staging register, and context k stops with ``ABORTED``. It keeps port k's lane configuration registers and symbol tables, memory k and the registers of context k. The lane configuration registers sit in the port domain behind a ``reset_sync`` of their own that only ``rst_n`` drives, so the lanes use them from the first edge after a restart without a handshake. The other ports, their contexts and the top's registers do not see a port reset.
+A port reset acts on one port alone. It clears port k's lanes, FIFO, link state, credits and table staging register, and a running context k stops with ``ABORTED``. It keeps port k's lane configuration registers and symbol tables, memory k and the registers of context k. The lane configuration registers sit in the port domain behind a ``reset_sync`` of their own that only ``rst_n`` drives, so the lanes use them from the first edge after a restart without a handshake. The other ports, their contexts and the top's registers do not see a port reset.
 
 ``rst_n`` is released in each domain by that domain's synchronizer, so the domains leave reset at different edges. A port whose clock is stopped when ``rst_n`` is released stays in reset until its clock runs, and the rest of the block works normally meanwhile.
 
@@ -288,6 +288,8 @@ A write of 1 to ``SOFT_RESET`` of a port with a running clock is carried out in 
 
 The gate is closed first so that no register on the tables' access path changes near a clock edge. An assertion that is asynchronous to a running port clock could move a table address, enable or write data inside the macro's setup window and corrupt an entry. The registers that drive the table pins are reset by ``rst_n`` alone for the same reason, so a port reset never moves them. If the port clock is stopped, the reset asserts at once, and ``SOFT_RESET_BUSY`` stays high until the clock returns and the port has left reset.
 
+While the gate is closed and the reset not yet asserted, the output register holds its last word. The closing is reported by ``quiesce_ack``, which rises on the port-clock edge after the last one that the gate passes, and it reaches the port reset through a two-stage ``sync_bit`` and the reset register on ``core_clk``. That takes up to 4 ``core_clk`` cycles: up to one cycle to the first capture, one for a late capture, one for the second stage and one for the register. The reset then clears the output register without a clock edge. Because no port clock is faster than ``core_clk``, the serializer receives the held word in up to 4 port-clock cycles after its own.
+
 Clock stop and restart
 ----------------------
 
@@ -296,7 +298,7 @@ Each partition's ``core_clk`` band watches a register that toggles on every edge
 .. list-table::
    :header-rows: 1
 
-   * - Stop length, ``core_clk`` cycles
+   * - Stop length, ``core_clk`` cycles from the last rising edge before the stop to the first rising edge after it
      - Outcome
    * - up to 12
      - pause, the port goes on where it stopped
@@ -305,14 +307,14 @@ Each partition's ``core_clk`` band watches a register that toggles on every edge
    * - 32 or more
      - restart, first training word within 12 port-clock edges
 
-A running port clock changes the toggle register at least once in 10 ns (1.15 ``core_clk`` cycles at 115 MHz and 1.25 at 125 MHz), and the synchronizer adds up to one cycle of capture uncertainty. A stop of 12 cycles therefore shows at most 14.15 cycles without a change at 115 MHz and 14.25 at 125 MHz, which is below the 16 of the detector. A clean restart needs the reset to have been asserted and released before the first returning edge. That takes up to 3 cycles for the last change to pass the synchronizer, 16 to detect, 8 of reset and about 2 for the release to reach the port domain, 29 cycles in all. The restart limit is given from a stop of 32 cycles, and the restart run tests exactly that length. A clock that returns while the port reset is held restarts the port later than 12 edges.
+In the port range a ``core_clk`` cycle holds at most one port-clock edge, so the detector sees every edge as a change, and the synchronizer adds up to one cycle of capture uncertainty. A stop of 12 cycles therefore shows at most 13 cycles without a change, which is below the 16 of the detector. A clean restart needs the reset to have been asserted and released before the first returning edge. That takes up to 3 cycles for the last change to pass the synchronizer, 16 to detect, 8 of reset and about 2 for the release to reach the port domain, 29 cycles in all. The restart limit is given from a stop of 32 cycles. The restart run holds the clock low for 32 cycles beyond its own low phase, which is a stop of 32 cycles and one port-clock period. A clock that returns while the port reset is held restarts the port later than 12 edges.
 
 Port-rate range of the detector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The detector samples the toggle register once per ``core_clk`` cycle, so it sees a change only in a cycle that holds an odd number of port-clock edges. Let r be the port rate divided by the core rate. Below the core rate every edge is a change, and changes are at most 1/r cycles apart. Between the core rate and twice it, a cycle holds one or two edges and only those with one show a change, which happens once in every 1/(2 - r) cycles. The quiet time therefore grows without bound as r nears 2, and the detector calls a running clock stopped once it reaches 16 cycles. With the cycle of capture uncertainty, a running clock is never called stopped while its changes are less than 15 cycles apart, which holds for 1/15 < r < 2 - 1/15. The pause of 12 cycles in the table adds to the spacing, and 12 + 1/r + 1 < 16 needs r > 1/3. A stopped clock is called at most 19 cycles after its last edge at any rate (3 cycles through the synchronizer and 16 without a change), so the restart bound does not depend on the port rate.
+The detector samples the toggle register once per ``core_clk`` cycle, so it sees a change only in a cycle that holds an odd number of port-clock edges. Let r be the port rate divided by the core rate. Below the core rate every edge is a change, and changes are at most 1/r cycles apart. Between the core rate and twice it, a cycle holds one or two edges and only those with one show a change, which happens once in every 1/(2 - r) cycles. The quiet time therefore grows without bound as r nears 2, and the detector calls a running clock stopped once it reaches 16 cycles. With the cycle of capture uncertainty, a running clock is never called stopped while its changes are less than 15 cycles apart, which holds for 1/15 < r < 2 - 1/15. Below the core rate the last edge before a stop and the first edge after it are both changes, so a stop of 12 cycles shows at most 12 + 1 cycles without a change at any such rate. Above the core rate the edges next to a stop can fall in cycles with two edges, which show no change, and the spacing of changes, up to 1/(2 - r) cycles, then adds to the stop. A stop of 12 cycles then shows up to 12 + 1/(2 - r) + 1 cycles without a change, which is below 16 for r < 5/3. A stopped clock is called at most 19 cycles after its last edge at any rate (3 cycles through the synchronizer and 16 without a change), so the restart bound does not depend on the port rate.
 
-The detector thus meets the table of stop lengths for port rates above one third of the core rate and below 29/15 (1.93) times it. Both grades' port ranges lie inside, with a factor of 1.93 to spare at the core rate.
+The detector thus meets the table of stop lengths for port rates above 1/15 of the core rate and below 5/3 (1.67) times it. Both grades' port ranges lie inside, with a factor of 1.67 to spare at the core rate.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +326,11 @@ The detector thus meets the table of stop lengths for port rates above one third
    * - 115 MHz
      - 8.695 ns
      - 100 to 115 MHz, r = 0.87 to 1
-     - 38.3 to 222.3 MHz
+     - 7.7 to 191.7 MHz
    * - 125 MHz
      - 8.000 ns
      - 100 to 125 MHz, r = 0.80 to 1
-     - 41.7 to 241.7 MHz
+     - 8.3 to 208.3 MHz
 
 Restart budget
 ~~~~~~~~~~~~~~

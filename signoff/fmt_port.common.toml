@@ -36,6 +36,7 @@ plusargs = [
   "+test=testmode +seed=7",
   "+test=underrun +seed=8",
   "+test=underrun128 +seed=9",
+  "+test=tablerun +seed=12",
 ]
 
 # inputs that the partition never reads

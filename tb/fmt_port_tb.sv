@@ -22,6 +22,11 @@ module fmt_port_tb;
   localparam int TRAIN_LIMIT = 400;
   localparam int RESTART_EDGES = 12;
 
+  // A table access in a run without skips and with a full FIFO finds no free table cycle and is refused after
+  // 8,192 port-clock cycles. The bench waits this long for cfg_ack, plus the crossing into the port and back.
+  localparam int TABLE_WAIT_PORT_CYCLES = 12000;
+  localparam int TABLE_WAIT_CORE_CYCLES = 64;
+
   // UNDERRUN reaches PORT_STATUS through a two-flop synchronizer, so a read may show the flag as it was this
   // many core cycles before the request
   localparam int SYNC_CYCLES = 4;
@@ -38,6 +43,7 @@ module fmt_port_tb;
   // watchdogs and polls in core_clk cycles
   localparam int WATCHDOG_CYCLES = 23000;
   localparam int UNDERRUN_WATCHDOG_CYCLES = 230000;
+  localparam int TABLERUN_WATCHDOG_CYCLES = 69000;
   localparam int SOFT_RESET_CYCLES = 230;
 
   // words of a drain run, enough to empty a full FIFO at one word in 65 cycles
@@ -109,6 +115,8 @@ module fmt_port_tb;
   logic [31:0] random_state;
   int    reset_epoch;
   int    gap_most;
+  int    request_limit;
+  bit    burst_open;
 
   // the partition's registers as written
   logic [15:0] ctrl_model;
@@ -405,13 +413,13 @@ module fmt_port_tb;
     do begin
       @(posedge core_clk);
       waited++;
-    end while (!ack_seen && waited < REQUEST_LIMIT && reset_epoch == epoch);
+    end while (!ack_seen && waited < request_limit && reset_epoch == epoch);
     if (reset_epoch != epoch) begin
       return;
     end
     if (!ack_seen) begin
       fail($sformatf("%s of local %03h: no cfg_ack in %0d core cycles", write ? "write" : "read", address,
-                     REQUEST_LIMIT));
+                     request_limit));
       finish_bench();
     end
     err = err_seen;
@@ -1980,6 +1988,149 @@ module fmt_port_tb;
     flag_expect(1'b0, "after rst_n in a run");
   endtask
 
+  // table accesses in a run
+
+  // an open burst, whose last word goes out once burst_open is cleared
+  task automatic open_burst(input int entries);
+    int waited;
+    burst_first = sent.size();
+    link_gap_percent = 0;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    link_wake = 1'b1;
+    link_send = 1'b1;
+    while (burst_open) begin
+      while (to_send.size() < 4) begin
+        to_send.push_back({1'b0, random_vector(8, 15, 15)});
+      end
+      @(posedge core_clk);
+    end
+    to_send.push_back({1'b1, random_vector(8, 15, 15)});
+    waited = 0;
+    while (to_send.size() > 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (to_send.size() > 0) begin
+      fail($sformatf("the last word of an open burst still unsent after 400 core cycles: %0d credits", credits));
+      to_send.delete();
+    end
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    link_send = 1'b0;
+    link_wake = 1'b0;
+  endtask
+
+  // the given port-clock cycles and the crossings, in core cycles
+  function automatic int table_wait_cycles(input int port_cycles);
+    real port_ns;
+    port_ns = real'(port_high_ps + port_low_ps) / 1000.0;
+    return int'(real'(port_cycles) * port_ns / core_period_ns()) + 1 + TABLE_WAIT_CORE_CYCLES;
+  endfunction
+
+  // A table request in a run, answered within the given port-clock cycles and the crossings, with cfg_err as
+  // given. A request that gets no cfg_ack in that time ends the run of the bench.
+  task automatic table_request(input logic write, input int address, input logic [31:0] data, input bit refused,
+                               input int port_cycles, input string what);
+    logic [31:0] read_data;
+    real from_ns;
+    real waited;
+    request_limit = table_wait_cycles(port_cycles);
+    from_ns = $realtime;
+    if (write) begin
+      port_write(address, data, 4'hF, refused);
+    end else begin
+      port_read(address, read_data, refused);
+    end
+    request_limit = REQUEST_LIMIT;
+    waited = ($realtime - from_ns) / (real'(port_high_ps + port_low_ps) / 1000.0);
+    note($sformatf("%s answered after %0.0f port-clock cycles", what, waited));
+    if (lane_state[0] != LANE_RUN) begin
+      fail($sformatf("%s: the run ended before the answer", what));
+    end
+  endtask
+
+  // An access with skips takes a skip ordered set at the latest, and in 128b/130b a hold cycle. In 8b/10b
+  // without skips and with a full FIFO the run has no free table cycle, so the access is refused and the run goes
+  // on undisturbed.
+  task automatic table_run(input logic mode, input int skip, input bit write_case);
+    logic [39:0] value;
+    bit refused;
+    int bound;
+    int gaps;
+    int l;
+    int e;
+    string coding;
+    string what;
+    coding = (mode == MODE_128B130B) ? "128b/130b" : "8b/10b";
+    refused = mode == MODE_8B10B && skip < 2;
+    if (refused) begin
+      bound = TABLE_WAIT_PORT_CYCLES;
+    end else begin
+      bound = (mode == MODE_128B130B) ? 65 : skip;
+    end
+    l = write_case ? 2 : 1;
+    e = 3;
+    setup_port(mode, 1'b1, 2, skip, 5, 37, 79, 18);
+    gaps = flag.gaps;
+    burst_open = 1'b1;
+    fork
+      open_burst(8);
+      begin
+        while (lane_state[0] != LANE_RUN) begin
+          @(posedge core_clk);
+        end
+        core_cycles(300);
+        what = $sformatf("%s at SKIP_INTERVAL %0d, ENTRY%0d.%0d", coding, skip, l, e);
+        if (!write_case || !refused) begin
+          table_request(1'b0, entry_addr(l, e, 0), '0, refused, bound, {what, " read of word 0"});
+        end
+        if (!refused) begin
+          table_request(1'b0, entry_addr(l, e, 1), '0, 1'b0, bound, {what, " read of word 1"});
+
+          // the write goes to an entry that the burst does not send, so the lanes never choose between the old
+          // and the new entry
+          e = 40;
+          what = $sformatf("%s at SKIP_INTERVAL %0d, ENTRY%0d.%0d", coding, skip, l, e);
+        end
+        if (write_case || !refused) begin
+          value = random_entry(mode);
+          request_limit = table_wait_cycles(0);
+          port_write(entry_addr(l, e, 0), value[31:0]);
+          request_limit = REQUEST_LIMIT;
+          table_request(1'b1, entry_addr(l, e, 1), {24'd0, value[39:32]}, refused, bound,
+                        {what, " write of word 1"});
+        end
+        if (!refused) begin
+          table_request(1'b0, entry_addr(l, e, 0), '0, 1'b0, bound, {what, " read back of word 0"});
+          table_request(1'b0, entry_addr(l, e, 1), '0, 1'b0, bound, {what, " read back of word 1"});
+        end
+        burst_open = 1'b0;
+      end
+    join
+    wait_drained();
+    if (flag.gaps != gaps) begin
+      fail($sformatf("%s: the lanes show a gap in the run around the table access", what));
+    end
+    flag_expect(1'b0, {what, ", after the run with a table access"});
+    entry_check(l, e);
+  endtask
+
+  task automatic test_tablerun();
+    setup_port(MODE_8B10B, 1'b1, 2, 0, 5, 37, 79, 18);
+    load_tables(8);
+    for (int skip = 0; skip < 2; skip++) begin
+      note($sformatf("table read in a run at SKIP_INTERVAL %0d", skip));
+      table_run(MODE_8B10B, skip, 1'b0);
+      note($sformatf("table write in a run at SKIP_INTERVAL %0d", skip));
+      table_run(MODE_8B10B, skip, 1'b1);
+    end
+    note("table reads and a write in a run at SKIP_INTERVAL 16");
+    table_run(MODE_8B10B, 16, 1'b0);
+    note("table reads and a write in a 128b/130b run without skips");
+    table_run(MODE_128B130B, 0, 1'b0);
+  endtask
+
   // run
 
   initial begin
@@ -2065,6 +2216,8 @@ module fmt_port_tb;
     end
     test_mode = (test_name == "testmode");
     gap_most = 3;
+    request_limit = REQUEST_LIMIT;
+    burst_open = 1'b0;
     core_high_ps = (int'(period * 1000.0) + 1) / 2;
     core_low_ps = int'(period * 1000.0) - core_high_ps;
     set_port_clock(run_port_ns);
@@ -2084,7 +2237,8 @@ module fmt_port_tb;
     // Port rate and coding of the sign-off runs, at either grade. At 100 MHz (+port_ns=10): mode128 in
     // 128b/130b and then 8b/10b, stop (8b/10b) and stop128 (128b/130b) of seeds 10 and 11, and the reads after
     // DONE of underrun (8b/10b) and underrun128 (128b/130b). At the core rate: registers, traffic, resets and
-    // testmode in 8b/10b, stop and stop128 of seeds 4 and 5, and the rest of underrun and underrun128.
+    // testmode in 8b/10b, stop and stop128 of seeds 4 and 5, tablerun in 8b/10b, and the rest of underrun and
+    // underrun128.
     case (test_name)
       "registers": test_registers();
       "traffic": test_traffic();
@@ -2095,6 +2249,7 @@ module fmt_port_tb;
       "testmode": test_testmode();
       "underrun": test_underrun(MODE_8B10B);
       "underrun128": test_underrun(MODE_128B130B);
+      "tablerun": test_tablerun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
@@ -2104,7 +2259,13 @@ module fmt_port_tb;
   initial begin
     int limit;
     wait (bench_ready);
-    limit = (test_name.substr(0, 7) == "underrun") ? UNDERRUN_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    if (test_name.substr(0, 7) == "underrun") begin
+      limit = UNDERRUN_WATCHDOG_CYCLES;
+    end else if (test_name == "tablerun") begin
+      limit = TABLERUN_WATCHDOG_CYCLES;
+    end else begin
+      limit = WATCHDOG_CYCLES;
+    end
     core_cycles(limit);
     fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, limit));
     finish_bench();

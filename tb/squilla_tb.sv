@@ -55,6 +55,14 @@ module squilla_tb;
   // watchdogs in core cycles, 400 us and 600 us at 8.695 ns
   localparam int WATCHDOG_CYCLES = 46000;
   localparam int UNDERRUN_WATCHDOG_CYCLES = 69000;
+  localparam int TABLERUN_WATCHDOG_CYCLES = 150000;
+
+  // A table access on a running port without skips and with a full FIFO finds no free table cycle and is
+  // refused after 8,192 port-clock cycles. The bench waits this long for its answer, plus the crossings of the
+  // slave, the register stage and the port handshake, and then calls the access lost.
+  localparam int TABLE_WAIT_PORT_CYCLES = 12000;
+  localparam int TABLE_WAIT_CORE_CYCLES = 64;
+  localparam int TABLE_PORT = 2;
 
   // UNDERRUN reaches PORT_STATUS through a two-flop synchronizer, so a read may show the flag as it was this
   // many core cycles before the request
@@ -149,9 +157,16 @@ module squilla_tb;
   int          write_completed;
   int          read_issued;
   int          read_completed;
+  int          axi_limit;
   logic [1:0]  write_results [int];
   logic [1:0]  read_results [int];
   logic [31:0] read_values [int];
+
+  // accesses with a bound of their own, whose process outlives the caller when the slave stays held
+  int          bounded_issued;
+  bit          bounded_done [int];
+  logic [1:0]  bounded_response [int];
+  logic [31:0] bounded_data [int];
 
   int phase_cycles;
   logic phase_previous;
@@ -2615,6 +2630,292 @@ module squilla_tb;
                      stream_first, stream_last));
     endtask
 
+    // table accesses on a running port
+
+    static function real port_period_ns(input int k);
+      return real'(port_high_ps[k] + port_low_ps[k]) / 1000.0;
+    endfunction
+
+    static task bounded_process(input int id, input bit write, input logic [15:0] address, input logic [31:0] data);
+      logic [1:0] response;
+      logic [31:0] read_data;
+      read_data = '0;
+      if (write) begin
+        axi_write(address, data, 4'hF, response);
+      end else begin
+        axi_read(address, read_data, response);
+      end
+      bounded_response[id] = response;
+      bounded_data[id] = read_data;
+      bounded_done[id] = 1'b1;
+    endtask
+
+    // An access that must be answered within the given port-clock cycles of port k and the crossings. A lost
+    // access holds the slave, so its process ends only when the caller resets the chip.
+    static task bounded_access(input int k, input bit write, input logic [15:0] address, input logic [31:0] data,
+                               input string what, input int port_cycles, output logic [1:0] response,
+                               output logic [31:0] read_data, output bit answered, output real waited_cycles);
+      int id;
+      real from_ns;
+      real limit_ns;
+      id = bounded_issued;
+      bounded_issued++;
+      bounded_done[id] = 1'b0;
+      from_ns = $realtime;
+      limit_ns = real'(port_cycles) * port_period_ns(k) + real'(TABLE_WAIT_CORE_CYCLES) * core_period_ns;
+      fork
+        bounded_process(id, write, address, data);
+      join_none
+      while (!bounded_done[id] && $realtime - from_ns < limit_ns) begin
+        @(posedge core_clk);
+      end
+      waited_cycles = ($realtime - from_ns) / port_period_ns(k);
+      answered = bounded_done[id];
+      response = KILLED;
+      read_data = '0;
+      if (answered) begin
+        response = bounded_response[id];
+        read_data = bounded_data[id];
+      end else begin
+        fail($sformatf("%s: not answered within %0d port-clock cycles and %0d core cycles", what, port_cycles,
+                       TABLE_WAIT_CORE_CYCLES));
+      end
+    endtask
+
+    // rst_n ends the accesses that a held slave never answers
+    static task table_recover();
+      note("rst_n, to end the accesses that were not answered");
+      chip_reset_pulse(8);
+      for (int k = 0; k < PORTS; k++) begin
+        wait_trained(k);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        wait_status(k, LINK_UP, LINK_UP);
+      end
+      for (int id = 0; id < bounded_issued; id++) begin
+        wait (bounded_done[id]);
+      end
+    endtask
+
+    static task table_port_setup(input int k, input logic mode, input int skip, inout bit loaded);
+      setup_port(k, mode, 1'b1, 2, skip, 5, 37, 79, 18);
+      if (!loaded) begin
+        load_tables(k, 8, 1'b0);
+        load_memory(k, 0, 64, 8, 10, 20);
+        loaded = 1'b1;
+      end
+    endtask
+
+    // a pattern until STOP, played long enough for the FIFO to fill
+    static task table_run_start(input int k);
+      play(k, make_context(0, 63, 8, 15, 3, 0), 1'b1);
+      wait_running(k);
+      core_cycles(300);
+      if (!port_running(k)) begin
+        fail($sformatf("port %0d left its run before the table access", k));
+      end
+    endtask
+
+    // With SKIP_INTERVAL 0 or 1 an idle unit in a run looks like electrical idle. UNDERRUN low after DONE shows
+    // that the run ended at the link_last word and that no idle unit went into it.
+    static task table_run_stop(input int k, input string what, output bit answered);
+      logic [1:0] response;
+      logic [31:0] data;
+      real waited;
+      int length;
+      bounded_access(k, 1'b1, context_base(k) + 16'(CTX_CTRL), 32'd2, $sformatf("%s, STOP of context %0d", what, k),
+                     TABLE_WAIT_PORT_CYCLES, response, data, answered, waited);
+      if (!answered) begin
+        fail($sformatf("%s: port %0d %s its run", what, k, port_running(k) ? "is still in" : "has left"));
+        return;
+      end
+      if (response != OKAY) begin
+        fail($sformatf("%s: STOP answered %0d, expected OKAY", what, response));
+      end
+      wait_status(k, RUNNING | DONE, DONE);
+      core_cycles(120);
+      length = pattern_finalize(k);
+      note($sformatf("%s: STOP answered after %0.0f port-clock cycles, pattern ended after %0d words", what, waited,
+                     length));
+      flag_expect(k, 1'b0, {what, ", after DONE"});
+    endtask
+
+    // a read of word 0 of an entry that the run sends, refused with 0, and the STOP after it
+    static task table_read_case(input int k, input int skip, inout bit loaded, output bit lost);
+      string what;
+      logic [15:0] address;
+      logic [1:0] response;
+      logic [31:0] data;
+      bit answered;
+      bit stop_answered;
+      real waited;
+      int l;
+      int e;
+      table_port_setup(k, MODE_8B10B, skip, loaded);
+      table_run_start(k);
+      l = 1;
+      e = int'(memory[k][0][16*l +: 6]);
+      address = port_base(k) + 16'(entry_addr(l, e, 0));
+      what = $sformatf("port %0d at SKIP_INTERVAL %0d, read of ENTRY%0d.%0d word 0 (%04h) in a run", k, skip, l, e,
+                       address);
+      bounded_access(k, 1'b0, address, '0, what, TABLE_WAIT_PORT_CYCLES, response, data, answered, waited);
+      if (answered) begin
+        note($sformatf("%s: answered %0d after %0.0f port-clock cycles", what, response, waited));
+        if (response != SLVERR || data != '0) begin
+          fail($sformatf("%s: answered %0d with %08h, expected SLVERR (2) with 0", what, response, data));
+        end
+      end
+      table_run_stop(k, what, stop_answered);
+      lost = !answered || !stop_answered;
+      if (lost) begin
+        table_recover();
+        loaded = 1'b0;
+        return;
+      end
+      entry_check(k, l, e);
+    endtask
+
+    // word 0 of an entry that the run sends, answered at once, then word 1, refused with the old entry kept
+    static task table_write_case(input int k, input int skip, inout bit loaded, output bit lost);
+      string what;
+      logic [15:0] address;
+      logic [1:0] response;
+      logic [31:0] data;
+      logic [39:0] new_value;
+      bit answered;
+      bit stop_answered;
+      real waited;
+      int l;
+      int e;
+      table_port_setup(k, MODE_8B10B, skip, loaded);
+      table_run_start(k);
+      l = 2;
+      e = int'(memory[k][0][16*l +: 6]);
+      do begin
+        new_value = random_entry(1'b0, MODE_8B10B);
+      end while (new_value == table_new[k][l][e]);
+      address = port_base(k) + 16'(entry_addr(l, e, 0));
+      what = $sformatf("port %0d at SKIP_INTERVAL %0d, write of ENTRY%0d.%0d word 0 (%04h) in a run", k, skip, l, e,
+                       address);
+      bounded_access(k, 1'b1, address, new_value[31:0], what, 0, response, data, answered, waited);
+      if (answered && response != OKAY) begin
+        fail($sformatf("%s: answered %0d, expected OKAY", what, response));
+      end
+      if (answered) begin
+        address = port_base(k) + 16'(entry_addr(l, e, 1));
+        what = $sformatf("port %0d at SKIP_INTERVAL %0d, write of ENTRY%0d.%0d word 1 (%04h) in a run", k, skip, l,
+                         e, address);
+        bounded_access(k, 1'b1, address, {24'd0, new_value[39:32]}, what, TABLE_WAIT_PORT_CYCLES, response, data,
+                       answered, waited);
+      end
+      if (answered) begin
+        note($sformatf("%s: answered %0d after %0.0f port-clock cycles", what, response, waited));
+        if (response != SLVERR) begin
+          fail($sformatf("%s: answered %0d, expected SLVERR (2)", what, response));
+          if (response == OKAY) begin
+            table_resolve(k, l, e, new_value);
+          end
+        end
+      end
+      table_run_stop(k, what, stop_answered);
+      lost = !answered || !stop_answered;
+      if (lost) begin
+        table_recover();
+        loaded = 1'b0;
+        return;
+      end
+      entry_check(k, l, e);
+    endtask
+
+    // With skips a table access takes a skip ordered set at the latest, and in 128b/130b a hold cycle, so it is
+    // answered within one skip period or 65 port-clock cycles and the crossings, and a write goes into the run.
+    static task table_skip_case(input int k, input logic mode, input int skip, inout bit loaded, output bit lost);
+      string what;
+      logic [1:0] response;
+      logic [31:0] data;
+      logic [39:0] old_value;
+      logic [39:0] new_value;
+      bit answered [3];
+      bit stop_answered;
+      real waited;
+      int bound;
+      int l;
+      int e;
+      bound = (mode == MODE_128B130B) ? 65 : skip;
+      table_port_setup(k, mode, skip, loaded);
+      table_run_start(k);
+      l = 3;
+      e = int'(memory[k][0][16*l +: 6]);
+      old_value = table_new[k][l][e];
+      do begin
+        new_value = random_entry(1'b0, mode);
+      end while (new_value == old_value);
+      what = $sformatf("port %0d in %s at SKIP_INTERVAL %0d, ENTRY%0d.%0d in a run", k,
+                       (mode == MODE_128B130B) ? "128b/130b" : "8b/10b", skip, l, e);
+      answered = '{default: 1'b0};
+      for (int word = 0; word < 2; word++) begin
+        bounded_access(k, 1'b0, port_base(k) + 16'(entry_addr(l, e, word)), '0,
+                       $sformatf("%s, read of word %0d", what, word), bound, response, data, answered[word], waited);
+        if (answered[word]) begin
+          note($sformatf("%s: read of word %0d answered %0d after %0.0f port-clock cycles", what, word, response,
+                         waited));
+          if (response != OKAY || data != ((word == 0) ? old_value[31:0] : {24'd0, old_value[39:32]})) begin
+            fail($sformatf("%s: read of word %0d answered %0d with %08h, expected OKAY with %010h", what, word,
+                           response, data, old_value));
+          end
+        end
+      end
+      port_write(k, entry_addr(l, e, 0), new_value[31:0]);
+      table_write(k, l, e, new_value, 1'b1);
+      bounded_access(k, 1'b1, port_base(k) + 16'(entry_addr(l, e, 1)), {24'd0, new_value[39:32]},
+                     $sformatf("%s, write of word 1", what), bound, response, data, answered[2], waited);
+      if (answered[2]) begin
+        note($sformatf("%s: write of word 1 answered %0d after %0.0f port-clock cycles", what, response, waited));
+        if (response != OKAY) begin
+          fail($sformatf("%s: write of word 1 answered %0d, expected OKAY", what, response));
+          table_resolve(k, l, e, old_value);
+        end
+      end
+      core_cycles(200);
+      if (table_either[k][l][e]) begin
+        fail($sformatf("%s: the lane still sends the old entry 200 core cycles after the write was answered", what));
+      end
+      table_settle(k, l, e);
+      table_run_stop(k, what, stop_answered);
+      lost = !answered[0] || !answered[1] || !answered[2] || !stop_answered;
+      if (lost) begin
+        table_recover();
+        loaded = 1'b0;
+        return;
+      end
+      entry_check(k, l, e);
+    endtask
+
+    static task test_tablerun();
+      bit loaded;
+      bit lost;
+      loaded = 1'b0;
+      axi_limit = TABLE_WAIT_PORT_CYCLES + TABLE_WAIT_CORE_CYCLES;
+
+      // a neighbour plays with skips through the first held access
+      setup_port(0, MODE_8B10B, 1'b1, 1, 8, 0, 40, 79, 11);
+      load_tables(0, 4, 1'b0);
+      load_memory(0, 0, 32, 4, 10, 20);
+      play(0, make_context(0, 31, 4, 9, 2, 0), 1'b1);
+      wait_running(0);
+      table_read_case(TABLE_PORT, 0, loaded, lost);
+      if (!lost) begin
+        stop_open(0);
+      end
+
+      table_write_case(TABLE_PORT, 0, loaded, lost);
+      table_read_case(TABLE_PORT, 1, loaded, lost);
+      table_write_case(TABLE_PORT, 1, loaded, lost);
+      table_skip_case(TABLE_PORT, MODE_8B10B, 16, loaded, lost);
+      table_skip_case(TABLE_PORT, MODE_128B130B, 0, loaded, lost);
+      axi_limit = AXI_LIMIT;
+    endtask
+
     // memory depth
     // The same register values run on both tops. squilla_fmt drops bit 9 of each address, so there the bank
     // boundary at 511 to 512 becomes the wrap from 511 to 0.
@@ -2778,7 +3079,7 @@ module squilla_tb;
 
     // Every port clock runs at the core rate unless a run sets its own, and then within the port range.
     // 8b/10b at the core rate: workload, restart, idle, resets, handshake, review, conflicts, testmode, reinit,
-    // underrun.
+    // underrun, tablerun.
     // 8b/10b at 100 MHz: restart (port 2), mode128 (port 1), handshake (port 0), conflicts (port 3), reinit
     // (port 1), underrun after its rounds.
     // 128b/130b at the core rate: mode128 (port 0), restart (ports 0 and 3), idle, review (port 3), conflicts
@@ -2834,6 +3135,8 @@ module squilla_tb;
         bring_up();
         test_conflicts();
         address_fields();
+        bring_up();
+        test_tablerun();
       end
       "reinit": begin
         set_clock(1, 0.0, 0.38);
@@ -2848,6 +3151,10 @@ module squilla_tb;
       "underrun128": begin
         bring_up();
         test_underrun(MODE_128B130B);
+      end
+      "tablerun": begin
+        bring_up();
+        test_tablerun();
       end
       default: fail($sformatf("unknown test %s", name));
       endcase
@@ -2977,8 +3284,8 @@ module squilla_tb;
           s_axi_wvalid = 1'b0;
         end
         waited++;
-        if (waited > AXI_LIMIT) begin
-          fail($sformatf("AXI write to %04h not accepted in %0d cfg_clk cycles", address, AXI_LIMIT));
+        if (waited > axi_limit) begin
+          fail($sformatf("AXI write to %04h not accepted in %0d cfg_clk cycles", address, axi_limit));
           bench::finish_bench();
           break;
         end
@@ -2998,8 +3305,8 @@ module squilla_tb;
         end
         @(posedge core_clk);
         waited++;
-        if (waited > AXI_LIMIT) begin
-          fail($sformatf("AXI write to %04h: no response in %0d cfg_clk cycles", address, AXI_LIMIT));
+        if (waited > axi_limit) begin
+          fail($sformatf("AXI write to %04h: no response in %0d cfg_clk cycles", address, axi_limit));
           bench::finish_bench();
           break;
         end
@@ -3059,8 +3366,8 @@ module squilla_tb;
           s_axi_arvalid = 1'b0;
         end
         waited++;
-        if (waited > AXI_LIMIT) begin
-          fail($sformatf("AXI read of %04h not accepted in %0d cfg_clk cycles", address, AXI_LIMIT));
+        if (waited > axi_limit) begin
+          fail($sformatf("AXI read of %04h not accepted in %0d cfg_clk cycles", address, axi_limit));
           bench::finish_bench();
           break;
         end
@@ -3081,8 +3388,8 @@ module squilla_tb;
         end
         @(posedge core_clk);
         waited++;
-        if (waited > AXI_LIMIT) begin
-          fail($sformatf("AXI read of %04h: no response in %0d cfg_clk cycles", address, AXI_LIMIT));
+        if (waited > axi_limit) begin
+          fail($sformatf("AXI read of %04h: no response in %0d cfg_clk cycles", address, axi_limit));
           bench::finish_bench();
           break;
         end
@@ -3174,6 +3481,8 @@ module squilla_tb;
     write_completed = 0;
     read_issued = 0;
     read_completed = 0;
+    axi_limit = AXI_LIMIT;
+    bounded_issued = 0;
     s_axi_awaddr = '0;
     s_axi_awvalid = 1'b0;
     s_axi_wdata = '0;
@@ -3240,7 +3549,15 @@ module squilla_tb;
     for (int k = 0; k < PORTS; k++) begin
       bench::set_clock(k, 1.0, 0.15 * k + 0.02 * (k % 2));
     end
-    watchdog_cycles = test_name.substr(0, 7) == "underrun" ? UNDERRUN_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    if (test_name.substr(0, 7) == "underrun") begin
+      watchdog_cycles = UNDERRUN_WATCHDOG_CYCLES;
+    end else if (test_name == "tablerun") begin
+      watchdog_cycles = TABLERUN_WATCHDOG_CYCLES;
+    end else if (test_name == "conflicts") begin
+      watchdog_cycles = WATCHDOG_CYCLES + TABLERUN_WATCHDOG_CYCLES;
+    end else begin
+      watchdog_cycles = WATCHDOG_CYCLES;
+    end
     bench_ready = 1'b1;
 
     bench::run(test_name);

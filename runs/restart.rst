@@ -1,7 +1,7 @@
 Restart record
 ==============
 
-This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 0823f38, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62800, skips 1504, blocks 5588, errors 0, ``restart_edges_max`` 9).
+This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 809280e, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 62800, skips 1504, blocks 5588, errors 0, ``restart_edges_max`` 9).
 
 ``core_clk`` runs at 8.695 ns. The port clocks run at 8.695, 9.087, 10.000 and 8.695 ns for ports 0 to 3, and every lane has a deskew of 79 UI.
 

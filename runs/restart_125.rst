@@ -1,7 +1,7 @@
 Restart record
 ==============
 
-This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 0823f38, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 61392, skips 1464, blocks 5492, errors 0, ``restart_edges_max`` 9).
+This record is written by ``scripts/restart_events.py`` (``make restart-record``) from one run of the testbench's ``restart`` test on the RTL of commit 809280e, simulated by the project's simulator with seed 1. The trace modules ``tb/restart_trace.sv`` and ``tb/reset_trace.sv`` were bound into the design for the run. They only print, and the bench passed as it does without them (BENCH PASS, words checked 61392, skips 1464, blocks 5492, errors 0, ``restart_edges_max`` 9).
 
 ``core_clk`` runs at 8.000 ns. The port clocks run at 8.000, 8.600, 10.000 and 8.000 ns for ports 0 to 3, and every lane has a deskew of 79 UI.
 

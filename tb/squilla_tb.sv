@@ -2893,6 +2893,7 @@ module squilla_tb;
 
     static task test_tablerun();
       bit loaded;
+      bit other_loaded;
       bit lost;
       loaded = 1'b0;
       axi_limit = TABLE_WAIT_PORT_CYCLES + TABLE_WAIT_CORE_CYCLES;
@@ -2913,6 +2914,14 @@ module squilla_tb;
       table_write_case(TABLE_PORT, 1, loaded, lost);
       table_skip_case(TABLE_PORT, MODE_8B10B, 16, loaded, lost);
       table_skip_case(TABLE_PORT, MODE_128B130B, 0, loaded, lost);
+
+      // every other port refuses its own held read, since each partition counts the wait itself
+      for (int k = 0; k < PORTS; k++) begin
+        if (k != TABLE_PORT) begin
+          other_loaded = 1'b0;
+          table_read_case(k, 0, other_loaded, lost);
+        end
+      end
       axi_limit = AXI_LIMIT;
     endtask
 

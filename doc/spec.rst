@@ -369,7 +369,7 @@ Data path
 
 A context reads its memory once per ``core_clk`` cycle while it holds a credit, and sends the word over the link with ``link_last`` on the last word. The link carries ``link_wake``, ``link_valid``, ``link_data[63:0]`` and ``link_last`` to the partition and ``link_credit`` and ``link_up`` back, all on ``core_clk`` and registered at both ends. The address sequence and the link rules are given in *Squilla-FMT interface*, sections "Sequencer contexts" and "The credit link".
 
-All lanes of a port share its coding and take one vector word in the same payload unit. Bits [5:0] of a lane field select the table entry, and the other bits carry lane controls. A table entry holds 32 bits of payload, four control flags and four drive enables. Software writes an entry as two 32-bit words, and ``port_cfg`` stages the first word and writes the whole entry in one table cycle with the second, so a running lane never reads half an entry. Where two requests meet on one address or resource, the outcome is given in *Squilla-FMT interface*, section "Requests that meet".
+All lanes of a port share its coding and take one vector word in the same payload unit. Bits [5:0] of a lane field select the table entry, and the other bits carry lane controls. A table entry holds 32 bits of payload, four control flags and four drive enables. Software writes an entry as two 32-bit words, and ``port_cfg`` stages the first word and writes the whole entry in one table cycle with the second, so a running lane never reads half an entry. ``port_ctrl`` grants a table access in a cycle without a FIFO read. The longest run of FIFO reads with skips enabled is one skip period, at most 4,095 units of one cycle each in 8b/10b, and 64 cycles between hold cycles in 128b/130b, so a request that has waited 8,192 port-clock cycles can only be one that no cycle will serve before the run ends. It is then refused, without a table cycle, so that it cannot hold the register path, and the refusal returns to ``core_clk`` with the read data. Where two requests meet on one address or resource, the outcome is given in *Squilla-FMT interface*, section "Requests that meet".
 
 Credit loop
 ~~~~~~~~~~~

@@ -784,6 +784,9 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 # the layout digests.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
+# SIGNOFF_STEPS is expanded here, so the list of each top's checks must be
+# set ahead of it
+ANALYSIS_STEPS := flat-timing flat-timing-125 idle-power idle-power-125 power-breakdown power-breakdown-125
 SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),signoff-$(top)-125 signoff-$(top)) \
   scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
   $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
@@ -793,7 +796,6 @@ SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),sig
   layout-digests layout-digests-case equivalence-release equivalence-release-case
 
 # the checks that read one top, run for each
-ANALYSIS_STEPS := flat-timing flat-timing-125 idle-power idle-power-125 power-breakdown power-breakdown-125
 define analysis-top
 .PHONY: $(addprefix $1-,$(ANALYSIS_STEPS))
 $(addprefix $1-,$(ANALYSIS_STEPS)): $1-%:

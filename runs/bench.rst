@@ -719,3 +719,34 @@ Not checked
 ~~~~~~~~~~~
 
 The design check of ``squilla_fmt_1k`` and ``squilla_fmt_1k-125`` fails, because ``flow/squilla_fmt_1k/config.mk``, which the design description names, is not yet in the tree. A write that moves the bank select is not tested. No capture follows a write before the next read has loaded the select again, so the fault shows at no output. The bench sees the bank change on every read only through the words and the lane rate, since it does not reach inside the design. Gate-level runs of the new checks were not made.
+
+Table accesses on a running port
+--------------------------------
+
+The top bench's ``conflicts`` run ends with the table cases of release 2.3, which ``+test=tablerun`` also runs alone, and the partition bench has a ``tablerun`` run of its own (``runs/p9_t15_d13.rst`` gives the cases and the failing lines on the old RTL). The top bench keeps its 12 runs, the bench's limit. Figures of the release run, S50 to S55:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``fmt_port``, ``fmt_port-125``
+     - 100% (678 of 678)
+     - 100% (286 of 286)
+     - 26 of 30, 5 proved equivalent
+     - 17 of 20
+   * - ``squilla_fmt``, ``squilla_fmt-125``
+     - 99.717% (1,057 of 1,060)
+     - 99.550% (442 of 444)
+     - 25 of 30 (open)
+     - 17 of 20
+   * - ``squilla_fmt_1k``, ``squilla_fmt_1k-125``
+     - 99.719% (1,063 of 1,066)
+     - 99.555% (447 of 449)
+     - 26 of 30
+     - 17 of 20
+
+The partition's draw changed with the new logic. Its survivors over all modules are 4 and 31 (the core band's hold count), 8 (a test enable inverted at the reset bypass) and 20 (``read_pending`` without its reset), and 99 (bit 3 of the drain count), 107 (the soft reset's closed state stuck at 0 in the quiesce) and 108 (the port toggle without its reset) in control logic. The refused read's data gate, survivor 24 of a run without the table cases, is caught by them. ``squilla_fmt`` drew the same survivors as release 2.2 at both grades, 2, 10, 11, 20 and 23 over all modules and 104, 105 and 109 in control logic, once the cases refused a read on every port: with reads refused on port 2 alone, port 1's wait counter with bit 1 stuck at 0 in its increment survived, and the draw read 24 of 30. The derivative's survivors are those of release 2.2, 2, 10, 12 and 23 over all modules and 104, 105 and 110 in control logic. The partition's own bench alone catches 24 of 30 (80%), which is what a release run of the sign-off command would count.

@@ -1,6 +1,77 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of commit 118e4b9, placed beside the project's own working copy so that each configuration's ``lock`` check compared the locked limits, with an empty build folder and an empty home folder, on this machine. It built the three levels from the RTL to GDS with the 125 MHz constraints (P9, T15 and D13), ran the sign-off command with 12 cores on ``fmt_port-125`` (run S50), ``fmt_port`` (S51), ``squilla_fmt-125`` (S52), ``squilla_fmt`` (S53), ``squilla_fmt_1k-125`` (S54) and ``squilla_fmt_1k`` (S55), one at a time, each recording its figures into ``runs/signoff.csv``, and then the project's checks and their failing cases. It passed 31 of 31 steps in 156 minutes of wall time. The CI run of the same commit (``.ci/run`` from a clean clone with an empty home folder, at a lower priority) shared the machine with the first sign-off runs and passed 16 of 16 steps.
+
+The run listed 31 steps where 43 were meant: make's list of steps had taken each top's list of period-dependent checks before it was set, so flat timing, idle power and the power breakdown of both tops at both grades were left out, as they had been in release 2.2's run. Commit c1f5865 sets that list first, and the same clone, brought to c1f5865, then ran the 12 steps with ``make signoff SIGNOFF_STEPS=... SIGNOFF_OUT=build/signoff-steps-analysis`` on the layouts already built, which the target did not rebuild; they passed 12 of 12 in 27 minutes. The layouts, netlists, views and sign-off reports are those of the first part.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fmt_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN squilla_fmt (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k-125: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+With ``--record`` each configuration writes its figures rather than comparing them, so its ``record`` check reads not applicable. Steps, with their verdict and wall time:
+
+::
+
+   PASS signoff-fmt_port-125 688 s
+   PASS signoff-fmt_port 714 s
+   PASS signoff-squilla_fmt-125 954 s
+   PASS signoff-squilla_fmt 1050 s
+   PASS signoff-squilla_fmt_1k-125 1654 s
+   PASS signoff-squilla_fmt_1k 1587 s
+   PASS scan-shift 46 s
+   PASS reset-x 8 s
+   PASS reset-x-125 11 s
+   PASS clock-reports 74 s
+   PASS outlines 4 s
+   PASS spares 4 s
+   PASS antenna-strict 1387 s
+   PASS partition-budgets-squilla_fmt 10 s
+   PASS partition-budgets-squilla_fmt_1k 11 s
+   PASS partition-budgets-case 9 s
+   PASS handoff-check 269 s
+   PASS sim-cases 11 s
+   PASS measure-cases 49 s
+   PASS analysis-cases 369 s
+   PASS handoff-cases 47 s
+   PASS antenna-strict-cases 4 s
+   PASS spare-cases 4 s
+   PASS underrun-cases 19 s
+   PASS bank-cases 31 s
+   PASS floorplan-check-squilla_fmt_1k 7 s
+   PASS floorplan-bank-cases 9 s
+   PASS layout-digests 8 s
+   PASS layout-digests-case 9 s
+   PASS equivalence-release 4 s
+   PASS equivalence-release-case 31 s
+
+The second part:
+
+::
+
+   PASS squilla_fmt-flat-timing 25 s
+   PASS squilla_fmt-flat-timing-125 21 s
+   PASS squilla_fmt-idle-power 179 s
+   PASS squilla_fmt-idle-power-125 198 s
+   PASS squilla_fmt-power-breakdown 176 s
+   PASS squilla_fmt-power-breakdown-125 188 s
+   PASS squilla_fmt_1k-flat-timing 26 s
+   PASS squilla_fmt_1k-flat-timing-125 22 s
+   PASS squilla_fmt_1k-idle-power 204 s
+   PASS squilla_fmt_1k-idle-power-125 190 s
+   PASS squilla_fmt_1k-power-breakdown 186 s
+   PASS squilla_fmt_1k-power-breakdown-125 193 s
+
+The rebuilt final DEFs equal the digests of P9, T15 and D13 in ``runs/layouts.sha256`` (the ``layout-digests`` step), which the working copy's build had written, so the release's layouts are those three. ``signoff run --release`` was not run: ``squilla_fmt`` is not signed off, and the partition's own bench alone catches 24 of 30 of its mutants (80%), under the release bar.
+
 Release 2.2
 -----------
 
@@ -51,7 +122,7 @@ Steps, with their verdict and wall time:
    PASS equivalence-release 6 s
    PASS equivalence-release-case 38 s
 
-The rebuilt final DEFs equal the digests of P8, T14 and D12 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are those three. All six record checks passed, and the lock check of every configuration compared the locked limits. A first attempt from a clone in a cache folder, where no locked limits stand beside the project, was stopped after 11 minutes, during its first sign-off run, because its lock check could only read not applicable; the run above is the only complete one. ``signoff run --release`` was not run: ``squilla_fmt`` is not signed off, and the derivative's configurations were not run with the release bars.
+The rebuilt final DEFs equal the digests of P8, T14 and D12 in ``runs/layouts.sha256`` (the ``layout-digests`` step), so the release's layouts are those three. All six record checks passed, and the lock check of every configuration compared the locked limits. A first attempt from a clone in a cache folder, where no locked limits stand beside the project, was stopped after 11 minutes, during its first sign-off run, because its lock check could only read not applicable; the run above is the only complete one. ``signoff run --release`` was not run: ``squilla_fmt`` is not signed off, and the derivative's configurations were not run with the release bars. Flat timing, idle power and the power breakdown were not among its 31 steps, because the step list took each top's list of those checks before it was set (section Release 2.3). D12's figures of them come from the working copy's runs (``runs/d12.rst``).
 
 Release 2.1
 -----------

@@ -17,16 +17,19 @@ foreach row [[ord::get_db_block] getRows] {
 }
 
 # Cell rails on Metal1, TopMetal1 straps over the top's own rows, and
-# TopMetal2 for power alone, which is also the supply pins. The first
-# TopMetal2 pair lies in the five rows under the partitions. The top's 1% of
-# static drop holds even if the block is fed only at its east and west ends:
-# a 6 um TopMetal2 strap across the 3.60 mm core has 8.7 ohm, and at about
-# 200 mA for the block over 45 straps of each net it drops
+# TopMetal2 for power alone, which is also the supply pins. The two straps
+# of a TopMetal2 pair stand 5.0 um apart, since the kit's layout rules ask
+# for that much space beside a TopMetal2 line wider than 5.0 um over a run
+# of more than 50 um (TM2.bR), and these are 6.0 um wide and cross the core.
+# The first TopMetal2 pair lies in the five rows under the partitions. The
+# top's 1% of static drop holds even if the block is fed only at its east
+# and west ends: a 6 um TopMetal2 strap across the 3.60 mm core has 8.7 ohm,
+# and at about 200 mA for the block over 45 straps of each net it drops
 # 4.4 mA x 8.7 ohm / 8 = 4.8 mV, 0.45% of 1.08 V at the slow corner.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 2.0 -pitch 40.0 -offset 2.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 40.0 -offset 2.0
 
 # A TopMetal1 pair in each gap between partitions joins the rows under them
 # to the grid over them.

@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Python with KLayout's module, for the layout scripts
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
 LEVELS := fmt_port squilla_fmt squilla_fmt_1k
@@ -658,6 +660,39 @@ antenna-strict-case-cut: antenna-strict-case-wire
 	@$(call antenna_case,cut); \
 	  $(call expect-miss,1,$(antenna_case_dir)/cut.log,'cannot be read',strict antennas from a report cut short)
 
+# own layout rules
+# The sign-off command runs the project's own KLayout rules (signoff/rules)
+# on each layout beside the kit's deck. The case draws four pairs of
+# TopMetal2 lines, of which exactly the pair 2.0 um apart, 6.0 um wide and
+# side by side for 100 um must be listed by the TopMetal2 rule; the cut case
+# reads that run's report cut in half.
+own_rule_case_dir = $(BUILD)/own-rules/cases
+# $(call own-rule,rule,layout,top cell,report stem)
+own-rule = rm -f $4.lyrdb; timeout 10m klayout -b -r signoff/rules/$1.drc -rd input=$(abspath $2) -rd top_cell=$3 \
+  -rd report=$(abspath $4).lyrdb > $4.out 2>&1 || { status=$$?; tail -5 $4.out; echo "FAIL  the rule $1 ended with $$status"; exit 1; }
+own-rule-report = $(PYTHON_EXE) scripts/rule_report.py $1.lyrdb $2 > $1.report; status=$$?; cat $1.report
+
+.PHONY: own-rule-cases own-rule-case-topmetal2 own-rule-case-cut
+own-rule-cases: own-rule-case-topmetal2 own-rule-case-cut
+
+own-rule-case-topmetal2:
+	@mkdir -p $(own_rule_case_dir)
+	@$(PYTHON_EXE) tests/cases/topmetal2_lines.py $(own_rule_case_dir)/lines.gds
+	@$(call own-rule,topmetal2,$(own_rule_case_dir)/lines.gds,topmetal2_cases,$(own_rule_case_dir)/lines)
+	@$(call own-rule-report,$(own_rule_case_dir)/lines,topmetal2_cases); \
+	  if [ $$status -eq 1 ] && grep -q '^TM2.bR: 1 marker' $(own_rule_case_dir)/lines.report \
+	    && grep -q '^  at (50.00, 7.00)$$' $(own_rule_case_dir)/lines.report \
+	    && grep -q '^FAIL  own rules of topmetal2_cases: 1 markers$$' $(own_rule_case_dir)/lines.report; then \
+	    echo "PASS  the TopMetal2 rule fails as it must on lines 6.0 um wide and 2.0 um apart over 100 um, and on them alone"; \
+	  else \
+	    echo "FAIL  the TopMetal2 rule did not list exactly the close pair of lines (exit $$status)"; exit 1; \
+	  fi
+
+own-rule-case-cut: own-rule-case-topmetal2
+	@head -c $$(( $$(wc -c < $(own_rule_case_dir)/lines.lyrdb) / 2 )) $(own_rule_case_dir)/lines.lyrdb > $(own_rule_case_dir)/cut.lyrdb
+	@$(call own-rule-report,$(own_rule_case_dir)/cut,topmetal2_cases); \
+	  $(call expect-miss,1,$(own_rule_case_dir)/cut.report,'cannot be read',own rules from a report cut short)
+
 # restart record
 # runs/restart.rst names the commit of the RTL and bench that it was made
 # from, so it is written only from a checkout whose RTL and bench are
@@ -685,7 +720,7 @@ restart-record: restart-trace
 CI_OUT := $(BUILD)/ci
 CI_STEPS := design-fmt_port design-squilla_fmt design-fmt_port-125 design-squilla_fmt_1k-125 macros-fmt_port \
   globalplace-fmt_port equivalence-fmt_port early-fmt_port early-squilla_fmt early-fmt_port-125 early-squilla_fmt-125 \
-  early-squilla_fmt_1k early-squilla_fmt_1k-125 floorplan-check-fmt_port floorplan-cases
+  early-squilla_fmt_1k early-squilla_fmt_1k-125 floorplan-check-fmt_port floorplan-cases own-rule-cases
 
 .PHONY: ci
 ci:
@@ -791,7 +826,7 @@ SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),sig
   scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
   $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
   $(addprefix partition-budgets-,$(PARTITION_BUDGET_TOPS)) partition-budgets-case \
-  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases spare-cases underrun-cases bank-cases \
+  handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases own-rule-cases spare-cases underrun-cases bank-cases \
   floorplan-check-squilla_fmt_1k floorplan-bank-cases \
   layout-digests layout-digests-case equivalence-release equivalence-release-case
 

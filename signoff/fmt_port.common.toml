@@ -194,3 +194,7 @@ reason = "configuration request fields, held from before the request rises until
 scheme = "qualified"
 from = ["u_cfg.cross_rdata", "u_cfg.cross_err"]
 reason = "read data and the refusal of a table access that found no table cycle, held from before the acknowledge rises until the request falls and taken on the synchronized acknowledge"
+
+# the project's own layout rules, beside the kit's deck
+[decks]
+own = ["signoff/rules/topmetal2.drc"]

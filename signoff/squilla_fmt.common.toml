@@ -111,3 +111,7 @@ modes = ["func"]
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "chain inputs move only in shift, and in func every first flop of a chain takes its functional input with scan_en low; the maximum delay on each chain input holds the partition's scan budget, which makes the port count as asynchronous"
+
+# the project's own layout rules, beside the kit's deck
+[decks]
+own = ["signoff/rules/topmetal2.drc"]

@@ -841,7 +841,7 @@ Routing and power grid
      - 2%
    * - ``squilla_fmt``
      - Metal1 to TopMetal1, TopMetal1 also over the vector memories
-     - TopMetal2, onto the partitions' TopMetal1 pins
+     - TopMetal2 straps 6 um wide in pairs 5 um apart at a 40 um pitch, onto the partitions' TopMetal1 pins
      -
      - 1%
 
@@ -872,7 +872,7 @@ The grid is sized at the slow corner, 1.08 V, against the partition's 2% of stat
 
 The worst table pin sees about 7 mV (0.7%) and the worst cell about 3 mV. The largest current per width, 0.29 mA/um on Metal5, is far under the layer's 2 mA/um. A Metal5 strap takes 5 of the 90 tracks in each 37.8 um of height, so the straps take 11% of the horizontal Metal5 tracks, which the global router counts as blocked. In run P3 Metal5 offers 344,062 track-gcells against 323,001 on Metal3, which the tables block, and 7.4% of them are used.
 
-The top's grid holds its 1% even if the block is fed only at its east and west ends. A TopMetal2 strap of 6 um across the 3.60 mm core has 8.7 ohm at 0.0145 ohm per square, and the 45 straps of each net share about 200 mA (four partitions at up to 38 mA each, and the top's cells and memories), so the drop at the middle of a strap is 4.4 mA x 8.7 ohm / 8 = 4.8 mV, 0.45% of the slow corner's 1.08 V.
+The two TopMetal2 straps of a pair stand 5 um apart, since the kit's layout rules ask for 5.0 um of space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR). The top's grid holds its 1% even if the block is fed only at its east and west ends. A TopMetal2 strap of 6 um across the 3.60 mm core has 8.7 ohm at 0.0145 ohm per square, and the 45 straps of each net share about 200 mA (four partitions at up to 38 mA each, and the top's cells and memories), so the drop at the middle of a strap is 4.4 mA x 8.7 ohm / 8 = 4.8 mV, 0.45% of the slow corner's 1.08 V.
 
 Placement density
 ~~~~~~~~~~~~~~~~~

@@ -1,6 +1,39 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of commit 2f2738d, placed beside the project's own working copy so that each configuration's ``lock`` check compared the locked limits, with an empty build folder and an empty home folder, on this machine. It built the three levels from the RTL to GDS with the 125 MHz constraints (P9, T16 and D14). During its first sign-off run the clone was taken to commit cefd4b5, which changes only ``runs/layouts.sha256`` to the digests of these layouts, read by the later step ``layout-digests``; the clone's own DEFs gave those digests. It ran the sign-off command with 12 cores on ``fmt_port-125`` (run S56), ``fmt_port`` (S57), ``squilla_fmt-125`` (S58), ``squilla_fmt`` (S59), ``squilla_fmt_1k-125`` (S60) and ``squilla_fmt_1k`` (S61), one at a time, each recording its figures into ``runs/signoff.csv``. The six runs took 4.5 hours, against 1.8 in release 2.3's run, while the CI run of cefd4b5 and the project's checks in the working copy shared the machine; the ``squilla_fmt_1k`` runs took 72 and 64 minutes.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fmt_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN squilla_fmt (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k-125: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Each ``drc`` check ran the kit's deck and the project's TopMetal2 rule (item ``own/topmetal2``, "1 rules ran", no marker). Steps of the release run, with their verdict and wall time:
+
+::
+
+   PASS signoff-fmt_port-125 1558 s
+   PASS signoff-fmt_port 1392 s
+   PASS signoff-squilla_fmt-125 2368 s
+   PASS signoff-squilla_fmt 2632 s
+   PASS signoff-squilla_fmt_1k-125 4336 s
+   PASS signoff-squilla_fmt_1k 3837 s
+   PASS scan-shift 131 s
+   PASS reset-x 16 s
+   PASS reset-x-125 24 s
+   PASS clock-reports 200 s
+   FAIL outlines 6 s
+   PASS spares 7 s
+
+``outlines`` failed on ``squilla_fmt``: its densest 50 um placement window reads 71.9% against the limit of 66% (``runs/t16_d14.rst``), and the target stopped there, before the derivative's outline, which ``make outline-squilla_fmt_1k`` then passed in the working copy (51.89%, densest window 61.9%). @AFTER@
+
 Release 2.3
 -----------
 

@@ -32,7 +32,21 @@ Each ``drc`` check ran the kit's deck and the project's TopMetal2 rule (item ``o
    FAIL outlines 6 s
    PASS spares 7 s
 
-``outlines`` failed on ``squilla_fmt``: its densest 50 um placement window reads 71.9% against the limit of 66% (``runs/t16_d14.rst``), and the target stopped there, before the derivative's outline, which ``make outline-squilla_fmt_1k`` then passed in the working copy (51.89%, densest window 61.9%). @AFTER@
+``outlines`` failed on ``squilla_fmt``: its densest 50 um placement window reads 71.9% against the limit of 66% (``runs/t16_d14.rst``), and the target stopped there, before the derivative's outline, which ``make outline-squilla_fmt_1k`` then passed in the working copy (51.89%, densest window 61.9%). The run was stopped at the session's end while ``antenna-strict`` ran, and the clone reached no later step. The working copy, on the same layouts (equal DEF digests, ``make layout-digests``), ran the rest as far as it could before the stop:
+
+::
+
+   PASS scan-shift 117 s
+   PASS reset-x 14 s
+   PASS reset-x-125 18 s
+   PASS layout-digests 24 s
+   PASS layout-digests-case 18 s
+   PASS equivalence-release 10 s
+   PASS own-rule-cases 14 s
+   PASS floorplan-check-squilla_fmt_1k 16 s
+   PASS handoff-check 607 s
+
+``antenna-strict`` passed ``fmt_port`` and ``squilla_fmt`` there (no violation of the 31 rules; 2,261 s for the top) and had not ended on ``squilla_fmt_1k`` at the stop. Flat timing, idle power and the power breakdown of both tops at both grades, the clock reports, spares and partition budgets passed there too, with the figures in ``runs/t16_d14.rst``. Not run on T16 and D14: the strict antennas of ``squilla_fmt_1k``, and the steps of failing cases (``partition-budgets-case``, ``sim-cases``, ``measure-cases``, ``analysis-cases``, ``handoff-cases``, ``antenna-strict-cases``, ``spare-cases``, ``underrun-cases``, ``bank-cases``, ``floorplan-bank-cases``, ``equivalence-release-case``), whose inputs but for the layouts are those of release 2.3, where they passed.
 
 Release 2.3
 -----------

@@ -806,29 +806,34 @@ layout-digests-case: $(BUILD)/fmt_port/6_final.def
 	fi
 
 # sign-off
-# make signoff builds both levels and runs the sign-off command with all four
-# configurations on the same layouts, each grade's partition ahead of the
-# top that reads its report, and then the project's own checks on the final
-# layouts, netlists and hand-off views, each seen to fail on a bad input by
-# the *-cases targets. The checks whose figures depend on the period run at
+# make signoff builds the three levels and runs the sign-off command with all
+# six configurations on the same layouts, each grade's partition ahead of the
+# tops that read its report, and beside them the project's own checks on the
+# final layouts, netlists and hand-off views, each seen to fail on a bad
+# input by the *-cases targets. The checks whose figures depend on the period run at
 # both grades: flat timing, idle power and its breakdown, the four-state
 # reset runs and the hand-off read-back of each grade's constraints. The
 # others run once, since both grades share the layouts, netlists and views
 # they read: scan shift (25 MHz on every root at both grades), the clock
 # reports (skew and insertion in ns), outlines, spares, strict antennas and
 # the layout digests.
-# Every step runs, and the target fails at the end if any step failed.
+# The sign-off runs go one at a time in one lane, and the project's own
+# checks, which read none of their reports, go one at a time in a second
+# lane beside them, so that the machine's cores not taken by a sign-off run
+# serve the checks. Every step runs, and the target fails at the end if any
+# step failed.
 SIGNOFF_OUT := $(BUILD)/signoff-steps
-# SIGNOFF_STEPS is expanded here, so the list of each top's checks must be
+# SIGNOFF_CHECKS is expanded here, so the list of each top's checks must be
 # set ahead of it
 ANALYSIS_STEPS := flat-timing flat-timing-125 idle-power idle-power-125 power-breakdown power-breakdown-125
-SIGNOFF_STEPS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),signoff-$(top)-125 signoff-$(top)) \
-  scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
+SIGNOFF_RUNS := signoff-fmt_port-125 signoff-fmt_port $(foreach top,$(TOPS),signoff-$(top)-125 signoff-$(top))
+SIGNOFF_CHECKS := scan-shift reset-x reset-x-125 clock-reports outlines spares antenna-strict \
   $(foreach top,$(TOPS),$(addprefix $(top)-,$(ANALYSIS_STEPS))) \
   $(addprefix partition-budgets-,$(PARTITION_BUDGET_TOPS)) partition-budgets-case \
   handoff-check sim-cases measure-cases analysis-cases handoff-cases antenna-strict-cases own-rule-cases spare-cases underrun-cases bank-cases \
   floorplan-check-squilla_fmt_1k floorplan-bank-cases \
   layout-digests layout-digests-case equivalence-release equivalence-release-case
+SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 # the checks that read one top, run for each
 define analysis-top
@@ -853,9 +858,21 @@ define timed-steps
 	@! grep -q '^FAIL' $2/steps.txt
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs signoff-checks
 signoff: final abstract
-	$(call timed-steps,$(SIGNOFF_STEPS),$(SIGNOFF_OUT))
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory -k -j2 signoff-runs signoff-checks; true
+	@cat $(SIGNOFF_OUT)/runs/steps.txt $(SIGNOFF_OUT)/checks/steps.txt > $(SIGNOFF_OUT)/steps.txt
+	@cat $(SIGNOFF_OUT)/steps.txt
+	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/steps.txt) failed of $(words $(SIGNOFF_STEPS)) steps"
+	@test $$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt) -eq $(words $(SIGNOFF_STEPS))
+
+signoff-runs:
+	$(call timed-steps,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/runs)
+
+signoff-checks:
+	$(call timed-steps,$(SIGNOFF_CHECKS),$(SIGNOFF_OUT)/checks)
 
 # SIGNOFF_FLAGS=--record writes the figures of a run into runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -3,7 +3,7 @@ Squilla-FMT integration
 
 Squilla-FMT is delivered as the hard block ``squilla_fmt``, which contains four placed copies of the port partition ``fmt_port``. The pin ASIC carries two blocks, one for each 16-channel bank, and each block has its own clocks, reset, configuration slave and vector stream. Ports, registers and line formats are defined in *Squilla-FMT interface*, and sizes and targets in *Squilla-FMT specification*. This manual gives what the chip needs to place, supply, clock, reset and time the block.
 
-This manual describes release 2.4, which ships two blocks built from the same sources on the partition layout P9: ``squilla_fmt`` (layout T16), whose outline, pins, partition footprint, channels, function, registers and budgets at the chip are those of releases 1.1 to 2.3, and whose ``VDD`` supply straps stand 3.0 um further north than in those releases (section Pins), and the derivative ``squilla_fmt_1k`` with 1,024-word vector memories (layout D14, section The 1K derivative), whose ``VDD`` straps moved in the same way. The move sets the two straps of each TopMetal2 pair 5.0 um apart, as the kit's layout rule TM2.bR asks beside a line wider than 5.0 um; in releases 1.1 to 2.3 they stood 2.0 um apart and broke it. Both tops hold the partition's budgets in their own constraints. The same GDS, netlists and views of a block serve both speed grades, and only the constraints differ. Releases 2.3, 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0 are built from their own commits (9072517, 2980c81, 447bd05, 2ab65b6, c42d89c, 30ca393, 93a0812), and their manual is this one at those commits. Where a section below gives figures of T11, release 2.1's top, it says so; T16 keeps T11's outline, pins and the place of its ``VSS`` straps, and the figures of P9, T16 and D14 are in the README's section Release 2.4 and ``runs/t16_d14.rst``.
+This manual describes release 2.5, which ships two blocks built from the same sources on the partition layout P9: ``squilla_fmt`` (layout T17), whose outline, pins, partition footprint, channels, function, registers and budgets at the chip are those of releases 1.1 to 2.3, and whose ``VDD`` supply straps stand 3.0 um further north than in those releases (section Pins), and the derivative ``squilla_fmt_1k`` with 1,024-word vector memories (layout D15, section The 1K derivative), whose ``VDD`` straps moved in the same way. The move sets the two straps of each TopMetal2 pair 5.0 um apart, as the kit's layout rule TM2.bR asks beside a line wider than 5.0 um; in releases 1.1 to 2.3 they stood 2.0 um apart and broke it. Release 2.5 keeps release 2.4's grid and repairs hold once, on the routed layout's extraction, which leaves the rows over the partitions' north edges within the specification's placement density (section Known limitations). Both tops hold the partition's budgets in their own constraints. The same GDS, netlists and views of a block serve both speed grades, and only the constraints differ. Releases 2.4, 2.3, 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0 are built from their own commits (af917a4, 9072517, 2980c81, 447bd05, 2ab65b6, c42d89c, 30ca393, 93a0812), and their manual is this one at those commits. Where a section below gives figures of T11, release 2.1's top, it says so; T17 keeps T11's outline, pins and the place of its ``VSS`` straps, and the figures of P9, T17 and D15 are in the README's section Release 2.5 and ``runs/t17_d15.rst``.
 
 Every figure names the run that produced it. S28 to S31 are the sign-off runs on P8 and T11, one for each configuration: ``fmt_port-125`` (S28) and ``fmt_port`` (S29), ``squilla_fmt-125`` (S30) and ``squilla_fmt`` (S31). Their records, and the figures of ``make clock-reports``, ``make outlines``, ``make spares``, ``make flat-timing``, ``make flat-timing-125``, ``make idle-power``, ``make idle-power-125``, ``make power-breakdown``, ``make power-breakdown-125``, ``make scan-shift``, ``make handoff-check`` and ``make partition-budgets`` on the same layouts, are in ``runs/p8_t11_release.rst`` (run B2 is the breakdown). The reset and restart cycle counts come from the restart records of each grade, ``runs/restart.rst`` (115 MHz) and ``runs/restart_125.rst`` (125 MHz), taken again on the RTL of release 2.1 (commit 0823f38), where every traced event falls in the same cycle as on release 2.0. Figures that rest on the partition's abstract rather than on its layout are marked as estimates.
 
@@ -72,10 +72,10 @@ The 1K derivative
      - at (14.40 + k x 900.00, 22.68)
      - at (95.04 + k x 900.00, 22.68)
    * - layout
-     - T16
-     - D14
+     - T17
+     - D15
 
-Only the addressed bank of a vector memory is enabled in a read or a write, so the derivative draws about the power of ``squilla_fmt``, and its eight banks leak twice what four memories leak. Both were measured as in Supply with the typical extraction (``make squilla_fmt-power-breakdown-125``, ``make squilla_fmt_1k-power-breakdown-125`` and the same at 115 MHz), on the final netlists of T16 and D14 at the typical corner and of T15 and D13 at the 1.32 V corner (``POWER_CORNER=fast``), which was not run again on T16 and D14.
+Only the addressed bank of a vector memory is enabled in a read or a write, so the derivative draws about the power of ``squilla_fmt``, and its eight banks leak twice what four memories leak. Both were measured as in Supply with the typical extraction (``make squilla_fmt-power-breakdown-125``, ``make squilla_fmt_1k-power-breakdown-125`` and the same at 115 MHz), on the final netlists of T17 and D15 at the typical corner and of T15 and D13 at the 1.32 V corner (``POWER_CORNER=fast``), which was not run again on T16, D14, T17 or D15.
 
 .. list-table:: Power per block, mW
    :header-rows: 1
@@ -86,19 +86,19 @@ Only the addressed bank of a vector memory is enabled in a read or a write, so t
      - ``squilla_fmt``, 115 MHz
      - ``squilla_fmt_1k``, 115 MHz
    * - full load, standard cells, typical
-     - 115.68
-     - 117.11
-     - 106.45
-     - 107.76
+     - 115.65
+     - 117.12
+     - 106.42
+     - 107.77
    * - full load, memories, typical
      - 111.21
      - 111.39
      - 102.33
      - 102.50
    * - idle, standard cells and its share of full load, typical
-     - 5.38 (4.6%)
+     - 5.37 (4.6%)
      - 5.75 (4.9%)
-     - 4.95 (4.6%)
+     - 4.94 (4.6%)
      - 5.29 (4.9%)
    * - idle, memories, typical
      - 0.18
@@ -600,12 +600,12 @@ Every port is timed except the 36 partition inputs and 4 top inputs that the net
 Known limitations
 -----------------
 
-* ``squilla_fmt`` is not signed off. Its sign-off is OPEN on its mutant bar alone at both grades (S58, S59 on T16), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S56, S57 on P9), and the derivative's at 125 MHz (S60) and at 115 MHz (S61 on D14). Every timing, electrical, layout, DRC and LVS check of the sign-off command passes on every level at both grades, the project's TopMetal2 rule (the kit's TM2.bR) included.
-* T16 misses the specification's limit on placement density at the top: its densest 50 um window reads 71.9% against 66%, over the north edge of ``u_port1`` (``runs/t16_d14.rst``). The layout routed without a violation and meets timing. Release 2.3's T15 and D13 met that limit but broke the kit's TM2.bR between the straps of every TopMetal2 pair.
-* The derivative's thinnest margins at 125 MHz are the serializer outputs' budget bound, +0.331 ns at ``ser2_mask[159]``, and the read through the bank multiplexer, +0.326 ns between registers (S60), and its worst hold is +0.048 ns at the fast corner on a chain input (S60). Its densest 50 um window reads 61.9% against the limit of 66% (``runs/t16_d14.rst``). At both tops the chain ports' partition budgets are the tightest bounds of the constraints (``runs/t14_d10.rst``, ``runs/d12.rst``).
+* ``squilla_fmt`` is not signed off. Its sign-off is OPEN on its mutant bar alone at both grades (S64, S65 on T17), with 25 of 30 mutants caught against a bar of 26, and ``signoff/pending`` gives the survivors and the attempts on them. The partition's sign-off passes at both grades (S62, S63 on P9), and the derivative's at 125 MHz (S66) and at 115 MHz (S67 on D15). Every timing, electrical, layout, DRC and LVS check of the sign-off command passes on every level at both grades, the project's TopMetal2 rule (the kit's TM2.bR) included.
+* T17's densest 50 um placement window reads 65.5% against the specification's 66%, over the north edge of ``u_port1``, where the cfg stage's registers and the buffers of the routed hold repair on their ``cfg_rdata`` paths stand (``runs/t17_d15.rst``). Release 2.4's T16 read 71.9% there, above the limit, and release 2.3's T15 and D13 met the limit but broke the kit's TM2.bR between the straps of every TopMetal2 pair.
+* The derivative's thinnest margins at 125 MHz are the crossing from the AXI write-data register in ``cfg_clk`` to the register file's write data in ``core_clk``, +0.273 ns between registers (``u_axi.w_data[0]`` to ``u_regs.cfg_wdata[0]``), the serializer outputs' budget bound, +0.331 ns at ``ser2_mask[159]``, and the read through the bank multiplexer, +0.351 ns between registers (S66), and its worst hold is +0.046 ns at the fast corner on a chain input (S66). Its densest 50 um window reads 62.6% against the limit of 66% (``runs/t17_d15.rst``). At both tops the chain ports' partition budgets are the tightest bounds of the constraints (``runs/t14_d10.rst``, ``runs/d12.rst``).
 * The partition budgets that both tops hold at the chain inputs add the partition view's setup at each pin, which the constraints read from the timer while they are read. A timer that cannot report that setup, or reads the partition as a black box, leaves the bound up to 0.6 ns looser than the budget, and ``make partition-budgets`` is then the check that holds it.
 * The partition meets its mutant bar (26 of 30) only with its own testbench counted beside the top's as an extra bench. At a release the sign-off command counts only the design's own bench, which for ``fmt_port`` is the top's bench at 24 of 30 on P9 (S50), so the partition's release run would miss the bar as well.
-* The thinnest margins of ``squilla_fmt`` at 125 MHz are the vector memories' read (+0.595 ns between registers on T16, S58, a macro access time of 6.78 ns of the 8.000 ns period) and the serializer outputs' budget bound (+0.330 ns at ``ser3_mask[159]``, S58). The partition's are its scan inputs (+0.193 ns setup and +0.047 ns hold, S56), whose budget the top's arrivals on T10 set. On T11 the top's scan arrivals at two partitions lay up to 0.30 ns beyond those budgets; T16 and D14 hold them in their constraints and meet them (*Squilla-FMT specification*, section "Partition budgets"). A port clock faster than 125 MHz is outside the 125 MHz grade.
+* The thinnest margins of ``squilla_fmt`` at 125 MHz are the vector memories' read (+0.601 ns between registers on T17, S64, a macro access time of 6.78 ns of the 8.000 ns period) and the serializer outputs' budget bound (+0.330 ns at ``ser3_mask[159]``, S64). The partition's are its scan inputs (+0.193 ns setup and +0.047 ns hold, S62), whose budget the top's arrivals on T10 set. On T11 the top's scan arrivals at two partitions lay up to 0.30 ns beyond those budgets; T17 and D15 hold them in their constraints and meet them (*Squilla-FMT specification*, section "Partition budgets"). A port clock faster than 125 MHz is outside the 125 MHz grade.
 * The full-load figures are those of 8b/10b traffic. In 128b/130b the encoders' block and gearbox registers clock in every cycle, about 8 mW more per block by estimate (Supply).
 * Each input pin of the top has an antenna diode of 2.0154 um2 beside it, joined to its net by the router, which leaves the chip's route into the pin the kit's limit with a diode: a cumulative metal ratio of 20,000 and a via ratio of 500 (Ant.e and Ant.f), about 2,180 um2 of metal and 54 um2 of via cuts over the smallest gate area of 0.1092 um2 on an input net (runs N4 to N6). The diodes must stay, since without them 107 input nets of release 1.1's top read over 200. The top's LEF gives every input pin the diode's 2.0154 um2 as its diffusion area (``ANTENNADIFFAREA``), but the cumulative ratio that it gives for the block's part of the net (``ANTENNAMAXAREACAR``) is counted without the diode, so the chip's router must hold these pins to the limit with a diode.
 * The IR-drop figures feed every TopMetal2 strap along its length and not at the chip's bump points.

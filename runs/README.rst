@@ -316,7 +316,27 @@ Each row is one run of the committed flow (``make final-LEVEL``, 8 threads) on t
      - 0
      - 0
      - 7,618,709, 51.89% final
+   * - T17
+     - ``squilla_fmt``, 125 MHz
+     - 929991b
+     - GDS
+     - +0.32
+     - +0.31, 0
+     - +0.045 (S64)
+     - 0
+     - 0
+     - 6,326,033, 53.07% final
+   * - D15
+     - ``squilla_fmt_1k``, 125 MHz
+     - 929991b
+     - GDS
+     - -0.75
+     - +0.26, 0
+     - +0.046 (S66)
+     - 0
+     - 0
+     - 7,618,709, 51.89% final
 
-The flow was not yet set up for sign-off in runs P1 to T4. It repaired timing once before the clock tree, did not read the constraints again after the tree, and had no hold margin, so their final columns are the flow's figures and not the sign-off command's. From P2 and T5 on, the flow reads the constraints again after the tree, repairs at the slow and fast corners with a 0.05 ns hold margin and again on the routed layout's extraction, and reads late data 12% slower than its tables, as sign-off's slow corner does with its wire capacitance. Their final setup column is the flow's figure under that reading, which is more pessimistic than sign-off's on the top (-0.49 ns against +0.041 ns in S4), and the hold column gives the sign-off command's figure. The sign-off command was run whole on P1 (run S1), T4 (run S2), P2 (run S3) and T5 (run S4). The runs between T4 and T5 are listed in ``t5_closure.rst``. From X1 on, the flow reads its estimates and its extraction with sign-off's via resistances and capacitance factors and has no late-data aim, so its final setup column reads as sign-off's does (+0.06 ns against +0.065 ns at the top). X1 ran with 4 threads, and its hold column and sign-off figures come from ``signoff run --only slack,electrical``. Runs P3a, P3b and P3 were made with 4 threads. P3a and P3b stopped at global route, and the sign-off command ran only its slack, electrical, grid, ir, routing, macros, placement and antenna checks on P3 (run S5). E1 is the metal-only change of release 1.2, made by ``make eco`` of that release's commit on P5's final database with 4 threads and 8 for its route. Its overflow and DRC columns are those of the route of its 36 changed nets, and its hold figure is that of the sign-off command's checks on it. P6 and T9 are the main line's layouts after release 1.2, with the underrun flag in the RTL, built by the flow of release 1.1 at 115 MHz. G1 is the 125 MHz trial, both levels built with the 125 MHz constraints (``make trial-125``), whose columns read the flow's own figures at 8.000 ns. P7 and T10 are the layouts of release 2.0, built with the 125 MHz constraints by default, with the vector memories clocked 0.2 ns ahead of the tree and a partial placement blockage under the ``core_clk`` root cells; their slack columns are the flow's at 8.000 ns, and the 115 MHz grade is signed off on the same layouts. P8 and T11 are the layouts of release 2.1, with the RTL's register gates, trees built for energy and the partition's scan budgets, built and signed off in the same way. P9, T15 and D13 are the layouts of release 2.3, with the refused table access in the partition's RTL, built with release 2.2's flow in the same way (T14, D10 and D12 of release 2.2 are recorded in ``t14_d10.rst`` and ``d12.rst``). T16 and D14 are the tops of release 2.4, with the TopMetal2 straps of each pair 5.0 um apart, beside P9.
+The flow was not yet set up for sign-off in runs P1 to T4. It repaired timing once before the clock tree, did not read the constraints again after the tree, and had no hold margin, so their final columns are the flow's figures and not the sign-off command's. From P2 and T5 on, the flow reads the constraints again after the tree, repairs at the slow and fast corners with a 0.05 ns hold margin and again on the routed layout's extraction, and reads late data 12% slower than its tables, as sign-off's slow corner does with its wire capacitance. Their final setup column is the flow's figure under that reading, which is more pessimistic than sign-off's on the top (-0.49 ns against +0.041 ns in S4), and the hold column gives the sign-off command's figure. The sign-off command was run whole on P1 (run S1), T4 (run S2), P2 (run S3) and T5 (run S4). The runs between T4 and T5 are listed in ``t5_closure.rst``. From X1 on, the flow reads its estimates and its extraction with sign-off's via resistances and capacitance factors and has no late-data aim, so its final setup column reads as sign-off's does (+0.06 ns against +0.065 ns at the top). X1 ran with 4 threads, and its hold column and sign-off figures come from ``signoff run --only slack,electrical``. Runs P3a, P3b and P3 were made with 4 threads. P3a and P3b stopped at global route, and the sign-off command ran only its slack, electrical, grid, ir, routing, macros, placement and antenna checks on P3 (run S5). E1 is the metal-only change of release 1.2, made by ``make eco`` of that release's commit on P5's final database with 4 threads and 8 for its route. Its overflow and DRC columns are those of the route of its 36 changed nets, and its hold figure is that of the sign-off command's checks on it. P6 and T9 are the main line's layouts after release 1.2, with the underrun flag in the RTL, built by the flow of release 1.1 at 115 MHz. G1 is the 125 MHz trial, both levels built with the 125 MHz constraints (``make trial-125``), whose columns read the flow's own figures at 8.000 ns. P7 and T10 are the layouts of release 2.0, built with the 125 MHz constraints by default, with the vector memories clocked 0.2 ns ahead of the tree and a partial placement blockage under the ``core_clk`` root cells; their slack columns are the flow's at 8.000 ns, and the 115 MHz grade is signed off on the same layouts. P8 and T11 are the layouts of release 2.1, with the RTL's register gates, trees built for energy and the partition's scan budgets, built and signed off in the same way. P9, T15 and D13 are the layouts of release 2.3, with the refused table access in the partition's RTL, built with release 2.2's flow in the same way (T14, D10 and D12 of release 2.2 are recorded in ``t14_d10.rst`` and ``d12.rst``). T16 and D14 are the tops of release 2.4, with the TopMetal2 straps of each pair 5.0 um apart, beside P9. T17 and D15 are the tops of release 2.5, whose hold is repaired on the routed extraction alone, beside P9.
 
-Records: ``p1_partition.rst`` (P1), ``t1_top.rst`` (T1 to T4), ``s1_partition_signoff.rst`` and ``s2_top_signoff.rst`` (the first whole sign-offs of P1 and T4, runs S1 and S2), ``t5_closure.rst`` (the runs from T4 to P2 and T5), ``s3_s4_signoff.rst`` (the whole sign-offs of P2 and T5 and the project's own checks on them), ``x1_parasitics.rst`` (the flow's parasitics against sign-off's, run X1), ``p3_floorplan.rst`` (the partition at about 2:1, runs P3a, P3b, P3 and S5), ``t6_floorplan.rst`` (the top at about 2:1, run T6), ``t7_closure.rst`` (the layouts P4 and T7 of release 1.0 and their whole sign-offs S6 and S7), ``release.rst`` (the release runs from a clean clone, S8 and S9 of 1.0, S12 and S13 of 1.1, S14 and S15 of 1.2, S24 to S27 of 2.0, S32 to S35 of 2.1, S44 to S49 of 2.2, S50 to S55 of 2.3 and S56 to S61 of 2.4), ``p5_t8_spares.rst`` (the final layouts P5 and T8 of release 1.1 with spare cells and input diodes, and their whole sign-offs S10 and S11), ``antenna_inputs.rst`` (the stricter antenna deck on T8 with and without its input diodes, runs N4 to N6), ``e1_underrun_eco.rst`` (E1, the metal-only change of release 1.2 on P5 made by ``make eco`` of that release's commit, and 13 checks of the sign-off command on it), ``bench_underrun.rst`` (the benches' runs of the underrun flag, their faults and mutants), ``a1_analysis.rst`` (flat timing, insertion and idle power of P2 and T5 on sign-off's extraction, run A1), ``r1_cfg_stage.rst`` (run R1, the register stage on the partition requests, with a trial layout on the T5 floorplan), ``antenna_strict.rst`` (the stricter antenna deck on P2 and T5, runs N1 to N3), ``p6_t9_head.rst`` (the head's layouts P6 and T9, their whole sign-offs S16 and S17 at 115 MHz and the timing checks S18 and S19 at 125 MHz), ``g1_trial_125.rst`` (trial G1 at 125 MHz, the worst path of each class), ``p7_t10_release.rst`` (the layouts P7 and T10 of release 2.0, their sign-offs S20 to S23 at both grades, and the path classes of both grades), ``b1_power_breakdown.rst`` (run B1, the power of P7 and T10 by group and unit at both grades and at the 1.32 V corner), ``p8_t11_release.rst`` (the layouts P8 and T11 of release 2.1, their sign-offs S28 to S31 at both grades, the path classes of both grades against P7 and T10, and run B2, the breakdown of P8 and T11 beside B1), ``p9_t15_d13.rst`` (the layouts P9, T15 and D13 of release 2.3 with the refused table access, the benches' table cases and the figures of S50 to S55), ``t16_d14.rst`` (the tops T16 and D14 of release 2.4 with the TopMetal2 pairs 5.0 um apart, the own TopMetal2 rule on T15, D13, T16 and D14, and the figures of S56 to S61), ``bench.rst`` (the bench and mutants) and ``restart.rst`` and ``restart_125.rst`` (the reset and clock-stop events of one run of the bench's ``restart`` test at each grade, written by ``make restart-record`` and ``make restart-record ANALYSIS_GRADE=125``). Pictures: ``fmt_port_place.png`` (P1) and ``squilla_fmt_place.png`` (T4) after detailed placement, and ``fmt_port_final.png`` (P9), ``squilla_fmt_final.png`` (T16) and ``squilla_fmt_1k_final.png`` (D14) of the final layouts with each spare group outlined, drawn by ``scripts/layout_picture.tcl`` and ``scripts/mark_groups.py`` (``make pictures``). ``layouts.sha256`` holds the SHA-256 of each final DEF without its comment lines (P9, T16 and D14), written by ``make layout-digests-record``. ``signoff.csv`` holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record``. ``fmt_port_p3_place.png`` is P3 after detailed placement with the cells coloured by lane, drawn by ``scripts/placement_picture.py``.
+Records: ``p1_partition.rst`` (P1), ``t1_top.rst`` (T1 to T4), ``s1_partition_signoff.rst`` and ``s2_top_signoff.rst`` (the first whole sign-offs of P1 and T4, runs S1 and S2), ``t5_closure.rst`` (the runs from T4 to P2 and T5), ``s3_s4_signoff.rst`` (the whole sign-offs of P2 and T5 and the project's own checks on them), ``x1_parasitics.rst`` (the flow's parasitics against sign-off's, run X1), ``p3_floorplan.rst`` (the partition at about 2:1, runs P3a, P3b, P3 and S5), ``t6_floorplan.rst`` (the top at about 2:1, run T6), ``t7_closure.rst`` (the layouts P4 and T7 of release 1.0 and their whole sign-offs S6 and S7), ``release.rst`` (the release runs from a clean clone, S8 and S9 of 1.0, S12 and S13 of 1.1, S14 and S15 of 1.2, S24 to S27 of 2.0, S32 to S35 of 2.1, S44 to S49 of 2.2, S50 to S55 of 2.3, S56 to S61 of 2.4 and S62 to S67 of 2.5), ``p5_t8_spares.rst`` (the final layouts P5 and T8 of release 1.1 with spare cells and input diodes, and their whole sign-offs S10 and S11), ``antenna_inputs.rst`` (the stricter antenna deck on T8 with and without its input diodes, runs N4 to N6), ``e1_underrun_eco.rst`` (E1, the metal-only change of release 1.2 on P5 made by ``make eco`` of that release's commit, and 13 checks of the sign-off command on it), ``bench_underrun.rst`` (the benches' runs of the underrun flag, their faults and mutants), ``a1_analysis.rst`` (flat timing, insertion and idle power of P2 and T5 on sign-off's extraction, run A1), ``r1_cfg_stage.rst`` (run R1, the register stage on the partition requests, with a trial layout on the T5 floorplan), ``antenna_strict.rst`` (the stricter antenna deck on P2 and T5, runs N1 to N3), ``p6_t9_head.rst`` (the head's layouts P6 and T9, their whole sign-offs S16 and S17 at 115 MHz and the timing checks S18 and S19 at 125 MHz), ``g1_trial_125.rst`` (trial G1 at 125 MHz, the worst path of each class), ``p7_t10_release.rst`` (the layouts P7 and T10 of release 2.0, their sign-offs S20 to S23 at both grades, and the path classes of both grades), ``b1_power_breakdown.rst`` (run B1, the power of P7 and T10 by group and unit at both grades and at the 1.32 V corner), ``p8_t11_release.rst`` (the layouts P8 and T11 of release 2.1, their sign-offs S28 to S31 at both grades, the path classes of both grades against P7 and T10, and run B2, the breakdown of P8 and T11 beside B1), ``p9_t15_d13.rst`` (the layouts P9, T15 and D13 of release 2.3 with the refused table access, the benches' table cases and the figures of S50 to S55), ``t16_d14.rst`` (the tops T16 and D14 of release 2.4 with the TopMetal2 pairs 5.0 um apart, the own TopMetal2 rule on T15, D13, T16 and D14, and the figures of S56 to S61), ``t17_d15.rst`` (the tops T17 and D15 of release 2.5, the trace of T16's dense window to the hold repair after global route, the fix, and the figures of S62 to S67), ``bench.rst`` (the bench and mutants) and ``restart.rst`` and ``restart_125.rst`` (the reset and clock-stop events of one run of the bench's ``restart`` test at each grade, written by ``make restart-record`` and ``make restart-record ANALYSIS_GRADE=125``). Pictures: ``fmt_port_place.png`` (P1) and ``squilla_fmt_place.png`` (T4) after detailed placement, and ``fmt_port_final.png`` (P9), ``squilla_fmt_final.png`` (T17) and ``squilla_fmt_1k_final.png`` (D15) of the final layouts with each spare group outlined, drawn by ``scripts/layout_picture.tcl`` and ``scripts/mark_groups.py`` (``make pictures``). ``layouts.sha256`` holds the SHA-256 of each final DEF without its comment lines (P9, T17 and D15), written by ``make layout-digests-record``. ``signoff.csv`` holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record``. ``fmt_port_p3_place.png`` is P3 after detailed placement with the cells coloured by lane, drawn by ``scripts/placement_picture.py``.

@@ -1,6 +1,74 @@
 Release runs: make signoff from a clean clone
 =============================================
 
+Release 2.5
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of commit 929991b, placed beside the project's own working copy so that each configuration's ``lock`` check compared the locked limits, with an empty build folder and an empty home folder, on this machine. It built the three levels from the RTL to GDS with the 125 MHz constraints (P9, T17 and D15), whose final DEFs gave the digests of ``runs/layouts.sha256`` (step ``layout-digests``). From this release on, ``make signoff`` runs the sign-off command's configurations one at a time in one lane, and the project's checks one at a time in a second lane beside them. The first lane ran ``fmt_port-125`` (run S62), ``fmt_port`` (S63), ``squilla_fmt-125`` (S64), ``squilla_fmt`` (S65), ``squilla_fmt_1k-125`` (S66) and ``squilla_fmt_1k`` (S67) with 12 cores, each recording its figures into ``runs/signoff.csv``. The target took 3.0 hours of wall time (10,826 s, builds included) and passed 44 of 44 steps: the six sign-off runs took 2.9 hours (10,334 s) one after another, and the 38 steps of the second lane 2.1 hours (7,480 s) beside them. No other run shared the machine.
+
+::
+
+   SIGNOFF PASS fmt_port-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fmt_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN squilla_fmt-125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN squilla_fmt (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k-125: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS squilla_fmt_1k: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Each ``drc`` check ran the kit's deck and the project's TopMetal2 rule (item ``own/topmetal2``, "1 rules ran", no marker). Steps of the release run, with their verdict and wall time, the sign-off lane first:
+
+::
+
+   PASS signoff-fmt_port-125 1295 s
+   PASS signoff-fmt_port 1132 s
+   PASS signoff-squilla_fmt-125 1688 s
+   PASS signoff-squilla_fmt 1617 s
+   PASS signoff-squilla_fmt_1k-125 2391 s
+   PASS signoff-squilla_fmt_1k 2211 s
+   PASS scan-shift 109 s
+   PASS reset-x 14 s
+   PASS reset-x-125 23 s
+   PASS clock-reports 211 s
+   PASS outlines 7 s
+   PASS spares 5 s
+   PASS antenna-strict 2953 s
+   PASS squilla_fmt-flat-timing 39 s
+   PASS squilla_fmt-flat-timing-125 30 s
+   PASS squilla_fmt-idle-power 305 s
+   PASS squilla_fmt-idle-power-125 329 s
+   PASS squilla_fmt-power-breakdown 297 s
+   PASS squilla_fmt-power-breakdown-125 305 s
+   PASS squilla_fmt_1k-flat-timing 42 s
+   PASS squilla_fmt_1k-flat-timing-125 31 s
+   PASS squilla_fmt_1k-idle-power 313 s
+   PASS squilla_fmt_1k-idle-power-125 312 s
+   PASS squilla_fmt_1k-power-breakdown 279 s
+   PASS squilla_fmt_1k-power-breakdown-125 296 s
+   PASS partition-budgets-squilla_fmt 15 s
+   PASS partition-budgets-squilla_fmt_1k 16 s
+   PASS partition-budgets-case 13 s
+   PASS handoff-check 479 s
+   PASS sim-cases 15 s
+   PASS measure-cases 123 s
+   PASS analysis-cases 669 s
+   PASS handoff-cases 74 s
+   PASS antenna-strict-cases 8 s
+   PASS own-rule-cases 7 s
+   PASS spare-cases 5 s
+   PASS underrun-cases 28 s
+   PASS bank-cases 45 s
+   PASS floorplan-check-squilla_fmt_1k 10 s
+   PASS floorplan-bank-cases 11 s
+   PASS layout-digests 12 s
+   PASS layout-digests-case 9 s
+   PASS equivalence-release 6 s
+   PASS equivalence-release-case 35 s
+   44 passed, 0 failed of 44 steps
+
+``outlines`` passed both tops: ``squilla_fmt`` at 53.07% with its densest 50 um window at 65.5% (1554.80, 1353.78 um), ``squilla_fmt_1k`` at 51.89% with 62.6% (604.80, 1678.78 um), and the partition at 76.6% against its 80%. ``antenna-strict`` found no violation of the 31 rules on any level (713 s for the partition, 1,852 s for ``squilla_fmt`` and 2,225 s for ``squilla_fmt_1k``, two at a time). The figures of the other steps are in ``runs/t17_d15.rst``.
+
+An earlier clone of commit 6beb950, whose ``make signoff`` ran the same steps one after another, was stopped during its first sign-off run, when the pace of that run showed that the whole list would not end within the session, and its folder was removed.
+
 Release 2.4
 -----------
 

@@ -112,7 +112,7 @@ The sign-off figures are those of S56 to S61 in the release run. Flat timing, id
      - 25 and 26 of 30
      - 25 and 26 of 30, the same survivors
 
-The tops' placements and routes came out different from T15 and D13, whose floorplans differ from theirs only in the straps and their vias: the standard-cell area of ``squilla_fmt`` is 260,468 um2 against 257,208 um2 (S58 against S52), and the cause of that difference was not traced. The static drop fell by 16% at ``squilla_fmt`` and by 20% at ``squilla_fmt_1k``, which was not traced either. Every figure stays within its limit but one: the densest 50 um placement window of ``squilla_fmt`` reads 71.9% against the specification's 66% (``make outlines``), where T15 read 61.9%. The window lies over the north edge of ``u_port1`` (1554.80 to 1604.80, 1353.78 to 1403.78 um), holds no spare cell, and its global route uses 45% of the tracks, 79% in its fullest gcell; the next windows read 69.9% beside it and 66.8% at (2229.80, 1478.78) um. The layout routed without a violation and meets timing, and the sign-off command does not judge this limit. It is a miss of release 2.4, listed in the README.
+The tops' placements and routes came out different from T15 and D13, whose floorplans differ from theirs only in the straps and their vias: the standard-cell area of ``squilla_fmt`` is 260,468 um2 against 257,208 um2 (S58 against S52), and the cause of that difference was not traced. The static drop fell by 16% at ``squilla_fmt`` and by 20% at ``squilla_fmt_1k``, which was not traced either. Every figure stays within its limit but one: the densest 50 um placement window of ``squilla_fmt`` reads 71.9% against the specification's 66% (``make outlines``), where T15 read 61.9%. The window lies over the north edge of ``u_port1`` (1554.80 to 1604.80, 1353.78 to 1403.78 um), holds no spare cell, and its global route uses 45% of the tracks, 79% in its fullest gcell; the next windows read 69.9% beside it and 66.8% at (2229.80, 1478.78) um. The layout routed without a violation and meets timing, and the sign-off command does not judge this limit. It is a miss of release 2.4, listed in the README. Its cause, delay cells of the hold repair after global route on the ``cfg_rdata`` paths of ``u_port1``, is traced in ``t17_d15.rst``, and release 2.5 mends it.
 
 Not checked
 -----------
